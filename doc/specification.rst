@@ -1,0 +1,619 @@
+.. ==========================================================================
+.. specification.rst   Saluzzo-RE design, floorplan and budgets
+.. ==========================================================================
+
+===========================
+Saluzzo-RE specification
+===========================
+
+Saluzzo-RE is the reachability engine of a fabric element chip. It is built in
+ASAP7 for 1.35 GHz at the slow corner (SS, 0.63 V, 100 C). The top level
+``reach_engine`` holds eight identical hardened tiles ``reach_tile``. Each tile
+owns 256 of the 2,048 destinations and keeps their rows in six single-port
+SRAMs. The top's own logic distributes updates to the tiles, merges their
+results, serves the register ring and runs memory BIST for all 48 SRAMs.
+
+What is seen at the ports and registers is given in the Saluzzo-RE interface,
+which this document cites by section and does not repeat. Figures marked
+(estimate) are to be replaced by measured ones. The SRAM has a typical-only
+timing view, so every figure that rests on it is an estimate as well.
+
+
+1. Organisation
+===============
+
+1.1 Names
+---------
+
+The following names are fixed, because the sign-off limits, the constraints and
+the layout scripts use them.
+
+====================  ======================================================
+Item                  Name
+====================  ======================================================
+top level             ``reach_engine``
+tile                  ``reach_tile``, instances ``u_tile_0`` (west) to ``u_tile_7`` (east)
+core clock            ``clk``, 0.740 ns
+ring clock            ``ring_clk``, 5.0 ns, asynchronous to ``clk``
+resets                ``rst_n`` (core) and ``ring_rst_n`` (ring), active low
+modes                 ``func``, ``shift``, ``bist``
+SRAM                  ``fakeram_256x128`` in the wrapper ``row_sram``, instances ``u_sram_0`` to ``u_sram_5``
+clock gate            ``ICGx2_ASAP7_75t_L`` in the wrapper ``clock_gate``
+synchronizer          two flops with no reset, in the wrapper ``synchronizer``
+sizing parameter      ``LANES`` of ``reach_tile``: 128, also built at 64 and 32
+====================  ======================================================
+
+``LANES`` (L below) is the number of link lanes that a tile's merge and reduce
+logic handles in one cycle. The top instantiates the tiles without a parameter
+override, so the value is the default in ``reach_tile``.
+
+1.2 Rows and destinations
+-------------------------
+
+A row holds one destination as 128 entries of 6 bits. Entry j occupies row
+bits 6j+5 to 6j. Its count (15 is unreachable) is in bits 6j+3 to 6j and its
+age in bits 6j+5 to 6j+4. SRAM m of a tile holds row bits 128m+127 to 128m, so
+entries 0 to 63 lie in SRAMs 0 to 2 (the west macro column) and entries 64 to
+127 in SRAMs 3 to 5 (the east column). An initialised row is all ones, that is
+every count 15 and every age 3.
+
+Destination d is row d mod 256 of tile d / 256, so destination bits 10 to 8
+select the tile and bits 7 to 0 the row.
+
+
+2. Tile
+=======
+
+2.1 Pass
+--------
+
+A tile carries out the pass of the Saluzzo-RE interface, section 3.2, on one
+row in each slot. The steps are built as follows.
+
+Merge
+   Every queue entry that matches the row sets its link's count and clears the
+   age. Where several entries match one link, the newest wins, so the merge is
+   a priority select per link over the 24 queue entries in order of arrival.
+
+Ageing
+   On an ageing sweep pass, every entry that no queue entry matched and whose
+   count is not 15 has its age incremented, saturating at 3. An entry that
+   reaches age 3 has its count set to 15.
+
+Stage limit
+   A count above ``stage_limit`` is set to 15. A link can then never count up
+   past the limit through a loop in the fabric.
+
+Reduce
+   The effective count of a link is its count, or 15 where the link is down.
+   The minimum is found bit-serially from the most significant bit. In each
+   step a bit of the minimum is 0 when any remaining candidate has 0 there,
+   and the candidates with a 1 there then drop out. A step is one 128-input OR
+   and one AND per lane, so the reduce lies along the lane column rather than
+   in a comparator tree. After four steps the candidates form the mask, which
+   is forced to zero when the minimum is 15.
+
+The tile takes ``stage_limit``, ``age_shift`` and ``link_up`` when the
+write-back register loads. The reduce uses its own copy of ``link_up``, which
+loads together with the write-back register. A configuration write therefore
+takes effect at a pass boundary, and every reduce step of a pass sees the same
+links.
+
+2.2 Slot period
+---------------
+
+A tile starts a pass once every P = 128/L + 1 cycles, in a fixed slot counted
+from the end of its reset. The lane logic is L lanes wide and is used K = 128/L
+times in a pass, once for each chunk of L links. The extra cycle of the slot
+keeps the read and the write of the single SRAM port on different edges. The
+slot period and its consequences at each accepted value of ``LANES`` are given
+below.
+
+=======  =====  ==========  ===============  ==================
+L        P      K           read to write    full sweep
+=======  =====  ==========  ===============  ==================
+128      2      1           3 cycles         512 cycles
+64       3      2           4 cycles         768 cycles
+32       5      4           6 cycles         1,280 cycles
+=======  =====  ==========  ===============  ==================
+
+A full sweep is 256 P cycles, because the eight tiles sweep their rows side by
+side. The latency from a row's read to its write-back must not exceed 10
+cycles, because the forwarding of updates into rows in flight is sized to that
+window.
+
+The ``slot_phase`` input of a tile is tied to 0 on even tiles and 1 on odd
+tiles. With ``slot_phase`` at 1 every slot starts one cycle later. All tiles
+leave reset in the same cycle (section 3.1), so tile 2k finishes its passes on
+cycles x mod P and tile 2k+1 on cycles x+1 mod P. Because P is at least 2, the
+two tiles of a pair never send a result in the same cycle.
+
+2.3 Pipeline at 128 lanes
+-------------------------
+
+At 128 lanes a slot is two cycles. This table gives the stages of one pass
+cycle by cycle, with edges counted from the selection.
+
+=====  ========  ==============================================================
+Edge   Stage     Work at the edge
+=====  ========  ==============================================================
+E0     select    the row address register loads the selected row
+E1     read      the six SRAMs latch the address and read
+E2     capture   the read register (768 flops beside the macros) and the 24-bit match vector load
+E3     merge     the write-back register loads the merged, aged and limited row, and the reduce's ``link_up`` copy loads
+E4     write     the SRAMs write the row, and the reduce step for count bits 3 and 2 loads
+E5     reduce    the reduce step for bits 1 and 0 loads, and the candidates are the mask
+E6     result    the result register in the tile's interface band loads
+=====  ========  ==============================================================
+
+Reads fall on E1 of each slot and writes on E4, which is E0 of the slot after
+the next, so reads and writes fall on edges of opposite parity. The SRAM data
+is out about 240 ps after E1 (estimate, from the 218 ps of the typical view
+and a 10% derate). Each stage register loads on one cycle in two and sits
+behind a clock gate.
+
+2.4 Pipeline at 64 and 32 lanes
+-------------------------------
+
+At fewer lanes the read and write-back registers still hold the whole row, and
+the merge and reduce logic work through the row one chunk of L links a cycle.
+The schedule of one pass at K chunks is given below. E0 to E2 are as at 128
+lanes.
+
+==========================  ==============================================
+Edge                        Work at the edge
+==========================  ==============================================
+E3 to E(2+K)                chunk i of the write-back register loads at E(3+i)
+E(3+K)                      the SRAMs write the row
+E(3+K) onward               the reduce takes the row chunk by chunk
+E(2+K) + reduce depth + 1   the result register loads
+==========================  ==============================================
+
+The write at E(3+K) lies K+2 edges after the read at E1, and K+2 is 1 modulo
+P = K+1. The read and write of every slot therefore fall on different edges
+modulo P, and read-to-write stays at K+2 cycles, within the limit of 10 at
+every accepted L.
+
+2.5 Update queue and forwarding
+-------------------------------
+
+Each tile has a 24-entry update queue. An entry holds a row, a link, a count
+and its order of arrival. The queue takes up to four updates a cycle from the
+tile's input register, and of two updates taken together the higher lane is
+the newer.
+
+A row is in flight from its selection at E0 until its write. The in-flight
+table holds these rows, at most two at any ``LANES``, and blocks them from
+selection. No pass therefore reads a row before the previous pass over it has
+written it.
+
+The match vector for a pass is taken from the queue as it stands after E1. An
+update that is in the queue by then joins the pass that read its row, which is
+the forwarding of updates into rows in flight. A later update for the row stays
+queued, and the row is selected again after its write. Every unmatched update
+for a row is newer than every matched one, so each result reflects a prefix of
+the updates to its row in order of acceptance.
+
+The matched entries are freed when the write-back register loads. One pass can
+free all 24 entries, so the tile adds the freed count to a credit counter and
+returns at most four credits a cycle on ``upd_credit``.
+
+2.6 Row selection, sweep and ageing
+-----------------------------------
+
+A tile selects rows by the order of preference in the Saluzzo-RE interface,
+section 3.3. It keeps a sweep pointer (rows 0 to 255), a count of the update
+passes since the last sweep pass, and a count of completed sweeps.
+
+When updates are queued, at least one pass in every N is a sweep pass, with N
+from ``CONTROL.sweep_share`` (reset value 8). An update pass that takes the
+current sweep row is that row's sweep pass. It ages on an ageing sweep and
+advances the pointer, so a sweep slot is never lost to a row in flight. A
+forced sweep pass never finds its row in flight either. The pointer reaches a
+row that an update pass took only through a sweep pass, and the N-1 update
+passes that must follow before the next forced sweep outlast the row's write.
+
+Sweep s, counted from 1 after each table initialisation, is an ageing sweep
+when ``age_shift`` is below 15 and the low ``age_shift`` bits of s are zero.
+Ageing is needed far less often than once every full sweep, because the link
+receivers refresh an entry much more slowly than once every 512 cycles.
+
+With distinct destinations on every lane, each update needs a pass of its own.
+The eight tiles give four passes a cycle at 128 lanes, of which one in N is a
+sweep pass, so the block sustains 4(N-1)/N updates a cycle (3.5 at N = 8).
+Updates that share a destination are merged into one pass and are taken at
+four a cycle.
+
+2.7 Table initialisation
+------------------------
+
+The SRAM contents are undefined at power-up and after BIST. After ``rst``
+falls, and after ``bist_mode`` falls, the tile writes all ones to every row,
+row 0 to 255, one row on the write edge of each slot. This takes 256 P cycles
+and sends no results. The tile then returns its 24 free entries as credits, at
+most four a cycle, and its first results are those of sweep 1.
+
+While ``bist_mode`` is high the pipeline is idle, the queue is emptied and the
+credit counter is cleared.
+
+
+3. Top logic
+============
+
+3.1 Resets
+----------
+
+Each reset pin passes a two-flop synchronizer in its own clock domain, and the
+domain's registers take the result synchronously. The synchronizers are
+bypassed by ``test_mode``, so that scan test controls the resets from the pins.
+
+The core reset reaches the tiles through a registered tree with the same
+number of stages to each tile, so all tiles leave reset in the same cycle. The
+result merging of section 3.4 depends on this. The tile's ``rst`` is held for
+at least 30 cycles, which a core reset of the minimum length in section 3.6
+gives.
+
+No port accepts a transfer while the logic behind it is in reset. The register
+of ``upd_ready`` and the result valid bits are held low in a core reset, and
+the ring node neither acts on nor forwards words in a ring reset.
+
+3.2 Update distribution
+-----------------------
+
+The update bus is registered at the west edge. One shared copy of the four
+lanes is pipelined east along the strip, with a register stage at least every
+320 um of wire (section 6). Each tile takes the lanes whose destination bits
+10 to 8 select it, at its own tap, into the tile's input register. Lanes for
+other tiles reach the tile with their valid bit low.
+
+The top keeps a count of free entries for each tile. The count rises with the
+tile's ``upd_credit``, falls by every update accepted for the tile, and is
+zeroed on entry to BIST, when the tiles empty their queues. It starts at zero
+after reset, and the tiles return their 24 credits once their tables are
+initialised. ``upd_ready`` therefore rises only after every tile has finished.
+
+3.3 Registered ready
+--------------------
+
+``upd_ready`` comes straight from a register at the west edge. The batch
+taken at an edge is still on the pins while that edge loads the next ready, so
+the next ready cannot count it. For that reason the next ready is high only
+when, for every tile, the free entries, less the updates accepted but not yet
+counted, less four more when ready is already high, still leave four. While
+streaming, each tile needs eight free entries.
+
+The following example shows the rule for tile 3 with eight free entries and no
+updates pending before edge n, with ready high and every lane carrying an
+update for tile 3 in every cycle.
+
+=====  ============  ==============  =========================  ==========================
+Edge   Ready before  Taken at edge   Ready loaded, with rule    Ready loaded, without reserve
+=====  ============  ==============  =========================  ==========================
+n      high          4               8 - 0 - 4 = 4, high        8 - 0 = 8, high
+n+1    high          4               8 - 4 - 4 = 0, low         8 - 4 = 4, high
+n+2    low           0               8 - 8 - 0 = 0, low         (12 taken) low
+=====  ============  ==============  =========================  ==========================
+
+With the rule, eight updates are taken for eight free entries. Without the
+reserve of four, ready stays high through edge n+1, a third batch is taken at
+n+2, and four updates are lost. With four free entries the rule keeps ready low
+from edge n on and only the first batch is taken. No update is lost or counted
+twice, whatever the destinations.
+
+3.4 Result merging
+------------------
+
+Result lane k carries the results of tiles 2k and 2k+1. The two never finish
+in the same cycle (section 2.2), so lane k takes whichever of the pair is
+valid, without arbitration or a buffer. The destination is the tile index
+followed by the row. Results are pipelined east along the strip to output
+registers at the east end.
+
+3.5 Register ring
+-----------------
+
+The register ring node, its registers and a mirror of the core's status lie in
+the ring domain. Frames, the forwarding delay and the register map are given
+in the Saluzzo-RE interface, section 4.
+
+The node forwards every word through a three-stage pipeline. It recognises a
+header only in a cycle that follows one with ``ring_in_valid`` low, and it
+samples ``ring_in_valid`` during a ring reset too. A reset that ends in the
+middle of a frame therefore never lets a data word be taken for a header. A
+frame shorter than three words has no effect.
+
+3.6 Clock-domain crossings
+--------------------------
+
+The configuration (``CONTROL``, ``LINK_UP0`` to ``LINK_UP3`` and the start
+toggle of memory BIST) crosses from the ring to the core as held data with a
+four-phase request and acknowledge. Status (``STATUS`` fields 1 to 4, the 48
+fail bits and ``UPDATE_COUNT``) crosses from the core to the ring the same way.
+Each request and acknowledge passes a two-flop synchronizer. The behaviour at
+the ports is given in the Saluzzo-RE interface, section 5.
+
+The synchronizers of signals from the other domain carry no reset. A reset of
+one domain therefore leaves them tracking the other domain, and the domain
+starts no transfer until it has seen the synchronized acknowledge low. After a
+core reset, the core holds a configuration request as a level until a whole
+configuration has arrived, and uses the reset values of the registers until
+then. After a ring reset, the ring sends its reset values as a new
+configuration. When a configuration transfer arrives, the core writes its five
+words to every tile on ``cfg_valid``, ``cfg_addr`` and ``cfg_data``, in
+consecutive cycles.
+
+The start toggle starts memory BIST when it differs from the value that the
+core last received. The first transfer after either reset only sets the core's
+copy, so a reset never starts BIST.
+
+A reset of one domain alone has the effects given in the Saluzzo-RE interface,
+section 1.2. Both resets must be low for at least 25 ns with both clocks
+running. A domain enters reset and leaves it through the same synchronizer, so
+its logic is held in reset for the pin's length less at most one of its own
+periods. The table below gives the worst case for each event that a reset must
+cover, counted from the first edge at which the domain is in reset.
+
+=====================================================  ===============  ===============
+Event                                                  Core reset       Ring reset
+=====================================================  ===============  ===============
+reset synchronizer, pin to registers (3 own periods)   2.2 ns           15 ns
+other side answers the low signal (3 of its periods)   15 ns            2.2 ns
+own synchronizers show the other side low (2 periods)  1.5 ns           10 ns
+time to rest, inside the reset                         16.5 ns          12.2 ns
+reset held inside the domain at 25 ns                  24.3 ns          20 ns
+periods of the other clock in 25 ns                    5                33
+=====================================================  ===============  ===============
+
+The answer of the other side includes a whole stray four-phase cycle. That
+happens when a request raised just before the reset was already in the other
+side's first synchronizer stage. The other side then raises its acknowledge,
+sees the request low and drops it again within three of its periods. Both
+handshakes are thus at rest before either reset ends. The length also gives the
+other domain at least two of its clock periods, so its synchronizer samples
+the reset side's signals low at least twice.
+
+Paths between the clocks carry only the held data and the request and
+acknowledge into the synchronizers. The held data must settle before its
+request has passed the two synchronizer stages, which takes at least one period
+of the receiving clock. The constraints therefore bound every path between the
+clocks to one core period (0.740 ns, the shorter of the two) without clock
+latency, and check no hold on them.
+
+3.7 Memory BIST
+---------------
+
+The memory BIST controller lies in the core domain and tests all 48 SRAMs at
+once, at speed, through the tiles' BIST ports. It runs March C- in a solid
+background (all zeros) and then a checkerboard background (bit b of address a
+holds (a + b) mod 2). The elements are given below, where 0 is the background
+and 1 its inverse.
+
+=======  ==========  ============  ====================
+Element  Order       Operations    Cycles per address
+=======  ==========  ============  ====================
+M0       up          w0            1
+M1       up          r0, w1        2
+M2       up          r1, w0        2
+M3       down        r0, w1        2
+M4       down        r1, w0        2
+M5       up          r0            1
+=======  ==========  ============  ====================
+
+A run takes 2 x 10 x 256 = 5,120 SRAM cycles (3.8 us). Each ``row_sram`` holds
+the BIST input multiplexer and a comparator. A read with ``bist_check`` is
+compared with the pattern for its address (``bist_pattern``: 0 all zeros, 1
+all ones, 2 checkerboard, 3 inverse checkerboard), and a wrong word sets the
+macro's sticky fail bit. The fail bits are cleared by ``bist_clear`` at the
+start of a run and by reset. Every BIST input passes the same number of
+register stages into the tile, so the comparison is fixed relative to the
+command at the pins.
+
+The controller drives the SRAMs only while ``test_mbist`` is high. The tiles
+see ``bist_mode`` as ``test_mbist`` through a register. When ``test_mbist``
+falls, a running BIST stops without setting ``bist_done``, and the tiles
+initialise their tables.
+
+
+4. Modes and test
+=================
+
+4.1 Modes
+---------
+
+The three modes are set by the static test pins, which the constraints fix by
+case analysis in each mode.
+
+========  ==========  ============  =============  ===========  ==============
+Mode      ``clk``     ``ring_clk``  ``test_mode``  ``scan_en``  ``test_mbist``
+========  ==========  ============  =============  ===========  ==============
+func      0.740 ns    5.0 ns        0              0            0
+shift     10.0 ns     10.0 ns       1              1            0
+bist      0.740 ns    5.0 ns        0              0            1
+========  ==========  ============  =============  ===========  ==============
+
+In every mode setup is checked at SS and hold at SS and FF, with 25 ps of
+setup uncertainty, 8 ps of hold uncertainty and 5% OCV. In shift mode the
+reset synchronizers are bypassed, every clock gate is open and only the scan
+paths are active.
+
+4.2 Scan
+--------
+
+Every flop is an ASAP7 scan flop. Registers that need a reset take it
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Flops are
+swapped to their scan versions after the floorplan and stitched by location
+after a first placement. The block has 17 chains.
+
+==========  ======================================================  ============
+Chain       Flops, from ``scan_in`` to ``scan_out``                 Clock
+==========  ======================================================  ============
+c = 0..15   chain c mod 2 of tile c/2, then a segment of the top's  ``clk``
+            core flops
+16          the ring domain                                         ``ring_clk``
+==========  ======================================================  ============
+
+No chain mixes clocks. No chain ends on the first stage of a synchronizer,
+because in functional mode that stage can go metastable and must drive only
+its second stage.
+
+4.3 Clock gating
+----------------
+
+Clock gates are ASAP7 ICG cells in the ``clock_gate`` wrapper. The enable of a
+pipeline gate is its register's load enable or ``CONTROL.gate_force``, which
+holds every pipeline gate open for power measurement. The test enable of every
+gate is ``scan_en``, so every flop is clocked in scan shift.
+
+
+5. Floorplan and clocking
+=========================
+
+5.1 Die
+-------
+
+The data flows west to east, so the tiles stand in one row, ``u_tile_0`` at
+the west end, and the top's logic lies in a strip along the south edge under
+them. The die is a 2:1 rectangle whose size follows from the tile and the
+strip. These figures are estimates for the first floorplan.
+
+====================  =============  ==============================================
+Item                  Size           Rule
+====================  =============  ==============================================
+tile                  70 x 282 um    62% utilization (cells and macros over the core) at placement
+channel               12 um or less  no standard cells, power and routing only
+top strip             45 um or more  the full die width, along the south edge
+die                   680 x 340 um   8 x 70 + 7 x 12 = 644 um of tiles and channels, 282 + 45 = 327 um high, then margins to 2:1
+====================  =============  ==============================================
+
+The strip holds update distribution, result merging, the ring node and its
+registers, the BIST controller, the reset control and the clock entry. It is
+the only place where the top can run wires east and west, because over the
+tiles the top has only M7, which is vertical.
+
+The six SRAMs of each tile are placed inside that tile and not in the top. The
+tile's limits include the power of its SRAMs, and each SRAM exchanges a 768-bit
+row bus with its tile. With the macros in the top, the 48 row buses would cross
+the tile boundaries as 12,288 tile pins for each pair of read and write
+directions. Each row bus enters on the long edge of its macro, the pin edge,
+which faces the tile's lane logic between the two macro columns.
+
+5.2 Tile
+--------
+
+A ``fakeram_256x128`` is 16.72 x 84.0 um, with every pin on one long edge, on
+M4. The tile has two macro columns of three SRAMs, 252 um tall, one at each
+long edge. The west column (SRAMs 0 to 2) is mirrored and the east column
+(SRAMs 3 to 5) is not, so that every pin edge faces the lane logic between the
+columns. The read and write-back registers lie beside the macro pins. Lane j
+and lane j+64 lie at the same height, so the first OR of each reduce step joins
+them across the tile.
+
+An interface band of about 25 um (estimate) at the tile's south end holds the
+port registers, the update queue and the result register. Every signal pin of
+the tile is on its south edge, facing the strip.
+
+5.3 Pins
+--------
+
+Pins are placed by script from the port groups. The edges are given below.
+
+====================  ======  ================================================
+Group                 Edge    Position
+====================  ======  ================================================
+update bus            west    within the strip's height
+result bus            east    within the strip's height (576 pins, about 32 um)
+register ring         south   in the strip
+test                  south   in the strip
+``clk``, ``rst_n``    south   at the centre
+====================  ======  ================================================
+
+5.4 Clocks
+----------
+
+``clk`` enters at the south centre. The top's tree runs along the strip to the
+tiles' clock pins and the strip's flops. It allows for the tile's own latency,
+taken from the tile's Liberty view, so that the top's registers and the tiles'
+registers share one arrival. Every port register of either level lies within
+37 ps of that level's mean clock arrival at every corner. ``ring_clk`` clocks
+only flops in the strip.
+
+Inside the tile, the SRAM clock arrives at least 30 ps before the flops' clock
+at FF, and about 55 ps before at SS. This lead meets the macros' hold of 55 ps
+(the typical 50 ps with a 10% derate, estimate) on their 828 inputs without a
+hold buffer on each, and adds the same time to the read path. The lead is
+built from clock tree delay, which shrinks at FF, so it is sized at FF.
+
+5.5 Routing and power
+---------------------
+
+The routing layers of each level are given below.
+
+======  ==========  ========================================================
+Level   Signals     Power
+======  ==========  ========================================================
+tile    M1 to M6    M1 and M2 rails, M5 and M6 straps, none on M3 or M4
+top     M1 to M7    M7 straps over the tiles, M8 and M9 mesh from the bumps
+======  ==========  ========================================================
+
+The tile has no straps on M3 or M4, because the row buses run on M4 from the
+macro pins. The M5 straps over the macros reach the SRAMs' power pins on M4.
+The top's M7 straps join the tiles' straps. M8 and M9 carry power from a VDD
+and VSS bump array at 50 um pitch over the whole die.
+
+The static IR limit is 3% per rail at 1.25 times virus power. Static drop
+scales with current, so that is 2.4% at 1.0 times virus power. The drops of the
+two levels add, and the limit is shared as 0.7% inside the tile and 1.7% on
+the top's grid, both at 1.0 times virus power. Each SRAM is taken at 2.5 mW.
+
+
+6. Sizes and margins
+====================
+
+The main budgets are derived below. Cell and flop counts and every figure that
+depends on wire or SRAM timing are estimates until measured.
+
+=============================  ==================  ====================================================
+Budget                         Figure              Derivation
+=============================  ==================  ====================================================
+logic per stage at SS          about 600 ps        740 ps less 25 ps uncertainty, about 60 ps of clock-to-output and setup and about 30 ps of OCV
+SRAM read path slack           over 350 ps         data 240 ps after the SRAM clock (estimate), which leads by 55 ps, into one register beside the macro
+SRAM hold at FF                about 12 ps margin  55 ps hold and 8 ps uncertainty need a lead of 18 ps over a launch of about 45 ps (estimate), against 30 ps built
+wire per cycle in the strip    about 320 um        about 0.7 ps/um for repeated wire on M4 to M6 at SS (estimate), under half the stage
+strip tracks                   at most 60% used    about 720 wires cross west of tile 7, on about 1,290 usable tracks of M4 and M6 in 45 um (estimate)
+result pins                    about 32 um         576 pins on alternate tracks of M4 and M6 at the east edge
+port registers                 37 ps               5% of the period, from the level's mean clock arrival
+SLVT cells                     at most 28%         of the cells at each level, LVT elsewhere
+cells per tile                 about 33,000        at 128 lanes (estimate), ceiling 66,000
+flops per tile                 about 2,600         two 768-bit row registers, the reduce, the result and the queue (estimate)
+cells of the top's logic       about 32,000        (estimate), ceiling 64,000
+sweep                          512 cycles          256 rows of P = 2 cycles at 128 lanes
+sustained update rate          4(N-1)/N a cycle    four passes a cycle, one in N a sweep, for distinct destinations
+update to result               about 115 cycles    at most 24 queued rows, 48 passes at N = 2, two in-flight slots, pipeline and strip
+=============================  ==================  ====================================================
+
+The 720 wires that cross the strip west of tile 7 are three result lanes of
+144, tile 6's result, the shared update lanes, configuration, BIST and test.
+The bound on update-to-result latency is within the 200 cycles of the
+Saluzzo-RE interface, section 2.3, at 128 lanes. At 32 lanes the same count
+gives about 260 cycles.
+
+
+7. Verification
+===============
+
+Two protocol models are checked with ``make model`` before the tile's RTL is
+final. The message model holds one update lane, a two-entry tile queue with
+credits and the registered ready, and both clock-domain handshakes with a
+reset of either side at any step. The pipeline model holds two rows of two
+links, the queue, the in-flight table and the SRAM port, cycle by cycle at 128
+lanes. Both check that no accepted update is lost, that the newest update to
+an entry wins, that no row is read before its previous write, and that nothing
+deadlocks.
+
+The self-checking testbench drives the top's ports only and compares every
+result with a reference model. Its runs are ``sweep``, ``workload`` (the power
+virus), ``random``, ``hazards``, ``link_state``, ``limits``, ``core_reset``,
+``ring_reset``, ``reset_min``, ``ring`` and ``bist``. The tile is tested where
+it stands, through the top. The 32- and 64-lane test (``make lanes``) builds
+the design at those sizes and runs the sweep and random tests. The design
+review table gives the test or run that covers each finding of the review.
