@@ -1,0 +1,102 @@
+# ==========================================================================
+# flow.mk   synthesis and layout stages of every level
+# ==========================================================================
+
+# ==========================================================================
+# Targets
+# ==========================================================================
+# PREFIX-synth          synthesized netlist (build/LEVEL/synth.v)
+# PREFIX-STAGE          any stage of STAGES_LEVEL, as build/LEVEL/STAGE.odb
+# PREFIX-place          placed and repaired, with place.def
+# PREFIX-cts            clock tree
+# PREFIX-route          detailed route
+# PREFIX-final          final database, DEF, GDS and netlist
+# PREFIX-picture        picture of the placed level (build/LEVEL/place.png)
+# PREFIX-check          floorplan and scan targets on the placed level
+# PREFIX is tile for reach_tile. A stage runs again only when the content
+# of one of its inputs has changed, whatever the files' dates.
+
+BUILD_ROOT     ?= build
+FLOW_COMMON    := $(wildcard flow/common/*.tcl)
+
+# ==========================================================================
+# Levels
+# ==========================================================================
+LEVELS                  += reach_tile
+PREFIX_reach_tile       := tile
+RTL_reach_tile           = rtl/reach_tile.sv rtl/row_sram.sv rtl/clock_gate.sv $(wildcard rtl/tile_*.sv)
+BLACKBOXES_reach_tile   :=
+EXTRA_LIBS_reach_tile   :=
+STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch place \
+                           cts global_route detail_route fill final
+
+# ==========================================================================
+# Content check
+# ==========================================================================
+# $(call on_change,INPUTS,COMMAND): runs COMMAND unless the target exists
+# and the hash of the inputs' names and contents equals the one stored
+# beside it by the last run that passed.
+define on_change
+	@mkdir -p $(@D)/logs
+	@sum=$$(sha256sum $(1) | sha256sum | cut -c1-64); \
+	if [ -e $@ ] && [ "$$sum" = "$$(cat $@.inputs 2>/dev/null)" ]; then \
+	    echo "$@: inputs unchanged"; \
+	else \
+	    rm -f $@.inputs; \
+	    echo "$@: running"; \
+	    start=$$(date +%s); \
+	    ( $(2) ) || exit 1; \
+	    echo "$@: $$(( $$(date +%s) - start )) s"; \
+	    echo $$sum > $@.inputs; \
+	fi
+endef
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+define synth_rules
+$(BUILD_ROOT)/$(1)/synth.v: $$(RTL_$(1)) $(SYNTH_SCRIPT) $$(wildcard constraints/$(1)/*.sdc) FORCE
+	$$(call on_change,$$(filter-out FORCE,$$^),\
+	    SYNTH_BLACKBOXES="$$(BLACKBOXES_$(1))" SYNTH_EXTRA_LIBS="$$(EXTRA_LIBS_$(1))" \
+	    $$(SYNTH_RUN) $(1) $(BUILD_ROOT)/$(1) $$(RTL_$(1)) > $(BUILD_ROOT)/$(1)/logs/synth.log 2>&1 \
+	    || { tail -20 $(BUILD_ROOT)/$(1)/logs/synth.log; exit 1; })
+
+$(PREFIX_$(1))-synth: $(BUILD_ROOT)/$(1)/synth.v
+.PHONY: $(PREFIX_$(1))-synth
+endef
+
+# ==========================================================================
+# Layout stages
+# ==========================================================================
+# $(1) level, $(2) stage, $(3) file of the stage before
+define stage_rules
+$(BUILD_ROOT)/$(1)/$(2).odb: $(3) flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/settings.tcl) $(FLOW_COMMON) \
+        $$(wildcard constraints/$(1)/*.sdc) FORCE
+	$$(call on_change,$$(filter-out FORCE,$$^),\
+	    LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/$(1)/$(2).tcl \
+	    > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -20 $(BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; })
+
+$(PREFIX_$(1))-$(2): $(BUILD_ROOT)/$(1)/$(2).odb
+.PHONY: $(PREFIX_$(1))-$(2)
+endef
+
+define level_rules
+$(call synth_rules,$(1))
+$(foreach stage,$(STAGES_$(1)),$(eval $(call stage_rules,$(1),$(stage),$(if $(filter $(stage),$(firstword $(STAGES_$(1)))),$(BUILD_ROOT)/$(1)/synth.v,$(BUILD_ROOT)/$(1)/$(word $(words $(previous_$(1))),$(previous_$(1))).odb))) $(eval previous_$(1) += $(stage)))
+
+$(PREFIX_$(1))-route: $(PREFIX_$(1))-detail_route
+$(PREFIX_$(1))-picture: $(BUILD_ROOT)/$(1)/place.png
+$(PREFIX_$(1))-check: $(BUILD_ROOT)/$(1)/place.odb
+	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/check_floorplan.tcl
+.PHONY: $(PREFIX_$(1))-route $(PREFIX_$(1))-picture $(PREFIX_$(1))-check
+
+$(BUILD_ROOT)/$(1)/place.png: $(BUILD_ROOT)/$(1)/place.odb flow/common/picture.tcl
+	PICTURE_DEF=$(BUILD_ROOT)/$(1)/place.def PICTURE_FILE=$$@ $$(VIEWER_RUN) flow/common/picture.tcl \
+	    > $(BUILD_ROOT)/$(1)/logs/picture.log 2>&1
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+FORCE:
+.PHONY: FORCE
