@@ -31,6 +31,24 @@ STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch pl
                            cts global_route detail_route fill final
 
 # ==========================================================================
+# Top level
+# ==========================================================================
+# PREFIX top is reach_engine. Its synthesis reads every RTL file and keeps
+# reach_tile as a black box, timed by the tile's slow view once it exists.
+RTL_TOP_ONLY             = $(wildcard rtl/reach_engine.sv rtl/engine_*.sv rtl/ring_*.sv \
+                               rtl/*_crossing.sv rtl/memory_bist.sv rtl/reset_control.sv \
+                               rtl/synchronizer.sv)
+TILE_VIEWS               = $(wildcard $(BUILD_ROOT)/reach_tile/reach_tile.lef \
+                               $(BUILD_ROOT)/reach_tile/reach_tile_ss.lib \
+                               $(BUILD_ROOT)/reach_tile/reach_tile_ff.lib)
+LEVELS                  += reach_engine
+PREFIX_reach_engine     := top
+RTL_reach_engine         = $(wildcard rtl/*.sv)
+BLACKBOXES_reach_engine := reach_tile
+EXTRA_LIBS_reach_engine  = $(filter %_ss.lib,$(TILE_VIEWS))
+STAGES_reach_engine     := floorplan scan_swap power global_place scan_stitch place
+
+# ==========================================================================
 # Content check
 # ==========================================================================
 # $(call on_change,INPUTS,COMMAND): runs COMMAND unless the target exists
@@ -100,3 +118,11 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 FORCE:
 .PHONY: FORCE
+
+# ==========================================================================
+# Top level inputs
+# ==========================================================================
+# Every top stage reads the tile's abstract and views as well.
+$(BUILD_ROOT)/reach_engine/synth.v: $(EXTRA_LIBS_reach_engine)
+$(foreach stage,$(STAGES_reach_engine),$(BUILD_ROOT)/reach_engine/$(stage).odb): \
+    flow/reach_engine/tile_views.tcl $(TILE_VIEWS)

@@ -1,0 +1,77 @@
+# ==========================================================================
+# settings.tcl   top flow settings by stage
+# ==========================================================================
+
+# ==========================================================================
+# Tile views
+# ==========================================================================
+# The tile flow writes these. A run may point at other copies through the
+# environment, for example a stand-in outline before the tile is placed.
+set tile_master    reach_tile
+set tile_lef       [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "build/reach_tile/reach_tile.lef"}]
+set tile_libs      [dict create \
+    ss [expr {[info exists ::env(TILE_LIB_SS)] ? $::env(TILE_LIB_SS) : "build/reach_tile/reach_tile_ss.lib"}] \
+    ff [expr {[info exists ::env(TILE_LIB_FF)] ? $::env(TILE_LIB_FF) : "build/reach_tile/reach_tile_ff.lib"}]]
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+set tile_count         8
+set channel_limit      12.0
+set strip_least        45.0
+set side_least         5.0
+set north_least        4.32
+set core_margin        2.16
+set height_grid        2.16
+set place_grid         0.432
+set tile_halo          2.16
+set tap_distance       25
+
+# ==========================================================================
+# Pins
+# ==========================================================================
+set edge_inset         2.16
+set side_layers        {M4 M6}
+set south_layers       {M5}
+set south_pin_step     0.432
+
+# ==========================================================================
+# Routing layers
+# ==========================================================================
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+set place_density      0.60
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+set scan_strip_width   6.0
+set core_chains        16
+set ring_chain         16
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+set setup_margin       0
+
+# ==========================================================================
+# Power grid
+# ==========================================================================
+# Straps on M8 and M9 sit in VDD and VSS pairs under every bump row and
+# column, so each bump lands on its own net whatever its place in the
+# checkerboard.
+set bump_pitch         50.0
+set bump_size          16.0
+set m5_strap_width     0.12
+set m5_strap_spacing   0.072
+set m5_strap_pitch     5.4
+set m5_strap_offset    0.3
+set m7_strap_width     0.544
+set m7_strap_pitch     4.32
+set mesh_strap_width   1.6
+set mesh_pair_spacing  5.0
+set mesh_strap_pitch   10.0
