@@ -1,0 +1,549 @@
+// ============================================================================
+// reach_tile.sv   Reachability tile: 256 rows, queue, merge, reduce
+// ============================================================================
+
+module reach_tile #(
+    parameter int LANES = 128
+) (
+    input  logic         clk,
+    input  logic         rst,
+
+    // updates
+    input  logic [3:0]   upd_valid,
+    input  logic [31:0]  upd_row,
+    input  logic [27:0]  upd_link,
+    input  logic [15:0]  upd_count,
+    output logic [2:0]   upd_credit,
+
+    // results
+    output logic         res_valid,
+    output logic [7:0]   res_row,
+    output logic [3:0]   res_min,
+    output logic [127:0] res_mask,
+
+    // configuration
+    input  logic         cfg_valid,
+    input  logic [2:0]   cfg_addr,
+    input  logic [31:0]  cfg_data,
+    input  logic         slot_phase,
+
+    // memory BIST
+    input  logic         bist_mode,
+    input  logic         bist_ce,
+    input  logic         bist_we,
+    input  logic [7:0]   bist_addr,
+    input  logic [1:0]   bist_pattern,
+    input  logic         bist_check,
+    input  logic         bist_clear,
+    output logic [5:0]   bist_fail,
+
+    // scan
+    input  logic         scan_en,
+    input  logic [1:0]   scan_in,
+    output logic [1:0]   scan_out
+);
+
+    localparam int ENTRIES      = 24;
+    localparam int CHUNKS       = 128 / LANES;
+    localparam int PERIOD       = CHUNKS + 1;
+    localparam int CHUNK_WIDTH  = 6 * LANES;
+    localparam int CAPTURE_SLOT = 2 % PERIOD;
+    localparam int FIRST_SLOT   = 3 % PERIOD;
+    localparam int RESULT_SLOT  = 4 % PERIOD;
+
+    // ------------------------------------------------------------------------
+    // Input registers
+    // ------------------------------------------------------------------------
+
+    logic        rst_q;
+    logic        slot_phase_q;
+    logic [3:0]  upd_valid_q;
+    logic [31:0] upd_row_q;
+    logic [27:0] upd_link_q;
+    logic [15:0] upd_count_q;
+    logic        cfg_valid_q;
+    logic [2:0]  cfg_addr_q;
+    logic [31:0] cfg_data_q;
+    logic        bist_mode_q;
+    logic        bist_ce_q;
+    logic        bist_we_q;
+    logic [7:0]  bist_addr_q;
+    logic [1:0]  bist_pattern_q;
+    logic        bist_check_q;
+    logic        bist_clear_q;
+
+    always_ff @(posedge clk) begin
+        rst_q          <= rst;
+        slot_phase_q   <= slot_phase;
+        upd_row_q      <= upd_row;
+        upd_link_q     <= upd_link;
+        upd_count_q    <= upd_count;
+        cfg_addr_q     <= cfg_addr;
+        cfg_data_q     <= cfg_data;
+        bist_mode_q    <= bist_mode;
+        bist_ce_q      <= bist_ce;
+        bist_we_q      <= bist_we;
+        bist_addr_q    <= bist_addr;
+        bist_pattern_q <= bist_pattern;
+        bist_check_q   <= bist_check;
+        bist_clear_q   <= bist_clear;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_q) begin
+            upd_valid_q <= '0;
+            cfg_valid_q <= 1'b0;
+        end else begin
+            upd_valid_q <= upd_valid;
+            cfg_valid_q <= cfg_valid;
+        end
+    end
+
+    // BIST holds the pipeline and the queue as a reset does.
+    logic clear;
+
+    assign clear = rst_q | bist_mode_q;
+
+    // ------------------------------------------------------------------------
+    // Configuration
+    // ------------------------------------------------------------------------
+
+    logic [3:0]   stage_limit;
+    logic [3:0]   age_shift;
+    logic [3:0]   share_less_one;
+    logic         gate_force;
+    logic [127:0] link_up;
+
+    always_ff @(posedge clk) begin
+        if (rst_q) begin
+            stage_limit    <= 4'd14;
+            age_shift      <= 4'd15;
+            share_less_one <= 4'd7;
+            gate_force     <= 1'b0;
+            link_up        <= '1;
+        end else if (cfg_valid_q) begin
+            case (cfg_addr_q)
+                3'd0: begin
+                    stage_limit    <= cfg_data_q[3:0];
+                    age_shift      <= cfg_data_q[7:4];
+                    share_less_one <= cfg_data_q[11:8] - 4'd1;
+                    gate_force     <= cfg_data_q[16];
+                end
+                3'd1:    link_up[31:0]   <= cfg_data_q;
+                3'd2:    link_up[63:32]  <= cfg_data_q;
+                3'd3:    link_up[95:64]  <= cfg_data_q;
+                3'd4:    link_up[127:96] <= cfg_data_q;
+                default: ;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot counter
+    // ------------------------------------------------------------------------
+
+    // One-hot, from the end of reset. An odd tile starts each slot one cycle
+    // later, so two tiles of a pair never finish a pass in the same cycle.
+    logic [PERIOD-1:0] slot;
+
+    always_ff @(posedge clk) begin
+        if (rst_q) begin
+            slot <= slot_phase_q ? PERIOD'(1 << (PERIOD - 1)) : PERIOD'(1);
+        end else begin
+            slot <= {slot[PERIOD-2:0], slot[PERIOD-1]};
+        end
+    end
+
+    logic select_cycle;
+    logic read_cycle;
+    logic capture;
+    logic merge_cycle;
+    logic first_chunk;
+    logic last_chunk;
+
+    assign select_cycle = slot[0];
+    assign read_cycle   = slot[1];
+    assign capture      = slot[CAPTURE_SLOT];
+    assign merge_cycle  = ~slot[CAPTURE_SLOT];
+    assign first_chunk  = slot[FIRST_SLOT];
+    assign last_chunk   = slot[1];
+
+    logic [CHUNKS-1:0] chunk;
+
+    for (genvar k = 0; k < CHUNKS; k++) begin : g_chunk
+        assign chunk[k] = slot[(3 + k) % PERIOD];
+    end
+
+    // ------------------------------------------------------------------------
+    // Row choice and update queue
+    // ------------------------------------------------------------------------
+
+    logic       select_valid;
+    logic [7:0] select_row;
+    logic       select_init;
+    logic       select_sweep;
+    logic [3:0] select_zeros;
+    logic       credit_grant;
+    logic       eligible;
+    logic [7:0] oldest_row;
+
+    tile_row_select u_select (
+        .clk            (clk),
+        .clear          (clear),
+        .select_cycle   (select_cycle),
+        .share_less_one (share_less_one),
+        .eligible       (eligible),
+        .oldest_row     (oldest_row),
+        .select_valid   (select_valid),
+        .select_row     (select_row),
+        .select_init    (select_init),
+        .select_sweep   (select_sweep),
+        .select_zeros   (select_zeros),
+        .credit_grant   (credit_grant)
+    );
+
+    logic [ENTRIES-1:0]   match;
+    logic [ENTRIES*7-1:0] entry_link;
+    logic [ENTRIES*4-1:0] entry_count;
+
+    tile_update_queue #(
+        .ENTRIES (ENTRIES)
+    ) u_queue (
+        .clk           (clk),
+        .clear         (clear),
+        .lane_valid    (upd_valid_q),
+        .lane_row      (upd_row_q),
+        .lane_link     (upd_link_q),
+        .lane_count    (upd_count_q),
+        .select_valid  (select_valid),
+        .select_update (~select_init),
+        .select_row    (select_row),
+        .eligible      (eligible),
+        .oldest_row    (oldest_row),
+        .match_load    (capture),
+        .match_free    (last_chunk),
+        .match         (match),
+        .entry_link    (entry_link),
+        .entry_count   (entry_count),
+        .credit_grant  (credit_grant),
+        .credit        (upd_credit)
+    );
+
+    // ------------------------------------------------------------------------
+    // Pass registers
+    // ------------------------------------------------------------------------
+
+    logic       read_valid;
+    logic [7:0] read_row;
+    logic       read_init;
+    logic       read_sweep;
+    logic [3:0] read_zeros;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            read_valid <= 1'b0;
+        end else if (capture) begin
+            read_valid <= select_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (capture) begin
+            read_row   <= select_row;
+            read_init  <= select_init;
+            read_sweep <= select_sweep;
+            read_zeros <= select_zeros;
+        end
+    end
+
+    logic       write_valid;
+    logic [7:0] write_row;
+    logic       write_init;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            write_valid <= 1'b0;
+        end else if (first_chunk) begin
+            write_valid <= read_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (first_chunk) begin
+            write_row  <= read_row;
+            write_init <= read_init;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // SRAMs
+    // ------------------------------------------------------------------------
+
+    // Reads fall in slot 1 and writes in the capture slot, so the single
+    // port never sees both.
+    logic       sram_ce;
+    logic       sram_we;
+    logic [7:0] sram_addr;
+
+    assign sram_ce   = (read_cycle & select_valid & ~select_init) | (capture & write_valid);
+    assign sram_we   = capture;
+    assign sram_addr = capture ? write_row : select_row;
+
+    logic [767:0] write_data;
+    logic [767:0] read_data;
+
+    row_sram u_sram_0 (
+        .clk          (clk),
+        .rst          (rst_q),
+        .ce           (sram_ce),
+        .we           (sram_we),
+        .addr         (sram_addr),
+        .write_data   (write_data[127:0]),
+        .read_data    (read_data[127:0]),
+        .bist_mode    (bist_mode_q),
+        .bist_ce      (bist_ce_q),
+        .bist_we      (bist_we_q),
+        .bist_addr    (bist_addr_q),
+        .bist_pattern (bist_pattern_q),
+        .bist_check   (bist_check_q),
+        .bist_clear   (bist_clear_q),
+        .bist_fail    (bist_fail[0])
+    );
+
+    row_sram u_sram_1 (
+        .clk          (clk),
+        .rst          (rst_q),
+        .ce           (sram_ce),
+        .we           (sram_we),
+        .addr         (sram_addr),
+        .write_data   (write_data[255:128]),
+        .read_data    (read_data[255:128]),
+        .bist_mode    (bist_mode_q),
+        .bist_ce      (bist_ce_q),
+        .bist_we      (bist_we_q),
+        .bist_addr    (bist_addr_q),
+        .bist_pattern (bist_pattern_q),
+        .bist_check   (bist_check_q),
+        .bist_clear   (bist_clear_q),
+        .bist_fail    (bist_fail[1])
+    );
+
+    row_sram u_sram_2 (
+        .clk          (clk),
+        .rst          (rst_q),
+        .ce           (sram_ce),
+        .we           (sram_we),
+        .addr         (sram_addr),
+        .write_data   (write_data[383:256]),
+        .read_data    (read_data[383:256]),
+        .bist_mode    (bist_mode_q),
+        .bist_ce      (bist_ce_q),
+        .bist_we      (bist_we_q),
+        .bist_addr    (bist_addr_q),
+        .bist_pattern (bist_pattern_q),
+        .bist_check   (bist_check_q),
+        .bist_clear   (bist_clear_q),
+        .bist_fail    (bist_fail[2])
+    );
+
+    row_sram u_sram_3 (
+        .clk          (clk),
+        .rst          (rst_q),
+        .ce           (sram_ce),
+        .we           (sram_we),
+        .addr         (sram_addr),
+        .write_data   (write_data[511:384]),
+        .read_data    (read_data[511:384]),
+        .bist_mode    (bist_mode_q),
+        .bist_ce      (bist_ce_q),
+        .bist_we      (bist_we_q),
+        .bist_addr    (bist_addr_q),
+        .bist_pattern (bist_pattern_q),
+        .bist_check   (bist_check_q),
+        .bist_clear   (bist_clear_q),
+        .bist_fail    (bist_fail[3])
+    );
+
+    row_sram u_sram_4 (
+        .clk          (clk),
+        .rst          (rst_q),
+        .ce           (sram_ce),
+        .we           (sram_we),
+        .addr         (sram_addr),
+        .write_data   (write_data[639:512]),
+        .read_data    (read_data[639:512]),
+        .bist_mode    (bist_mode_q),
+        .bist_ce      (bist_ce_q),
+        .bist_we      (bist_we_q),
+        .bist_addr    (bist_addr_q),
+        .bist_pattern (bist_pattern_q),
+        .bist_check   (bist_check_q),
+        .bist_clear   (bist_clear_q),
+        .bist_fail    (bist_fail[4])
+    );
+
+    row_sram u_sram_5 (
+        .clk          (clk),
+        .rst          (rst_q),
+        .ce           (sram_ce),
+        .we           (sram_we),
+        .addr         (sram_addr),
+        .write_data   (write_data[767:640]),
+        .read_data    (read_data[767:640]),
+        .bist_mode    (bist_mode_q),
+        .bist_ce      (bist_ce_q),
+        .bist_we      (bist_we_q),
+        .bist_addr    (bist_addr_q),
+        .bist_pattern (bist_pattern_q),
+        .bist_check   (bist_check_q),
+        .bist_clear   (bist_clear_q),
+        .bist_fail    (bist_fail[5])
+    );
+
+    // ------------------------------------------------------------------------
+    // Read register
+    // ------------------------------------------------------------------------
+
+    // Below 128 lanes the register moves down one chunk after each merge
+    // step, so the merge always reads the bottom chunk.
+    logic         read_clk;
+    logic [767:0] read_entries;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (~last_chunk | gate_force),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    if (CHUNKS == 1) begin : g_read_whole
+        always_ff @(posedge read_clk) begin
+            read_entries <= read_data;
+        end
+    end else begin : g_read_chunked
+        always_ff @(posedge read_clk) begin
+            if (capture) begin
+                read_entries <= read_data;
+            end else begin
+                read_entries <= {read_entries[CHUNK_WIDTH-1:0], read_entries[767:CHUNK_WIDTH]};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Merge
+    // ------------------------------------------------------------------------
+
+    // A pass takes stage_limit, age_shift and link_up with its first chunk.
+    logic       ageing_now;
+    logic       pass_ageing;
+    logic [3:0] pass_limit;
+
+    assign ageing_now = read_sweep & (age_shift != 4'hF) & (age_shift <= read_zeros);
+
+    if (CHUNKS == 1) begin : g_config_whole
+        assign pass_ageing = ageing_now;
+        assign pass_limit  = stage_limit;
+    end else begin : g_config_held
+        logic       ageing_held;
+        logic [3:0] limit_held;
+
+        always_ff @(posedge clk) begin
+            if (first_chunk) begin
+                ageing_held <= ageing_now;
+                limit_held  <= stage_limit;
+            end
+        end
+
+        assign pass_ageing = first_chunk ? ageing_now : ageing_held;
+        assign pass_limit  = first_chunk ? stage_limit : limit_held;
+    end
+
+    logic [CHUNK_WIDTH-1:0] merged_entries;
+
+    tile_lane_merge #(
+        .LANES   (LANES),
+        .ENTRIES (ENTRIES)
+    ) u_merge (
+        .read_entries   (read_entries[CHUNK_WIDTH-1:0]),
+        .match          (match),
+        .entry_link     (entry_link),
+        .entry_count    (entry_count),
+        .chunk          (chunk),
+        .initialise     (read_init),
+        .ageing         (pass_ageing),
+        .stage_limit    (pass_limit),
+        .merged_entries (merged_entries)
+    );
+
+    // ------------------------------------------------------------------------
+    // Write-back register and link_up copy
+    // ------------------------------------------------------------------------
+
+    // Merged chunks enter at the top and move down, so that the whole row is
+    // in place for the write. The link_up copy moves down with them, so its
+    // bottom chunk belongs to the chunk at the top of the write-back register.
+    logic         write_clk;
+    logic [127:0] links_copy;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (merge_cycle | gate_force),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    if (CHUNKS == 1) begin : g_write_whole
+        always_ff @(posedge write_clk) begin
+            write_data <= merged_entries;
+            links_copy <= link_up;
+        end
+    end else begin : g_write_chunked
+        always_ff @(posedge write_clk) begin
+            write_data <= {merged_entries, write_data[767:CHUNK_WIDTH]};
+            if (first_chunk) begin
+                links_copy <= link_up;
+            end else begin
+                links_copy <= {links_copy[LANES-1:0], links_copy[127:LANES]};
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Reduce and result
+    // ------------------------------------------------------------------------
+
+    logic [LANES*4-1:0] reduce_counts;
+
+    for (genvar j = 0; j < LANES; j++) begin : g_reduce_count
+        assign reduce_counts[4*j +: 4] = write_data[768 - CHUNK_WIDTH + 6*j +: 4];
+    end
+
+    tile_reduce #(
+        .LANES (LANES)
+    ) u_reduce (
+        .clk         (clk),
+        .clear       (clear),
+        .gate_force  (gate_force),
+        .scan_en     (scan_en),
+        .first_load  (~slot[FIRST_SLOT]),
+        .second_load (~slot[RESULT_SLOT]),
+        .result_load (slot[RESULT_SLOT]),
+        .counts      (reduce_counts),
+        .links_up    (links_copy[LANES-1:0]),
+        .pass_valid  (write_valid & ~write_init),
+        .pass_row    (write_row),
+        .res_valid   (res_valid),
+        .res_row     (res_row),
+        .res_min     (res_min),
+        .res_mask    (res_mask)
+    );
+
+    // ------------------------------------------------------------------------
+    // Scan
+    // ------------------------------------------------------------------------
+
+    // Chains are stitched after placement.
+    assign scan_out = 2'b00;
+
+endmodule

@@ -1,0 +1,105 @@
+// ============================================================================
+// tile_lane_merge.sv   Merge, ageing and stage limit of one chunk
+// ============================================================================
+
+module tile_lane_merge #(
+    parameter int LANES   = 128,
+    parameter int ENTRIES = 24
+) (
+    input  logic [LANES*6-1:0]    read_entries,
+    input  logic [ENTRIES-1:0]    match,
+    input  logic [ENTRIES*7-1:0]  entry_link,
+    input  logic [ENTRIES*4-1:0]  entry_count,
+    input  logic [128/LANES-1:0]  chunk,
+    input  logic                  initialise,
+    input  logic                  ageing,
+    input  logic [3:0]            stage_limit,
+    output logic [LANES*6-1:0]    merged_entries
+);
+
+    localparam int CHUNKS    = 128 / LANES;
+    localparam int LANE_BITS = (LANES == 128) ? 7 : (LANES == 64) ? 6 : 5;
+
+    // ------------------------------------------------------------------------
+    // Queued updates onto the lanes
+    // ------------------------------------------------------------------------
+
+    logic [ENTRIES-1:0]            in_chunk;
+    logic [ENTRIES-1:0][LANES-1:0] decode;
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+        logic [LANE_BITS-1:0] lane;
+
+        assign lane = entry_link[7*e +: LANE_BITS];
+
+        if (CHUNKS == 1) begin : g_whole
+            assign in_chunk[e] = match[e];
+        end else begin : g_part
+            assign in_chunk[e] = match[e] & chunk[entry_link[7*e + LANE_BITS +: 7 - LANE_BITS]];
+        end
+
+        // Select by in_chunk, so that an unclaimed entry, whose link may be
+        // unknown after reset, gives zeros in simulation as well.
+        assign decode[e] = in_chunk[e] ? (LANES'(1) << lane) : '0;
+    end
+
+    logic [LANES-1:0]      hit;
+    logic [LANES-1:0][3:0] update;
+
+    always_comb begin
+        for (int j = 0; j < LANES; j++) begin
+            hit[j]    = 1'b0;
+            update[j] = 4'd0;
+            for (int e = 0; e < ENTRIES; e++) begin
+                hit[j]    = hit[j] | decode[e][j];
+                update[j] = update[j] | ({4{decode[e][j]}} & entry_count[4*e +: 4]);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Lanes
+    // ------------------------------------------------------------------------
+
+    for (genvar j = 0; j < LANES; j++) begin : g_lane
+        logic [3:0] count;
+        logic [1:0] age;
+        logic       stale;
+        logic       expire;
+        logic [3:0] count_merged;
+        logic [3:0] count_out;
+        logic [1:0] age_out;
+
+        assign count = read_entries[6*j +: 4];
+        assign age   = read_entries[6*j + 4 +: 2];
+
+        // age step of an ageing sweep
+        assign stale  = ageing & ~hit[j] & ~&count;
+        assign expire = stale & age[1];
+
+        assign count_merged = hit[j] ? update[j] : count;
+
+        always_comb begin
+            if (initialise | expire | (count_merged > stage_limit)) begin
+                count_out = 4'hF;
+            end else begin
+                count_out = count_merged;
+            end
+        end
+
+        always_comb begin
+            if (initialise) begin
+                age_out = 2'b11;
+            end else if (hit[j]) begin
+                age_out = 2'b00;
+            end else if (stale) begin
+                age_out = {age[1] | age[0], ~age[0] | age[1]};
+            end else begin
+                age_out = age;
+            end
+        end
+
+        assign merged_entries[6*j +: 6] = {age_out, count_out};
+    end
+
+endmodule
