@@ -63,17 +63,25 @@ set_output_delay {*}$ring_reference -max [expr {0.5 * $ring_period}] $ring_outpu
 set_output_delay {*}$ring_reference -min 0                            $ring_outputs
 
 # Scan ports, south edge. Chains 0 to 15 shift on clk and chain 16 on
-# ring_clk, and half of the chain's clock period is left to the tester.
-set_input_delay  {*}$core_reference -max [expr {0.5 * $core_period}] $core_scan_in
-set_input_delay  {*}$core_reference -min 0                            $core_scan_in
-set_input_delay  {*}$ring_reference -max [expr {0.5 * $ring_period}] $ring_scan_in
-set_input_delay  {*}$ring_reference -min 0                            $ring_scan_in
-set_output_delay {*}$core_reference -max [expr {0.5 * $core_period}] $core_scan_out
-set_output_delay {*}$core_reference -min 0                            $core_scan_out
-set_output_delay {*}$ring_reference -max [expr {0.5 * $ring_period}] $ring_scan_out
-set_output_delay {*}$ring_reference -min 0                            $ring_scan_out
-set_input_delay  {*}$core_reference -max [expr {0.5 * $core_period}] [get_ports scan_en]
-set_input_delay  {*}$core_reference -min 0                            [get_ports scan_en]
+# ring_clk. The ports only shift at 100 MHz, but the flow times them at the
+# functional period, so they get a fixed budget that the shift period
+# covers many times over.
+set scan_budget 100
+set_input_delay  {*}$core_reference -max $scan_budget $core_scan_in
+set_input_delay  {*}$core_reference -min 0            $core_scan_in
+set_input_delay  {*}$ring_reference -max $scan_budget $ring_scan_in
+set_input_delay  {*}$ring_reference -min 0            $ring_scan_in
+set_output_delay {*}$core_reference -max $scan_budget $core_scan_out
+set_output_delay {*}$core_reference -min 0            $core_scan_out
+set_output_delay {*}$ring_reference -max $scan_budget $ring_scan_out
+set_output_delay {*}$ring_reference -min 0            $ring_scan_out
+
+# scan_en is held by case analysis in every mode and left free only in the
+# flow, where its paths get hold repair. The tester settles it a whole
+# shift period before the next shift edge, so it has no setup budget to
+# share with the tiles.
+set_input_delay  {*}$core_reference -max 0 [get_ports scan_en]
+set_input_delay  {*}$core_reference -min 0 [get_ports scan_en]
 
 # ==========================================================================
 # Resets
