@@ -137,8 +137,8 @@ the fix or the reason for none, and the test or run that covers it.
      - serious
      - A frame is exactly three words with valid high throughout and at least
        one idle cycle after it. A header is accepted only after a cycle with
-       valid low, which is sampled during reset too, and a short frame is
-       ignored.
+       valid low, after a ring reset the node takes no word until it has seen
+       valid low, and a short frame is ignored.
      - ``+test=ring_reset``, with the reset ending in mid-frame (planned)
    * - S3
      - One sentence of the statement of work places the 48 SRAMs in the top

@@ -60,7 +60,8 @@ Reset              Minimum low      Resets
 
 Either reset can be applied alone, at any time, and the other domain keeps
 running. Note that after a core reset the block takes no updates until every
-tile has initialised its table, which takes about 520 cycles of ``clk``.
+tile has initialised its table, about 530 cycles of ``clk`` after ``rst_n``
+rises.
 
 
 3. Modes and test pins

@@ -72,8 +72,9 @@ row in each slot. The steps are built as follows.
 
 Merge
    Every queue entry that matches the row sets its link's count and clears the
-   age. Where several entries match one link, the newest wins, so the merge is
-   a priority select per link over the 24 queue entries in order of arrival.
+   age. The queue holds at most one unclaimed update for each link of a row
+   (section 2.5), so the merge decodes each matched entry onto its lane and
+   ORs the results, with no priority between entries.
 
 Ageing
    On an ageing sweep pass, every entry that no queue entry matched and whose
@@ -137,42 +138,56 @@ cycle by cycle, with edges counted from the selection.
 =====  ========  ==============================================================
 Edge   Stage     Work at the edge
 =====  ========  ==============================================================
-E0     select    the row address register loads the selected row
-E1     read      the six SRAMs latch the address and read
+E0     select    the select register and the SRAMs' input registers load the chosen row
+E1     read      the six SRAMs read the row
 E2     capture   the read register (768 flops beside the macros) and the 24-bit match vector load
-E3     merge     the write-back register loads the merged, aged and limited row, and the reduce's ``link_up`` copy loads
+E3     merge     the write-back register loads the merged, aged and limited row, the reduce's ``link_up`` copy loads and the matched queue entries are freed
 E4     write     the SRAMs write the row, and the reduce step for count bits 3 and 2 loads
 E5     reduce    the reduce step for bits 1 and 0 loads, and the candidates are the mask
 E6     result    the result register in the tile's interface band loads
 =====  ========  ==============================================================
 
 Reads fall on E1 of each slot and writes on E4, which is E0 of the slot after
-the next, so reads and writes fall on edges of opposite parity. The SRAM data
-is out about 240 ps after E1 (estimate, from the 218 ps of the typical view
-and a 10% derate). Each stage register loads on one cycle in two and sits
-behind a clock gate.
+the next, so reads and writes fall on edges of opposite parity. The SRAMs'
+input registers load one edge ahead of each access, the read address at E0
+and the write address at E3, so every SRAM input but the write data comes
+straight from a register. The SRAM data is out about 240 ps after E1
+(estimate, from the 218 ps of the typical view and a 10% derate). Each stage
+register sits behind a clock gate and loads once in a slot.
 
 2.4 Pipeline at 64 and 32 lanes
 -------------------------------
 
-At fewer lanes the read and write-back registers still hold the whole row, and
-the merge and reduce logic work through the row one chunk of L links a cycle.
-The schedule of one pass at K chunks is given below. E0 to E2 are as at 128
-lanes.
+At fewer lanes the read and write-back registers still hold the whole row. The
+merge takes one chunk of L links a cycle from the bottom of the read register,
+which moves down a chunk after each step, and loads it into the top of the
+write-back register, which moves down in the same way. The reduce takes each
+chunk from the top of the write-back register a cycle after it enters, in the
+same two bit-serial steps as at 128 lanes. The result register then takes the
+smallest of the K chunk minima, and the masks of the chunks that hold it. The
+edges of one pass at each value of ``LANES`` are given below.
 
-==========================  ==============================================
-Edge                        Work at the edge
-==========================  ==============================================
-E3 to E(2+K)                chunk i of the write-back register loads at E(3+i)
-E(3+K)                      the SRAMs write the row
-E(3+K) onward               the reduce takes the row chunk by chunk
-E(2+K) + reduce depth + 1   the result register loads
-==========================  ==============================================
+===================================  ========  ========  ========
+Work                                 L = 128   L = 64    L = 32
+===================================  ========  ========  ========
+select                               E0        E0        E0
+SRAM read                            E1        E1        E1
+read register and match vector       E2        E2        E2
+write-back chunks                    E3        E3, E4    E3 to E6
+queue entries freed                  E3        E4        E6
+SRAM write                           E4        E5        E7
+reduce step for bits 3 and 2         E4        E4, E5    E4 to E7
+reduce step for bits 1 and 0         E5        E5, E6    E5 to E8
+result register                      E6        E7        E9
+===================================  ========  ========  ========
 
-The write at E(3+K) lies K+2 edges after the read at E1, and K+2 is 1 modulo
-P = K+1. The read and write of every slot therefore fall on different edges
-modulo P, and read-to-write stays at K+2 cycles, within the limit of 10 at
-every accepted L.
+The write at E(K+3) lies K+2 edges after the read at E1, and K+2 is 1 modulo
+P = K+1. Counted from the select edges, reads fall on edges 1 modulo P and
+writes on edges 2 modulo P, which differ for every P of 2 or more, so the
+single port never sees both. Read-to-write is K+2 cycles, within the limit of
+10 at every accepted L. The pass takes its configuration with the first chunk
+at E3 and holds it for the later chunks.
+
 
 2.5 Update queue and forwarding
 -------------------------------
@@ -180,43 +195,58 @@ every accepted L.
 Each tile has a 24-entry update queue. An entry holds a row, a link, a count
 and its order of arrival. The queue takes up to four updates a cycle from the
 tile's input register, and of two updates taken together the higher lane is
-the newer.
+the newer. The queue holds at most one unclaimed update for each link of a row,
+as follows:
 
-A row is in flight from its selection at E0 until its write. The in-flight
-table holds these rows, at most two at any ``LANES``, and blocks them from
-selection. No pass therefore reads a row before the previous pass over it has
-written it.
+* Two lanes of one cycle that update the same link of the same row are folded
+  into the lower lane, which takes the higher lane's count.
+* An update for a link whose queued entry no pass has yet claimed overwrites
+  that entry's count.
+* An update for a link whose entry a pass has claimed takes a new entry.
 
-The match vector for a pass is taken from the queue as it stands after E1. An
-update that is in the queue by then joins the pass that read its row, which is
-the forwarding of updates into rows in flight. A later update for the row stays
-queued, and the row is selected again after its write. Every unmatched update
-for a row is newer than every matched one, so each result reflects a prefix of
-the updates to its row in order of acceptance.
+A row is in flight while it is in the select register, and its queued updates
+are then neither chosen for another pass nor claimed by one. That is enough,
+because the first selection that can take the row again is at E(2P), and its
+read at E(2P+1) follows the write at E(K+3). No pass therefore reads a row
+before the previous pass over it has written it.
 
-The matched entries are freed when the write-back register loads. One pass can
-free all 24 entries, so the tile adds the freed count to a credit counter and
-returns at most four credits a cycle on ``upd_credit``.
+The match vector loads at E2 with every queued entry for the row, that is every
+update in the queue after E1. This is the forwarding of updates into rows in
+flight. An update that reaches the queue later stays queued, and the row is
+selected again after its write. An update that reaches the queue at E2 for a
+link of the row being captured must take a new entry and not overwrite the
+queued one, so that the pass sees no update that arrived after E1. Every
+unmatched update for a row is then newer than every matched one, and each
+result reflects a prefix of the updates to its row in order of acceptance.
+
+The matched entries are freed when the last chunk of the write-back register
+loads. One pass can free all 24 entries, so the tile adds the freed count to a
+credit counter and returns at most four credits a cycle on ``upd_credit``. An
+update that takes no entry of its own, because it was folded or overwrote an
+entry, returns its credit at once through the same counter.
+
 
 2.6 Row selection, sweep and ageing
 -----------------------------------
 
 A tile selects rows by the order of preference in the Saluzzo-RE interface,
 section 3.3. It keeps a sweep pointer (rows 0 to 255), a count of the update
-passes since the last sweep pass, and a count of completed sweeps.
+passes since the last sweep pass, and a 14-bit count of sweeps. Every slot
+selects a row, because the sweep row is never the row in flight. The pointer
+leaves a row when a pass takes it, and an update pass never takes the sweep
+row without being its sweep pass.
 
 When updates are queued, at least one pass in every N is a sweep pass, with N
 from ``CONTROL.sweep_share`` (reset value 8). An update pass that takes the
 current sweep row is that row's sweep pass. It ages on an ageing sweep and
-advances the pointer, so a sweep slot is never lost to a row in flight. A
-forced sweep pass never finds its row in flight either. The pointer reaches a
-row that an update pass took only through a sweep pass, and the N-1 update
-passes that must follow before the next forced sweep outlast the row's write.
+advances the pointer, so a sweep slot is never lost to a row in flight.
 
 Sweep s, counted from 1 after each table initialisation, is an ageing sweep
 when ``age_shift`` is below 15 and the low ``age_shift`` bits of s are zero.
-Ageing is needed far less often than once every full sweep, because the link
-receivers refresh an entry much more slowly than once every 512 cycles.
+The select register carries the number of trailing zeros of s with the row,
+and the merge compares it with ``age_shift``. Ageing is needed far less often
+than once every full sweep, because the link receivers refresh an entry much
+more slowly than once every 512 cycles.
 
 With distinct destinations on every lane, each update needs a pass of its own.
 The eight tiles give four passes a cycle at 128 lanes, of which one in N is a
@@ -228,10 +258,11 @@ four a cycle.
 ------------------------
 
 The SRAM contents are undefined at power-up and after BIST. After ``rst``
-falls, and after ``bist_mode`` falls, the tile writes all ones to every row,
-row 0 to 255, one row on the write edge of each slot. This takes 256 P cycles
-and sends no results. The tile then returns its 24 free entries as credits, at
-most four a cycle, and its first results are those of sweep 1.
+falls, and after ``bist_mode`` falls, the tile passes rows 0 to 255 through the
+pipeline without reading them and writes all ones to each. This takes 256 P
+cycles and sends no results. When it selects row 255, the tile adds its 24
+free entries to the credit counter, and its first results are those of sweep
+1.
 
 While ``bist_mode`` is high the pipeline is idle, the queue is emptied and the
 credit counter is cleared.
@@ -247,24 +278,30 @@ Each reset pin passes a two-flop synchronizer in its own clock domain, and the
 domain's registers take the result synchronously. The synchronizers are
 bypassed by ``test_mode``, so that scan test controls the resets from the pins.
 
-The core reset reaches the tiles through a registered tree with the same
-number of stages to each tile, so all tiles leave reset in the same cycle. The
-result merging of section 3.4 depends on this. The tile's ``rst`` is held for
-at least 30 cycles, which a core reset of the minimum length in section 3.6
-gives.
+The core reset reaches the tiles and the top's core logic through a tree of
+three register levels (root, pair and leaf), with the same latency to every
+tile, so all tiles leave reset in the same cycle. The result merging of section
+3.4 depends on this. The tile registers ``rst`` once more at its pin. A core
+reset of the minimum length in section 3.6 holds the tile's ``rst`` for at
+least 33 cycles.
 
-No port accepts a transfer while the logic behind it is in reset. The register
-of ``upd_ready`` and the result valid bits are held low in a core reset, and
-the ring node neither acts on nor forwards words in a ring reset.
+No port accepts a transfer while the logic behind it is in reset. The
+registers of ``upd_ready`` and the result valid bits take the core reset
+straight from the synchronizer, ahead of the tree, so the ports close before
+the logic behind them enters reset and open only after it has left. Updates
+taken in the last cycles before the ports close are discarded with the queues.
+The ring node neither acts on nor forwards words in a ring reset.
 
 3.2 Update distribution
 -----------------------
 
 The update bus is registered at the west edge. One shared copy of the four
-lanes is pipelined east along the strip, with a register stage at least every
-320 um of wire (section 6). Each tile takes the lanes whose destination bits
-10 to 8 select it, at its own tap, into the tile's input register. Lanes for
-other tiles reach the tile with their valid bit low.
+lanes is pipelined east along the strip in four stages, and stage k feeds
+tiles 2k and 2k+1, which keeps every hop well within the 320 um of wire
+allowed in a cycle (section 6). Each tile takes the lanes whose destination
+bits 10 to 8 select it into its own input register. Lanes for other tiles
+reach the tile with their valid bit low. The credits come back through one
+register, and through two from tiles 4 to 7.
 
 The top keeps a count of free entries for each tile. The count rises with the
 tile's ``upd_credit``, falls by every update accepted for the tile, and is
@@ -286,19 +323,21 @@ The following example shows the rule for tile 3 with eight free entries and no
 updates pending before edge n, with ready high and every lane carrying an
 update for tile 3 in every cycle.
 
-=====  ============  ==============  =========================  ==========================
-Edge   Ready before  Taken at edge   Ready loaded, with rule    Ready loaded, without reserve
-=====  ============  ==============  =========================  ==========================
-n      high          4               8 - 0 - 4 = 4, high        8 - 0 = 8, high
-n+1    high          4               8 - 4 - 4 = 0, low         8 - 4 = 4, high
-n+2    low           0               8 - 8 - 0 = 0, low         (12 taken) low
-=====  ============  ==============  =========================  ==========================
+=====  ==========  =====================  =============  =======================
+Edge   Taken       Ready loaded           Taken without  Ready loaded without
+                                          the reserve    the reserve
+=====  ==========  =====================  =============  =======================
+n      4           8 - 0 - 4 = 4, high    4              8 - 0 = 8, high
+n+1    4           8 - 4 - 4 = 0, low     4              8 - 4 = 4, high
+n+2    0           8 - 8 - 0 = 0, low     4              8 - 8 = 0, low
+=====  ==========  =====================  =============  =======================
 
-With the rule, eight updates are taken for eight free entries. Without the
-reserve of four, ready stays high through edge n+1, a third batch is taken at
-n+2, and four updates are lost. With four free entries the rule keeps ready low
-from edge n on and only the first batch is taken. No update is lost or counted
-twice, whatever the destinations.
+Each ready is worked out from the free entries, less the updates accepted
+before the edge, less the reserve. With the rule, eight updates are taken for
+eight free entries. Without the reserve, ready stays high through edge n+1, a
+third batch is taken at n+2, and four updates are lost. With four free
+entries the rule keeps ready low from edge n on and only the first batch is
+taken. No update is lost or counted twice, whatever the destinations.
 
 3.4 Result merging
 ------------------
@@ -307,7 +346,8 @@ Result lane k carries the results of tiles 2k and 2k+1. The two never finish
 in the same cycle (section 2.2), so lane k takes whichever of the pair is
 valid, without arbitration or a buffer. The destination is the tile index
 followed by the row. Results are pipelined east along the strip to output
-registers at the east end.
+registers at the east end. Lanes 0 and 1, which are merged more than 400 um
+from the east edge, take one register more on the way.
 
 3.5 Register ring
 -----------------
@@ -317,16 +357,18 @@ the ring domain. Frames, the forwarding delay and the register map are given
 in the Saluzzo-RE interface, section 4.
 
 The node forwards every word through a three-stage pipeline. It recognises a
-header only in a cycle that follows one with ``ring_in_valid`` low, and it
-samples ``ring_in_valid`` during a ring reset too. A reset that ends in the
-middle of a frame therefore never lets a data word be taken for a header. A
-frame shorter than three words has no effect.
+header only in a cycle that follows one with ``ring_in_valid`` low. After a
+ring reset it takes no word at all until it has seen ``ring_in_valid`` low for
+a cycle, so a reset that ends in the middle of a frame never lets a data word
+be taken for a header. The node serves a frame when its header reaches the
+last stage with both data words behind it and no fourth word at the pins, so a
+frame shorter or longer than three words has no effect.
 
 3.6 Clock-domain crossings
 --------------------------
 
 The configuration (``CONTROL``, ``LINK_UP0`` to ``LINK_UP3`` and the start
-toggle of memory BIST) crosses from the ring to the core as held data with a
+request of memory BIST) crosses from the ring to the core as held data with a
 four-phase request and acknowledge. Status (``STATUS`` fields 1 to 4, the 48
 fail bits and ``UPDATE_COUNT``) crosses from the core to the ring the same way.
 Each request and acknowledge passes a two-flop synchronizer. The behaviour at
@@ -340,23 +382,26 @@ configuration has arrived, and uses the reset values of the registers until
 then. After a ring reset, the ring sends its reset values as a new
 configuration. When a configuration transfer arrives, the core writes its five
 words to every tile on ``cfg_valid``, ``cfg_addr`` and ``cfg_data``, in
-consecutive cycles.
+consecutive cycles. Note that a pass can therefore see the words of one
+transfer partly applied. Each word is whole.
 
-The start toggle starts memory BIST when it differs from the value that the
-core last received. The first transfer after either reset only sets the core's
-copy, so a reset never starts BIST.
+A write of 1 to ``BIST_CONTROL`` sets a start request in the ring domain. The
+request rides in the next configuration snapshot and is cleared when that
+snapshot loads, and the core starts memory BIST when it captures a transfer
+that carries it. A ring reset clears the request.
 
 A reset of one domain alone has the effects given in the Saluzzo-RE interface,
 section 1.2. Both resets must be low for at least 25 ns with both clocks
 running. A domain enters reset and leaves it through the same synchronizer, so
 its logic is held in reset for the pin's length less at most one of its own
 periods. The table below gives the worst case for each event that a reset must
-cover, counted from the first edge at which the domain is in reset.
+cover. The first row is counted from the pin, and the rest from the first edge
+at which the domain's handshake registers are in reset.
 
 =====================================================  ===============  ===============
 Event                                                  Core reset       Ring reset
 =====================================================  ===============  ===============
-reset synchronizer, pin to registers (3 own periods)   2.2 ns           15 ns
+pin to the handshake registers (6 and 3 own periods)   4.4 ns           15 ns
 other side answers the low signal (3 of its periods)   15 ns            2.2 ns
 own synchronizers show the other side low (2 periods)  1.5 ns           10 ns
 time to rest, inside the reset                         16.5 ns          12.2 ns
@@ -582,13 +627,14 @@ wire per cycle in the strip    about 320 um        about 0.7 ps/um for repeated 
 strip tracks                   at most 60% used    about 720 wires cross west of tile 7, on about 1,290 usable tracks of M4 and M6 in 45 um (estimate)
 result pins                    about 32 um         576 pins on alternate tracks of M4 and M6 at the east edge
 port registers                 37 ps               5% of the period, from the level's mean clock arrival
+tile ports                     370 ps each side    half the period, because both levels register every tile port at its pin
 SLVT cells                     at most 28%         of the cells at each level, LVT elsewhere
 cells per tile                 about 33,000        at 128 lanes (estimate), ceiling 66,000
 flops per tile                 about 2,600         two 768-bit row registers, the reduce, the result and the queue (estimate)
 cells of the top's logic       about 32,000        (estimate), ceiling 64,000
 sweep                          512 cycles          256 rows of P = 2 cycles at 128 lanes
 sustained update rate          4(N-1)/N a cycle    four passes a cycle, one in N a sweep, for distinct destinations
-update to result               about 115 cycles    at most 24 queued rows, 48 passes at N = 2, two in-flight slots, pipeline and strip
+update to result               about 115 cycles    at most 24 queued rows, 48 passes at N = 2, one slot in flight, pipeline and strip
 =============================  ==================  ====================================================
 
 The 720 wires that cross the strip west of tile 7 are three result lanes of
