@@ -25,6 +25,14 @@ set targets {
         top_layer    M6
         scan_chains  2
     }
+    reach_engine {
+        utilization  {0.65 0.85}
+        pin_edges    {left right bottom}
+        top_layer    M7
+        scan_chains  17
+        aspect       {1.99 2.01}
+        channel_most 12.0
+    }
 }
 
 set failures 0
