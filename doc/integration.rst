@@ -125,7 +125,8 @@ it carry nothing but its own power.
 6. Hand-off views
 =================
 
-The Makefile builds the following views from a clean checkout.
+The Makefile builds the following views from a clean checkout with
+``make handoff``.
 
 ===============  ============================================================
 View             Contents
