@@ -15,21 +15,24 @@ read_constraints
 # ==========================================================================
 # Outline
 # ==========================================================================
-# The tiles stand in one row above the strip, with the widest channel that
-# the limit allows. The die is then the smallest 2:1 rectangle that holds
-# the row and a strip of the least height, and whatever the row leaves of
-# its width goes to the east and west margins.
+# The height is the tile's, a strip of the least height below it and a
+# margin above. The die is the 2:1 rectangle of that height, and the width
+# that the tile row leaves goes to the channels, up to their limit, and
+# then to the east and west margins. Where the channels would come out
+# narrower than their least width, the die grows.
 set block       [ord::get_db_block]
 set tile_cell   [[ord::get_db] findMaster $tile_master]
 set tile_width  [ord::dbu_to_microns [$tile_cell getWidth]]
 set tile_height [ord::dbu_to_microns [$tile_cell getHeight]]
 
-set channel    [expr {floor($channel_limit / $place_grid) * $place_grid}]
-set row_width  [expr {$tile_count * $tile_width + ($tile_count - 1) * $channel}]
-set die_height [expr {max($strip_least + $tile_height + $north_least, \
-                          ($row_width + 2 * $side_least) / 2.0)}]
+set gaps       [expr {$tile_count - 1}]
+set least_row  [expr {$tile_count * $tile_width + $gaps * $channel_least + 2 * $side_least}]
+set die_height [expr {max($strip_least + $tile_height + $north_least, $least_row / 2.0)}]
 set die_height [expr {ceil($die_height / $height_grid) * $height_grid}]
 set die_width  [expr {2 * $die_height}]
+set spare      [expr {$die_width - $tile_count * $tile_width - 2 * $side_least}]
+set channel    [expr {floor(min($channel_limit, $spare / $gaps) / $place_grid) * $place_grid}]
+set row_width  [expr {$tile_count * $tile_width + $gaps * $channel}]
 set side       [expr {floor(($die_width - $row_width) / 2 / $place_grid) * $place_grid}]
 set strip_top  [expr {floor(($die_height - $north_least - $tile_height) / $height_grid) * $height_grid}]
 puts [format "tile %.3f x %.3f um, channel %.3f um, side margin %.3f um" $tile_width $tile_height $channel $side]

@@ -18,6 +18,7 @@ set tile_libs      [dict create \
 # ==========================================================================
 set tile_count         8
 set channel_limit      12.0
+set channel_least      2.16
 set strip_least        45.0
 set side_least         5.0
 set north_least        4.32
