@@ -1,0 +1,135 @@
+// ==========================================================================
+// memory_bist.sv   March C- controller for every tile SRAM
+// ==========================================================================
+
+module memory_bist (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        test_mbist,
+  input  logic        start,
+  input  logic [47:0] tile_fail,
+
+  output logic        bist_mode,
+  output logic        bist_ce,
+  output logic        bist_we,
+  output logic [7:0]  bist_addr,
+  output logic [1:0]  bist_pattern,
+  output logic        bist_check,
+  output logic        bist_clear,
+
+  output logic        busy,
+  output logic        done,
+  output logic [47:0] fail
+);
+
+  // The last read reaches the tile pins DRAIN_CYCLES before done is set,
+  // which covers the tile's input, SRAM, compare and output stages.
+  localparam int DRAIN_CYCLES = 16;
+
+  logic       running;
+  logic       draining;
+  logic       background;
+  logic [2:0] element;
+  logic       second;
+  logic [3:0] drain_count;
+
+  // --------------------------------------------------------------------
+  // Mode and fail bits
+  // --------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    bist_mode <= test_mbist;
+    fail      <= tile_fail;
+  end
+
+  // --------------------------------------------------------------------
+  // Current operation
+  // --------------------------------------------------------------------
+
+  // Elements: 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0,
+  // 5 up r0. The second background writes the checkerboard in place of 0.
+  logic descending;
+  logic paired;
+  logic paired_pending;
+  logic last_address;
+  logic value;
+
+  assign descending     = (element == 3'd3) | (element == 3'd4);
+  assign paired         = (element != 3'd0) & (element != 3'd5);
+  assign paired_pending = paired & ~second;
+  assign last_address   = descending ? (bist_addr == 8'd0) : (bist_addr == 8'd255);
+  assign value          = second ? (element == 3'd1) | (element == 3'd3) : (element == 3'd2) | (element == 3'd4);
+
+  assign bist_ce      = running & bist_mode;
+  assign bist_we      = (element == 3'd0) | second;
+  assign bist_check   = ~bist_we;
+  assign bist_pattern = {background, value};
+
+  // --------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      running    <= 1'b0;
+      draining   <= 1'b0;
+      done       <= 1'b0;
+      bist_clear <= 1'b0;
+    end else if (!bist_mode) begin
+      running    <= 1'b0;
+      draining   <= 1'b0;
+      bist_clear <= 1'b0;
+    end else if (start) begin
+      running    <= 1'b1;
+      draining   <= 1'b0;
+      done       <= 1'b0;
+      bist_clear <= 1'b1;
+    end else begin
+      bist_clear <= 1'b0;
+      if (running && !paired_pending && last_address && element == 3'd5 && background) begin
+        running  <= 1'b0;
+        draining <= 1'b1;
+      end
+      if (draining && drain_count == 4'(DRAIN_CYCLES - 1)) begin
+        draining <= 1'b0;
+        done     <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      background <= 1'b0;
+      element    <= 3'd0;
+      second     <= 1'b0;
+      bist_addr  <= 8'd0;
+    end else if (running) begin
+      if (paired_pending) begin
+        second <= 1'b1;
+      end else begin
+        second <= 1'b0;
+        if (!last_address) begin
+          bist_addr <= descending ? bist_addr - 8'd1 : bist_addr + 8'd1;
+        end else if (element != 3'd5) begin
+          element   <= element + 3'd1;
+          bist_addr <= (element == 3'd2) | (element == 3'd3) ? 8'd255 : 8'd0;
+        end else begin
+          background <= 1'b1;
+          element    <= 3'd0;
+          bist_addr  <= 8'd0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (draining) begin
+      drain_count <= drain_count + 4'd1;
+    end else begin
+      drain_count <= '0;
+    end
+  end
+
+  assign busy = running | draining;
+
+endmodule
