@@ -46,7 +46,7 @@ PREFIX_reach_engine     := top
 RTL_reach_engine         = $(wildcard rtl/*.sv)
 BLACKBOXES_reach_engine := reach_tile
 EXTRA_LIBS_reach_engine  = $(filter %_ss.lib,$(TILE_VIEWS))
-STAGES_reach_engine     := floorplan scan_swap power global_place scan_stitch place
+STAGES_reach_engine     := floorplan scan_swap power global_place scan_stitch place cts
 
 # ==========================================================================
 # Content check

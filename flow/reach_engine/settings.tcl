@@ -60,6 +60,16 @@ set ring_chain         16
 set setup_margin       0
 
 # ==========================================================================
+# Clock tree
+# ==========================================================================
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew     25
+set port_skew_limit    37
+set hold_margin        5
+
+# ==========================================================================
 # Power grid
 # ==========================================================================
 # Straps on M8 and M9 sit in VDD and VSS pairs under every bump row and
