@@ -1,0 +1,70 @@
+// ==========================================================================
+// fakeram_256x128.sv   SRAM model with stuck-bit fault injection
+// ==========================================================================
+
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // ------------------------------------------------------------------------
+  // Fault injection
+  // ------------------------------------------------------------------------
+
+  // +sram_fault=TEXT sticks one cell of every instance whose path contains
+  // TEXT. The cell is set by +sram_fault_address, +sram_fault_bit and
+  // +sram_fault_value.
+  bit fault_on;
+  int fault_address;
+  int fault_bit;
+  int fault_value;
+
+  function automatic bit path_contains(string path, string part);
+    if (part.len() == 0 || part.len() > path.len())
+      return 0;
+    for (int start = 0; start + part.len() <= path.len(); start++)
+      if (path.substr(start, start + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  initial begin
+    string part;
+    fault_on = 0;
+    fault_address = 37;
+    fault_bit = 77;
+    fault_value = 1;
+    if ($value$plusargs("sram_fault=%s", part) && path_contains($sformatf("%m"), part)) begin
+      fault_on = 1;
+      void'($value$plusargs("sram_fault_address=%d", fault_address));
+      void'($value$plusargs("sram_fault_bit=%d", fault_bit));
+      void'($value$plusargs("sram_fault_value=%d", fault_value));
+      $display("fakeram_256x128: %m: bit %0d of word %0d stuck at %0d",
+               fault_bit, fault_address, fault_value);
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Port
+  // ------------------------------------------------------------------------
+
+  // A write replaces the word, and a read in the same cycle returns the old one.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+      if (fault_on && addr_in == 8'(fault_address))
+        rd_out[fault_bit] <= fault_value[0];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

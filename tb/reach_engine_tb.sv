@@ -1,0 +1,1491 @@
+// ==========================================================================
+// reach_engine_tb.sv   Self-checking testbench of the reachability engine
+// ==========================================================================
+
+module reach_engine_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import reach_model_pkg::*;
+
+  // ------------------------------------------------------------------------
+  // Run options
+  // ------------------------------------------------------------------------
+
+  real    period_ns;
+  real    ring_period_ns;
+  real    ring_phase_ns;
+  int     lanes;
+  int     period;
+  int     seed;
+  string  test;
+  int     expect_bist_fail;
+  real    watchdog_us;
+
+  // Times after which the core must have taken a configuration write
+  real    config_deadline_ns;
+
+  // Outputs are held low from this edge after a reset falls
+  localparam int RESET_EDGES = 2;
+
+  // ------------------------------------------------------------------------
+  // Design under test
+  // ------------------------------------------------------------------------
+
+  logic         clk;
+  logic         rst_n;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic [3:0]   upd_valid;
+  logic [43:0]  upd_dest;
+  logic [27:0]  upd_link;
+  logic [15:0]  upd_count;
+  logic         upd_ready;
+  logic [3:0]   res_valid;
+  logic [43:0]  res_dest;
+  logic [15:0]  res_min;
+  logic [511:0] res_mask;
+  logic         ring_in_valid;
+  logic [15:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic         test_mode;
+  logic         test_mbist;
+  logic         scan_en;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  reach_engine dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .upd_valid      (upd_valid),
+    .upd_dest       (upd_dest),
+    .upd_link       (upd_link),
+    .upd_count      (upd_count),
+    .upd_ready      (upd_ready),
+    .res_valid      (res_valid),
+    .res_dest       (res_dest),
+    .res_min        (res_min),
+    .res_mask       (res_mask),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (test_mode),
+    .test_mbist     (test_mbist),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ------------------------------------------------------------------------
+  // Errors and random numbers
+  // ------------------------------------------------------------------------
+
+  scoreboard   board;
+  int          errors;
+  int unsigned random_state;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 20)
+      $display("%0.3f ns  ERROR  %s", $realtime, message);
+  endfunction
+
+  function automatic int total_errors();
+    return errors + board.errors;
+  endfunction
+
+  task automatic finish_bench();
+    if (total_errors() == 0) begin
+      $display("%0.3f ns  %0d cycles, %0d results judged", $realtime, cycle, board.results);
+      $display("BENCH PASS");
+    end else begin
+      $display("%0.3f ns  %0d errors", $realtime, total_errors());
+      $display("BENCH FAIL");
+      $error("testbench found %0d errors", total_errors());
+    end
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------------
+
+  longint cycle;
+  longint ring_edge;
+
+  initial begin
+    clk = 0;
+    ring_clk = 0;
+    cycle = 0;
+    ring_edge = 0;
+    read_options();
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #(ring_phase_ns);
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  function automatic void read_options();
+    period_ns = 0.74;
+    ring_period_ns = 5.0;
+    lanes = 128;
+    seed = 1;
+    test = "sweep";
+    expect_bist_fail = -1;
+    watchdog_us = 60.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("lanes=%d", lanes));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("expect_bist_fail=%d", expect_bist_fail));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    period = 128 / lanes + 1;
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
+    ring_phase_ns = 0.1 + real'(random_below(4900)) / 1000.0;
+    config_deadline_ns = 30.0 * ring_period_ns + 50.0 * period_ns;
+    board = new();
+    board.period = period;
+  endfunction
+
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.1f us", test, watchdog_us));
+    finish_bench();
+  end
+
+  // ------------------------------------------------------------------------
+  // Core reset and quiet windows
+  // ------------------------------------------------------------------------
+
+  // Outputs are judged only once a reset has acted. From the second edge
+  // after rst_n falls (or test_mbist rises) upd_ready and res_valid must stay
+  // low until the tables have been initialised again.
+  bit     judged;
+  bit     quiet;
+  longint quiet_from;
+  longint release_cycle;
+  longint ready_deadline;
+  bit     ready_expected;
+  longint accepted_total;
+  longint accepted_since_reset;
+  longint last_ready_rise;
+
+  initial begin
+    judged = 0;
+    quiet = 1;
+    quiet_from = 3;
+    release_cycle = 1 << 40;
+    ready_deadline = 1 << 40;
+    ready_expected = 0;
+    accepted_total = 0;
+    accepted_since_reset = 0;
+    last_ready_rise = 0;
+  end
+
+  always @(negedge rst_n) begin
+    quiet = 1;
+    quiet_from = cycle + RESET_EDGES;
+    release_cycle = 1 << 40;
+    ready_deadline = 1 << 40;
+    ready_expected = 0;
+    accepted_since_reset = 0;
+    board.init_table();
+    board.restart_versions($realtime);
+  end
+
+  always @(posedge rst_n) begin
+    if (!test_mbist)
+      open_after_init();
+    board.add_version(ring_config(), $realtime, $realtime + config_deadline_ns);
+  end
+
+  always @(posedge test_mbist) begin
+    quiet = 1;
+    quiet_from = cycle + 16;
+    release_cycle = 1 << 40;
+    ready_deadline = 1 << 40;
+    ready_expected = 0;
+    board.discard_pending();
+  end
+
+  always @(negedge test_mbist)
+    if (rst_n === 1'b1) begin
+      board.init_table();
+      open_after_init();
+    end
+
+  function automatic void open_after_init();
+    release_cycle = cycle + 256 * period;
+    ready_deadline = release_cycle + 64;
+    ready_expected = 1;
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Update bus driver and result monitor
+  // ------------------------------------------------------------------------
+
+  typedef struct {
+    logic [3:0] valid;
+    int         dest  [4];
+    int         link  [4];
+    int         count [4];
+  } batch_t;
+
+  typedef enum {
+    TRAFFIC_IDLE,
+    TRAFFIC_RANDOM,
+    TRAFFIC_ONE_TILE,
+    TRAFFIC_SWEEP_ROW,
+    TRAFFIC_WORKLOAD
+  } traffic_t;
+
+  traffic_t traffic;
+  batch_t   scripted [$];
+  batch_t   on_bus;
+  bit       bus_ready;
+  int       random_load;
+  int       hot_dest  [16];
+  int       hot_link  [8];
+  int       focus_tile;
+  int       focus_rows;
+  longint   workload_index;
+  int       workload_round_cycles;
+
+  initial begin
+    traffic = TRAFFIC_IDLE;
+    on_bus.valid = 0;
+    bus_ready = 0;
+    random_load = 60;
+    focus_tile = 0;
+    focus_rows = 256;
+    workload_index = 0;
+    upd_valid = 0;
+    upd_dest = 0;
+    upd_link = 0;
+    upd_count = 0;
+  end
+
+  function automatic batch_t empty_batch();
+    batch_t batch;
+    batch.valid = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      batch.dest[lane] = 0;
+      batch.link[lane] = 0;
+      batch.count[lane] = 15;
+    end
+    return batch;
+  endfunction
+
+  function automatic int random_count();
+    int pick = random_below(16);
+    return pick == 15 ? 15 : random_below(15);
+  endfunction
+
+  function automatic batch_t next_batch();
+    batch_t batch = empty_batch();
+    int     row;
+    int     round;
+    if (scripted.size() != 0)
+      return scripted.pop_front();
+    case (traffic)
+      TRAFFIC_RANDOM:
+        for (int lane = 0; lane < 4; lane++)
+          if (random_below(100) < random_load) begin
+            batch.valid[lane] = 1;
+            batch.dest[lane] = random_below(2) == 0 ? hot_dest[random_below(16)] : random_below(DESTS);
+            batch.link[lane] = random_below(2) == 0 ? hot_link[random_below(8)] : random_below(LINKS);
+            batch.count[lane] = random_count();
+          end
+      TRAFFIC_ONE_TILE:
+        for (int lane = 0; lane < 4; lane++) begin
+          batch.valid[lane] = 1;
+          batch.dest[lane] = focus_tile * ROWS + random_below(focus_rows);
+          batch.link[lane] = random_below(LINKS);
+          batch.count[lane] = random_count();
+        end
+      TRAFFIC_SWEEP_ROW: begin
+        // Aim at the rows that the tile's sweep is about to take
+        row = (board.sweep_row[focus_tile] + 2 + random_below(4)) % ROWS;
+        for (int lane = 0; lane < 4; lane++)
+          if (random_below(2) == 0) begin
+            batch.valid[lane] = 1;
+            batch.dest[lane] = focus_tile * ROWS + row;
+            batch.link[lane] = random_below(LINKS);
+            batch.count[lane] = random_count();
+          end
+      end
+      TRAFFIC_WORKLOAD: begin
+        // One destination a cycle, four links, walking every tile and row.
+        // Neighbouring rows and successive rounds alternate counts 5 and 10,
+        // so the stored bits flip from pass to pass.
+        row = int'((workload_index / TILES) % ROWS);
+        round = int'(workload_index / DESTS);
+        for (int lane = 0; lane < 4; lane++) begin
+          batch.valid[lane] = 1;
+          batch.dest[lane] = int'(workload_index % TILES) * ROWS + row;
+          batch.link[lane] = lane * 32 + (round / 2) % 32;
+          batch.count[lane] = ((row + round) % 2 == 0) ? 5 : 10;
+        end
+        workload_index++;
+      end
+      default: ;
+    endcase
+    return batch;
+  endfunction
+
+  function automatic void drive_batch(batch_t batch);
+    upd_valid = batch.valid;
+    for (int lane = 0; lane < 4; lane++) begin
+      upd_dest[11 * lane +: 11] = 11'(batch.dest[lane]);
+      upd_link[7 * lane +: 7] = 7'(batch.link[lane]);
+      upd_count[4 * lane +: 4] = 4'(batch.count[lane]);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    check_core_outputs();
+    take_batch();
+  end
+
+  // The batch on the bus was sampled at the edge just passed, against the
+  // upd_ready seen when it was driven.
+  function automatic void take_batch();
+    bit accepted = bus_ready && on_bus.valid != 0;
+    if (accepted) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (on_bus.valid[lane]) begin
+          accepted_total++;
+          if (!quiet) begin
+            accepted_since_reset++;
+            board.add_update(on_bus.dest[lane], on_bus.link[lane], on_bus.count[lane], cycle);
+          end
+        end
+      on_bus.valid = 0;
+    end
+    if (on_bus.valid == 0)
+      on_bus = next_batch();
+    drive_batch(on_bus);
+    bus_ready = (upd_ready === 1'b1);
+  endfunction
+
+  function automatic void check_core_outputs();
+    if (quiet && cycle >= quiet_from) begin
+      judged = 1;
+      if (upd_ready !== 1'b0 && cycle < release_cycle)
+        fail($sformatf("cycle %0d: upd_ready is %b during reset or initialisation (from cycle %0d to %0d)",
+                       cycle, upd_ready, quiet_from, release_cycle));
+      if (res_valid !== 4'b0 && cycle < release_cycle)
+        fail($sformatf("cycle %0d: res_valid is %b during reset or initialisation (from cycle %0d to %0d)",
+                       cycle, res_valid, quiet_from, release_cycle));
+      if (cycle >= release_cycle)
+        quiet = 0;
+    end
+    if (!judged || quiet)
+      return;
+
+    if ($isunknown(upd_ready) || $isunknown(res_valid))
+      fail($sformatf("cycle %0d: upd_ready %b or res_valid %b unknown", cycle, upd_ready, res_valid));
+    if (ready_expected) begin
+      if (upd_ready === 1'b1) begin
+        ready_expected = 0;
+        last_ready_rise = cycle;
+      end else if (cycle > ready_deadline) begin
+        fail($sformatf("cycle %0d: upd_ready did not rise after table initialisation", cycle));
+        ready_expected = 0;
+      end
+    end
+
+    for (int lane = 0; lane < 4; lane++)
+      if (res_valid[lane] === 1'b1)
+        board.check_result(lane, int'(res_dest[11 * lane +: 11]), int'(res_min[4 * lane +: 4]),
+                           res_mask[128 * lane +: 128], cycle, $realtime);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_ready(int limit);
+    int waited = 0;
+    while (!(upd_ready === 1'b1 && !quiet) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("upd_ready still low after %0d cycles", limit));
+  endtask
+
+  // Waits until no update is queued in the model, then for every row to be
+  // published once more, and checks that nothing is left over.
+  task automatic drain(int extra);
+    longint cutoff;
+    traffic = TRAFFIC_IDLE;
+    while (scripted.size() != 0 || on_bus.valid != 0)
+      @(negedge clk);
+    cutoff = cycle;
+    wait_cycles(REFLECT_CYCLES + 256 * period + 64 + extra);
+    board.check_drained(cutoff);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Register ring
+  // ------------------------------------------------------------------------
+
+  localparam logic [3:0] NODE = 4'hA;
+  localparam int HISTORY = 64;
+
+  localparam int ID           = 8'h00;
+  localparam int CONTROL      = 8'h01;
+  localparam int LINK_UP0     = 8'h02;
+  localparam int BIST_CONTROL = 8'h06;
+  localparam int STATUS       = 8'h07;
+  localparam int BIST_FAIL_LO = 8'h08;
+  localparam int BIST_FAIL_HI = 8'h09;
+  localparam int UPDATE_COUNT = 8'h0A;
+
+  typedef struct {
+    bit          valid;
+    logic [15:0] data;
+    int          tag;
+  } slot_t;
+
+  slot_t        ring_queue [$];
+  bit           history_valid [HISTORY];
+  logic [15:0]  history_data  [HISTORY];
+  int           history_tag   [HISTORY];
+  int           history_place [HISTORY];
+  real          history_time  [HISTORY];
+
+  // Ring register model
+  logic [31:0]  ring_control;
+  logic [127:0] ring_link_up;
+  longint       bist_starts;
+
+  // Checking of the forwarded words
+  bit           ring_strict;
+  int           capture_tag;
+  logic [15:0]  capture [$];
+  int           next_tag;
+  logic [31:0]  read_value;
+  bit           read_known;
+  bit           frame_served;
+  bit           frame_read;
+  int           frame_index;
+  longint       ring_fall_edge;
+
+  initial begin
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    ring_strict = 0;
+    capture_tag = -1;
+    next_tag = 1;
+    bist_starts = 0;
+    ring_fall_edge = 0;
+    reset_ring_model();
+    for (int index = 0; index < HISTORY; index++) begin
+      history_valid[index] = 0;
+      history_data[index] = 0;
+      history_tag[index] = 0;
+      history_place[index] = -1;
+      history_time[index] = 0.0;
+    end
+  end
+
+  function automatic void reset_ring_model();
+    ring_control = CONTROL_RESET;
+    ring_link_up = '1;
+  endfunction
+
+  function automatic config_t ring_config();
+    config_t settings;
+    settings.control = ring_control;
+    settings.link_up = ring_link_up;
+    return settings;
+  endfunction
+
+  function automatic bit mapped(int index);
+    return index <= UPDATE_COUNT;
+  endfunction
+
+  int ring_queue_tag;
+  initial ring_queue_tag = 0;
+
+  always @(posedge ring_clk)
+    record_ring_input();
+
+  function automatic void record_ring_input();
+    int slot = int'((ring_edge + 1) % HISTORY);
+    int previous = int'(ring_edge % HISTORY);
+    ring_edge = ring_edge + 1;
+    history_valid[slot] = ring_in_valid;
+    history_data[slot] = ring_in_data;
+    history_tag[slot] = ring_queue_tag;
+    history_time[slot] = $realtime;
+    if (!ring_in_valid)
+      history_place[slot] = -1;
+    else if (history_valid[previous])
+      history_place[slot] = history_place[previous] + 1;
+    else
+      history_place[slot] = 0;
+  endfunction
+
+  always @(negedge ring_rst_n) begin
+    ring_fall_edge = ring_edge;
+    ring_strict = 0;
+  end
+
+  always @(posedge ring_rst_n) begin
+    reset_ring_model();
+    board.add_version(ring_config(), $realtime - 40.0, $realtime + config_deadline_ns);
+  end
+
+  always @(negedge ring_clk) begin
+    check_ring_output();
+    if (ring_queue.size() != 0) begin
+      ring_in_valid = ring_queue[0].valid;
+      ring_in_data = ring_queue[0].data;
+      ring_queue_tag = ring_queue[0].tag;
+      void'(ring_queue.pop_front());
+    end else begin
+      ring_in_valid = 0;
+      ring_in_data = 16'h0;
+      ring_queue_tag = 0;
+    end
+  end
+
+  function automatic int slot_of(longint taken);
+    return int'(((taken % HISTORY) + HISTORY) % HISTORY);
+  endfunction
+
+  // The word on ring_out after edge e was taken in at edge e-3.
+  function automatic void check_ring_output();
+    longint      taken = ring_edge - 3;
+    int          slot = slot_of(taken);
+    int          place;
+    int          start;
+    logic [15:0] header;
+    logic [15:0] expected;
+    bit          known;
+
+    if (ring_rst_n === 1'b0 && ring_edge >= ring_fall_edge + RESET_EDGES) begin
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("ring edge %0d: ring_out_valid is %b during ring reset (fell after edge %0d)",
+                       ring_edge, ring_out_valid, ring_fall_edge));
+      return;
+    end
+    if (taken < 1)
+      return;
+
+    if (!ring_strict) begin
+      if (ring_out_valid === 1'b1 && history_tag[slot] == capture_tag && capture_tag > 0)
+        capture.push_back(ring_out_data);
+      return;
+    end
+
+    if (ring_out_valid !== history_valid[slot]) begin
+      fail($sformatf("ring edge %0d: ring_out_valid is %b, the word taken in 3 edges before had valid %b",
+                     ring_edge, ring_out_valid, history_valid[slot]));
+      return;
+    end
+    if (!history_valid[slot])
+      return;
+
+    place = history_place[slot];
+    start = slot_of(taken - place);
+    header = history_data[start];
+    if (place == 0) begin
+      frame_served = header[15:12] == NODE && !header[10] && history_valid[slot_of(taken + 1)]
+                     && history_valid[slot_of(taken + 2)] && !history_valid[slot_of(taken + 3)];
+      frame_read = !header[11];
+      frame_index = int'(header[7:0]);
+      read_known = 0;
+      if (frame_served && frame_read)
+        read_known = read_register(frame_index, read_value);
+    end
+
+    expected = history_data[slot];
+    known = 1;
+    if (frame_served && place == 0)
+      expected = header | 16'h0400 | (mapped(frame_index) ? 16'h0000 : 16'h0200);
+    else if (frame_served && frame_read && (place == 1 || place == 2)) begin
+      known = read_known;
+      expected = place == 1 ? read_value[31:16] : read_value[15:0];
+    end
+
+    if (history_tag[slot] == capture_tag && capture_tag > 0)
+      capture.push_back(ring_out_data);
+    if (known && ring_out_data !== expected)
+      fail($sformatf("ring edge %0d: word %0d of a frame (header %04h) forwarded as %04h, expected %04h",
+                     ring_edge, place, header, ring_out_data, expected));
+
+    if (frame_served && !frame_read && place == 2)
+      write_register(frame_index, {history_data[slot_of(taken - 1)], history_data[slot]},
+                     history_time[slot]);
+  endfunction
+
+  // Value of a register as a read returns it, where the ring alone decides it
+  function automatic bit read_register(int index, output logic [31:0] value);
+    value = 32'h0;
+    case (index)
+      ID:      value = ID_VALUE;
+      CONTROL: value = ring_control;
+      LINK_UP0, LINK_UP0 + 1, LINK_UP0 + 2, LINK_UP0 + 3:
+               value = ring_link_up[32 * (index - LINK_UP0) +: 32];
+      BIST_CONTROL, STATUS, BIST_FAIL_LO, BIST_FAIL_HI, UPDATE_COUNT:
+               return 0;
+      default: value = 32'h0;
+    endcase
+    return 1;
+  endfunction
+
+  function automatic void write_register(int index, logic [31:0] value, real written_ns);
+    bit changed = 1;
+    case (index)
+      CONTROL:
+        ring_control = store_control(value);
+      LINK_UP0, LINK_UP0 + 1, LINK_UP0 + 2, LINK_UP0 + 3:
+        ring_link_up[32 * (index - LINK_UP0) +: 32] = value;
+      BIST_CONTROL: begin
+        changed = 0;
+        if (value[0])
+          bist_starts++;
+      end
+      default:
+        changed = 0;
+    endcase
+    if (changed)
+      board.add_version(ring_config(), written_ns, written_ns + config_deadline_ns);
+  endfunction
+
+  function automatic logic [15:0] header_word(logic [3:0] node, bit write, bit done, int index);
+    return {node, write, done, 1'b0, 1'b0, 8'(index)};
+  endfunction
+
+  // Sends words as one frame. The words forwarded for it are left in capture.
+  task automatic ring_frame(int length, logic [15:0] word0, logic [15:0] word1 = 0,
+                            logic [15:0] word2 = 0, logic [15:0] word3 = 0,
+                            logic [15:0] word4 = 0, logic [15:0] word5 = 0);
+    logic [15:0] words [6];
+    int tag = next_tag++;
+    words = '{word0, word1, word2, word3, word4, word5};
+    capture.delete();
+    capture_tag = tag;
+    for (int index = 0; index < length; index++)
+      ring_queue.push_back('{1'b1, words[index], tag});
+    ring_queue.push_back('{1'b0, 16'h0, 0});
+    while (ring_queue.size() != 0)
+      @(posedge ring_clk);
+    repeat (5) @(negedge ring_clk);
+    capture_tag = -1;
+  endtask
+
+  task automatic ring_write(int index, logic [31:0] value, bit may_be_cut = 0);
+    ring_frame(3, header_word(NODE, 1, 0, index), value[31:16], value[15:0]);
+    if (capture.size() != 3 && !may_be_cut)
+      fail($sformatf("write of register %02h: %0d words came back", index, capture.size()));
+  endtask
+
+  task automatic ring_read(int index, output logic [31:0] value);
+    ring_frame(3, header_word(NODE, 0, 0, index), 16'h0, 16'h0);
+    value = 32'h0;
+    if (capture.size() != 3)
+      fail($sformatf("read of register %02h: %0d words came back", index, capture.size()));
+    else
+      value = {capture[1], capture[2]};
+  endtask
+
+  task automatic ring_idle(int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  // Reads STATUS until config_synced is set
+  task automatic wait_config_synced();
+    logic [31:0] status;
+    int tries = 0;
+    do begin
+      ring_read(STATUS, status);
+      tries++;
+    end while (!status[0] && tries < 12);
+    if (!status[0])
+      fail("STATUS.config_synced did not rise after a configuration write");
+  endtask
+
+  // Reads a status register until a refresh has surely passed
+  task automatic read_settled(int index, output logic [31:0] value);
+    ring_idle(20);
+    ring_read(index, value);
+  endtask
+
+  task automatic set_link_up(logic [127:0] links, bit may_be_cut = 0);
+    for (int word = 0; word < 4; word++)
+      if (links[32 * word +: 32] != ring_link_up[32 * word +: 32])
+        ring_write(LINK_UP0 + word, links[32 * word +: 32], may_be_cut);
+  endtask
+
+  task automatic set_control(logic [31:0] value);
+    ring_write(CONTROL, value);
+  endtask
+
+  // Control values for a chosen stage limit, ageing shift and gate force
+  function automatic logic [31:0] control_word(int limit, int shift, int share, bit force_gates);
+    return {15'h0, force_gates, 3'h0, 5'(share), 4'(shift), 4'(limit)};
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------------
+
+  task automatic power_up(real length_ns);
+    rst_n = 0;
+    ring_rst_n = 0;
+    test_mode = 0;
+    test_mbist = 0;
+    scan_en = 0;
+    scan_in = '0;
+    #(length_ns);
+    ring_rst_n = 1;
+    rst_n = 1;
+    wait_ready(256 * period + 200);
+    ring_idle(4);
+    ring_strict = 1;
+  endtask
+
+  task automatic pulse_core_reset(real length_ns);
+    rst_n = 0;
+    #(length_ns);
+    rst_n = 1;
+  endtask
+
+  // Ring reset alone. The node's output is left unchecked until the reset
+  // and the words around it have passed.
+  task automatic pulse_ring_reset(real length_ns);
+    ring_strict = 0;
+    ring_rst_n = 0;
+    #(length_ns);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic ring_settle();
+    while (ring_queue.size() != 0)
+      @(negedge ring_clk);
+    ring_idle(8);
+    ring_strict = 1;
+  endtask
+
+  function automatic void pick_hot_set();
+    for (int index = 0; index < 16; index++)
+      hot_dest[index] = random_below(DESTS);
+    for (int index = 0; index < 8; index++)
+      hot_link[index] = random_below(LINKS);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------------
+
+  initial begin
+    #0.01;
+    power_up(test == "min_resets" ? 25.0 : 40.0);
+    case (test)
+      "sweep":      test_sweep();
+      "workload":   test_workload();
+      "random":     test_random();
+      "hazards":    test_hazards();
+      "links":      test_links();
+      "limits":     test_limits();
+      "resets":     test_resets();
+      "min_resets": test_min_resets();
+      "ring":       test_ring();
+      "bist":       test_bist();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+    finish_bench();
+  end
+
+  // Sweep cycles of every tile, from its last two starts of row 0
+  function automatic int sweep_cycles(int tile);
+    int starts = board.sweep_start[tile].size();
+    if (starts < 2)
+      return -1;
+    return int'(board.sweep_start[tile][starts - 1] - board.sweep_start[tile][starts - 2]);
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Sweep: the whole table is published every 256 P cycles
+  // ------------------------------------------------------------------------
+
+  task automatic test_sweep();
+    int cycles;
+    int worst = 0;
+    wait_cycles(2 * 256 * period + 64);
+    for (int tile = 0; tile < TILES; tile++) begin
+      cycles = sweep_cycles(tile);
+      if (cycles != 256 * period)
+        fail($sformatf("tile %0d swept its 256 rows in %0d cycles, expected %0d", tile, cycles, 256 * period));
+      if (cycles > worst)
+        worst = cycles;
+    end
+    if (board.results < 2 * DESTS)
+      fail($sformatf("only %0d results in two sweeps", board.results));
+    $display("FIGURE sweep_cycles %0d", worst);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Workload: the power virus
+  // ------------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_accepted;
+    longint start_sweeps [TILES];
+    real    start_ns;
+    real    rate;
+    real    sweep_rate;
+    longint low_ready = 0;
+    int     window = 2048;
+    longint sweeps = 0;
+
+    set_control(control_word(14, 15, 8, 1));
+    wait_config_synced();
+    traffic = TRAFFIC_WORKLOAD;
+    wait_cycles(DESTS);
+
+    start_cycle = cycle;
+    start_ns = $realtime;
+    start_accepted = accepted_total;
+    for (int tile = 0; tile < TILES; tile++)
+      start_sweeps[tile] = board.sweep_start[tile].size();
+    $display("FIGURE virus_start_ns %0.1f", start_ns);
+    repeat (window) begin
+      @(negedge clk);
+      if (upd_ready !== 1'b1)
+        low_ready++;
+    end
+    $display("FIGURE virus_end_ns %0.1f", $realtime);
+
+    rate = real'(accepted_total - start_accepted) / real'(cycle - start_cycle);
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (board.sweep_start[tile].size() - start_sweeps[tile] < 2)
+        fail($sformatf("tile %0d did not complete a sweep in the workload window", tile));
+      sweeps += board.sweep_start[tile].size() - start_sweeps[tile];
+    end
+    sweep_rate = real'(cycle - start_cycle) * TILES / real'(sweeps > 0 ? sweeps : 1);
+    $display("workload: %0.3f updates accepted a cycle, upd_ready low in %0d of %0d cycles",
+             rate, low_ready, window);
+    $display("workload: one sweep every %0.1f cycles in each tile (%0d with no updates)",
+             sweep_rate, 256 * period);
+    if (low_ready != 0)
+      fail($sformatf("the update bus was not taken at four a cycle (ready low in %0d cycles)", low_ready));
+    drain(0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Random traffic against the model
+  // ------------------------------------------------------------------------
+
+  task automatic test_random();
+    logic [31:0]  value;
+    logic [127:0] links;
+    pick_hot_set();
+    for (int phase = 0; phase < 4; phase++) begin
+      random_load = 30 + random_below(70);
+      traffic = TRAFFIC_RANDOM;
+      wait_cycles(1000);
+      if (phase == 1)
+        set_control(control_word(14, 15, 2 + random_below(15), 0));
+      if (phase == 2) begin
+        links = '1;
+        for (int down = 0; down < 6; down++)
+          links[random_below(8) == 0 ? random_below(LINKS) : hot_link[random_below(8)]] = 1'b0;
+        set_link_up(links);
+      end
+    end
+    drain(0);
+    read_settled(UPDATE_COUNT, value);
+    if (value != 32'(accepted_since_reset))
+      fail($sformatf("UPDATE_COUNT reads %0d, %0d updates were accepted", value, accepted_since_reset));
+    $display("random: %0d updates accepted, %0d results, %0d update passes, deepest row queue %0d",
+             accepted_since_reset, board.results, board.update_passes, board.deepest_pending);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Hazards of the design review
+  // ------------------------------------------------------------------------
+
+  task automatic send_burst(int dest, int updates);
+    batch_t batch;
+    for (int index = 0; index < updates; index += 4) begin
+      batch = empty_batch();
+      for (int lane = 0; lane < 4 && index + lane < updates; lane++) begin
+        batch.valid[lane] = 1;
+        batch.dest[lane] = dest;
+        batch.link[lane] = random_below(2) == 0 ? random_below(6) : random_below(LINKS);
+        batch.count[lane] = random_count();
+      end
+      scripted.push_back(batch);
+    end
+  endtask
+
+  task automatic test_hazards();
+    logic [31:0] value;
+    longint low_ready;
+    int tile;
+    int dest;
+
+    // Bursts of 24 updates to one row while it is in flight
+    for (int burst = 0; burst < 24; burst++) begin
+      tile = random_below(TILES);
+      dest = tile * ROWS + (board.sweep_row[tile] + 3 + random_below(3)) % ROWS;
+      send_burst(dest, 24);
+      while (scripted.size() != 0)
+        @(negedge clk);
+      wait_cycles(random_below(12));
+    end
+    wait_ready(REFLECT_CYCLES);
+
+    // Every lane to one tile until back-pressure, with a short sweep share
+    set_control(control_word(14, 15, 2, 0));
+    wait_config_synced();
+    for (int round = 0; round < 2; round++) begin
+      focus_tile = random_below(TILES);
+      focus_rows = round == 0 ? 256 : 6;
+      traffic = TRAFFIC_ONE_TILE;
+      low_ready = 0;
+      repeat (400) begin
+        @(negedge clk);
+        if (upd_ready !== 1'b1)
+          low_ready++;
+      end
+      traffic = TRAFFIC_IDLE;
+      if (low_ready == 0)
+        fail($sformatf("no back-pressure with every lane aimed at tile %0d", focus_tile));
+      wait_ready(REFLECT_CYCLES);
+    end
+    set_control(control_word(14, 15, 8, 0));
+    wait_config_synced();
+
+    // Updates aimed at the sweep row
+    for (int round = 0; round < 4; round++) begin
+      focus_tile = random_below(TILES);
+      traffic = TRAFFIC_SWEEP_ROW;
+      wait_cycles(300);
+    end
+    drain(0);
+    if (board.sweep_merges == 0)
+      fail("no sweep pass merged an update, so the sweep-row case was not reached");
+
+    read_settled(UPDATE_COUNT, value);
+    if (value != 32'(accepted_since_reset))
+      fail($sformatf("UPDATE_COUNT reads %0d, %0d updates were accepted", value, accepted_since_reset));
+    $display("hazards: %0d updates, %0d sweep passes merged updates, longest run of update passes %0d",
+             accepted_since_reset, board.sweep_merges, board.longest_update_run);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Link state changes landing in every cycle of a pass
+  // ------------------------------------------------------------------------
+
+  // Fills a few rows of every tile with a short, a middle and a long route
+  // on the links that the test takes up and down.
+  task automatic fill_link_rows();
+    batch_t batch;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int row = 0; row < 6; row++) begin
+        batch = empty_batch();
+        batch.valid = 4'b1111;
+        for (int lane = 0; lane < 4; lane++)
+          batch.dest[lane] = tile * ROWS + 40 * row + tile;
+        batch.link[0] = 9;
+        batch.count[0] = 2 + row % 3;
+        batch.link[1] = 20;
+        batch.count[1] = 5;
+        batch.link[2] = 9 + 64;
+        batch.count[2] = 2 + row % 3;
+        batch.link[3] = 100 + row;
+        batch.count[3] = 7;
+        scripted.push_back(batch);
+      end
+    while (scripted.size() != 0)
+      @(negedge clk);
+  endtask
+
+  task automatic test_links();
+    logic [127:0] links;
+    fill_link_rows();
+    wait_cycles(300);
+    for (int change = 0; change < 32; change++) begin
+      links = ring_link_up;
+      links[9] = random_below(2);
+      links[20] = random_below(2);
+      links[9 + 64] = random_below(2);
+      links[100 + random_below(6)] = random_below(2);
+      set_link_up(links);
+      ring_idle(random_below(7));
+      // The core clock drifts against the ring, so every offset of a pass is met
+      #(real'(random_below(1000)) * period_ns / 1000.0);
+    end
+    wait_config_synced();
+    wait_cycles(2 * 256 * period);
+    $display("links: %0d results, %0d configuration changes seen in results", board.results,
+             board.config_switches);
+    if (board.config_switches < 8)
+      fail($sformatf("only %0d configuration changes were seen in results", board.config_switches));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Limits: stage limit, count 15, links down, empty mask, ageing
+  // ------------------------------------------------------------------------
+
+  task automatic script_update(int dest, int link, int count);
+    batch_t batch = empty_batch();
+    batch.valid = 4'b0001;
+    batch.dest[0] = dest;
+    batch.link[0] = link;
+    batch.count[0] = count;
+    scripted.push_back(batch);
+  endtask
+
+  task automatic quiet_bus();
+    while (scripted.size() != 0 || on_bus.valid != 0)
+      @(negedge clk);
+  endtask
+
+  task automatic test_limits();
+    int dest;
+    int expiring [$];
+
+    // Stage limit 5 on an empty table, then counts 0 to 14
+    set_control(control_word(5, 15, 8, 0));
+    wait_config_synced();
+    wait_cycles(64);
+    pick_hot_set();
+    random_load = 80;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(800);
+    drain(0);
+
+    // Back to 14, with no count between 5 and 14 stored or queued
+    set_control(control_word(14, 15, 8, 0));
+    wait_config_synced();
+    wait_cycles(64);
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(600);
+    drain(0);
+
+    // Count 15 on the link that holds the minimum
+    for (int index = 0; index < 8; index++) begin
+      dest = random_below(DESTS);
+      script_update(dest, 3, 1);
+      script_update(dest, 70, 4);
+      script_update(dest, 3, 15);
+    end
+    quiet_bus();
+    wait_cycles(REFLECT_CYCLES);
+
+    // All links down, then up again
+    set_link_up('0);
+    wait_config_synced();
+    wait_cycles(256 * period + 64);
+    set_link_up('1);
+    wait_config_synced();
+    drain(0);
+
+    // Lower stage limit 3 over stored counts above it
+    set_control(control_word(3, 15, 8, 0));
+    wait_config_synced();
+    wait_cycles(256 * period + 64);
+    set_control(control_word(14, 15, 8, 0));
+    wait_config_synced();
+    wait_cycles(64);
+
+    // Ageing every second sweep. A core reset empties the table, and the
+    // new age_shift reaches the core before sweep 1 starts.
+    set_control(control_word(14, 1, 8, 0));
+    wait_config_synced();
+    pulse_core_reset(30.0);
+    wait_ready(256 * period + 200);
+
+    // Falling counts in one batch make every merged prefix visible.
+    for (int tile = 0; tile < TILES; tile += 3) begin
+      batch_t batch = empty_batch();
+      dest = tile * ROWS + random_below(ROWS);
+      batch.valid = 4'b1111;
+      for (int lane = 0; lane < 4; lane++) begin
+        batch.dest[lane] = dest;
+        batch.link[lane] = 10 + 30 * lane;
+        batch.count[lane] = 12 - 3 * lane;
+      end
+      scripted.push_back(batch);
+      expiring.push_back(dest);
+    end
+    quiet_bus();
+    wait_cycles(7 * 256 * period);
+    foreach (expiring[index])
+      if (board.stored_min(expiring[index]) != 15)
+        fail($sformatf("destination %0d still holds a route after three ageing sweeps", expiring[index]));
+    $display("limits: %0d results, %0d with minimum 15", board.results, board.empty_results);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Each reset alone in mid-traffic
+  // ------------------------------------------------------------------------
+
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [31:0] status_before;
+    logic [127:0] links;
+
+    pick_hot_set();
+    random_load = 70;
+    links = ~128'h0 ^ (128'h1 << hot_link[0]) ^ (128'h1 << hot_link[1]);
+    set_link_up(links);
+    wait_config_synced();
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(600);
+
+    // Core reset alone, with ring accesses during it and right after it
+    ring_read(STATUS, status_before);
+    fork
+      pulse_core_reset(30.0 + real'(random_below(20)));
+      begin
+        ring_read(STATUS, value);
+        if (value != status_before)
+          fail($sformatf("STATUS changed from %08h to %08h during a core reset", status_before, value));
+      end
+    join
+    @(posedge ring_clk);
+    ring_read(LINK_UP0, value);
+    if (value != links[31:0])
+      fail($sformatf("LINK_UP0 reads %08h after a core reset, %08h was written", value, links[31:0]));
+    wait_ready(256 * period + 200);
+    wait_cycles(600);
+    read_settled(STATUS, value);
+    if (value[4:0] != 5'b10001)
+      fail($sformatf("STATUS reads %08h after a core reset, expected table_ready and config_synced only", value));
+
+    // Ring reset alone in mid-traffic, ending in the middle of a frame
+    fork
+      pulse_ring_reset(25.0 + real'(random_below(10)));
+      begin
+        ring_idle(3);
+        ring_frame(3, header_word(NODE, 1, 0, LINK_UP0), 16'h0000, 16'h0000);
+      end
+    join
+    ring_settle();
+    ring_read(LINK_UP0, value);
+    if (value != 32'hFFFF_FFFF)
+      fail($sformatf("LINK_UP0 reads %08h after a ring reset and a cut write, expected the reset value", value));
+
+    // A frame in the first ring cycle after a reset, then the next one
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
+    ring_strict = 0;
+    ring_rst_n = 0;
+    #(25.0);
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
+    ring_queue.push_back('{1'b1, header_word(NODE, 1, 0, LINK_UP0 + 1), 0});
+    ring_queue.push_back('{1'b1, 16'h1234, 0});
+    ring_queue.push_back('{1'b1, 16'h5678, 0});
+    ring_queue.push_back('{1'b0, 16'h0, 0});
+    #(ring_period_ns / 4.0);
+    ring_rst_n = 1;
+    ring_settle();
+    ring_read(LINK_UP0 + 1, value);
+    if (value != 32'hFFFF_FFFF && value != 32'h1234_5678)
+      fail($sformatf("LINK_UP1 reads %08h after a frame at the end of a ring reset", value));
+    ring_link_up[63:32] = value;
+    ring_write(LINK_UP0 + 2, 32'hFFFF_0000);
+    ring_read(LINK_UP0 + 2, value);
+    if (value != 32'hFFFF_0000)
+      fail("the first whole frame after a ring reset was not served");
+    wait_config_synced();
+    wait_cycles(400);
+    traffic = TRAFFIC_IDLE;
+    drain(0);
+    read_settled(UPDATE_COUNT, value);
+    if (value != 32'(accepted_since_reset))
+      fail($sformatf("UPDATE_COUNT reads %0d, %0d updates were accepted since the core reset",
+                     value, accepted_since_reset));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Resets at their minimum length in every cycle of a transfer
+  // ------------------------------------------------------------------------
+
+  // Programs a link state, then resets at an offset from the write. After
+  // the reset the core must hold the ring's configuration and the ring must
+  // show fresh status.
+  task automatic reset_during_transfer(int kind, int offset);
+    logic [127:0] links;
+    logic [31:0]  value;
+    int           dest;
+
+    links = ring_link_up;
+    links[offset % 32] = ~links[offset % 32];
+    fork
+      set_link_up(links, 1);
+      begin
+        ring_idle(2);
+        #(real'(offset) * (ring_period_ns + 0.37 * period_ns));
+        if (kind != 1)
+          rst_n = 0;
+        if (kind != 0) begin
+          ring_strict = 0;
+          ring_rst_n = 0;
+        end
+        #(25.0);
+        rst_n = 1;
+        ring_rst_n = 1;
+      end
+    join
+    ring_settle();
+    if (kind != 0)
+      set_link_up(links);
+    wait_ready(256 * period + 200);
+    wait_config_synced();
+
+    // A route on the link whose state changed shows which state arrived
+    dest = random_below(DESTS);
+    script_update(dest, offset % 32, 1);
+    script_update(dest, 100, 2);
+    quiet_bus();
+    wait_cycles(REFLECT_CYCLES);
+    read_settled(STATUS, value);
+    if (value[4:0] != 5'b10001)
+      fail($sformatf("STATUS reads %08h after reset kind %0d at offset %0d", value, kind, offset));
+  endtask
+
+  // The first reset of the run, from power-up, is already at minimum length.
+  task automatic test_min_resets();
+    pick_hot_set();
+    random_load = 25;
+    traffic = TRAFFIC_RANDOM;
+    for (int offset = 0; offset < 12; offset++) begin
+      reset_during_transfer(0, offset);
+      reset_during_transfer(1, offset);
+      if (offset % 3 == 1)
+        reset_during_transfer(2, offset);
+    end
+    traffic = TRAFFIC_IDLE;
+    drain(0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Register ring access
+  // ------------------------------------------------------------------------
+
+  task automatic test_ring();
+    logic [31:0] value;
+    logic [31:0] written;
+    int          index;
+    int          unmapped [6] = '{8'h0B, 8'h0C, 8'h10, 8'h7F, 8'h80, 8'hFF};
+
+    // Reset values
+    ring_read(ID, value);
+    ring_read(CONTROL, value);
+    for (int word = 0; word < 4; word++)
+      ring_read(LINK_UP0 + word, value);
+    ring_read(BIST_CONTROL, value);
+    read_settled(STATUS, value);
+    if (value[4:0] != 5'b10001)
+      fail($sformatf("STATUS reads %08h after reset", value));
+    ring_read(BIST_FAIL_LO, value);
+    if (value != 0)
+      fail($sformatf("BIST_FAIL_LO reads %08h after reset", value));
+    ring_read(BIST_FAIL_HI, value);
+    if (value != 0)
+      fail($sformatf("BIST_FAIL_HI reads %08h after reset", value));
+    ring_read(UPDATE_COUNT, value);
+    if (value != 0)
+      fail($sformatf("UPDATE_COUNT reads %08h after reset", value));
+
+    // Every writable register, and the clamp of sweep_share
+    for (int share = 0; share < 32; share += 3) begin
+      written = random_word();
+      written[12:8] = 5'(share);
+      written[7:4] = 4'hF;
+      ring_write(CONTROL, written);
+      ring_read(CONTROL, value);
+    end
+    for (int word = 0; word < 4; word++) begin
+      ring_write(LINK_UP0 + word, random_word() | 32'h8000_0001);
+      ring_read(LINK_UP0 + word, value);
+    end
+
+    // Read-only registers ignore writes
+    ring_write(ID, 32'h0);
+    ring_read(ID, value);
+    ring_write(UPDATE_COUNT, 32'h1234_5678);
+    ring_write(STATUS, 32'hFFFF_FFFF);
+    read_settled(UPDATE_COUNT, value);
+    if (value != 0)
+      fail($sformatf("UPDATE_COUNT reads %08h after a write to it", value));
+    ring_read(STATUS, value);
+    if (value[4:0] != 5'b10001)
+      fail($sformatf("STATUS reads %08h after a write to it", value));
+
+    // Unmapped indices
+    for (int slot = 0; slot < 6; slot++) begin
+      index = unmapped[slot];
+      ring_read(index, value);
+      ring_write(index, random_word());
+    end
+
+    // Frames for other nodes, frames already done, reserved bit set
+    for (int node = 1; node < 16; node += 4)
+      if (node != NODE) begin
+        ring_frame(3, header_word(4'(node), 1, 0, CONTROL), 16'h0000, 16'h0000);
+        ring_frame(3, header_word(4'(node), 0, 0, LINK_UP0), 16'hABCD, 16'h1234);
+      end
+    ring_frame(3, header_word(NODE, 1, 1, CONTROL), 16'h0000, 16'h0000);
+    ring_frame(3, header_word(NODE, 0, 1, ID), 16'h5555, 16'hAAAA);
+    ring_frame(3, header_word(NODE, 0, 0, ID) | 16'h0100, 16'h0, 16'h0);
+    ring_frame(3, header_word(NODE, 1, 0, LINK_UP0) | 16'h0100, 16'h1111, 16'h2222);
+
+    // Short and long frames have no effect
+    ring_frame(1, header_word(NODE, 1, 0, CONTROL));
+    ring_frame(2, header_word(NODE, 1, 0, CONTROL), 16'h0000);
+    ring_frame(4, header_word(NODE, 1, 0, CONTROL), 16'h0000, 16'h0003, 16'h0000);
+    ring_frame(6, header_word(NODE, 1, 0, CONTROL), 16'h0000, 16'h0003,
+               header_word(NODE, 1, 0, LINK_UP0), 16'h0000, 16'h0000);
+    ring_frame(5, header_word(NODE, 0, 0, ID), 16'h0, 16'h0, 16'h0, 16'h0);
+    ring_read(CONTROL, value);
+    ring_read(LINK_UP0, value);
+
+    // Back-to-back frames with one idle cycle between them
+    for (int frame = 0; frame < 8; frame++) begin
+      ring_queue.push_back('{1'b1, header_word(NODE, frame % 2, 0, LINK_UP0 + frame % 4), 0});
+      ring_queue.push_back('{1'b1, 16'(random_word()), 0});
+      ring_queue.push_back('{1'b1, 16'(random_word()), 0});
+      ring_queue.push_back('{1'b0, 16'h0, 0});
+    end
+    ring_idle(40);
+
+    // Update count under traffic
+    pick_hot_set();
+    random_load = 50;
+    traffic = TRAFFIC_RANDOM;
+    wait_cycles(400);
+    traffic = TRAFFIC_IDLE;
+    quiet_bus();
+    read_settled(UPDATE_COUNT, value);
+    if (value != 32'(accepted_since_reset))
+      fail($sformatf("UPDATE_COUNT reads %0d, %0d updates were accepted", value, accepted_since_reset));
+    drain(0);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Memory BIST
+  // ------------------------------------------------------------------------
+
+  task automatic wait_bist_done(int limit_us, output logic [31:0] status);
+    real started = $realtime;
+    do begin
+      ring_idle(40);
+      ring_read(STATUS, status);
+    end while (!status[2] && $realtime - started < limit_us * 1000.0);
+  endtask
+
+  task automatic check_bist_result(logic [47:0] expected);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    ring_read(STATUS, status);
+    ring_read(BIST_FAIL_LO, low);
+    ring_read(BIST_FAIL_HI, high);
+    if (!status[2] || status[1])
+      fail($sformatf("STATUS reads %08h when BIST should be done", status));
+    if (status[3] != (expected != 0))
+      fail($sformatf("STATUS.bist_fail is %b, expected %b", status[3], expected != 0));
+    if ({high[15:0], low} != expected || high[31:16] != 0)
+      fail($sformatf("BIST fail bits %012h, expected %012h", {high[15:0], low}, expected));
+  endtask
+
+  task automatic test_bist();
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [47:0] expected = '0;
+    if (expect_bist_fail >= 0)
+      expected[expect_bist_fail] = 1'b1;
+
+    // A start with test_mbist low is ignored
+    pick_hot_set();
+    random_load = 40;
+    traffic = TRAFFIC_RANDOM;
+    ring_write(BIST_CONTROL, 32'h1);
+    ring_idle(30);
+    read_settled(STATUS, status);
+    if (status[2:1] != 0)
+      fail($sformatf("STATUS reads %08h after a BIST start with test_mbist low", status));
+
+    // Full BIST. The start written earlier must not act on entry.
+    if (expected != 0) begin
+      traffic = TRAFFIC_IDLE;
+      quiet_bus();
+    end
+    test_mbist = 1;
+    read_settled(STATUS, status);
+    if (status[2:1] != 0)
+      fail($sformatf("STATUS reads %08h on entry to BIST mode, status_before a start", status));
+    ring_write(BIST_CONTROL, 32'h1);
+    wait_bist_done(12, status);
+    check_bist_result(expected);
+    test_mbist = 0;
+    wait_ready(256 * period + 200);
+
+    if (expected == 0) begin
+      // BIST stopped by test_mbist falling leaves bist_done clear
+      wait_cycles(300);
+      test_mbist = 1;
+      wait_cycles(32);
+      ring_write(BIST_CONTROL, 32'h1);
+      ring_idle(60);
+      read_settled(STATUS, status);
+      if (status[2:1] != 2'b01)
+        fail($sformatf("STATUS reads %08h while BIST runs", status));
+      test_mbist = 0;
+      wait_ready(256 * period + 200);
+      read_settled(STATUS, status);
+      if (status[2:1] != 0)
+        fail($sformatf("STATUS reads %08h after BIST was stopped", status));
+    end else begin
+      // A core reset clears the BIST state
+      pulse_core_reset(30.0);
+      wait_ready(256 * period + 200);
+      read_settled(BIST_FAIL_LO, low);
+      ring_read(BIST_FAIL_HI, high);
+      if (low != 0 || high != 0)
+        fail($sformatf("BIST fail bits read %08h %08h after a core reset", high, low));
+      ring_read(STATUS, status);
+      if (status[3:1] != 0)
+        fail($sformatf("STATUS reads %08h after a core reset", status));
+    end
+    drain(0);
+  endtask
+
+endmodule
