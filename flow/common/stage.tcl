@@ -8,10 +8,12 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # The flow times with scan_en free, which adds the shift paths to every
-# hold repair.
+# hold repair. scan_en is static in every sign-off mode, so its own setup
+# paths (to the scan flops and the clock gates' SE pins) are not timed here.
 proc read_constraints {} {
     set ::scan_enable_free 1
     read_sdc constraints/$::level/func.sdc
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 proc load_stage {name} {

@@ -49,3 +49,20 @@ set scan_strip_width   6.0
 # Repair
 # ==========================================================================
 set setup_margin       0
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew     25
+set sram_clock_buffer  BUFx4_ASAP7_75t_L
+set hold_margin        5
+set sram_lead          30
+set sram_lead_margin   5
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+set route_adjustment   0.25
