@@ -1,0 +1,56 @@
+# ==========================================================================
+# reach_tile.toml   sign-off configuration of the hardened tile
+# ==========================================================================
+include = "signoff/reach_tile.limits.toml"
+design  = "designs/reach_tile.json"
+
+[files]
+synth = "build/reach_tile/synth.v"
+def   = "build/reach_tile/final.def"
+gds   = "build/reach_tile/final.gds"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/reach_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/reach_tile/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/reach_tile/bist.sdc"]
+
+# ==========================================================================
+# Port budgets
+# ==========================================================================
+# Every tile port is registered next to its pin, at the tile and at the
+# top, so each side of a crossing gets half the period from the mean
+# clock arrival. The strip drives each input with a small buffer and each
+# output sees one register pin and a short wire.
+[[timing.port]]
+name      = "*"
+modes     = ["func", "bist"]
+input_ns  = [0.015, 0.370]
+output_ns = [0.0, 0.370]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+# ==========================================================================
+# SRAM model
+# ==========================================================================
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched into two chains after placement"
