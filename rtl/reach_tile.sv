@@ -155,14 +155,12 @@ module reach_tile #(
     end
 
     logic select_cycle;
-    logic read_cycle;
     logic capture;
     logic merge_cycle;
     logic first_chunk;
     logic last_chunk;
 
     assign select_cycle = slot[0];
-    assign read_cycle   = slot[1];
     assign capture      = slot[CAPTURE_SLOT];
     assign merge_cycle  = ~slot[CAPTURE_SLOT];
     assign first_chunk  = slot[FIRST_SLOT];
@@ -183,6 +181,8 @@ module reach_tile #(
     logic       select_init;
     logic       select_sweep;
     logic [3:0] select_zeros;
+    logic [7:0] choice_row;
+    logic       choice_init;
     logic       credit_grant;
     logic       eligible;
     logic [7:0] oldest_row;
@@ -199,6 +199,8 @@ module reach_tile #(
         .select_init    (select_init),
         .select_sweep   (select_sweep),
         .select_zeros   (select_zeros),
+        .choice_row     (choice_row),
+        .choice_init    (choice_init),
         .credit_grant   (credit_grant)
     );
 
@@ -279,15 +281,17 @@ module reach_tile #(
     // SRAMs
     // ------------------------------------------------------------------------
 
-    // Reads fall in slot 1 and writes in the capture slot, so the single
-    // port never sees both.
+    // The SRAM input registers load one cycle ahead: the read address with
+    // the select register, the write address at the end of slot 1. Reads
+    // fall in slot 1 and writes in the capture slot, so the single port
+    // never sees both.
     logic       sram_ce;
     logic       sram_we;
     logic [7:0] sram_addr;
 
-    assign sram_ce   = (read_cycle & select_valid & ~select_init) | (capture & write_valid);
-    assign sram_we   = capture;
-    assign sram_addr = capture ? write_row : select_row;
+    assign sram_ce   = ~clear & ((select_cycle & ~choice_init) | (last_chunk & read_valid));
+    assign sram_we   = last_chunk;
+    assign sram_addr = last_chunk ? read_row : choice_row;
 
     logic [767:0] write_data;
     logic [767:0] read_data;
@@ -295,9 +299,9 @@ module reach_tile #(
     row_sram u_sram_0 (
         .clk          (clk),
         .rst          (rst_q),
-        .ce           (sram_ce),
-        .we           (sram_we),
-        .addr         (sram_addr),
+        .ce_next      (sram_ce),
+        .we_next      (sram_we),
+        .addr_next    (sram_addr),
         .write_data   (write_data[127:0]),
         .read_data    (read_data[127:0]),
         .bist_mode    (bist_mode_q),
@@ -313,9 +317,9 @@ module reach_tile #(
     row_sram u_sram_1 (
         .clk          (clk),
         .rst          (rst_q),
-        .ce           (sram_ce),
-        .we           (sram_we),
-        .addr         (sram_addr),
+        .ce_next      (sram_ce),
+        .we_next      (sram_we),
+        .addr_next    (sram_addr),
         .write_data   (write_data[255:128]),
         .read_data    (read_data[255:128]),
         .bist_mode    (bist_mode_q),
@@ -331,9 +335,9 @@ module reach_tile #(
     row_sram u_sram_2 (
         .clk          (clk),
         .rst          (rst_q),
-        .ce           (sram_ce),
-        .we           (sram_we),
-        .addr         (sram_addr),
+        .ce_next      (sram_ce),
+        .we_next      (sram_we),
+        .addr_next    (sram_addr),
         .write_data   (write_data[383:256]),
         .read_data    (read_data[383:256]),
         .bist_mode    (bist_mode_q),
@@ -349,9 +353,9 @@ module reach_tile #(
     row_sram u_sram_3 (
         .clk          (clk),
         .rst          (rst_q),
-        .ce           (sram_ce),
-        .we           (sram_we),
-        .addr         (sram_addr),
+        .ce_next      (sram_ce),
+        .we_next      (sram_we),
+        .addr_next    (sram_addr),
         .write_data   (write_data[511:384]),
         .read_data    (read_data[511:384]),
         .bist_mode    (bist_mode_q),
@@ -367,9 +371,9 @@ module reach_tile #(
     row_sram u_sram_4 (
         .clk          (clk),
         .rst          (rst_q),
-        .ce           (sram_ce),
-        .we           (sram_we),
-        .addr         (sram_addr),
+        .ce_next      (sram_ce),
+        .we_next      (sram_we),
+        .addr_next    (sram_addr),
         .write_data   (write_data[639:512]),
         .read_data    (read_data[639:512]),
         .bist_mode    (bist_mode_q),
@@ -385,9 +389,9 @@ module reach_tile #(
     row_sram u_sram_5 (
         .clk          (clk),
         .rst          (rst_q),
-        .ce           (sram_ce),
-        .we           (sram_we),
-        .addr         (sram_addr),
+        .ce_next      (sram_ce),
+        .we_next      (sram_we),
+        .addr_next    (sram_addr),
         .write_data   (write_data[767:640]),
         .read_data    (read_data[767:640]),
         .bist_mode    (bist_mode_q),

@@ -6,10 +6,10 @@ module row_sram (
     input  logic         clk,
     input  logic         rst,
 
-    // functional port
-    input  logic         ce,
-    input  logic         we,
-    input  logic [7:0]   addr,
+    // functional port, ce, we and addr one cycle ahead
+    input  logic         ce_next,
+    input  logic         we_next,
+    input  logic [7:0]   addr_next,
     input  logic [127:0] write_data,
     output logic [127:0] read_data,
 
@@ -25,30 +25,39 @@ module row_sram (
 );
 
     // ------------------------------------------------------------------------
-    // Pattern for the BIST address
+    // Macro input register
     // ------------------------------------------------------------------------
+
+    // The macro clock arrives ahead of the flops' clock, so every macro input
+    // but the write data comes straight from this register.
+    logic       macro_ce;
+    logic       macro_we;
+    logic [7:0] macro_addr;
+    logic       macro_bist;
+    logic       pattern_even;
+    logic       pattern_odd;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            macro_ce <= 1'b0;
+        end else begin
+            macro_ce <= bist_mode ? bist_ce : ce_next;
+        end
+    end
 
     // Patterns 2 and 3 are checkerboards, so only the values of the even and
-    // the odd bit positions are needed.
-    logic pattern_even;
-    logic pattern_odd;
+    // the odd bit positions are kept.
+    always_ff @(posedge clk) begin
+        macro_we     <= bist_mode ? bist_we : we_next;
+        macro_addr   <= bist_mode ? bist_addr : addr_next;
+        macro_bist   <= bist_mode;
+        pattern_even <= bist_pattern[1] ? (bist_addr[0] ^ bist_pattern[0]) : bist_pattern[0];
+        pattern_odd  <= bist_pattern[1] ? ~(bist_addr[0] ^ bist_pattern[0]) : bist_pattern[0];
+    end
 
-    assign pattern_even = bist_pattern[1] ? (bist_addr[0] ^ bist_pattern[0]) : bist_pattern[0];
-    assign pattern_odd  = bist_pattern[1] ? ~(bist_addr[0] ^ bist_pattern[0]) : bist_pattern[0];
-
-    // ------------------------------------------------------------------------
-    // Macro inputs
-    // ------------------------------------------------------------------------
-
-    logic         macro_ce;
-    logic         macro_we;
-    logic [7:0]   macro_addr;
     logic [127:0] macro_data;
 
-    assign macro_ce   = bist_mode ? bist_ce : ce;
-    assign macro_we   = bist_mode ? bist_we : we;
-    assign macro_addr = bist_mode ? bist_addr : addr;
-    assign macro_data = bist_mode ? {64{pattern_odd, pattern_even}} : write_data;
+    assign macro_data = macro_bist ? {64{pattern_odd, pattern_even}} : write_data;
 
     fakeram_256x128 u_macro (
         .clk     (clk),
@@ -63,15 +72,18 @@ module row_sram (
     // Read check
     // ------------------------------------------------------------------------
 
+    logic check_issued;
     logic check_pending;
     logic expect_even;
     logic expect_odd;
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            check_issued  <= 1'b0;
             check_pending <= 1'b0;
         end else begin
-            check_pending <= bist_mode & bist_ce & ~bist_we & bist_check;
+            check_issued  <= bist_mode & bist_ce & ~bist_we & bist_check;
+            check_pending <= check_issued;
         end
     end
 

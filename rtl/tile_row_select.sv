@@ -19,6 +19,10 @@ module tile_row_select (
     output logic       select_sweep,
     output logic [3:0] select_zeros,
 
+    // row taken at the next select edge
+    output logic [7:0] choice_row,
+    output logic       choice_init,
+
     output logic       credit_grant
 );
 
@@ -90,9 +94,12 @@ module tile_row_select (
         end
     end
 
+    assign choice_row  = initialising ? init_row : next_row;
+    assign choice_init = initialising;
+
     always_ff @(posedge clk) begin
         if (select_cycle) begin
-            select_row   <= initialising ? init_row : next_row;
+            select_row   <= choice_row;
             select_init  <= initialising;
             select_sweep <= ~initialising & on_sweep;
             select_zeros <= zeros;
