@@ -115,7 +115,9 @@ the fix or the reason for none, and the test or run that covers it.
      - A 40 ps SRAM clock lead built at SS is about 22 ps at FF, just the
        hold that the macros need, with no margin on 6,624 checks.
      - minor
-     - The lead is at least 30 ps at FF, about 55 ps at SS.
+     - The lead is at least 30 ps at FF, about 55 ps at SS. Once every SRAM
+       input came from a register beside its macro, the launch at FF fell to
+       about 30 ps, and the lead was raised to at least 40 ps at FF.
      - Hold at FF on the SRAM inputs in the tile's sign-off, and the count of
        hold buffers in the tile's run record
    * - S1

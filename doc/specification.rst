@@ -582,10 +582,13 @@ registers share one arrival. Every port register of either level lies within
 37 ps of that level's mean clock arrival at every corner. ``ring_clk`` clocks
 only flops in the strip.
 
-Inside the tile, the SRAM clock arrives at least 30 ps before the flops' clock
-at FF, and about 55 ps before at SS. This lead meets the macros' hold of 55 ps
-(the typical 50 ps with a 10% derate, estimate) on their 828 inputs without a
-hold buffer on each, and adds the same time to the read path. The lead is
+Inside the tile, the SRAM clock arrives at least 40 ps before the flops' clock
+at FF, and about 70 ps before at SS. Every one of the macros' 828 inputs is
+launched by a register beside the macro, at about 30 ps after its clock at FF
+(estimate, from the FF view of the LVT scan flop). The macros' hold of 55 ps
+(the typical 50 ps with a 10% derate, estimate) and the 8 ps of hold
+uncertainty then need a lead of 33 ps, which this lead meets with about 7 ps
+to spare and without a hold buffer on each input. The lead also adds its own time to the read path. It is
 built from clock tree delay, which shrinks at FF, so it is sized at FF.
 
 5.5 Routing and power
@@ -621,8 +624,9 @@ depends on wire or SRAM timing are estimates until measured.
 Budget                         Figure              Derivation
 =============================  ==================  ====================================================
 logic per stage at SS          about 600 ps        740 ps less 25 ps uncertainty, about 60 ps of clock-to-output and setup and about 30 ps of OCV
-SRAM read path slack           over 350 ps         data 240 ps after the SRAM clock (estimate), which leads by 55 ps, into one register beside the macro
-SRAM hold at FF                about 12 ps margin  55 ps hold and 8 ps uncertainty need a lead of 18 ps over a launch of about 45 ps (estimate), against 30 ps built
+SRAM read path slack           over 350 ps         data 240 ps after the SRAM clock (estimate), which leads by about 70 ps, into one register beside the macro
+SRAM input setup at SS         about 500 ps slack  740 ps less the 70 ps lead, 55 ps setup, 25 ps uncertainty and about 80 ps of launch and wire (estimate)
+SRAM hold at FF                about 7 ps margin   55 ps hold and 8 ps uncertainty need a lead of 33 ps over a launch of about 30 ps (estimate), against 40 ps built
 wire per cycle in the strip    about 320 um        about 0.7 ps/um for repeated wire on M4 to M6 at SS (estimate), under half the stage
 strip tracks                   at most 60% used    about 720 wires cross west of tile 7, on about 1,290 usable tracks of M4 and M6 in 45 um (estimate)
 result pins                    about 32 um         576 pins on alternate tracks of M4 and M6 at the east edge
