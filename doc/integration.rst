@@ -115,8 +115,8 @@ The block's grid runs on M8 and M9 and is fed by a VDD and VSS bump array at
 50 um pitch over the whole block. The bumps are the sources of the block's IR
 analysis, so the drop in the package and above the bumps belongs to the chip.
 
-The block meets a static drop of 3% per rail at 1.25 times the power of its
-power-virus testbench run. At 1.0 times that power this is 2.4%, shared as
+The block is designed to a static drop of 3% per rail at 1.25 times the power
+of its power-virus testbench run. At 1.0 times that power this is 2.4%, shared as
 1.7% on the top-level grid and 0.7% inside each tile. Each SRAM is taken at
 2.5 mW. The block uses signal routing on M1 to M7 only, so M8 and M9 above
 it carry nothing but its own power.
