@@ -51,8 +51,8 @@ section 5, so a handshake that a reset cuts is back at rest when the reset ends.
 
 A core reset alone (``rst_n``) does the following:
 
-* ``upd_ready`` and every ``res_valid`` bit are low from the second ``clk`` edge
-  after ``rst_n`` falls until the table has been initialised again (section 3.5).
+* ``upd_ready`` and every ``res_valid`` bit are low from the third ``clk`` edge
+  after ``rst_n`` falls (two synchronizer stages and the port register) until the table has been initialised again (section 3.5).
   Updates queued or in flight are discarded.
 * The register ring keeps running. Ring accesses during a core reset are served
   as at any other time. Writes are held in the ring registers and reach the core
@@ -63,11 +63,13 @@ A core reset alone (``rst_n``) does the following:
 
 A ring reset alone (``ring_rst_n``) does the following:
 
-* ``ring_out_valid`` is low from the second ``ring_clk`` edge after
+* ``ring_out_valid`` is low from the third ``ring_clk`` edge after
   ``ring_rst_n`` falls until the reset ends, and words arriving on the ring
   during the reset are neither acted on nor forwarded.
 * After the reset the node ignores ``ring_in_valid`` until it has seen it low
-  for one cycle, so the rest of a frame cut by the reset is dropped.
+  for one cycle after the reset, so the rest of a frame cut by the reset is
+  dropped. A frame whose header arrives in the first ring cycle after the reset
+  is dropped too.
 * Every ring register returns to its reset value, and the reset values are sent
   to the core as a new configuration (section 5.1).
 * The core keeps running. Updates and results continue, with the old
@@ -125,8 +127,8 @@ sustained 4(N-1)/N updates a cycle, where N is ``CONTROL.sweep_share``: 3.5 a
 cycle at the reset value of 8. Updates that share destinations are taken at four
 a cycle.
 
-Every accepted update is reflected in a result within 200 cycles, provided the
-core is not reset and ``test_mbist`` stays low.
+At 128 lanes every accepted update is reflected in a result within 200 cycles,
+provided the core is not reset and ``test_mbist`` stays low.
 
 3. Result bus and table function
 ================================
@@ -170,7 +172,10 @@ P is 2 at 128 lanes. A pass does the following, in order.
 6. The result (destination, minimum, mask) is sent on the result bus.
 
 Steps 3 and 5 use the configuration held by the tile when it carries out step 1,
-so a configuration change takes effect between passes, never within one. Down
+so a configuration change takes effect between passes, never within one. The
+five configuration words of one transfer reach a tile on consecutive cycles, so
+when one transfer changes several registers, a pass can see some of the changes
+and not yet the others. Each register on its own is always seen whole. Down
 links keep their stored counts.
 
 3.3 Row selection
@@ -327,7 +332,7 @@ that carries that write.
 5.1 Configuration
 -----------------
 
-The configuration (``CONTROL``, ``LINK_UP0`` to ``LINK_UP3`` and a start toggle
+The configuration (``CONTROL``, ``LINK_UP0`` to ``LINK_UP3`` and a start request
 for memory BIST) crosses from the ring to the core as held data with a
 four-phase request and acknowledge, each through a two-flop synchronizer. The
 ring takes a snapshot at the start of a transfer and holds it until the
@@ -340,7 +345,10 @@ synchronized acknowledge low. Until its first transfer after reset the core
 uses the reset values of section 4.3.
 
 A configuration transfer reaches the core within 10 ring cycles of the write
-that started it, when no other transfer is in progress.
+that started it, when no other transfer is in progress. A BIST start request
+rides in one snapshot. If a core reset falls between the core taking that
+snapshot and the ring ending the transfer, the core takes the snapshot again
+after the reset and BIST runs a second time, with the same result.
 
 5.2 Status
 ----------
