@@ -30,21 +30,32 @@ module engine_update_distribution (
   // --------------------------------------------------------------------
 
   // Stage 0 holds the pin registers at the west edge. Stage k feeds tiles
-  // 2k and 2k+1, which keeps each hop within about 300 um of wire.
+  // 2k and 2k+1, which keeps each hop within about 300 um of wire. From
+  // stage 1 on, each stage also holds the lane valids already decoded for
+  // its own two tiles, so the taps at the far tiles are plain wires.
   localparam int STAGES = 4;
 
-  logic [STAGES-1:0][3:0]  stage_valid;
-  logic [STAGES-1:0][43:0] stage_dest;
-  logic [STAGES-1:0][27:0] stage_link;
-  logic [STAGES-1:0][15:0] stage_count;
+  logic [STAGES-2:0][3:0]      stage_valid;
+  logic [STAGES-1:1][1:0][3:0] pair_valid;
+  logic [STAGES-1:0][43:0]     stage_dest;
+  logic [STAGES-1:0][27:0]     stage_link;
+  logic [STAGES-1:0][15:0]     stage_count;
 
   always_ff @(posedge clk) begin
     stage_valid[0] <= upd_valid & {4{upd_ready}};
     stage_dest[0]  <= upd_dest;
     stage_link[0]  <= upd_link;
     stage_count[0] <= upd_count;
-    for (int stage = 1; stage < STAGES; stage++) begin
+    for (int stage = 1; stage < STAGES - 1; stage++) begin
       stage_valid[stage] <= stage_valid[stage-1];
+    end
+    for (int stage = 1; stage < STAGES; stage++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          pair_valid[stage][side][lane] <= stage_valid[stage-1][lane]
+                                         & (stage_dest[stage-1][11*lane+8 +: 3] == 3'(2*stage + side));
+        end
+      end
       stage_dest[stage]  <= stage_dest[stage-1];
       stage_link[stage]  <= stage_link[stage-1];
       stage_count[stage] <= stage_count[stage-1];
@@ -58,7 +69,11 @@ module engine_update_distribution (
   always_comb begin
     for (int tile = 0; tile < 8; tile++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        tile_valid[tile][lane]      = stage_valid[tile/2][lane] & (stage_dest[tile/2][11*lane+8 +: 3] == 3'(tile));
+        if (tile < 2) begin
+          tile_valid[tile][lane] = stage_valid[0][lane] & (stage_dest[0][11*lane+8 +: 3] == 3'(tile));
+        end else begin
+          tile_valid[tile][lane] = pair_valid[tile/2][tile%2][lane];
+        end
         tile_row[tile][8*lane +: 8] = stage_dest[tile/2][11*lane +: 8];
       end
       tile_link[tile]  = stage_link[tile/2];

@@ -22,12 +22,16 @@ module memory_bist (
   output logic [47:0] fail
 );
 
-  // The last read reaches the tile pins DRAIN_CYCLES before done is set,
-  // which covers the tile's input, SRAM, compare and output stages.
+  // Done is set DRAIN_CYCLES after the last read leaves the command
+  // registers, which covers the tile's input, SRAM, compare and output
+  // stages and the fail register here.
   localparam int DRAIN_CYCLES = 16;
 
+  logic       mode;
   logic       running;
   logic       draining;
+  logic       clear;
+  logic [7:0] address;
   logic       background;
   logic [2:0] element;
   logic       second;
@@ -38,8 +42,8 @@ module memory_bist (
   // --------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    bist_mode <= test_mbist;
-    fail      <= tile_fail;
+    mode <= test_mbist;
+    fail <= tile_fail;
   end
 
   // --------------------------------------------------------------------
@@ -53,17 +57,31 @@ module memory_bist (
   logic paired_pending;
   logic last_address;
   logic value;
+  logic write;
 
   assign descending     = (element == 3'd3) | (element == 3'd4);
   assign paired         = (element != 3'd0) & (element != 3'd5);
   assign paired_pending = paired & ~second;
-  assign last_address   = descending ? (bist_addr == 8'd0) : (bist_addr == 8'd255);
+  assign last_address   = descending ? (address == 8'd0) : (address == 8'd255);
   assign value          = second ? (element == 3'd1) | (element == 3'd3) : (element == 3'd2) | (element == 3'd4);
+  assign write          = (element == 3'd0) | second;
 
-  assign bist_ce      = running & bist_mode;
-  assign bist_we      = (element == 3'd0) | second;
-  assign bist_check   = ~bist_we;
-  assign bist_pattern = {background, value};
+  // --------------------------------------------------------------------
+  // Tile command registers
+  // --------------------------------------------------------------------
+
+  // Every command bit, the mode included, leaves from a register, so the
+  // wire to the far tiles has the whole cycle and the tiles see mode and
+  // commands in the same alignment.
+  always_ff @(posedge clk) begin
+    bist_mode    <= mode;
+    bist_ce      <= running & mode;
+    bist_we      <= write;
+    bist_addr    <= address;
+    bist_pattern <= {background, value};
+    bist_check   <= ~write;
+    bist_clear   <= clear;
+  end
 
   // --------------------------------------------------------------------
   // Sequence
@@ -74,18 +92,18 @@ module memory_bist (
       running    <= 1'b0;
       draining   <= 1'b0;
       done       <= 1'b0;
-      bist_clear <= 1'b0;
-    end else if (!bist_mode) begin
+      clear      <= 1'b0;
+    end else if (!mode) begin
       running    <= 1'b0;
       draining   <= 1'b0;
-      bist_clear <= 1'b0;
+      clear      <= 1'b0;
     end else if (start) begin
       running    <= 1'b1;
       draining   <= 1'b0;
       done       <= 1'b0;
-      bist_clear <= 1'b1;
+      clear      <= 1'b1;
     end else begin
-      bist_clear <= 1'b0;
+      clear      <= 1'b0;
       if (running && !paired_pending && last_address && element == 3'd5 && background) begin
         running  <= 1'b0;
         draining <= 1'b1;
@@ -102,21 +120,21 @@ module memory_bist (
       background <= 1'b0;
       element    <= 3'd0;
       second     <= 1'b0;
-      bist_addr  <= 8'd0;
+      address    <= 8'd0;
     end else if (running) begin
       if (paired_pending) begin
         second <= 1'b1;
       end else begin
         second <= 1'b0;
         if (!last_address) begin
-          bist_addr <= descending ? bist_addr - 8'd1 : bist_addr + 8'd1;
+          address <= descending ? address - 8'd1 : address + 8'd1;
         end else if (element != 3'd5) begin
-          element   <= element + 3'd1;
-          bist_addr <= (element == 3'd2) | (element == 3'd3) ? 8'd255 : 8'd0;
+          element <= element + 3'd1;
+          address <= (element == 3'd2) | (element == 3'd3) ? 8'd255 : 8'd0;
         end else begin
           background <= 1'b1;
           element    <= 3'd0;
-          bist_addr  <= 8'd0;
+          address    <= 8'd0;
         end
       end
     end
