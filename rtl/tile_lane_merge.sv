@@ -61,45 +61,45 @@ module tile_lane_merge #(
     // Lanes
     // ------------------------------------------------------------------------
 
+    // The update and the stored count are each cleared to 15 on their own,
+    // and hit picks between them late, so the stage limit compare is not in
+    // series with the scatter. Init passes claim no entries, so hit is low on
+    // them.
     for (genvar j = 0; j < LANES; j++) begin : g_lane
         logic [3:0] count;
         logic [1:0] age;
         logic       stale;
-        logic       expire;
-        logic [3:0] count_merged;
-        logic [3:0] count_out;
-        logic [1:0] age_out;
+        logic [3:0] count_kept;
+        logic [3:0] count_update;
+        logic [1:0] age_kept;
 
         assign count = read_entries[6*j +: 4];
         assign age   = read_entries[6*j + 4 +: 2];
 
         // age step of an ageing sweep
-        assign stale  = ageing & ~hit[j] & ~&count;
-        assign expire = stale & age[1];
-
-        assign count_merged = hit[j] ? update[j] : count;
+        assign stale = ageing & ~&count;
 
         always_comb begin
-            if (initialise | expire | (count_merged > stage_limit)) begin
-                count_out = 4'hF;
+            if (initialise | (stale & age[1]) | (count > stage_limit)) begin
+                count_kept = 4'hF;
             end else begin
-                count_out = count_merged;
+                count_kept = count;
             end
         end
 
         always_comb begin
             if (initialise) begin
-                age_out = 2'b11;
-            end else if (hit[j]) begin
-                age_out = 2'b00;
+                age_kept = 2'b11;
             end else if (stale) begin
-                age_out = {age[1] | age[0], ~age[0] | age[1]};
+                age_kept = {age[1] | age[0], ~age[0] | age[1]};
             end else begin
-                age_out = age;
+                age_kept = age;
             end
         end
 
-        assign merged_entries[6*j +: 6] = {age_out, count_out};
+        assign count_update = (update[j] > stage_limit) ? 4'hF : update[j];
+
+        assign merged_entries[6*j +: 6] = hit[j] ? {2'b00, count_update} : {age_kept, count_kept};
     end
 
 endmodule

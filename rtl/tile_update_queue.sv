@@ -101,10 +101,6 @@ module tile_update_queue #(
         end
     end
 
-    logic [3:0] lane_allocate;
-
-    assign lane_allocate = lane_first & ~lane_overwrite;
-
     // ------------------------------------------------------------------------
     // Allocation
     // ------------------------------------------------------------------------
@@ -120,18 +116,19 @@ module tile_update_queue #(
         return sum;
     endfunction
 
-    // rank of each allocating lane
+    // Every first lane is given a free entry before the compare with the
+    // queue is known, which keeps that compare off the path to the entry
+    // fields. A lane that overwrites leaves its free entry invalid. The
+    // credits guarantee a free entry for every lane taken.
     logic [3:0][3:0] lane_rank;
-    logic [3:0]      allocations;
 
     always_comb begin
         logic [3:0] running;
         running = 4'b0000;
         for (int l = 0; l < 4; l++) begin
             lane_rank[l] = running;
-            running      = add_saturated(running, {3'b000, lane_allocate[l]});
+            running      = add_saturated(running, {3'b000, lane_first[l]});
         end
-        allocations = running;
     end
 
     // free entries below each entry, by a parallel prefix
@@ -159,19 +156,16 @@ module tile_update_queue #(
         slot_rank = level;
     end
 
-    // The r-th free entry takes the r-th allocating lane.
-    logic [ENTRIES-1:0][3:0] write_lane;
+    logic [ENTRIES-1:0][3:0] take;
     logic [ENTRIES-1:0]      allocate;
-    logic [ENTRIES-1:0]      write;
 
     always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
+            allocate[e] = 1'b0;
             for (int l = 0; l < 4; l++) begin
-                write_lane[e][l] = (free[e] & lane_allocate[l] & (slot_rank[e] == lane_rank[l]))
-                                 | overwrite[e][l];
+                take[e][l]  = free[e] & lane_first[l] & (slot_rank[e] == lane_rank[l]);
+                allocate[e] = allocate[e] | (take[e][l] & ~lane_overwrite[l]);
             end
-            allocate[e] = free[e] & |(allocations & ~slot_rank[e]);
-            write[e]    = |write_lane[e];
         end
     end
 
@@ -181,14 +175,20 @@ module tile_update_queue #(
 
     always_ff @(posedge clk) begin
         for (int e = 0; e < ENTRIES; e++) begin
-            if (write[e]) begin
-                row[e]   <= '0;
-                link[e]  <= '0;
+            if (|take[e]) begin
+                row[e]  <= '0;
+                link[e] <= '0;
+                for (int l = 0; l < 4; l++) begin
+                    if (take[e][l]) begin
+                        row[e]  <= lane_key[l][14:7];
+                        link[e] <= lane_key[l][6:0];
+                    end
+                end
+            end
+            if (|take[e] | |overwrite[e]) begin
                 count[e] <= '0;
                 for (int l = 0; l < 4; l++) begin
-                    if (write_lane[e][l]) begin
-                        row[e]   <= lane_key[l][14:7];
-                        link[e]  <= lane_key[l][6:0];
+                    if (take[e][l] | overwrite[e][l]) begin
                         count[e] <= lane_newest[l];
                     end
                 end
@@ -291,20 +291,17 @@ module tile_update_queue #(
     // Every lane that takes no entry is returned at once. Claimed entries
     // are returned when the pass frees them.
     logic [4:0] freed;
-    logic [2:0] taken;
-    logic [2:0] allocated;
+    logic [2:0] returned_now;
 
     always_comb begin
         freed = '0;
         for (int e = 0; e < ENTRIES; e++) begin
             freed = freed + {4'b0000, match[e] & match_free};
         end
-        taken = '0;
+        returned_now = '0;
         for (int l = 0; l < 4; l++) begin
-            taken = taken + {2'b00, lane_valid[l]};
+            returned_now = returned_now + {2'b00, lane_valid[l] & ~(lane_first[l] & ~lane_overwrite[l])};
         end
-        allocated = {2'b00, allocations[0]} + {2'b00, allocations[1]}
-                  + {2'b00, allocations[2]} + {2'b00, allocations[3]};
     end
 
     logic [4:0] credit_count;
@@ -312,7 +309,7 @@ module tile_update_queue #(
     logic [4:0] credit_next;
 
     assign credit_return = (credit_count > 5'd4) ? 3'd4 : credit_count[2:0];
-    assign credit_next   = credit_count + freed + {2'b00, taken - allocated}
+    assign credit_next   = credit_count + freed + {2'b00, returned_now}
                          + (credit_grant ? 5'(ENTRIES) : 5'd0) - {2'b00, credit_return};
 
     always_ff @(posedge clk) begin
