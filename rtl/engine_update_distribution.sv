@@ -104,10 +104,16 @@ module engine_update_distribution (
 
   // Updates in stage 0 are not yet subtracted, and when ready is high the
   // batch taken at this edge is not counted either, so ready reserves four
-  // entries more while it is high.
+  // entries more while it is high. The stage 0 count is the late signal,
+  // so the register terms are summed first and it is applied last.
   logic [7:0][2:0] arriving;
   logic [7:0][4:0] free_entries;
+  logic [7:0][4:0] refilled;
+  logic [7:0][5:0] headroom;
   logic [7:0]      tile_open;
+  logic [5:0]      reserve;
+
+  assign reserve = upd_ready ? 6'd8 : 6'd4;
 
   always_comb begin
     for (int tile = 0; tile < 8; tile++) begin
@@ -115,7 +121,9 @@ module engine_update_distribution (
       for (int lane = 0; lane < 4; lane++) begin
         arriving[tile] = arriving[tile] + 3'(stage_valid[0][lane] & (stage_dest[0][11*lane+8 +: 3] == 3'(tile)));
       end
-      tile_open[tile] = free_entries[tile] >= 5'(arriving[tile]) + (upd_ready ? 5'd8 : 5'd4);
+      refilled[tile]  = free_entries[tile] + 5'(credit_arrived[tile]);
+      headroom[tile]  = {1'b0, free_entries[tile]} - reserve;
+      tile_open[tile] = ~headroom[tile][5] & (headroom[tile][4:0] >= 5'(arriving[tile]));
     end
   end
 
@@ -124,7 +132,7 @@ module engine_update_distribution (
       if (reset || bist_mode) begin
         free_entries[tile] <= '0;
       end else begin
-        free_entries[tile] <= free_entries[tile] - 5'(arriving[tile]) + 5'(credit_arrived[tile]);
+        free_entries[tile] <= refilled[tile] - 5'(arriving[tile]);
       end
     end
   end

@@ -33,6 +33,7 @@ module ring_node (
   logic [2:0][15:0] stage_data;
   logic             replace_high;
   logic             replace_low;
+  logic             serve;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -67,8 +68,6 @@ module ring_node (
 
   // A frame is served only when exactly three words arrived, so the word
   // after the third is taken straight from the pin as the header leaves.
-  logic serve;
-
   assign serve = stage_valid[2] & stage_start[2] & stage_valid[1] & stage_valid[0] & ~ring_in_valid
                & (stage_data[2][15:12] == NODE) & ~stage_data[2][10];
 
