@@ -114,6 +114,8 @@ module reach_tile #(
     logic         gate_force;
     logic [127:0] link_up;
 
+    // sweep_share is 2 to 16 as written by the ring, so its low four bits
+    // less one give N-1, with 16 wrapping round to 15.
     always_ff @(posedge clk) begin
         if (rst_q) begin
             stage_limit    <= 4'd14;
@@ -547,7 +549,9 @@ module reach_tile #(
     // Scan
     // ------------------------------------------------------------------------
 
-    // Chains are stitched after placement.
+    // Chains are stitched after placement. scan_en reaches the clock gates
+    // without an input register, because such a register would itself shift
+    // in scan mode.
     assign scan_out = 2'b00;
 
 endmodule
