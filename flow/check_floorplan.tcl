@@ -18,12 +18,18 @@ source flow/$level/settings.tcl
 # scan_chains      chains from scan_in[c] to scan_out[c]
 # aspect           die width over height, least and most
 # channel_most     widest gap between neighbouring hardened blocks, um
+# halo             setting that holds the keep-out around each macro, um
+# macro_pins       where each macro's signal pins must face: the core
+#                  middle, or the bottom (the top's strip)
+# chain_blocks     hardened block crossings over all chains
 set targets {
     reach_tile {
         utilization  {0.60 0.64}
         pin_edges    {bottom}
         top_layer    M6
         scan_chains  2
+        halo         sram_halo
+        macro_pins   middle
     }
     reach_engine {
         utilization  {0.65 0.85}
@@ -32,6 +38,9 @@ set targets {
         scan_chains  17
         aspect       {1.99 2.01}
         channel_most 12.0
+        halo         tile_halo
+        macro_pins   bottom
+        chain_blocks 16
     }
 }
 
@@ -76,9 +85,11 @@ verdict utilization [expr {$utilization >= $least && $utilization <= $most}] \
 # Macros: keep-outs and pin edges
 # ==========================================================================
 # No cell may lie within the halo of a macro, and each macro's signal pins
-# must lie on the edge that faces the middle of the core.
-set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
-set halo   [ord::microns_to_dbu $sram_halo]
+# must lie on the edge that faces the middle of the core, or at the top on
+# the tile's bottom edge, which faces the strip.
+set macros  [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set halo_um [set [dict get $target halo]]
+set halo    [ord::microns_to_dbu $halo_um]
 set intruders 0
 foreach macro $macros {
     set box [$macro getBBox]
@@ -95,29 +106,36 @@ foreach macro $macros {
     }
 }
 verdict keep_outs [expr {$intruders == 0 && [llength $macros] > 0}] \
-    "[llength $macros] macros, $intruders cells inside a halo of $sram_halo um"
+    "[llength $macros] macros, $intruders cells inside a halo of $halo_um um"
 
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set edge_reach  [ord::microns_to_dbu 1.0]
 set misturned {}
 foreach macro $macros {
     set box [$macro getBBox]
     set pin_x 0
+    set pin_top [$box yMin]
     set pins 0
     foreach iterm [$macro getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         lassign [$iterm getAvgXY] found x y
         if {!$found} continue
         incr pin_x $x
+        set pin_top [expr {max($pin_top, $y)}]
         incr pins
     }
     set pin_x [expr {$pin_x / max($pins, 1)}]
     set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {($pin_x - $centre) * ($core_middle - $centre) <= 0} {
-        lappend misturned "[$macro getName] ([$macro getOrient])"
+    if {[dict get $target macro_pins] eq "bottom"} {
+        set turned [expr {$pins > 0 && $pin_top - [$box yMin] <= $edge_reach}]
+    } else {
+        set turned [expr {($pin_x - $centre) * ($core_middle - $centre) > 0}]
     }
+    if {!$turned} { lappend misturned "[$macro getName] ([$macro getOrient])" }
 }
+set facing [dict get {middle "the core middle" bottom "the bottom edge"} [dict get $target macro_pins]]
 verdict macro_pins [expr {[llength $misturned] == 0}] \
-    [expr {[llength $misturned] ? "pins face away from the core middle: $misturned" : "every pin edge faces the core middle"}]
+    [expr {[llength $misturned] ? "pins away from $facing: $misturned" : "every macro's pins face $facing"}]
 
 # ==========================================================================
 # Pins
@@ -187,14 +205,15 @@ if {[dict exists $target channel_most]} {
 # ==========================================================================
 # Follows each chain from scan_in[c] through SI and QN to scan_out[c].
 # Repair may put buffers and inverter pairs on a chain, so each step
-# searches up to eight cells deep through them.
+# searches up to eight cells deep through them. A hardened block is
+# entered at its scan_in[k] and left at its scan_out[k].
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] ne "NULL"} { incr scan_flops }
 }
 
-# Next flop (its instance), "end" at the chain's scan_out, or "" where the
-# chain is broken
+# Next step as {flop INSTANCE}, {block INSTANCE k}, {end} at the chain's
+# scan_out, or {} where the chain is broken
 proc next_in_chain {net port} {
     set frontier [list $net]
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -204,7 +223,11 @@ proc next_in_chain {net port} {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {[[$iterm getMTerm] getName] eq "SI"} { return $inst }
+                set pin  [[$iterm getMTerm] getName]
+                if {$pin eq "SI"} { return [list flop $inst] }
+                if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+                    return [list block $inst $index]
+                }
                 if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                     foreach term [$inst getITerms] {
                         if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend further [$term getNet] }
@@ -214,24 +237,43 @@ proc next_in_chain {net port} {
         }
         set frontier $further
     }
-    return ""
+    return {}
 }
 
 set complete 0
 set visited  0
+set crossed  0
 set broken   {}
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
-    set net    [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port   "scan_out\[$chain\]"
+    set step   [next_in_chain [[$block findBTerm "scan_in\[$chain\]"] getNet] $port]
     set length 0
-    set step   [next_in_chain $net "scan_out\[$chain\]"]
-    while {$step ni {"" end} && $length <= $scan_flops} {
-        incr length
-        set step [next_in_chain [[$step findITerm QN] getNet] "scan_out\[$chain\]"]
+    set blocks 0
+    while {[lindex $step 0] in {flop block} && $length + $blocks <= $scan_flops} {
+        lassign $step kind inst index
+        if {$kind eq "flop"} {
+            incr length
+            set out [$inst findITerm QN]
+        } else {
+            incr blocks
+            set out [$inst findITerm "scan_out\[$index\]"]
+        }
+        if {$out eq "NULL" || [$out getNet] eq "NULL"} { set step {}; break }
+        set step [next_in_chain [$out getNet] $port]
     }
-    if {$step eq "end"} { incr complete; incr visited $length } else { lappend broken $chain }
+    if {$step eq "end"} {
+        incr complete
+        incr visited $length
+        incr crossed $blocks
+    } else {
+        lappend broken $chain
+    }
 }
-verdict scan_chains [expr {$complete == [dict get $target scan_chains] && $visited == $scan_flops && [llength $broken] == 0}] \
-    "$complete complete chains (target [dict get $target scan_chains]), $visited of $scan_flops scan flops, broken: $broken"
+set blocks_wanted [expr {[dict exists $target chain_blocks] ? [dict get $target chain_blocks] : 0}]
+verdict scan_chains [expr {$complete == [dict get $target scan_chains] && $visited == $scan_flops &&
+                           $crossed == $blocks_wanted && [llength $broken] == 0}] \
+    "$complete complete chains (target [dict get $target scan_chains]), $visited of $scan_flops scan flops,\
+     $crossed block crossings (target $blocks_wanted), broken: $broken"
 
 puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: all passed"}]
 exit [expr {$failures ? 1 : 0}]

@@ -86,3 +86,17 @@ set m7_strap_pitch     4.32
 set mesh_strap_width   1.6
 set mesh_pair_spacing  5.0
 set mesh_strap_pitch   10.0
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+set route_adjustment   0.25
+set route_bottom_layer M1
+set route_top_layer    M7
+
+# ==========================================================================
+# Fill
+# ==========================================================================
+# Each gap takes a filler of its neighbours' threshold flavour.
+set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set physical_cells     {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,51 @@
+# ==========================================================================
+# checks.tcl   port register arrival and router markers
+# ==========================================================================
+
+# Clock arrival at each pin, the mean of early and late, in ps
+proc clock_arrivals {pins corner} {
+    set arrivals {}
+    foreach pin $pins {
+        sta::with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+        if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+            lappend arrivals [expr {($early + $late) / 2}]
+        }
+    }
+    return $arrivals
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# Every register on a path to or from an update or result port must lie
+# within the port skew limit of the mean arrival over the strip's flops.
+proc report_port_skew {} {
+    set update_inputs [get_ports {upd_valid* upd_dest* upd_link* upd_count*}]
+    set port_cells [concat \
+        [get_cells -of_objects [get_fanout -from $update_inputs -endpoints_only -flat]] \
+        [get_cells -of_objects [get_fanin -to [get_ports {upd_ready res_*}] -startpoints_only -flat]]]
+    set port_clocks  [get_pins -of_objects [get_cells $port_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+    set strip_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+    set worst 0.0
+    foreach corner [sta::scenes] {
+        set name   [$corner name]
+        set level  [mean [clock_arrivals $strip_clocks $name]]
+        set ports  [clock_arrivals $port_clocks $name]
+        set spread [tcl::mathfunc::max {*}[lmap time $ports { expr {abs($time - $level)} }]]
+        set worst  [expr {max($worst, $spread)}]
+        puts [format "port registers at %s: %d, mean arrival %.1f ps, farthest %.1f ps from it (limit %d)" \
+            $name [llength $ports] $level $spread $::port_skew_limit]
+    }
+    return $worst
+}
+
+# Markers that the router's own check finds on the routed design. Its
+# report has one entry per marker, and a missing report counts as a fault.
+proc router_violations {report} {
+    file delete $report
+    detailed_route -check_only -output_drc $report
+    if {![file exists $report]} { error "router check wrote no report $report" }
+    set handle [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    return $count
+}
