@@ -411,7 +411,9 @@ module reach_tile #(
     // ------------------------------------------------------------------------
 
     // Below 128 lanes the register moves down one chunk after each merge
-    // step, so the merge always reads the bottom chunk.
+    // step, so the merge always reads the bottom chunk. With gate_force set,
+    // this and every other gated register load on each cycle. The extra loads
+    // fall after the next stage has sampled the value, so they change nothing.
     logic         read_clk;
     logic [767:0] read_entries;
 

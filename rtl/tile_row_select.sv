@@ -26,11 +26,11 @@ module tile_row_select (
     output logic       credit_grant
 );
 
-    logic       initialising;
-    logic [7:0] init_row;
-    logic [7:0] sweep_row;
+    logic        initialising;
+    logic [7:0]  init_row;
+    logic [7:0]  sweep_row;
     logic [13:0] sweep_number;
-    logic [3:0] update_run;
+    logic [3:0]  update_run;
 
     // ------------------------------------------------------------------------
     // Choice
