@@ -84,7 +84,9 @@ module tile_update_queue #(
     end
 
     // An update to an entry that is already queued, and not yet claimed by
-    // the pass in the merge, overwrites it in place. The queue therefore
+    // the pass in the merge, overwrites it in place. An entry being claimed
+    // at this edge is left alone, because the pass would otherwise take the
+    // newer update without the older ones to other links of the row. The queue therefore
     // never holds two unclaimed updates for one entry, and the merge needs
     // no priority between them.
     logic [ENTRIES-1:0][3:0] overwrite;
@@ -95,6 +97,7 @@ module tile_update_queue #(
         for (int e = 0; e < ENTRIES; e++) begin
             for (int l = 0; l < 4; l++) begin
                 overwrite[e][l] = valid[e] & ~match[e] & lane_first[l]
+                                & ~(match_load & select_update & select_valid & (row[e] == select_row))
                                 & ({row[e], link[e]} == lane_key[l]);
                 lane_overwrite[l] = lane_overwrite[l] | overwrite[e][l];
             end
