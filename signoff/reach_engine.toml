@@ -108,6 +108,11 @@ modes  = ["func", "bist"]
 reason = "both resets are asynchronous at the pins and pass a two-flop synchronizer in their own clock"
 
 [[crossing]]
+scheme = "static"
+from   = ["test_mode", "test_mbist"]
+reason = "test pins set by the tester before the mode starts and held through it"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_config_crossing*request", "u_config_crossing*acknowledge", "u_config_crossing*core_request",
           "u_status_crossing*request", "u_status_crossing*acknowledge"]
