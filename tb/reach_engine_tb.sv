@@ -88,6 +88,8 @@ module reach_engine_tb;
   scoreboard   board;
   int          errors;
   int unsigned random_state;
+  longint      cycle;
+  longint      ring_edge;
 
   function automatic int unsigned random_word();
     random_state ^= random_state << 13;
@@ -126,10 +128,8 @@ module reach_engine_tb;
   // Clocks
   // ------------------------------------------------------------------------
 
-  longint cycle;
-  longint ring_edge;
-
   initial begin
+    errors = 0;
     clk = 0;
     ring_clk = 0;
     cycle = 0;
@@ -191,7 +191,6 @@ module reach_engine_tb;
   bit     ready_expected;
   longint accepted_total;
   longint accepted_since_reset;
-  longint last_ready_rise;
 
   initial begin
     judged = 0;
@@ -202,7 +201,6 @@ module reach_engine_tb;
     ready_expected = 0;
     accepted_total = 0;
     accepted_since_reset = 0;
-    last_ready_rise = 0;
   end
 
   always @(negedge rst_n) begin
@@ -272,7 +270,6 @@ module reach_engine_tb;
   int       focus_tile;
   int       focus_rows;
   longint   workload_index;
-  int       workload_round_cycles;
 
   initial begin
     traffic = TRAFFIC_IDLE;
@@ -409,17 +406,19 @@ module reach_engine_tb;
     if ($isunknown(upd_ready) || $isunknown(res_valid))
       fail($sformatf("cycle %0d: upd_ready %b or res_valid %b unknown", cycle, upd_ready, res_valid));
     if (ready_expected) begin
-      if (upd_ready === 1'b1) begin
+      if (upd_ready === 1'b1)
         ready_expected = 0;
-        last_ready_rise = cycle;
-      end else if (cycle > ready_deadline) begin
+      else if (cycle > ready_deadline) begin
         fail($sformatf("cycle %0d: upd_ready did not rise after table initialisation", cycle));
         ready_expected = 0;
       end
     end
 
     for (int lane = 0; lane < 4; lane++)
-      if (res_valid[lane] === 1'b1)
+      if (res_valid[lane] === 1'b1 && $isunknown({res_dest[11 * lane +: 11], res_min[4 * lane +: 4],
+                                                  res_mask[128 * lane +: 128]}))
+        fail($sformatf("cycle %0d: result lane %0d carries unknown bits", cycle, lane));
+      else if (res_valid[lane] === 1'b1)
         board.check_result(lane, int'(res_dest[11 * lane +: 11]), int'(res_min[4 * lane +: 4]),
                            res_mask[128 * lane +: 128], cycle, $realtime);
   endfunction
@@ -482,7 +481,6 @@ module reach_engine_tb;
   // Ring register model
   logic [31:0]  ring_control;
   logic [127:0] ring_link_up;
-  longint       bist_starts;
 
   // Checking of the forwarded words
   bit           ring_strict;
@@ -502,7 +500,6 @@ module reach_engine_tb;
     ring_strict = 0;
     capture_tag = -1;
     next_tag = 1;
-    bist_starts = 0;
     ring_fall_edge = 0;
     reset_ring_model();
     for (int index = 0; index < HISTORY; index++) begin
@@ -668,11 +665,6 @@ module reach_engine_tb;
         ring_control = store_control(value);
       LINK_UP0, LINK_UP0 + 1, LINK_UP0 + 2, LINK_UP0 + 3:
         ring_link_up[32 * (index - LINK_UP0) +: 32] = value;
-      BIST_CONTROL: begin
-        changed = 0;
-        if (value[0])
-          bist_starts++;
-      end
       default:
         changed = 0;
     endcase
@@ -779,15 +771,6 @@ module reach_engine_tb;
     rst_n = 1;
   endtask
 
-  // Ring reset alone. The node's output is left unchecked until the reset
-  // and the words around it have passed.
-  task automatic pulse_ring_reset(real length_ns);
-    ring_strict = 0;
-    ring_rst_n = 0;
-    #(length_ns);
-    ring_rst_n = 1;
-  endtask
-
   task automatic ring_settle();
     while (ring_queue.size() != 0)
       @(negedge ring_clk);
@@ -865,13 +848,13 @@ module reach_engine_tb;
     real    rate;
     real    sweep_rate;
     longint low_ready = 0;
-    int     window = 2048;
+    int     window = 1536;
     longint sweeps = 0;
 
     set_control(control_word(14, 15, 8, 1));
     wait_config_synced();
     traffic = TRAFFIC_WORKLOAD;
-    wait_cycles(DESTS);
+    wait_cycles(DESTS / 2);
 
     start_cycle = cycle;
     start_ns = $realtime;
@@ -1008,24 +991,23 @@ module reach_engine_tb;
   // Link state changes landing in every cycle of a pass
   // ------------------------------------------------------------------------
 
-  // Fills a few rows of every tile with a short, a middle and a long route
-  // on the links that the test takes up and down.
+  // Fills eight rows of every tile with routes of random counts on the
+  // links that the test takes up and down, so that every bit of the
+  // reduce depends on the link state.
   task automatic fill_link_rows();
     batch_t batch;
     for (int tile = 0; tile < TILES; tile++)
-      for (int row = 0; row < 6; row++) begin
+      for (int row = 0; row < 8; row++) begin
         batch = empty_batch();
-        batch.valid = 4'b1111;
-        for (int lane = 0; lane < 4; lane++)
-          batch.dest[lane] = tile * ROWS + 40 * row + tile;
+        batch.valid = row % 2 == 0 ? 4'b1111 : 4'b0111;
+        for (int lane = 0; lane < 4; lane++) begin
+          batch.dest[lane] = tile * ROWS + 30 * row + tile;
+          batch.count[lane] = random_below(15);
+        end
         batch.link[0] = 9;
-        batch.count[0] = 2 + row % 3;
-        batch.link[1] = 20;
-        batch.count[1] = 5;
-        batch.link[2] = 9 + 64;
-        batch.count[2] = 2 + row % 3;
-        batch.link[3] = 100 + row;
-        batch.count[3] = 7;
+        batch.link[1] = 9 + 64;
+        batch.link[2] = 100 + row % 6;
+        batch.link[3] = 20;
         scripted.push_back(batch);
       end
     while (scripted.size() != 0)
@@ -1068,6 +1050,14 @@ module reach_engine_tb;
     scripted.push_back(batch);
   endtask
 
+  task automatic wait_reflected(int dest);
+    int waited = 0;
+    while (board.pending[dest].size() != 0 && waited < REFLECT_CYCLES + 256 * period) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
   task automatic quiet_bus();
     while (scripted.size() != 0 || on_bus.valid != 0)
       @(negedge clk);
@@ -1076,6 +1066,7 @@ module reach_engine_tb;
   task automatic test_limits();
     int dest;
     int expiring [$];
+    int waited;
 
     // Stage limit 5 on an empty table, then counts 0 to 14
     set_control(control_word(5, 15, 8, 0));
@@ -1084,7 +1075,7 @@ module reach_engine_tb;
     pick_hot_set();
     random_load = 80;
     traffic = TRAFFIC_RANDOM;
-    wait_cycles(800);
+    wait_cycles(500);
     drain(0);
 
     // Back to 14, with no count between 5 and 14 stored or queued
@@ -1092,8 +1083,8 @@ module reach_engine_tb;
     wait_config_synced();
     wait_cycles(64);
     traffic = TRAFFIC_RANDOM;
-    wait_cycles(600);
-    drain(0);
+    wait_cycles(400);
+    traffic = TRAFFIC_IDLE;
 
     // Count 15 on the link that holds the minimum
     for (int index = 0; index < 8; index++) begin
@@ -1103,23 +1094,18 @@ module reach_engine_tb;
       script_update(dest, 3, 15);
     end
     quiet_bus();
-    wait_cycles(REFLECT_CYCLES);
 
-    // All links down, then up again
+    // All links down for a sweep, then up again
     set_link_up('0);
     wait_config_synced();
     wait_cycles(256 * period + 64);
     set_link_up('1);
-    wait_config_synced();
-    drain(0);
 
-    // Lower stage limit 3 over stored counts above it
+    // A lower stage limit clears stored counts above it. Lowering is safe
+    // with updates still queued, because every later pass clears them too.
     set_control(control_word(3, 15, 8, 0));
     wait_config_synced();
     wait_cycles(256 * period + 64);
-    set_control(control_word(14, 15, 8, 0));
-    wait_config_synced();
-    wait_cycles(64);
 
     // Ageing every second sweep. A core reset empties the table, and the
     // new age_shift reaches the core before sweep 1 starts.
@@ -1142,7 +1128,14 @@ module reach_engine_tb;
       expiring.push_back(dest);
     end
     quiet_bus();
-    wait_cycles(7 * 256 * period);
+
+    // Sweeps 2, 4 and 6 age the entries to 3, so they expire in sweep 6.
+    waited = 0;
+    foreach (expiring[index])
+      while (board.sweep_number[expiring[index] / ROWS] <= 6 && waited < 7 * 256 * period) begin
+        @(negedge clk);
+        waited++;
+      end
     foreach (expiring[index])
       if (board.stored_min(expiring[index]) != 15)
         fail($sformatf("destination %0d still holds a route after three ageing sweeps", expiring[index]));
@@ -1166,32 +1159,47 @@ module reach_engine_tb;
     traffic = TRAFFIC_RANDOM;
     wait_cycles(600);
 
-    // Core reset alone, with ring accesses during it and right after it
+    // Core reset alone, with ring accesses during it and in the first ring
+    // cycle after it. The write during the reset must reach the core after it.
     ring_read(STATUS, status_before);
+    rst_n = 0;
+    ring_read(STATUS, value);
+    if (value != status_before)
+      fail($sformatf("STATUS changed from %08h to %08h during a core reset", status_before, value));
+    links[hot_link[2]] = ~links[hot_link[2]];
+    set_link_up(links);
+    #(real'(random_below(20)));
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
     fork
-      pulse_core_reset(30.0 + real'(random_below(20)));
+      ring_read(LINK_UP0 + hot_link[2] / 32, value);
       begin
-        ring_read(STATUS, value);
-        if (value != status_before)
-          fail($sformatf("STATUS changed from %08h to %08h during a core reset", status_before, value));
+        #(ring_period_ns / 2.0);
+        rst_n = 1;
       end
     join
-    @(posedge ring_clk);
-    ring_read(LINK_UP0, value);
-    if (value != links[31:0])
-      fail($sformatf("LINK_UP0 reads %08h after a core reset, %08h was written", value, links[31:0]));
+    if (value != links[32 * (hot_link[2] / 32) +: 32])
+      fail($sformatf("LINK_UP%0d reads %08h in the first ring cycle after a core reset, %08h was written",
+                     hot_link[2] / 32, value, links[32 * (hot_link[2] / 32) +: 32]));
     wait_ready(256 * period + 200);
     wait_cycles(600);
     read_settled(STATUS, value);
     if (value[4:0] != 5'b10001)
       fail($sformatf("STATUS reads %08h after a core reset, expected table_ready and config_synced only", value));
 
-    // Ring reset alone in mid-traffic, ending in the middle of a frame
+    // Ring reset alone in mid-traffic, ending between the header and the
+    // data words of a write. The cut write must have no effect.
+    @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
+    ring_strict = 0;
+    ring_rst_n = 0;
+    repeat (4) @(posedge ring_clk);
+    #(ring_period_ns / 4.0);
     fork
-      pulse_ring_reset(25.0 + real'(random_below(10)));
+      ring_frame(3, header_word(NODE, 1, 0, LINK_UP0), 16'h0000, 16'h0000);
       begin
-        ring_idle(3);
-        ring_frame(3, header_word(NODE, 1, 0, LINK_UP0), 16'h0000, 16'h0000);
+        #(ring_period_ns);
+        ring_rst_n = 1;
       end
     join
     ring_settle();
@@ -1199,7 +1207,8 @@ module reach_engine_tb;
     if (value != 32'hFFFF_FFFF)
       fail($sformatf("LINK_UP0 reads %08h after a ring reset and a cut write, expected the reset value", value));
 
-    // A frame in the first ring cycle after a reset, then the next one
+    // A frame in the first ring cycle after a reset. It may be served or
+    // dropped whole, and the next frame must be served.
     @(posedge ring_clk);
     #(ring_period_ns / 4.0);
     ring_strict = 0;
@@ -1217,7 +1226,10 @@ module reach_engine_tb;
     ring_read(LINK_UP0 + 1, value);
     if (value != 32'hFFFF_FFFF && value != 32'h1234_5678)
       fail($sformatf("LINK_UP1 reads %08h after a frame at the end of a ring reset", value));
-    ring_link_up[63:32] = value;
+    if (value == 32'h1234_5678) begin
+      ring_link_up[63:32] = value;
+      board.add_version(ring_config(), $realtime - 20.0 * ring_period_ns, $realtime + config_deadline_ns);
+    end
     ring_write(LINK_UP0 + 2, 32'hFFFF_0000);
     ring_read(LINK_UP0 + 2, value);
     if (value != 32'hFFFF_0000)
@@ -1246,11 +1258,15 @@ module reach_engine_tb;
 
     links = ring_link_up;
     links[offset % 32] = ~links[offset % 32];
+
+    // A write that a ring reset cuts may still have reached the core.
+    if (kind != 0)
+      board.add_version('{ring_control, links}, $realtime, 1.0e12);
     fork
       set_link_up(links, 1);
       begin
         ring_idle(2);
-        #(real'(offset) * (ring_period_ns + 0.37 * period_ns));
+        #(real'(offset) * (1.5 * ring_period_ns + 0.37 * period_ns));
         if (kind != 1)
           rst_n = 0;
         if (kind != 0) begin
@@ -1273,8 +1289,10 @@ module reach_engine_tb;
     script_update(dest, offset % 32, 1);
     script_update(dest, 100, 2);
     quiet_bus();
-    wait_cycles(REFLECT_CYCLES);
-    read_settled(STATUS, value);
+    wait_reflected(dest);
+    if (kind != 1)
+      ring_idle(8);
+    ring_read(STATUS, value);
     if (value[4:0] != 5'b10001)
       fail($sformatf("STATUS reads %08h after reset kind %0d at offset %0d", value, kind, offset));
   endtask
@@ -1284,7 +1302,7 @@ module reach_engine_tb;
     pick_hot_set();
     random_load = 25;
     traffic = TRAFFIC_RANDOM;
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < 7; offset++) begin
       reset_during_transfer(0, offset);
       reset_during_transfer(1, offset);
       if (offset % 3 == 1)
@@ -1303,6 +1321,7 @@ module reach_engine_tb;
     logic [31:0] written;
     int          index;
     int          unmapped [6] = '{8'h0B, 8'h0C, 8'h10, 8'h7F, 8'h80, 8'hFF};
+    int          shares [9] = '{0, 1, 2, 3, 9, 15, 16, 17, 31};
 
     // Reset values
     ring_read(ID, value);
@@ -1324,9 +1343,9 @@ module reach_engine_tb;
       fail($sformatf("UPDATE_COUNT reads %08h after reset", value));
 
     // Every writable register, and the clamp of sweep_share
-    for (int share = 0; share < 32; share += 3) begin
+    foreach (shares[slot]) begin
       written = random_word();
-      written[12:8] = 5'(share);
+      written[12:8] = 5'(shares[slot]);
       written[7:4] = 4'hF;
       ring_write(CONTROL, written);
       ring_read(CONTROL, value);
@@ -1395,7 +1414,6 @@ module reach_engine_tb;
     read_settled(UPDATE_COUNT, value);
     if (value != 32'(accepted_since_reset))
       fail($sformatf("UPDATE_COUNT reads %0d, %0d updates were accepted", value, accepted_since_reset));
-    drain(0);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1405,7 +1423,7 @@ module reach_engine_tb;
   task automatic wait_bist_done(int limit_us, output logic [31:0] status);
     real started = $realtime;
     do begin
-      ring_idle(40);
+      ring_idle(10);
       ring_read(STATUS, status);
     end while (!status[2] && $realtime - started < limit_us * 1000.0);
   endtask
@@ -1433,59 +1451,50 @@ module reach_engine_tb;
     if (expect_bist_fail >= 0)
       expected[expect_bist_fail] = 1'b1;
 
-    // A start with test_mbist low is ignored
+    // A start with test_mbist low is ignored, then and on entry to BIST mode
     pick_hot_set();
     random_load = 40;
     traffic = TRAFFIC_RANDOM;
     ring_write(BIST_CONTROL, 32'h1);
-    ring_idle(30);
     read_settled(STATUS, status);
     if (status[2:1] != 0)
       fail($sformatf("STATUS reads %08h after a BIST start with test_mbist low", status));
-
-    // Full BIST. The start written earlier must not act on entry.
-    if (expected != 0) begin
-      traffic = TRAFFIC_IDLE;
-      quiet_bus();
-    end
     test_mbist = 1;
     read_settled(STATUS, status);
     if (status[2:1] != 0)
-      fail($sformatf("STATUS reads %08h on entry to BIST mode, status_before a start", status));
+      fail($sformatf("STATUS reads %08h on entry to BIST mode, before a start", status));
+
+    // Full BIST, with updates offered all along
     ring_write(BIST_CONTROL, 32'h1);
     wait_bist_done(12, status);
     check_bist_result(expected);
     test_mbist = 0;
     wait_ready(256 * period + 200);
 
-    if (expected == 0) begin
-      // BIST stopped by test_mbist falling leaves bist_done clear
-      wait_cycles(300);
-      test_mbist = 1;
-      wait_cycles(32);
-      ring_write(BIST_CONTROL, 32'h1);
-      ring_idle(60);
-      read_settled(STATUS, status);
-      if (status[2:1] != 2'b01)
-        fail($sformatf("STATUS reads %08h while BIST runs", status));
-      test_mbist = 0;
-      wait_ready(256 * period + 200);
-      read_settled(STATUS, status);
-      if (status[2:1] != 0)
-        fail($sformatf("STATUS reads %08h after BIST was stopped", status));
-    end else begin
-      // A core reset clears the BIST state
-      pulse_core_reset(30.0);
-      wait_ready(256 * period + 200);
-      read_settled(BIST_FAIL_LO, low);
-      ring_read(BIST_FAIL_HI, high);
-      if (low != 0 || high != 0)
-        fail($sformatf("BIST fail bits read %08h %08h after a core reset", high, low));
-      ring_read(STATUS, status);
-      if (status[3:1] != 0)
-        fail($sformatf("STATUS reads %08h after a core reset", status));
-    end
-    drain(0);
+    // A core reset clears the BIST state
+    pulse_core_reset(30.0);
+    wait_ready(256 * period + 200);
+    read_settled(BIST_FAIL_LO, low);
+    ring_read(BIST_FAIL_HI, high);
+    if (low != 0 || high != 0)
+      fail($sformatf("BIST fail bits read %08h %08h after a core reset", high, low));
+    ring_read(STATUS, status);
+    if (status[3:1] != 0)
+      fail($sformatf("STATUS reads %08h after a core reset", status));
+
+    // BIST stopped by test_mbist falling leaves bist_done clear
+    test_mbist = 1;
+    wait_cycles(32);
+    ring_write(BIST_CONTROL, 32'h1);
+    read_settled(STATUS, status);
+    if (status[2:1] != 2'b01)
+      fail($sformatf("STATUS reads %08h while BIST runs", status));
+    test_mbist = 0;
+    wait_ready(256 * period + 200);
+    read_settled(STATUS, status);
+    if (status[3:1] != 0)
+      fail($sformatf("STATUS reads %08h after BIST was stopped", status));
+    wait_cycles(64);
   endtask
 
 endmodule

@@ -4,6 +4,9 @@
 
 package reach_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int TILES          = 8;
   localparam int ROWS           = 256;
   localparam int LINKS          = 128;
@@ -114,6 +117,8 @@ package reach_model_pkg;
       error_limit = 20;
       versions.delete();
       versions.push_back('{default_config(), 0.0, 0.0});
+      foreach (floor_version[tile])
+        floor_version[tile] = 0;
       clear_statistics();
       init_table();
     endfunction
@@ -159,13 +164,6 @@ package reach_model_pkg;
         pending[dest].delete();
     endfunction
 
-    function int pending_total();
-      int total = 0;
-      for (int dest = 0; dest < DESTS; dest++)
-        total += pending[dest].size();
-      return total;
-    endfunction
-
     function void add_update(int dest, int link, int value, longint cycle);
       pending[dest].push_back('{link, value, cycle});
       if (pending[dest].size() > deepest_pending)
@@ -183,10 +181,6 @@ package reach_model_pkg;
       versions.push_back('{default_config(), now_ns, now_ns});
       for (int tile = 0; tile < TILES; tile++)
         floor_version[tile] = versions.size() - 1;
-    endfunction
-
-    function config_t latest_config();
-      return versions[versions.size() - 1].settings;
     endfunction
 
     // One pass over a row with the first used pending updates merged
@@ -253,6 +247,7 @@ package reach_model_pkg;
       int last = floor_version[tile];
       bit found = 0;
       int share;
+      string pass_kind = sweep ? "sweep" : "update";
 
       results++;
       if (tile / 2 != lane)
@@ -302,12 +297,12 @@ package reach_model_pkg;
       if (!found) begin
         try_pass(dest, low_used, versions[first].settings,
                  ageing_pass(tile, sweep, versions[first].settings));
-        report($sformatf({"cycle %0d: destination %0d (tile %0d row %0d, %s pass) gave min %0d mask %032h, ",
-                          "model gives min %0d mask %032h with %0d of %0d queued updates (%0d to %0d allowed, ",
-                          "configuration %0d to %0d)"},
-                         cycle, dest, tile, row, sweep ? "sweep" : "update", result_min, result_mask,
+        report($sformatf("cycle %0d: destination %0d (tile %0d row %0d, %s pass) gave min %0d mask %032h",
+                         cycle, dest, tile, row, pass_kind, result_min, result_mask));
+        report($sformatf("  model gives min %0d mask %032h with %0d of %0d queued updates (%0d to %0d allowed, configuration %0d to %0d)",
                          candidate_min, candidate_mask, low_used, pending[dest].size(), low_used, high_used,
                          first, last));
+        errors--;
         // Carry on from the model's own view so that one fault is reported once
         commit(dest, low_used);
         floor_version[tile] = first;
