@@ -168,10 +168,11 @@ module reach_tile #(
     assign first_chunk  = slot[FIRST_SLOT];
     assign last_chunk   = slot[1];
 
-    logic [CHUNKS-1:0] chunk;
+    // The scatter of queued updates runs one cycle ahead of the merge.
+    logic [CHUNKS-1:0] next_chunk;
 
     for (genvar k = 0; k < CHUNKS; k++) begin : g_chunk
-        assign chunk[k] = slot[(3 + k) % PERIOD];
+        assign next_chunk[k] = slot[(2 + k) % PERIOD];
     end
 
     // ------------------------------------------------------------------------
@@ -206,6 +207,7 @@ module reach_tile #(
         .credit_grant   (credit_grant)
     );
 
+    logic [ENTRIES-1:0]   claim;
     logic [ENTRIES-1:0]   match;
     logic [ENTRIES*7-1:0] entry_link;
     logic [ENTRIES*4-1:0] entry_count;
@@ -226,6 +228,7 @@ module reach_tile #(
         .oldest_row    (oldest_row),
         .match_load    (capture),
         .match_free    (last_chunk),
+        .claim         (claim),
         .match         (match),
         .entry_link    (entry_link),
         .entry_count   (entry_count),
@@ -467,17 +470,23 @@ module reach_tile #(
         assign pass_limit  = first_chunk ? stage_limit : limit_held;
     end
 
+    // The first scatter step takes the entries as they are claimed, later
+    // ones the match register.
+    logic [ENTRIES-1:0]     pass_entries;
     logic [CHUNK_WIDTH-1:0] merged_entries;
+
+    assign pass_entries = capture ? claim : match;
 
     tile_lane_merge #(
         .LANES   (LANES),
         .ENTRIES (ENTRIES)
     ) u_merge (
-        .read_entries   (read_entries[CHUNK_WIDTH-1:0]),
-        .match          (match),
+        .scatter_clk    (read_clk),
+        .pass_entries   (pass_entries),
         .entry_link     (entry_link),
         .entry_count    (entry_count),
-        .chunk          (chunk),
+        .next_chunk     (next_chunk),
+        .read_entries   (read_entries[CHUNK_WIDTH-1:0]),
         .initialise     (read_init),
         .ageing         (pass_ageing),
         .stage_limit    (pass_limit),

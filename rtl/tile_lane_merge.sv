@@ -6,11 +6,17 @@ module tile_lane_merge #(
     parameter int LANES   = 128,
     parameter int ENTRIES = 24
 ) (
-    input  logic [LANES*6-1:0]    read_entries,
-    input  logic [ENTRIES-1:0]    match,
+    // loads at the capture edge and after every chunk but the last
+    input  logic                  scatter_clk,
+
+    // queued updates for the next chunk
+    input  logic [ENTRIES-1:0]    pass_entries,
     input  logic [ENTRIES*7-1:0]  entry_link,
     input  logic [ENTRIES*4-1:0]  entry_count,
-    input  logic [128/LANES-1:0]  chunk,
+    input  logic [128/LANES-1:0]  next_chunk,
+
+    // chunk of the read register
+    input  logic [LANES*6-1:0]    read_entries,
     input  logic                  initialise,
     input  logic                  ageing,
     input  logic [3:0]            stage_limit,
@@ -33,9 +39,9 @@ module tile_lane_merge #(
         assign lane = entry_link[7*e +: LANE_BITS];
 
         if (CHUNKS == 1) begin : g_whole
-            assign in_chunk[e] = match[e];
+            assign in_chunk[e] = pass_entries[e];
         end else begin : g_part
-            assign in_chunk[e] = match[e] & chunk[entry_link[7*e + LANE_BITS +: 7 - LANE_BITS]];
+            assign in_chunk[e] = pass_entries[e] & next_chunk[entry_link[7*e + LANE_BITS +: 7 - LANE_BITS]];
         end
 
         // Select by in_chunk, so that an unclaimed entry, whose link may be
@@ -43,18 +49,29 @@ module tile_lane_merge #(
         assign decode[e] = in_chunk[e] ? (LANES'(1) << lane) : '0;
     end
 
-    logic [LANES-1:0]      hit;
-    logic [LANES-1:0][3:0] update;
+    logic [LANES-1:0]      lane_hit;
+    logic [LANES-1:0][3:0] lane_update;
 
     always_comb begin
         for (int j = 0; j < LANES; j++) begin
-            hit[j]    = 1'b0;
-            update[j] = 4'd0;
+            lane_hit[j]    = 1'b0;
+            lane_update[j] = 4'd0;
             for (int e = 0; e < ENTRIES; e++) begin
-                hit[j]    = hit[j] | decode[e][j];
-                update[j] = update[j] | ({4{decode[e][j]}} & entry_count[4*e +: 4]);
+                lane_hit[j]    = lane_hit[j] | decode[e][j];
+                lane_update[j] = lane_update[j] | ({4{decode[e][j]}} & entry_count[4*e +: 4]);
             end
         end
+    end
+
+    // The scatter is registered beside the lanes one cycle ahead of the
+    // merge, so the broadcast of the queue fields and the per-lane select do
+    // not share a cycle with the merge itself.
+    logic [LANES-1:0]      hit;
+    logic [LANES-1:0][3:0] update;
+
+    always_ff @(posedge scatter_clk) begin
+        hit    <= lane_hit;
+        update <= lane_update;
     end
 
     // ------------------------------------------------------------------------

@@ -24,6 +24,7 @@ module tile_update_queue #(
     // pass in the merge
     input  logic                   match_load,
     input  logic                   match_free,
+    output logic [ENTRIES-1:0]     claim,
     output logic [ENTRIES-1:0]     match,
     output logic [ENTRIES*7-1:0]   entry_link,
     output logic [ENTRIES*4-1:0]   entry_count,
@@ -97,7 +98,7 @@ module tile_update_queue #(
         for (int e = 0; e < ENTRIES; e++) begin
             for (int l = 0; l < 4; l++) begin
                 overwrite[e][l] = valid[e] & ~match[e] & lane_first[l]
-                                & ~(match_load & select_update & select_valid & (row[e] == select_row))
+                                & ~(match_load & select_update & in_flight[e])
                                 & ({row[e], link[e]} == lane_key[l]);
                 lane_overwrite[l] = lane_overwrite[l] | overwrite[e][l];
             end
@@ -243,6 +244,30 @@ module tile_update_queue #(
     // Row choice
     // ------------------------------------------------------------------------
 
+    // Each entry's row is compared with the select register a cycle early,
+    // which takes the compare off the choice and claim paths. The flag is
+    // stale only in the cycle after a select edge, and it is read only in
+    // the select and capture cycles, before which the select register has
+    // held still for at least one cycle.
+    logic [3:0]         lane_selected;
+    logic [ENTRIES-1:0] same_row;
+
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            lane_selected[l] = lane_row[8*l +: 8] == select_row;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < ENTRIES; e++) begin
+            if (|take[e]) begin
+                same_row[e] <= |(take[e] & lane_selected);
+            end else begin
+                same_row[e] <= row[e] == select_row;
+            end
+        end
+    end
+
     // The row in the select register is in flight, and its entries are
     // neither chosen nor claimed by a later pass.
     logic [ENTRIES-1:0] in_flight;
@@ -251,7 +276,7 @@ module tile_update_queue #(
 
     always_comb begin
         for (int e = 0; e < ENTRIES; e++) begin
-            in_flight[e] = select_valid & (row[e] == select_row);
+            in_flight[e] = select_valid & same_row[e];
             candidate[e] = valid[e] & ~in_flight[e];
         end
         for (int e = 0; e < ENTRIES; e++) begin
@@ -277,11 +302,13 @@ module tile_update_queue #(
     // Match
     // ------------------------------------------------------------------------
 
+    assign claim = valid & in_flight & {ENTRIES{select_update}};
+
     always_ff @(posedge clk) begin
         if (clear) begin
             match <= '0;
         end else if (match_load) begin
-            match <= valid & in_flight & {ENTRIES{select_update}};
+            match <= claim;
         end else if (match_free) begin
             match <= '0;
         end
