@@ -723,6 +723,8 @@ module reach_engine_tb;
     end while (!status[0] && tries < 12);
     if (!status[0])
       fail("STATUS.config_synced did not rise after a configuration write");
+    else
+      board.settle_versions($realtime + 64.0 * period_ns * period);
   endtask
 
   // Reads a status register until a refresh has surely passed
@@ -1071,7 +1073,7 @@ module reach_engine_tb;
     // Stage limit 5 on an empty table, then counts 0 to 14
     set_control(control_word(5, 15, 8, 0));
     wait_config_synced();
-    wait_cycles(64);
+    wait_cycles(64 * period);
     pick_hot_set();
     random_load = 80;
     traffic = TRAFFIC_RANDOM;
@@ -1081,7 +1083,7 @@ module reach_engine_tb;
     // Back to 14, with no count between 5 and 14 stored or queued
     set_control(control_word(14, 15, 8, 0));
     wait_config_synced();
-    wait_cycles(64);
+    wait_cycles(64 * period);
     traffic = TRAFFIC_RANDOM;
     wait_cycles(400);
     traffic = TRAFFIC_IDLE;

@@ -176,6 +176,14 @@ package reach_model_pkg;
       versions.push_back('{settings, earliest_ns, deadline_ns});
     endfunction
 
+    // Once the ring reports the configuration as taken by the core, every
+    // version written so far must be in use by the given time.
+    function void settle_versions(real by_ns);
+      foreach (versions[index])
+        if (versions[index].deadline_ns > by_ns)
+          versions[index].deadline_ns = by_ns;
+    endfunction
+
     // The core starts from the reset values until its first transfer.
     function void restart_versions(real now_ns);
       versions.push_back('{default_config(), now_ns, now_ns});
