@@ -4,11 +4,11 @@
 
 CHECK_DIR = $(BUILD_ROOT)/checks
 
-# The last netlist that the flow wrote for a level: the newer of final.v
-# and place.v, or CHECK_NETLIST_LEVEL when it is given.
-last_netlist = $(or $(CHECK_NETLIST_$(1)),$(firstword \
-    $(shell ls -t $(wildcard $(BUILD_ROOT)/$(1)/final.v $(BUILD_ROOT)/$(1)/place.v) 2>/dev/null) \
-    $(BUILD_ROOT)/$(1)/place.v))
+# The newest of some files, or the last one named when none exists
+newest_of = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null) $(lastword $(1)))
+
+# The last netlist that the flow wrote for a level, or CHECK_NETLIST_LEVEL
+last_netlist = $(or $(CHECK_NETLIST_$(1)),$(call newest_of,$(BUILD_ROOT)/$(1)/final.v $(BUILD_ROOT)/$(1)/place.v))
 
 include tools/equivalence.mk
 
@@ -28,3 +28,71 @@ check-xprop-%:
 	    $(CHECK_DIR)/xprop/$* $(if $(filter reach_engine,$*),$(call last_netlist,reach_tile))
 
 .PHONY: check-scan check-xprop
+
+# ==========================================================================
+# Routed level audit
+# ==========================================================================
+# make check-route LEVEL=reach_tile audits one level, and without LEVEL
+# both. The database is the newer of final.odb and detail_route.odb, or
+# CHECK_DATABASE_LEVEL. The layout checks run with the first mode.
+ROUTE_MODES      ?= func shift bist
+ROUTE_PENDING    ?= signoff/pending
+ROUTE_TIME_LIMIT ?= 1800
+
+routed_database = $(or $(CHECK_DATABASE_$(1)),\
+    $(call newest_of,$(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/detail_route.odb))
+
+check-route: $(addprefix check-route-,$(or $(LEVEL),$(LEVELS)))
+
+check-route-%: PNR_THREADS := 4
+check-route-%:
+	@mkdir -p $(CHECK_DIR)/route/$*
+	@status=0; layout=1; \
+	for mode in $(ROUTE_MODES); do \
+	    log=$(CHECK_DIR)/route/$*/$$mode.log; \
+	    LEVEL=$* BUILD_DIR=$(BUILD_ROOT)/$* AUDIT_DATABASE=$(call routed_database,$*) AUDIT_MODE=$$mode \
+	    AUDIT_LAYOUT=$$layout AUDIT_PENDING=$(ROUTE_PENDING) AUDIT_REPORT_DIR=$(CHECK_DIR)/route/$* \
+	        timeout $(ROUTE_TIME_LIMIT) $(PNR_RUN) checks/route_audit.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(pass|pending|FAIL|audit:|route audit) ' $$log || true; \
+	    grep -q '^route audit ' $$log || { echo "route audit $* $$mode: did not finish, see $$log"; status=1; }; \
+	    layout=0; \
+	done; \
+	exit $$status
+
+.PHONY: check-route
+
+# ==========================================================================
+# Own targets
+# ==========================================================================
+# SLVT share, outline, strip and bumps from the netlists, the top's last
+# DEF (CHECK_TOP_DEF) and the bump file (CHECK_BUMPS). The channel widths come from the floorplan check, run
+# on the top's placed database (CHECK_TOP_PLACED), and the tile's starting
+# utilization from its first placed database (CHECK_TILE_PLACED).
+check-targets: PNR_THREADS := 4
+check-targets:
+	@mkdir -p $(CHECK_DIR)/targets
+	@status=0; \
+	python3 checks/targets.py --netlist reach_tile=$(call last_netlist,reach_tile) \
+	    --netlist reach_engine=$(call last_netlist,reach_engine) \
+	    --top-def $(or $(CHECK_TOP_DEF),$(call newest_of,$(BUILD_ROOT)/reach_engine/final.def $(BUILD_ROOT)/reach_engine/place.def)) \
+	    --bumps $(or $(CHECK_BUMPS),signoff/reach_engine.bumps.toml) || status=1; \
+	log=$(CHECK_DIR)/targets/floorplan_top.log; \
+	LEVEL=reach_engine BUILD_DIR=$(BUILD_ROOT)/reach_engine $(if $(CHECK_TOP_PLACED),CHECK_DATABASE=$(CHECK_TOP_PLACED)) \
+	    $(PNR_RUN) flow/check_floorplan.tcl > $$log 2>&1 || true; \
+	grep -E '^(pass|FAIL) +channels ' $$log || { echo "FAIL   channels           no verdict in $$log"; status=1; }; \
+	! grep -qE '^FAIL +channels ' $$log || status=1; \
+	log=$(CHECK_DIR)/targets/utilization_tile.log; \
+	CHECK_DATABASE=$(or $(CHECK_TILE_PLACED),$(BUILD_ROOT)/reach_tile/global_place.odb) \
+	    $(PNR_RUN) checks/start_utilization.tcl > $$log 2>&1 || true; \
+	grep -E '^(pass|FAIL) +start_utilization ' $$log || { echo "FAIL   start_utilization  no verdict in $$log"; status=1; }; \
+	! grep -qE '^FAIL +start_utilization ' $$log || status=1; \
+	exit $$status
+
+.PHONY: check-targets
+
+# ==========================================================================
+# Every own check
+# ==========================================================================
+check-all: check-equiv check-scan check-xprop check-route check-targets
+
+.PHONY: check-all

@@ -1,0 +1,34 @@
+# ==========================================================================
+# start_utilization.tcl   tile utilization at the start of placement
+# ==========================================================================
+# CHECK_DATABASE comes from the environment: the first placed database,
+# which holds the scan flops and taps but no port or repair buffers yet.
+# Its cells and SRAMs must fill 62% of the core, to half a point.
+
+set database  $::env(CHECK_DATABASE)
+set target    0.62
+set tolerance 0.005
+
+if {![file exists $database]} {
+    puts [format "%-6s %-18s %s" FAIL start_utilization "$database is missing"]
+    exit 1
+}
+read_db $database
+set block [ord::get_db_block]
+
+# Cells and macros over the core, without fill
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set core [$block getCoreArea]
+set area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set utilization [expr {$used / $area}]
+
+set passed [expr {abs($utilization - $target) <= $tolerance}]
+puts [format "%-6s %-18s %.1f%% (cells and SRAMs %.0f um2, core %.0f um2) in %s, target %.0f%%" \
+    [expr {$passed ? "pass" : "FAIL"}] start_utilization [expr {100 * $utilization}] $used $area \
+    $database [expr {100 * $target}]]
+exit [expr {$passed ? 0 : 1}]
