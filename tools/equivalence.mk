@@ -11,7 +11,7 @@ EQUIV_THREADS  ?= 4
 EQUIV_BUDGET_S ?= 1200
 EQUIV_DIR       = $(CHECK_DIR)/equiv
 
-check-equiv: $(addprefix check-equiv-,$(LEVELS))
+check-equiv: $(addprefix check-equiv-,$(CHECK_LEVELS))
 
 check-equiv-%:
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) EQUIV_BOXES="$(BLACKBOXES_$*)" \
