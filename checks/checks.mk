@@ -2,7 +2,8 @@
 # checks.mk   project checks beside the sign-off command
 # ==========================================================================
 
-CHECK_DIR = $(BUILD_ROOT)/checks
+CHECK_DIR    = $(BUILD_ROOT)/checks
+CHECK_LEVELS = reach_tile reach_engine
 
 # The newest of some files, or the last one named when none exists
 newest_of = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null) $(lastword $(1)))
@@ -16,8 +17,8 @@ include tools/equivalence.mk
 # Scan shift and reset simulations
 # ==========================================================================
 # The top runs with the tile's own last netlist in each tile instance.
-check-scan: check-scan-reach_tile check-scan-reach_engine
-check-xprop: check-xprop-reach_tile check-xprop-reach_engine
+check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
+check-xprop: $(addprefix check-xprop-,$(CHECK_LEVELS))
 
 check-scan-%:
 	NETLIST_SIM="$(NETLIST_SIM)" bash checks/scan_shift.sh $* $(call last_netlist,$*) \
@@ -42,7 +43,7 @@ ROUTE_TIME_LIMIT ?= 1800
 routed_database = $(or $(CHECK_DATABASE_$(1)),\
     $(call newest_of,$(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/detail_route.odb))
 
-check-route: $(addprefix check-route-,$(or $(LEVEL),$(LEVELS)))
+check-route: $(addprefix check-route-,$(or $(LEVEL),$(CHECK_LEVELS)))
 
 check-route-%: PNR_THREADS := 4
 check-route-%:
