@@ -77,14 +77,24 @@ puts "audit: $level $mode on $database"
 # ==========================================================================
 # The final stage writes its own extraction. Any other routed database is
 # extracted here with the kit's rules, and the timer reads the result back.
+# A layout that cannot be extracted is not timed, and its layout checks
+# still run.
 set spef [file rootname $database].spef
+set timed 1
 if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
     set spef $report_dir/[file tail [file rootname $database]].spef
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
+    if {[catch {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $spef
+    } message]} {
+        verdict slack parasitics/$mode 0 "no timing, extraction failed: $message"
+        set timed 0
+    }
 }
-read_spef $spef
-puts "audit: parasitics from $spef"
+if {$timed} {
+    read_spef $spef
+    puts "audit: parasitics from $spef"
+}
 
 # ==========================================================================
 # Constraints
@@ -95,36 +105,40 @@ puts "audit: parasitics from $spef"
 # is read once the tree's wires have parasitics.
 set ::clock_tree_built 1
 set sdc [expr {[info exists ::env(AUDIT_SDC)] ? $::env(AUDIT_SDC) : "constraints/$level/$mode.sdc"}]
-if {![file exists $sdc]} {
+if {$timed && ![file exists $sdc]} {
     verdict sdc read/$mode 0 "$sdc is missing"
-    finish
+    set timed 0
 }
-if {[catch { sta::with_output_to_variable sdc_text { read_sdc $sdc } } message]} {
+if {$timed && [catch { sta::with_output_to_variable sdc_text { read_sdc $sdc } } message]} {
     verdict sdc read/$mode 0 "$sdc: $message"
-    finish
+    set timed 0
 }
-set unmatched [regexp -all -inline -line {^\[WARNING [^\]]+\].*(?:not found|does nothing|matches nothing).*$} $sdc_text]
-verdict sdc unmatched/$mode [expr {[llength $unmatched] == 0}] \
-    "[llength $unmatched] warnings while $sdc was read [lrange $unmatched 0 2]"
-set_propagated_clock [all_clocks]
+if {$timed} {
+    set unmatched [regexp -all -inline -line {^\[WARNING [^\]]+\].*(?:not found|does nothing|matches nothing).*$} $sdc_text]
+    verdict sdc unmatched/$mode [expr {[llength $unmatched] == 0}] \
+        "[llength $unmatched] warnings while $sdc was read [lrange $unmatched 0 2]"
+    set_propagated_clock [all_clocks]
+}
 
 # ==========================================================================
 # Unconstrained endpoints
 # ==========================================================================
-set endpoint_report $report_dir/unconstrained_$mode.rpt
-check_setup -verbose -unconstrained_endpoints > $endpoint_report
-set handle [open $endpoint_report]
-set endpoint_text [read $handle]
-close $handle
-set endpoints [regexp -all -inline -line {^\s+\S+$} $endpoint_text]
-set counted [regexp -inline {(\d+) unconstrained endpoints} $endpoint_text]
-verdict constrained unconstrained/$mode [expr {[llength $endpoints] == 0 && $counted eq ""}] \
-    "[llength $endpoints] unconstrained endpoints [lrange [string trim [join $endpoints]] 0 3]"
+if {$timed} {
+    set endpoint_report $report_dir/unconstrained_$mode.rpt
+    check_setup -verbose -unconstrained_endpoints > $endpoint_report
+    set handle [open $endpoint_report]
+    set endpoint_text [read $handle]
+    close $handle
+    set endpoints [regexp -all -inline -line {^\s+\S+$} $endpoint_text]
+    set counted [regexp -inline {(\d+) unconstrained endpoints} $endpoint_text]
+    verdict constrained unconstrained/$mode [expr {[llength $endpoints] == 0 && $counted eq ""}] \
+        "[llength $endpoints] unconstrained endpoints [lrange [string trim [join $endpoints]] 0 3]"
+}
 
 # ==========================================================================
 # Slack
 # ==========================================================================
-foreach scene [sta::scenes] {
+foreach scene [expr {$timed ? [sta::scenes] : {}}] {
     set corner [$scene name]
     foreach {kind min_max} {setup max hold min} {
         set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]]
