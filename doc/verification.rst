@@ -1,0 +1,236 @@
+.. ==========================================================================
+.. verification.rst   Saluzzo-RE own checks beside the sign-off command
+.. ==========================================================================
+
+==============================
+Saluzzo-RE own checks
+==============================
+
+Beside the sign-off command, the project checks the netlists and layouts of
+both levels, ``reach_tile`` and ``reach_engine``, with five checks of its own.
+They cover what the sign-off command does not measure, and what CI must hold
+on every landing before a level is signed off: the last netlist of each level
+against its RTL, the scan chains, the outputs after reset, the routed
+database, and the floorplan targets of the Saluzzo-RE requirements that have
+no sign-off limit. Each check exits non-zero when it fails, and also when it
+cannot run (a missing file, a line that it cannot read, a time-out).
+
+
+1. Targets
+==========
+
+Each check has a make target, listed below. ``make check-all`` runs all of
+them. Their files are written under ``build/checks/``.
+
+===================  =====================================================  ==============
+Target               Checks                                                 Typical time
+===================  =====================================================  ==============
+``check-equiv``      last netlist of each level equal to its RTL            30 s
+``check-scan``       every scan chain shifts a pattern intact               10 s
+``check-xprop``      no control output unknown after reset                  10 s
+``check-route``      constraints, slack and layout of the routed database   30 s
+``check-targets``    SLVT share, outline, strip, bumps, channels, tile use  5 s
+===================  =====================================================  ==============
+
+Every target can be narrowed to one level with the suffix ``-reach_tile``
+or ``-reach_engine`` (``check-route`` takes ``LEVEL=`` instead). The inputs are
+taken as follows, and each can be replaced by a make variable for a run on
+another file.
+
+==========================  ==================================================  ==========================
+Input                       Default                                             Variable
+==========================  ==================================================  ==========================
+last netlist of a level     newer of ``final.v`` and ``place.v``                ``CHECK_NETLIST_LEVEL``
+routed database             newer of ``final.odb`` and ``detail_route.odb``     ``CHECK_DATABASE_LEVEL``
+top DEF                     newer of ``final.def`` and ``place.def``            ``CHECK_TOP_DEF``
+bump feed points            ``signoff/reach_engine.bumps.toml``                 ``CHECK_BUMPS``
+top placed database         ``place.odb`` of the top                            ``CHECK_TOP_PLACED``
+tile at placement start     ``global_place.odb`` of the tile                    ``CHECK_TILE_PLACED``
+pending rows                ``signoff/pending``                                 ``ROUTE_PENDING``
+==========================  ==================================================  ==========================
+
+
+2. Equivalence
+==============
+
+The equivalence checker proves the last netlist of each level equal to the
+RTL of that level. A reference is written from the RTL with ``scan_out``
+removed, because the RTL ties it low and the layout stitches the chains into
+it. ``scan_out`` is removed from a copy of the netlist as well, and
+``scan_en`` is held at 0. Registers are matched freely, with each power-up of
+the netlist taken as one of the RTL's.
+
+At both levels the SRAMs are boxes compared at their pins. At the top,
+``reach_tile`` is a box as well, and the tile's own proof covers its inside.
+The top has two clocks, so pulses on clocks and resets are not judged
+there, and the clock-domain crossings are left to the sign-off command. The
+jobs and the script are in ``tools/``, and the proof is given 1200 s
+(``EQUIV_BUDGET_S``). Only a proof passes: a difference, an open proof and a
+spent budget all fail.
+
+The check does not prove the scan path (``scan_en`` = 1), does not judge the
+RTL's own unknown values beyond what the reference reports, and uses no
+guidance from synthesis. If a proof stays open, the stages that synthesis
+can write are the next step.
+
+
+3. Scan shift simulation
+========================
+
+The simulator runs the level's netlist with the PDK's cell models and the
+project's SRAM model, with ``test_mode`` and ``scan_en`` at 1 and both clocks
+at 10 ns. A random pattern goes into every ``scan_in``. The testbench finds,
+for each chain, the one length at which ``scan_out`` repeats the pattern,
+inverted at every stage (each scan flop stores SI and drives QN). A chain
+passes when that repetition holds over the whole run after the chain has
+filled. At the top, the testbench also finds the pattern of chain c at
+``u_tile_<c/2>.scan_out[c mod 2]``, which shows that the chain runs through
+that tile chain first. The check then requires the following:
+
+* every chain shows its pattern intact, at the expected polarity;
+* the chains together hold every scan flop of the netlist (at the top, the
+  top's flops and eight times the tile's);
+* at the top, chain c passes through tile c/2, and the tile part of every
+  chain of the same parity has the same length.
+
+The kit's models have the sequential tables of the ASAP7 library and no
+delays without their timing paths. A copy of them is made under each
+flavour's names (LVT, RVT and SLVT cells share one model), with 10 ps from
+clock to output on every flop. Without that delay a flop behind more clock
+buffers than its driver would take the new value in the same edge, and a
+chain would look one flop shorter.
+
+Chains longer than a quarter above their mean are not found and fail the
+run. The check does not cover capture, shift timing or the shift clock's
+skew, which the sign-off command times in the shift mode.
+
+
+4. Four-state reset simulation
+==============================
+
+The simulator runs the level's netlist from an unknown state, in four states,
+with the reset at its least length from power-up and all other inputs idle.
+The tile's ``rst`` is held for 30 cycles, and the top's ``rst_n`` and
+``ring_rst_n`` for 25 ns with both clocks running. After reset the following
+outputs must be 0 or 1 at every falling edge of their clock for 2000 core
+cycles, which covers the table initialisation and the first sweep.
+
+================  ======================================================================================
+Level             Outputs
+================  ======================================================================================
+``reach_tile``    ``upd_credit``, ``res_valid``, ``bist_fail``
+``reach_engine``  ``upd_ready``, ``res_valid``, ``ring_out_valid``, and ``ring_out_data`` while it is high
+================  ======================================================================================
+
+At the top, four frames are sent on the ring after reset (reads of ``ID`` and
+``STATUS``, a write of ``CONTROL`` and a frame for another node), so that
+``ring_out_data`` is checked on real words. The run does not check values,
+only that they are known. It takes no updates and does not enter memory
+BIST, and a reset of one domain alone is left to the testbench.
+
+
+5. Routed level audit
+=====================
+
+``check-route`` reads a level's routed database in one session for each
+mode (func, shift and bist) and times it at SS and FF with the parasitics of
+the final stage, or with a fresh extraction of any other routed database. It
+reports each item under the sign-off check of the same subject, so that a
+row of ``signoff/pending`` covers it. The items are listed below.
+
+===============  ==========================  ========================================================
+Check            Item                        Fails on
+===============  ==========================  ========================================================
+``sdc``          ``unmatched/MODE``          a warning, while the mode's SDC is read, that an object is not found or a command does nothing
+``sdc``          ``read/MODE``               an SDC that is missing or cannot be read
+``constrained``  ``unconstrained/MODE``      any unconstrained endpoint
+``slack``        ``setup/MODE/CORNER``       negative setup slack
+``slack``        ``hold/MODE/CORNER``        negative hold slack
+``slack``        ``parasitics/MODE``         wires that cannot be extracted, so nothing is timed
+``placement``    ``legal``                   an illegal placement
+``macros``       ``placed``, ``inside``,     a macro not placed, beyond the core, or overlapping another
+                 ``overlap``
+``grid``         ``supply_pins``             a supply pin of any instance off its supply net
+``grid``         ``VDD``, ``VSS``            a supply net in more than one piece
+``routing``      ``unrouted``                a signal net with two or more pins and no wire
+``routing``      ``markers``                 any marker of the router's own design rule check
+===============  ==========================  ========================================================
+
+A row of ``signoff/pending`` has the key ``NAME:CHECK[:ITEM]`` and a reason,
+with ``*`` allowed in NAME and ITEM (``reach_engine:slack:hold/*/ff``). A
+failure under a row is printed as pending with the row's key, and does not
+fail the run. The layout items are checked once, with the first mode.
+
+The audit does not check antennas, opens inside a routed net, the kit's DRC
+deck, the TT corner or crosstalk, and it takes the tile views that the top's
+flow reads, so a top database built on older tile views is timed against
+the new ones.
+
+
+6. Own targets
+==============
+
+``check-targets`` holds the level to the targets of the Saluzzo-RE
+requirements that the sign-off command does not measure. The targets and
+their sources are given below.
+
+=======================  ==============================  =======================================================
+Target                   Rule                            Measured on
+=======================  ==============================  =======================================================
+SLVT share               at most 28% of cells            last netlist of each level, without taps, fill, decaps
+                                                         and macros
+die aspect               width twice the height, within  top DEF
+                         one placement site
+strip                    at least 45 um tall             top DEF, from the south edge to the lowest tile
+bump pitch               50 um                           bump feed points, in a VDD and VSS checkerboard that
+                                                         covers the die
+channels                 at most 12 um                   the floorplan check's ``channels`` verdict on the top
+tile utilization         62%, within half a point        cells and SRAMs over the core of the tile's first
+                                                         placed database
+=======================  ==============================  =======================================================
+
+Each bump feeds its rail at points 2 um apart along one M9 strap, so the
+points of a bump share x and form one run in y. The check takes each run as
+a bump and requires the same-rail bumps to step by exactly one pitch in
+rows and columns and by two pitches along a row, the VSS strap of every bump
+pair to lie at one fixed offset from the VDD strap, and every die edge to lie
+within one pitch of a bump.
+
+The floorplan check already holds the placed tile between 60% and 64%. The
+starting figure is taken at the first placed database, which holds the scan
+flops and taps but no port or repair buffers yet. The strip's full die width
+is set by the floorplan and is not checked here.
+
+
+7. Failures seen
+================
+
+Each check was seen to fail on a bad input, as listed below. The bad inputs
+were copies under ``build/checks/bad/``, passed through the variables of
+section 1.
+
+=================  ============================================================  ==============================================
+Check              Bad input                                                     Result
+=================  ============================================================  ==============================================
+``check-equiv``    top netlist with one AND2 cell turned into an OR2             not equivalent, exit 1
+``check-equiv``    tile netlist of an older RTL                                  not equivalent, 8426 registers without partner
+``check-equiv``    proof budget of 2 s                                           open proof, exit 2, failed
+``check-scan``     tile netlist with the SI pin of one flop tied low             chain 1 shows no intact pattern
+``check-scan``     top netlist with ``scan_in[0]`` and ``scan_in[1]`` swapped    chains 0 and 1 show no intact pattern
+``check-scan``     time limit of 1 s                                             stopped, failed
+``check-xprop``    tile netlist with the ``rst`` input buffer tied low           ``upd_credit``, ``res_valid``, ``bist_fail`` unknown
+``check-route``    tile SDC with a false path from a missing pin                 ``sdc unmatched/func``, 2 warnings
+``check-route``    tile database with one net's wire removed, one VDD pin        ``unrouted``, ``supply_pins``, ``overlap``,
+                   disconnected and one SRAM moved onto its neighbour            ``legal``, 558 router markers, no timing
+``check-route``    top database timed against newer tile views, with a row       hold items pending, setup at SS failed
+                   ``reach_engine:slack:hold/*``
+``check-targets``  tile netlist with every RVT cell renamed SLVT                 SLVT share 66.5%
+``check-targets``  top DEF 2.16 um taller                                        aspect off by 4.32 um
+``check-targets``  top DEF with the tiles 2.16 um lower                          strip 43.2 um
+``check-targets``  bump file with one VDD column moved 4 um                      column step 46 um
+``check-targets``  top database with ``u_tile_7`` moved 10 um east               widest channel 13.02 um
+``check-targets``  tile floorplan database in place of the placed one            utilization 59.4%
+=================  ============================================================  ==============================================
+
+A missing netlist, database, DEF or bump file fails each check with a
+message that names the file.
