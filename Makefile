@@ -2,29 +2,46 @@
 # Makefile   Saluzzo-RE build, tests, layout and sign-off
 # ==========================================================================
 
-SHELL        := /bin/bash
-.SHELLFLAGS  := -eo pipefail -c
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eo pipefail -c
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 include model/model.mk
 
 SIGNOFF      := signoff
 SIGNOFF_JOBS ?= 8
 CONFIGS      := reach_tile reach_engine
+HANDOFF_DIR  := $(BUILD_ROOT)/handoff
 
-# ==========================================================================
-# Main targets
-# ==========================================================================
-.PHONY: all test ci lock design bench mutants coverage early check-floorplan \
+.PHONY: all test lock design bench mutants coverage early check-floorplan \
         equiv signoff handoff lanes clean
 
 all: handoff
 
-# What CI runs on every landing
-test: ci
-ci: lock design bench mutants lanes flow-ci early check-floorplan equiv
+# ==========================================================================
+# Landing checks
+# ==========================================================================
+# Every step runs even when an earlier one fails, and the summary line
+# counts them. The layout steps take each level through detailed routing.
+CI_STEPS := lock design bench lanes tile-route tile-views top-route early \
+            check-floorplan check-route check-equiv check-targets
+
+test:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "==== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ==========================================================================
 # Sign-off command, by group
@@ -46,12 +63,9 @@ early: $(BUILD_ROOT)/reach_tile/place.def $(BUILD_ROOT)/reach_engine/place.def
 	        --out $(BUILD_ROOT)/signoff/$$config.early; \
 	done
 
-# ==========================================================================
-# Flow in CI
-# ==========================================================================
-flow-ci: tile-place top-place
-
 check-floorplan: tile-check top-check
+
+equiv: check-equiv
 
 # ==========================================================================
 # Lane count test
@@ -63,9 +77,29 @@ lanes:
 # Whole sign-off
 # ==========================================================================
 # One whole run at a time, the tile first because the top reads its report.
-signoff: tile-final top-final
+signoff: tile-final tile-views top-final
 	$(SIGNOFF) run signoff/reach_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/reach_engine.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory check-all top-flat
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+HANDOFF_TILE := final.gds final.def final.v final.spef reach_tile.lef \
+                reach_tile_ss.lib reach_tile_tt.lib reach_tile_ff.lib
+HANDOFF_TOP  := final.gds final.def final.v final.spef
+
+handoff: tile-final tile-views top-final
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/reach_tile $(HANDOFF_DIR)/reach_engine
+	for file in $(HANDOFF_TILE); do \
+	    cp $(BUILD_ROOT)/reach_tile/$$file $(HANDOFF_DIR)/reach_tile/; \
+	done
+	for file in $(HANDOFF_TOP); do \
+	    cp $(BUILD_ROOT)/reach_engine/$$file $(HANDOFF_DIR)/reach_engine/; \
+	done
+	cp -r constraints/reach_tile $(HANDOFF_DIR)/reach_tile/sdc
+	cp -r constraints/reach_engine $(HANDOFF_DIR)/reach_engine/sdc
 
 clean:
 	rm -rf $(BUILD_ROOT)/*
