@@ -34,13 +34,25 @@ module fakeram_256x128 (
     return 0;
   endfunction
 
+  // Netlists may write the path with escaped names or slashes, so both sides
+  // are compared with dots as separators and no escapes or spaces.
+  function automatic string plain_path(string path);
+    string plain = "";
+    for (int index = 0; index < path.len(); index++)
+      if (path[index] == "/")
+        plain = {plain, "."};
+      else if (path[index] != "\\" && path[index] != " ")
+        plain = {plain, path.substr(index, index)};
+    return plain;
+  endfunction
+
   initial begin
     string part;
     fault_on = 0;
     fault_address = 37;
     fault_bit = 77;
     fault_value = 1;
-    if ($value$plusargs("sram_fault=%s", part) && path_contains($sformatf("%m"), part)) begin
+    if ($value$plusargs("sram_fault=%s", part) && path_contains(plain_path($sformatf("%m")), plain_path(part))) begin
       fault_on = 1;
       void'($value$plusargs("sram_fault_address=%d", fault_address));
       void'($value$plusargs("sram_fault_bit=%d", fault_bit));

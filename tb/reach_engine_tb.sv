@@ -1253,7 +1253,7 @@ module reach_engine_tb;
   // Programs a link state, then resets at an offset from the write. After
   // the reset the core must hold the ring's configuration and the ring must
   // show fresh status.
-  task automatic reset_during_transfer(int kind, int offset);
+  task automatic reset_during_transfer(int kind, int offset, real step);
     logic [127:0] links;
     logic [31:0]  value;
     int           dest;
@@ -1268,7 +1268,7 @@ module reach_engine_tb;
       set_link_up(links, 1);
       begin
         ring_idle(2);
-        #(real'(offset) * (1.5 * ring_period_ns + 0.37 * period_ns));
+        #(real'(offset) * (step * ring_period_ns + 0.37 * period_ns));
         if (kind != 1)
           rst_n = 0;
         if (kind != 0) begin
@@ -1304,11 +1304,14 @@ module reach_engine_tb;
     pick_hot_set();
     random_load = 25;
     traffic = TRAFFIC_RANDOM;
-    for (int offset = 0; offset < 7; offset++) begin
-      reset_during_transfer(0, offset);
-      reset_during_transfer(1, offset);
-      if (offset % 3 == 1)
-        reset_during_transfer(2, offset);
+    // Ring resets, which need no table initialisation, start in every ring
+    // cycle of the transfer. Core resets and both together are spread wider.
+    for (int offset = 0; offset < 10; offset++) begin
+      reset_during_transfer(1, offset, 1.0);
+      if (offset < 6)
+        reset_during_transfer(0, offset, 1.7);
+      if (offset == 1 || offset == 4)
+        reset_during_transfer(2, offset, 1.7);
     end
     traffic = TRAFFIC_IDLE;
     drain(0);
