@@ -21,6 +21,7 @@ module reach_engine_tb;
   int     seed;
   string  test;
   int     expect_bist_fail;
+  int     fault_dest;
   real    watchdog_us;
 
   // Times after which the core must have taken a configuration write
@@ -160,6 +161,12 @@ module reach_engine_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("expect_bist_fail=%d", expect_bist_fail));
+    fault_dest = -1;
+    if (expect_bist_fail >= 0) begin
+      fault_dest = 37;
+      void'($value$plusargs("sram_fault_address=%d", fault_dest));
+      fault_dest += (expect_bist_fail / 6) * 256;
+    end
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     period = 128 / lanes + 1;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -167,6 +174,7 @@ module reach_engine_tb;
     config_deadline_ns = 30.0 * ring_period_ns + 50.0 * period_ns;
     board = new();
     board.period = period;
+    board.blind_dest = fault_dest;
   endfunction
 
   initial begin
@@ -313,6 +321,8 @@ module reach_engine_tb;
           if (random_below(100) < random_load) begin
             batch.valid[lane] = 1;
             batch.dest[lane] = random_below(2) == 0 ? hot_dest[random_below(16)] : random_below(DESTS);
+            if (batch.dest[lane] == fault_dest)
+              batch.dest[lane] = fault_dest ^ 1;
             batch.link[lane] = random_below(2) == 0 ? hot_link[random_below(8)] : random_below(LINKS);
             batch.count[lane] = random_count();
           end

@@ -77,6 +77,9 @@ package reach_model_pkg;
     int        errors;
     int        error_limit;
 
+    // The row that holds an injected SRAM fault, whose results are not judged
+    int        blind_dest;
+
     // Table state after the last judged pass
     byte       count [DESTS][LINKS];
     byte       age   [DESTS][LINKS];
@@ -114,6 +117,7 @@ package reach_model_pkg;
     function new();
       period = 2;
       errors = 0;
+      blind_dest = -1;
       error_limit = 20;
       versions.delete();
       versions.push_back('{default_config(), 0.0, 0.0});
@@ -288,6 +292,12 @@ package reach_model_pkg;
       end
       if (last < first)
         last = first;
+
+      if (dest == blind_dest) begin
+        try_pass(dest, low_used, versions[first].settings, 0);
+        found = 1;
+        commit(dest, low_used);
+      end
 
       for (int version = first; version <= last && !found; version++)
         for (int used = low_used; used <= high_used && !found; used++) begin
