@@ -318,16 +318,33 @@ module tile_update_queue #(
     // Credits
     // ------------------------------------------------------------------------
 
-    // Every lane that takes no entry is returned at once. Claimed entries
-    // are returned when the pass frees them.
-    logic [4:0] freed;
+    // Claimed entries are counted as they are claimed and returned when the
+    // pass frees them, so no count of the match vector lies on the credit
+    // path. Every lane that takes no entry is returned at once, and that sum
+    // is added last because it waits on the compare with the queue.
+    logic [4:0] claim_count;
+    logic [4:0] claimed;
+
+    always_comb begin
+        claim_count = '0;
+        for (int e = 0; e < ENTRIES; e++) begin
+            claim_count = claim_count + {4'b0000, claim[e]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            claimed <= '0;
+        end else if (match_load) begin
+            claimed <= claim_count;
+        end else if (match_free) begin
+            claimed <= '0;
+        end
+    end
+
     logic [2:0] returned_now;
 
     always_comb begin
-        freed = '0;
-        for (int e = 0; e < ENTRIES; e++) begin
-            freed = freed + {4'b0000, match[e] & match_free};
-        end
         returned_now = '0;
         for (int l = 0; l < 4; l++) begin
             returned_now = returned_now + {2'b00, lane_valid[l] & ~(lane_first[l] & ~lane_overwrite[l])};
@@ -336,11 +353,13 @@ module tile_update_queue #(
 
     logic [4:0] credit_count;
     logic [2:0] credit_return;
+    logic [4:0] credit_base;
     logic [4:0] credit_next;
 
     assign credit_return = (credit_count > 5'd4) ? 3'd4 : credit_count[2:0];
-    assign credit_next   = credit_count + freed + {2'b00, returned_now}
-                         + (credit_grant ? 5'(ENTRIES) : 5'd0) - {2'b00, credit_return};
+    assign credit_base   = credit_count - {2'b00, credit_return} + (match_free ? claimed : 5'd0)
+                         + (credit_grant ? 5'(ENTRIES) : 5'd0);
+    assign credit_next   = credit_base + {2'b00, returned_now};
 
     always_ff @(posedge clk) begin
         if (clear) begin
