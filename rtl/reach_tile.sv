@@ -300,6 +300,7 @@ module reach_tile #(
 
     logic [767:0] write_data;
     logic [767:0] read_data;
+    logic [5:0]   sram_fail;
 
     row_sram u_sram_0 (
         .clk          (clk),
@@ -316,7 +317,7 @@ module reach_tile #(
         .bist_pattern (bist_pattern_q),
         .bist_check   (bist_check_q),
         .bist_clear   (bist_clear_q),
-        .bist_fail    (bist_fail[0])
+        .bist_fail    (sram_fail[0])
     );
 
     row_sram u_sram_1 (
@@ -334,7 +335,7 @@ module reach_tile #(
         .bist_pattern (bist_pattern_q),
         .bist_check   (bist_check_q),
         .bist_clear   (bist_clear_q),
-        .bist_fail    (bist_fail[1])
+        .bist_fail    (sram_fail[1])
     );
 
     row_sram u_sram_2 (
@@ -352,7 +353,7 @@ module reach_tile #(
         .bist_pattern (bist_pattern_q),
         .bist_check   (bist_check_q),
         .bist_clear   (bist_clear_q),
-        .bist_fail    (bist_fail[2])
+        .bist_fail    (sram_fail[2])
     );
 
     row_sram u_sram_3 (
@@ -370,7 +371,7 @@ module reach_tile #(
         .bist_pattern (bist_pattern_q),
         .bist_check   (bist_check_q),
         .bist_clear   (bist_clear_q),
-        .bist_fail    (bist_fail[3])
+        .bist_fail    (sram_fail[3])
     );
 
     row_sram u_sram_4 (
@@ -388,7 +389,7 @@ module reach_tile #(
         .bist_pattern (bist_pattern_q),
         .bist_check   (bist_check_q),
         .bist_clear   (bist_clear_q),
-        .bist_fail    (bist_fail[4])
+        .bist_fail    (sram_fail[4])
     );
 
     row_sram u_sram_5 (
@@ -406,8 +407,14 @@ module reach_tile #(
         .bist_pattern (bist_pattern_q),
         .bist_check   (bist_check_q),
         .bist_clear   (bist_clear_q),
-        .bist_fail    (bist_fail[5])
+        .bist_fail    (sram_fail[5])
     );
+
+    // The fail bits sit beside their macros, far from the south edge, so
+    // they leave through a register in the interface band.
+    always_ff @(posedge clk) begin
+        bist_fail <= sram_fail;
+    end
 
     // ------------------------------------------------------------------------
     // Read register
