@@ -114,20 +114,32 @@ module reach_tile #(
     logic         gate_force;
     logic [127:0] link_up;
 
+    // The next stage limit and age shift also go to the merge, which takes
+    // them for a pass at the capture edge, so that its copies hold what these
+    // registers hold in the pass's first merge cycle.
+    logic       control_write;
+    logic [3:0] limit_next;
+    logic [3:0] shift_next;
+
+    assign control_write = cfg_valid_q & (cfg_addr_q == 3'd0);
+    assign limit_next    = rst_q ? 4'd14 : control_write ? cfg_data_q[3:0] : stage_limit;
+    assign shift_next    = rst_q ? 4'd15 : control_write ? cfg_data_q[7:4] : age_shift;
+
+    always_ff @(posedge clk) begin
+        stage_limit <= limit_next;
+        age_shift   <= shift_next;
+    end
+
     // sweep_share is 2 to 16 as written by the ring, so its low four bits
     // less one give N-1, with 16 wrapping round to 15.
     always_ff @(posedge clk) begin
         if (rst_q) begin
-            stage_limit    <= 4'd14;
-            age_shift      <= 4'd15;
             share_less_one <= 4'd7;
             gate_force     <= 1'b0;
             link_up        <= '1;
         end else if (cfg_valid_q) begin
             case (cfg_addr_q)
                 3'd0: begin
-                    stage_limit    <= cfg_data_q[3:0];
-                    age_shift      <= cfg_data_q[7:4];
                     share_less_one <= cfg_data_q[11:8] - 4'd1;
                     gate_force     <= cfg_data_q[16];
                 end
@@ -243,8 +255,6 @@ module reach_tile #(
     logic       read_valid;
     logic [7:0] read_row;
     logic       read_init;
-    logic       read_sweep;
-    logic [3:0] read_zeros;
 
     always_ff @(posedge clk) begin
         if (clear) begin
@@ -258,8 +268,6 @@ module reach_tile #(
         if (capture) begin
             read_row   <= select_row;
             read_init  <= select_init;
-            read_sweep <= select_sweep;
-            read_zeros <= select_zeros;
         end
     end
 
@@ -452,30 +460,10 @@ module reach_tile #(
     // Merge
     // ------------------------------------------------------------------------
 
-    // A pass takes stage_limit, age_shift and link_up with its first chunk.
-    logic       ageing_now;
-    logic       pass_ageing;
-    logic [3:0] pass_limit;
+    // A pass ages when it is a sweep pass of an ageing sweep.
+    logic ageing_next;
 
-    assign ageing_now = read_sweep & (age_shift != 4'hF) & (age_shift <= read_zeros);
-
-    if (CHUNKS == 1) begin : g_config_whole
-        assign pass_ageing = ageing_now;
-        assign pass_limit  = stage_limit;
-    end else begin : g_config_held
-        logic       ageing_held;
-        logic [3:0] limit_held;
-
-        always_ff @(posedge clk) begin
-            if (first_chunk) begin
-                ageing_held <= ageing_now;
-                limit_held  <= stage_limit;
-            end
-        end
-
-        assign pass_ageing = first_chunk ? ageing_now : ageing_held;
-        assign pass_limit  = first_chunk ? stage_limit : limit_held;
-    end
+    assign ageing_next = select_sweep & (shift_next != 4'hF) & (shift_next <= select_zeros);
 
     // The first scatter step takes the entries as they are claimed, later
     // ones the match register.
@@ -493,10 +481,11 @@ module reach_tile #(
         .entry_link     (entry_link),
         .entry_count    (entry_count),
         .next_chunk     (next_chunk),
+        .pass_load      (capture),
+        .initialise     (select_init),
+        .ageing         (ageing_next),
+        .stage_limit    (limit_next),
         .read_entries   (read_entries[CHUNK_WIDTH-1:0]),
-        .initialise     (read_init),
-        .ageing         (pass_ageing),
-        .stage_limit    (pass_limit),
         .merged_entries (merged_entries)
     );
 

@@ -15,16 +15,20 @@ module tile_lane_merge #(
     input  logic [ENTRIES*4-1:0]  entry_count,
     input  logic [128/LANES-1:0]  next_chunk,
 
-    // chunk of the read register
-    input  logic [LANES*6-1:0]    read_entries,
+    // pass settings, taken at the capture edge
+    input  logic                  pass_load,
     input  logic                  initialise,
     input  logic                  ageing,
     input  logic [3:0]            stage_limit,
+
+    // chunk of the read register
+    input  logic [LANES*6-1:0]    read_entries,
     output logic [LANES*6-1:0]    merged_entries
 );
 
     localparam int CHUNKS    = 128 / LANES;
     localparam int LANE_BITS = (LANES == 128) ? 7 : (LANES == 64) ? 6 : 5;
+    localparam int GROUPS    = LANES / 16;
 
     // ------------------------------------------------------------------------
     // Queued updates onto the lanes
@@ -75,6 +79,24 @@ module tile_lane_merge #(
     end
 
     // ------------------------------------------------------------------------
+    // Pass settings
+    // ------------------------------------------------------------------------
+
+    // Every group of 16 lanes keeps its own copy, so that no setting fans
+    // out along the whole lane column in the merge cycle.
+    logic [GROUPS-1:0]      group_initialise;
+    logic [GROUPS-1:0]      group_ageing;
+    logic [GROUPS-1:0][3:0] group_limit;
+
+    always_ff @(posedge scatter_clk) begin
+        if (pass_load) begin
+            group_initialise <= {GROUPS{initialise}};
+            group_ageing     <= {GROUPS{ageing}};
+            group_limit      <= {GROUPS{stage_limit}};
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Lanes
     // ------------------------------------------------------------------------
 
@@ -89,15 +111,20 @@ module tile_lane_merge #(
         logic [3:0] count_kept;
         logic [3:0] count_update;
         logic [1:0] age_kept;
+        logic       lane_initialise;
+        logic [3:0] lane_limit;
+
+        assign lane_initialise = group_initialise[j / 16];
+        assign lane_limit      = group_limit[j / 16];
 
         assign count = read_entries[6*j +: 4];
         assign age   = read_entries[6*j + 4 +: 2];
 
         // age step of an ageing sweep
-        assign stale = ageing & ~&count;
+        assign stale = group_ageing[j / 16] & ~&count;
 
         always_comb begin
-            if (initialise | (stale & age[1]) | (count > stage_limit)) begin
+            if (lane_initialise | (stale & age[1]) | (count > lane_limit)) begin
                 count_kept = 4'hF;
             end else begin
                 count_kept = count;
@@ -105,7 +132,7 @@ module tile_lane_merge #(
         end
 
         always_comb begin
-            if (initialise) begin
+            if (lane_initialise) begin
                 age_kept = 2'b11;
             end else if (stale) begin
                 age_kept = {age[1] | age[0], ~age[0] | age[1]};
@@ -114,7 +141,7 @@ module tile_lane_merge #(
             end
         end
 
-        assign count_update = (update[j] > stage_limit) ? 4'hF : update[j];
+        assign count_update = (update[j] > lane_limit) ? 4'hF : update[j];
 
         assign merged_entries[6*j +: 6] = hit[j] ? {2'b00, count_update} : {age_kept, count_kept};
     end
