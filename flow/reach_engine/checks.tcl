@@ -49,3 +49,17 @@ proc router_violations {report} {
     close $handle
     return $count
 }
+
+# ==========================================================================
+# Repairs that case analysis would hide
+# ==========================================================================
+# Electrical repair passes over nets that case analysis holds constant, but
+# sign-off limits their slew as well. The test pins reach every tile, so
+# the repair runs with their case lifted and then puts it back.
+set test_pins {test_mode test_mbist}
+proc lift_test_pins {} {
+    unset_case_analysis [get_ports $::test_pins]
+}
+proc restore_test_pins {} {
+    set_case_analysis 0 [get_ports $::test_pins]
+}

@@ -29,8 +29,10 @@ report_stage detail_route_unrepaired
 # ==========================================================================
 # Repair on extracted wires
 # ==========================================================================
+lift_test_pins
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+restore_test_pins
 
 # ==========================================================================
 # Checks

@@ -28,7 +28,9 @@ report_stage global_route_unrepaired
 # Repair on routed wires
 # ==========================================================================
 global_route -start_incremental
+lift_test_pins
 repair_design
+restore_test_pins
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

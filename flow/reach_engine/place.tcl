@@ -6,6 +6,7 @@ source flow/common/platform.tcl
 source flow/common/stage.tcl
 source flow/reach_engine/settings.tcl
 source flow/reach_engine/tile_views.tcl
+source flow/reach_engine/checks.tcl
 
 load_stage scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,7 +16,18 @@ estimate_parasitics -placement
 # Electrical repair
 # ==========================================================================
 buffer_ports
+
+# Repairs may hang new loads on a port's own net ahead of its buffer, which
+# sign-off counts as a port without one, so those nets are left as they are.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+    if {[regexp {^(input|output)\d+$} [[[lindex [$net getITerms] 0] getInst] getName]]} { $net setDoNotTouch 1 }
+}
+
+lift_test_pins
 repair_design
+restore_test_pins
 detailed_placement
 estimate_parasitics -placement
 report_stage place_repair_design
