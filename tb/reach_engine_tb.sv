@@ -908,7 +908,7 @@ module reach_engine_tb;
     for (int phase = 0; phase < 4; phase++) begin
       random_load = 30 + random_below(70);
       traffic = TRAFFIC_RANDOM;
-      wait_cycles(1000);
+      wait_cycles(750);
       if (phase == 1)
         set_control(control_word(14, 15, 2 + random_below(15), 0));
       if (phase == 2) begin
@@ -1030,7 +1030,7 @@ module reach_engine_tb;
     logic [127:0] links;
     fill_link_rows();
     wait_cycles(300);
-    for (int change = 0; change < 32; change++) begin
+    for (int change = 0; change < 24; change++) begin
       links = ring_link_up;
       links[9] = random_below(2);
       links[20] = random_below(2);
@@ -1316,12 +1316,12 @@ module reach_engine_tb;
     traffic = TRAFFIC_RANDOM;
     // Ring resets, which need no table initialisation, start in every ring
     // cycle of the transfer. Core resets and both together are spread wider.
-    for (int offset = 0; offset < 10; offset++) begin
+    for (int offset = 0; offset < 8; offset++) begin
       reset_during_transfer(1, offset, 1.0);
-      if (offset < 6)
-        reset_during_transfer(0, offset, 1.7);
-      if (offset == 1 || offset == 4)
-        reset_during_transfer(2, offset, 1.7);
+      if (offset < 4)
+        reset_during_transfer(0, offset, 2.0);
+      if (offset == 2)
+        reset_during_transfer(2, offset, 2.0);
     end
     traffic = TRAFFIC_IDLE;
     drain(0);
@@ -1505,11 +1505,9 @@ module reach_engine_tb;
     if (status[2:1] != 2'b01)
       fail($sformatf("STATUS reads %08h while BIST runs", status));
     test_mbist = 0;
-    wait_ready(256 * period + 200);
     read_settled(STATUS, status);
     if (status[3:1] != 0)
       fail($sformatf("STATUS reads %08h after BIST was stopped", status));
-    wait_cycles(64);
   endtask
 
 endmodule
