@@ -47,15 +47,27 @@ module tile_reduce #(
         assign effective0[j] = counts[4*j]     | ~links_up[j];
     end
 
-    logic             zero3;
-    logic [LANES-1:0] keep3;
-    logic             zero2;
+    // The two bits of a step are resolved at once: three ORs over the lanes
+    // find which of the values 0, 1 and 2 are present, and each lane then
+    // compares itself with the minimum. Two ORs in series, each with its
+    // broadcast back to the lanes, did not fit one cycle.
+    function automatic logic [1:0] pair_minimum(input logic [LANES-1:0] present,
+                                                input logic [LANES-1:0] high,
+                                                input logic [LANES-1:0] low);
+        logic has0;
+        logic has1;
+        logic has2;
+        has0 = |(present & ~high & ~low);
+        has1 = |(present & ~high & low);
+        has2 = |(present & high & ~low);
+        return {~(has0 | has1), ~has0 & (has1 | ~has2)};
+    endfunction
+
+    logic [1:0]       high_minimum;
     logic [LANES-1:0] keep2;
 
-    assign zero3 = |(~effective3);
-    assign keep3 = ~effective3 | {LANES{~zero3}};
-    assign zero2 = |(keep3 & ~effective2);
-    assign keep2 = keep3 & (~effective2 | {LANES{~zero2}});
+    assign high_minimum = pair_minimum({LANES{1'b1}}, effective3, effective2);
+    assign keep2        = ~(effective3 ^ {LANES{high_minimum[1]}}) & ~(effective2 ^ {LANES{high_minimum[0]}});
 
     logic             first_clk;
     logic [LANES-1:0] candidate;
@@ -72,7 +84,7 @@ module tile_reduce #(
 
     always_ff @(posedge first_clk) begin
         candidate <= keep2;
-        min_high  <= {~zero3, ~zero2};
+        min_high  <= high_minimum;
         low1      <= effective1;
         low0      <= effective0;
     end
@@ -81,15 +93,11 @@ module tile_reduce #(
     // Step for count bits 1 and 0
     // ------------------------------------------------------------------------
 
-    logic             zero1;
-    logic [LANES-1:0] keep1;
-    logic             zero0;
+    logic [1:0]       low_minimum;
     logic [LANES-1:0] keep0;
 
-    assign zero1 = |(candidate & ~low1);
-    assign keep1 = candidate & (~low1 | {LANES{~zero1}});
-    assign zero0 = |(keep1 & ~low0);
-    assign keep0 = keep1 & (~low0 | {LANES{~zero0}});
+    assign low_minimum = pair_minimum(candidate, low1, low0);
+    assign keep0       = candidate & ~(low1 ^ {LANES{low_minimum[1]}}) & ~(low0 ^ {LANES{low_minimum[0]}});
 
     logic                    second_clk;
     logic [CHUNKS-1:0][3:0]  chunk_min;
@@ -106,12 +114,12 @@ module tile_reduce #(
     // bottom once the pass is complete.
     if (CHUNKS == 1) begin : g_whole
         always_ff @(posedge second_clk) begin
-            chunk_min  <= {min_high, ~zero1, ~zero0};
+            chunk_min  <= {min_high, low_minimum};
             chunk_mask <= keep0;
         end
     end else begin : g_chunked
         always_ff @(posedge second_clk) begin
-            chunk_min  <= {{min_high, ~zero1, ~zero0}, chunk_min[CHUNKS-1:1]};
+            chunk_min  <= {{min_high, low_minimum}, chunk_min[CHUNKS-1:1]};
             chunk_mask <= {keep0, chunk_mask[127:LANES]};
         end
     end
