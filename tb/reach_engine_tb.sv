@@ -862,6 +862,7 @@ module reach_engine_tb;
     longint low_ready = 0;
     int     window = 1536;
     longint sweeps = 0;
+    longint sweep_span = 0;
 
     set_control(control_word(14, 15, 8, 1));
     wait_config_synced();
@@ -882,12 +883,17 @@ module reach_engine_tb;
     $display("FIGURE virus_end_ns %0.1f", $realtime);
 
     rate = real'(accepted_total - start_accepted) / real'(cycle - start_cycle);
+    // Mean time from one start of row 0 to the next, over the window
     for (int tile = 0; tile < TILES; tile++) begin
-      if (board.sweep_start[tile].size() - start_sweeps[tile] < 2)
+      int last = board.sweep_start[tile].size() - 1;
+      if (last - start_sweeps[tile] < 1)
         fail($sformatf("tile %0d did not complete a sweep in the workload window", tile));
-      sweeps += board.sweep_start[tile].size() - start_sweeps[tile];
+      else begin
+        sweeps += last - start_sweeps[tile];
+        sweep_span += board.sweep_start[tile][last] - board.sweep_start[tile][start_sweeps[tile]];
+      end
     end
-    sweep_rate = real'(cycle - start_cycle) * TILES / real'(sweeps > 0 ? sweeps : 1);
+    sweep_rate = real'(sweep_span) / real'(sweeps > 0 ? sweeps : 1);
     $display("workload: %0.3f updates accepted a cycle, upd_ready low in %0d of %0d cycles",
              rate, low_ready, window);
     $display("workload: one sweep every %0.1f cycles in each tile (%0d with no updates)",
