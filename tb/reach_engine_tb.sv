@@ -402,11 +402,11 @@ module reach_engine_tb;
     if (quiet && cycle >= quiet_from) begin
       judged = 1;
       if (upd_ready !== 1'b0 && cycle < release_cycle)
-        fail($sformatf("cycle %0d: upd_ready is %b during reset or initialisation (from cycle %0d to %0d)",
-                       cycle, upd_ready, quiet_from, release_cycle));
+        fail($sformatf("cycle %0d: upd_ready is %b during reset or initialisation, %0d edges after it began",
+                       cycle, upd_ready, cycle - quiet_from + RESET_EDGES));
       if (res_valid !== 4'b0 && cycle < release_cycle)
-        fail($sformatf("cycle %0d: res_valid is %b during reset or initialisation (from cycle %0d to %0d)",
-                       cycle, res_valid, quiet_from, release_cycle));
+        fail($sformatf("cycle %0d: res_valid is %b during reset or initialisation, %0d edges after it began",
+                       cycle, res_valid, cycle - quiet_from + RESET_EDGES));
       if (cycle >= release_cycle)
         quiet = 0;
     end
