@@ -17,12 +17,17 @@ estimate_parasitics -placement
 # ==========================================================================
 buffer_ports
 
-# Repairs may hang new loads on a port's own net ahead of its buffer, which
-# sign-off counts as a port without one, so those nets are left as they are.
+# Repairs may remove a port's buffer or hang new loads on the port's own
+# net, which sign-off counts as a port without a buffer, so the buffers
+# and those nets are left as they are.
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
-    if {[regexp {^(input|output)\d+$} [[[lindex [$net getITerms] 0] getInst] getName]]} { $net setDoNotTouch 1 }
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[regexp {^(input|output)\d+$} [$buffer getName]]} {
+        $net setDoNotTouch 1
+        $buffer setDoNotTouch 1
+    }
 }
 
 lift_test_pins
