@@ -194,6 +194,7 @@ module reach_engine_tb;
   bit     judged;
   bit     quiet;
   longint quiet_from;
+  longint quiet_start;
   longint release_cycle;
   longint ready_deadline;
   bit     ready_expected;
@@ -204,6 +205,7 @@ module reach_engine_tb;
     judged = 0;
     quiet = 1;
     quiet_from = 3;
+    quiet_start = 0;
     release_cycle = 1 << 40;
     ready_deadline = 1 << 40;
     ready_expected = 0;
@@ -213,6 +215,7 @@ module reach_engine_tb;
 
   always @(negedge rst_n) begin
     quiet = 1;
+    quiet_start = cycle;
     quiet_from = cycle + RESET_EDGES;
     release_cycle = 1 << 40;
     ready_deadline = 1 << 40;
@@ -230,6 +233,7 @@ module reach_engine_tb;
 
   always @(posedge test_mbist) begin
     quiet = 1;
+    quiet_start = cycle;
     quiet_from = cycle + 16;
     release_cycle = 1 << 40;
     ready_deadline = 1 << 40;
@@ -403,10 +407,10 @@ module reach_engine_tb;
       judged = 1;
       if (upd_ready !== 1'b0 && cycle < release_cycle)
         fail($sformatf("cycle %0d: upd_ready is %b during reset or initialisation, %0d edges after it began",
-                       cycle, upd_ready, cycle - quiet_from + RESET_EDGES));
+                       cycle, upd_ready, cycle - quiet_start));
       if (res_valid !== 4'b0 && cycle < release_cycle)
         fail($sformatf("cycle %0d: res_valid is %b during reset or initialisation, %0d edges after it began",
-                       cycle, res_valid, cycle - quiet_from + RESET_EDGES));
+                       cycle, res_valid, cycle - quiet_start));
       if (cycle >= release_cycle)
         quiet = 0;
     end
