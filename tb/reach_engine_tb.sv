@@ -28,7 +28,7 @@ module reach_engine_tb;
   real    config_deadline_ns;
 
   // Outputs are held low from this edge after a reset falls
-  localparam int RESET_EDGES = 2;
+  localparam int RESET_EDGES = 3;
 
   // ------------------------------------------------------------------------
   // Design under test
