@@ -263,7 +263,8 @@ serves.
 
 The node serves a frame whose header has ``node`` = 4'hA and ``done`` = 0 and
 which is exactly three words long. It forwards the header with ``done`` set,
-and with ``error`` set where the index is unmapped. For a read it replaces the
+and with ``error`` set where the index is unmapped. An ``error`` bit that
+arrives set is kept. For a read it replaces the
 two data words with the register's value (zero for an unmapped index). For a
 write it forwards the data words unchanged and writes the register after the
 third word. A frame that ends before its third word is forwarded as it came
@@ -285,7 +286,7 @@ Index  Name              Access  Reset         Contents
 0x03   ``LINK_UP1``      RW      0xFFFF_FFFF   bit i: link 32+i is up
 0x04   ``LINK_UP2``      RW      0xFFFF_FFFF   bit i: link 64+i is up
 0x05   ``LINK_UP3``      RW      0xFFFF_FFFF   bit i: link 96+i is up
-0x06   ``BIST_CONTROL``  WO      0             bit 0 written as 1 starts memory BIST
+0x06   ``BIST_CONTROL``  WO      0             bit 0 written as 1 starts memory BIST; reads 0
 0x07   ``STATUS``        RO      0             see below
 0x08   ``BIST_FAIL_LO``  RO      0             fail bits of SRAMs 0 to 31
 0x09   ``BIST_FAIL_HI``  RO      0             bits 15:0: fail bits of SRAMs 32 to 47
@@ -323,8 +324,9 @@ Fail bit 6t+m belongs to SRAM m of tile t. SRAM m holds row bits 128m to
 Fields 1 to 4 of ``STATUS``, ``BIST_FAIL_*`` and ``UPDATE_COUNT`` are mirrors of
 core state, refreshed by the status transfer of section 5.2 at least once
 every 16 ring cycles. ``config_synced`` is ring state: it falls at a write to a
-configuration register and rises when the core has acknowledged the transfer
-that carries that write.
+configuration register (``CONTROL`` to ``BIST_CONTROL``) and rises when the
+core has acknowledged the transfer that carries that write. A core reset
+clears ``UPDATE_COUNT``.
 
 5. Clock-domain crossings
 =========================
@@ -402,3 +404,5 @@ the tiles initialise their tables (section 3.5).
 
 While ``test_mbist`` is high the functional pipeline is idle, ``upd_ready`` and
 ``res_valid`` are low, and updates that were queued are discarded.
+``upd_ready`` falls at the first ``clk`` edge after ``test_mbist`` rises, and
+``res_valid`` within 16 cycles.
