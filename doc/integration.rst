@@ -83,7 +83,9 @@ resets straight from the pins. ``scan_en`` also opens every clock gate. In
 shift mode ``scan_in`` and ``scan_out`` belong to the 10 ns shift clock, and
 chain 16 is clocked by ``ring_clk`` while chains 0 to 15 are clocked by
 ``clk``. Memory BIST is started and read through the register ring while
-``test_mbist`` is high.
+``test_mbist`` is high. In that mode ``upd_ready`` and ``res_valid`` are low,
+and when ``test_mbist`` falls the block initialises its table again, as after
+a core reset.
 
 
 4. Port timing
@@ -91,8 +93,8 @@ chain 16 is clocked by ``ring_clk`` while chains 0 to 15 are clocked by
 
 Every budget is counted from the mean clock arrival at the block's own
 registers, not from the clock pin. The chip's clock tree must therefore
-allow for the block's internal clock latency, which its Liberty view gives.
-The budgets are given below.
+allow for the block's internal clock latency, which chip timing finds from
+the top's netlist and parasitics (section 6). The budgets are given below.
 
 ============  =========  ==============  =================================================
 Clock         Direction  External delay  Ports
@@ -125,22 +127,42 @@ it carry nothing but its own power.
 6. Hand-off views
 =================
 
-The Makefile builds the following views from a clean checkout with
-``make handoff``.
+``make handoff`` builds both levels through their final stage and the tile's
+views, and then collects the files below under ``build/handoff/``. The top's
+GDS contains the tile's GDS, so it alone is the whole block. The tile's files
+are there for timing and for checks that read the tile as a macro.
 
-===============  ============================================================
-View             Contents
-===============  ============================================================
-GDS              the routed block with its eight tiles merged in
-LEF              the block's abstract, with pins and routing obstructions
-Liberty          one timing view for each corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-netlist          Verilog of the top level and of the tile
-SPEF             parasitics of the top level and of the tile, for each corner
-SDC              constraints for each mode: ``func``, ``shift`` and ``bist``
-===============  ============================================================
+===============  =============================================  =============================================
+File             In ``reach_tile/``                             In ``reach_engine/``
+===============  =============================================  =============================================
+``final.gds``    routed tile                                    routed block, with the eight tiles merged in
+``final.def``    routed tile                                    routed top, with the tiles as macros
+``final.v``      netlist of the tile                            netlist of the top, with the tiles as macros
+``final.spef``   parasitics of the tile                         parasitics of the top, outside the tiles
+LEF              ``reach_tile.lef``, the tile's abstract        none
+Liberty          ``reach_tile_CORNER.lib`` for ss, tt and ff    none
+``sdc/``         mode files and ``common.sdc``                  mode files and ``interfaces.sdc``
+===============  =============================================  =============================================
 
-The SRAM has a typical-only timing view, which the block's timing derates. The
-Liberty figures for paths through an SRAM are therefore estimates.
+The mode files are ``func.sdc``, ``shift.sdc`` and ``bist.sdc``.
+
+The block has no abstract or timing view of its own. Chip timing reads the
+top's netlist and parasitics with the tile's Liberty at each corner, and the
+chip's floorplan takes the block's outline and pins from the top's DEF. The
+tile's Liberty is written from its routed layout, one corner at a time, and
+its arcs count from the tile's ``clk`` pin, so they include the tile's own
+clock latency. Each level has one parasitics file, extracted with the kit's
+rules.
+
+Each mode file is read alone and brings in its level's shared file. The
+tile's mode files name ``common.sdc`` by its path from the top of the
+repository. Both levels also source the sign-off command's SDC procedures
+from their installed location, for the port budgets counted from the mean
+clock arrival. Both files must be found where the constraints are read.
+
+The SRAM has a typical-only timing view, which the block's timing derates.
+The Liberty figures for paths through an SRAM are therefore estimates. No
+hand-off set has yet been built from a signed-off layout.
 
 
 7. Tie and drive

@@ -73,8 +73,11 @@ row in each slot. The steps are built as follows.
 Merge
    Every queue entry that matches the row sets its link's count and clears the
    age. The queue holds at most one unclaimed update for each link of a row
-   (section 2.5), so the merge decodes each matched entry onto its lane and
-   ORs the results, with no priority between entries.
+   (section 2.5), so the scatter decodes each matched entry onto its lane and
+   ORs the results, with no priority between entries. The scatter result is
+   held in two per-lane registers beside the lanes (``u_merge.hit`` and
+   ``u_merge.update``), which load one cycle ahead of the merge, so the
+   broadcast of the queue fields and the merge never share a cycle.
 
 Ageing
    On an ageing sweep pass, every entry that no queue entry matched and whose
@@ -83,22 +86,28 @@ Ageing
 
 Stage limit
    A count above ``stage_limit`` is set to 15. A link can then never count up
-   past the limit through a loop in the fabric.
+   past the limit through a loop in the fabric. The stored count and the
+   update are limited separately and the hit bit picks between them, so the
+   compare is not in series with the scatter.
 
 Reduce
    The effective count of a link is its count, or 15 where the link is down.
-   The minimum is found bit-serially from the most significant bit. In each
-   step a bit of the minimum is 0 when any remaining candidate has 0 there,
-   and the candidates with a 1 there then drop out. A step is one 128-input OR
-   and one AND per lane, so the reduce lies along the lane column rather than
-   in a comparator tree. After four steps the candidates form the mask, which
-   is forced to zero when the minimum is 15.
+   The minimum is found two bits at a time from the most significant end. In
+   each step three L-input ORs over the remaining candidates find which of
+   the values 0, 1 and 2 their two bits take, and the smallest value present
+   (3 when none is) gives two bits of the minimum. Every candidate whose two
+   bits differ from them then drops out. The reduce therefore lies along the
+   lane column rather than in a comparator tree. After the two steps the
+   candidates form the mask, which is forced to zero when the minimum is 15.
 
-The tile takes ``stage_limit``, ``age_shift`` and ``link_up`` when the
-write-back register loads. The reduce uses its own copy of ``link_up``, which
-loads together with the write-back register. A configuration write therefore
-takes effect at a pass boundary, and every reduce step of a pass sees the same
-links.
+A pass uses the ``stage_limit``, ``age_shift`` and ``link_up`` that the
+tile's own registers hold in the cycle after its capture edge (E2). The stage
+limit, the ageing decision and the initialise flag are copied at E2 into one
+register set for each group of 16 lanes, so that no setting fans out along the
+whole lane column in the merge cycle. The reduce uses its own copy of
+``link_up``, which loads with the first chunk of the write-back register. A
+configuration write therefore takes effect at a pass boundary, and every
+reduce step of a pass sees the same links.
 
 2.2 Slot period
 ---------------
@@ -140,7 +149,7 @@ Edge   Stage     Work at the edge
 =====  ========  ==============================================================
 E0     select    the select register and the SRAMs' input registers load the chosen row
 E1     read      the six SRAMs read the row
-E2     capture   the read register (768 flops beside the macros) and the 24-bit match vector load
+E2     capture   the read register (768 flops beside the macros), the 24-bit match vector, the claimed-entry count (``u_queue.claimed``), the per-lane scatter registers and the per-group pass settings load
 E3     merge     the write-back register loads the merged, aged and limited row, the reduce's ``link_up`` copy loads and the matched queue entries are freed
 E4     write     the SRAMs write the row, and the reduce step for count bits 3 and 2 loads
 E5     reduce    the reduce step for bits 1 and 0 loads, and the candidates are the mask
@@ -152,8 +161,9 @@ the next, so reads and writes fall on edges of opposite parity. The SRAMs'
 input registers load one edge ahead of each access, the read address at E0
 and the write address at E3, so every SRAM input but the write data comes
 straight from a register. The SRAM data is out about 240 ps after E1
-(estimate, from the 218 ps of the typical view and a 10% derate). Each stage
-register sits behind a clock gate and loads once in a slot.
+(estimate, from the 218 ps of the typical view and a 10% derate). The read,
+scatter, write-back and reduce registers and the result register sit behind
+clock gates, and at 128 lanes each loads once in a slot.
 
 2.4 Pipeline at 64 and 32 lanes
 -------------------------------
@@ -163,7 +173,7 @@ merge takes one chunk of L links a cycle from the bottom of the read register,
 which moves down a chunk after each step, and loads it into the top of the
 write-back register, which moves down in the same way. The reduce takes each
 chunk from the top of the write-back register a cycle after it enters, in the
-same two bit-serial steps as at 128 lanes. The result register then takes the
+same two steps of two bits as at 128 lanes. The result register then takes the
 smallest of the K chunk minima, and the masks of the chunks that hold it. The
 edges of one pass at each value of ``LANES`` are given below.
 
@@ -173,6 +183,8 @@ Work                                 L = 128   L = 64    L = 32
 select                               E0        E0        E0
 SRAM read                            E1        E1        E1
 read register and match vector       E2        E2        E2
+claimed count and pass settings      E2        E2        E2
+scatter registers                    E2        E2, E3    E2 to E5
 write-back chunks                    E3        E3, E4    E3 to E6
 queue entries freed                  E3        E4        E6
 SRAM write                           E4        E5        E7
@@ -185,18 +197,19 @@ The write at E(K+3) lies K+2 edges after the read at E1, and K+2 is 1 modulo
 P = K+1. Counted from the select edges, reads fall on edges 1 modulo P and
 writes on edges 2 modulo P, which differ for every P of 2 or more, so the
 single port never sees both. Read-to-write is K+2 cycles, within the limit of
-10 at every accepted L. The pass takes its configuration with the first chunk
-at E3 and holds it for the later chunks.
+10 at every accepted L. The scatter for each chunk loads one edge ahead of
+that chunk's write-back, and the pass settings taken at E2 hold for every
+chunk of the pass.
 
 
 2.5 Update queue and forwarding
 -------------------------------
 
-Each tile has a 24-entry update queue. An entry holds a row, a link, a count
-and its order of arrival. The queue takes up to four updates a cycle from the
-tile's input register, and of two updates taken together the higher lane is
-the newer. The queue holds at most one unclaimed update for each link of a row,
-as follows:
+Each tile has a 24-entry update queue. An entry holds a row, a link, a count,
+its order of arrival and a ``same_row`` flag. The queue takes up to four
+updates a cycle from the tile's input register, and of two updates taken
+together the higher lane is the newer. The queue holds at most one unclaimed
+update for each link of a row, as follows:
 
 * Two lanes of one cycle that update the same link of the same row are folded
   into the lower lane, which takes the higher lane's count.
@@ -210,6 +223,13 @@ because the first selection that can take the row again is at E(2P), and its
 read at E(2P+1) follows the write at E(K+3). No pass therefore reads a row
 before the previous pass over it has written it.
 
+The ``same_row`` flag of an entry loads at every edge with the compare of the
+entry's row against the select register, or of the lane's row for an entry
+written at that edge. This takes the 24 row compares off the choice and claim
+paths. The flag lags the select register by one cycle, and it is read only in
+the select and capture cycles, before which the select register has held
+still for at least one cycle.
+
 The match vector loads at E2 with every queued entry for the row, that is every
 update in the queue after E1. This is the forwarding of updates into rows in
 flight. An update that reaches the queue later stays queued, and the row is
@@ -221,9 +241,11 @@ result reflects a prefix of the updates to its row in order of acceptance.
 
 The matched entries are freed when the last chunk of the write-back register
 loads. One pass can free all 24 entries, so the tile adds the freed count to a
-credit counter and returns at most four credits a cycle on ``upd_credit``. An
-update that takes no entry of its own, because it was folded or overwrote an
-entry, returns its credit at once through the same counter.
+credit counter and returns at most four credits a cycle on ``upd_credit``.
+The count of claimed entries is registered at E2 (``u_queue.claimed``), so no
+count of the match vector lies on the credit path. An update that takes no
+entry of its own, because it was folded or overwrote an entry, returns its
+credit at once through the same counter.
 
 
 2.6 Row selection, sweep and ageing
@@ -244,15 +266,18 @@ advances the pointer, so a sweep slot is never lost to a row in flight.
 Sweep s, counted from 1 after each table initialisation, is an ageing sweep
 when ``age_shift`` is below 15 and the low ``age_shift`` bits of s are zero.
 The select register carries the number of trailing zeros of s with the row,
-and the merge compares it with ``age_shift``. Ageing is needed far less often
-than once every full sweep, because the link receivers refresh an entry much
-more slowly than once every 512 cycles.
+and the capture edge compares it with ``age_shift`` to set the ageing flag of
+the pass. Ageing is needed far less often than once every full sweep, because
+the link receivers refresh an entry much more slowly than once every 512
+cycles.
 
 With distinct destinations on every lane, each update needs a pass of its own.
 The eight tiles give four passes a cycle at 128 lanes, of which one in N is a
 sweep pass, so the block sustains 4(N-1)/N updates a cycle (3.5 at N = 8).
 Updates that share a destination are merged into one pass and are taken at
-four a cycle.
+four a cycle. With one destination a cycle, as in the workload run, each tile
+gets one update row in every eight cycles and so gives one of its four slots
+to updates, and a sweep takes 4/3 x 512, about 683 cycles.
 
 2.7 Table initialisation
 ------------------------
@@ -287,10 +312,11 @@ least 33 cycles.
 
 No port accepts a transfer while the logic behind it is in reset. The
 registers of ``upd_ready`` and the result valid bits take the core reset
-straight from the synchronizer, ahead of the tree, so the ports close before
-the logic behind them enters reset and open only after it has left. Updates
-taken in the last cycles before the ports close are discarded with the queues.
-The ring node neither acts on nor forwards words in a ring reset.
+straight from the synchronizer, ahead of the tree, so the ports close at the
+third edge after the pin falls, before the logic behind them enters reset,
+and open only after it has left. Updates taken in the last cycles before the
+ports close are discarded with the queues. The ring node neither acts on nor
+forwards words in a ring reset.
 
 3.2 Update distribution
 -----------------------
@@ -300,14 +326,17 @@ lanes is pipelined east along the strip in four stages, and stage k feeds
 tiles 2k and 2k+1, which keeps every hop well within the 320 um of wire
 allowed in a cycle (section 6). Each tile takes the lanes whose destination
 bits 10 to 8 select it into its own input register. Lanes for other tiles
-reach the tile with their valid bit low. The credits come back through one
-register, and through two from tiles 4 to 7.
+reach the tile with their valid bit low. From stage 1 on, each stage also
+holds the lane valids already decoded for its own two tiles, so the taps at
+the far tiles are plain wires. The credits come back through one register,
+and through two from tiles 4 to 7.
 
 The top keeps a count of free entries for each tile. The count rises with the
-tile's ``upd_credit``, falls by every update accepted for the tile, and is
-zeroed on entry to BIST, when the tiles empty their queues. It starts at zero
-after reset, and the tiles return their 24 credits once their tables are
-initialised. ``upd_ready`` therefore rises only after every tile has finished.
+tile's ``upd_credit``, falls by every update for the tile as the update leaves
+the pin register, and is held at zero through BIST, while the tiles empty
+their queues. It starts at zero after reset, and the tiles return their 24
+credits once their tables are initialised. ``upd_ready`` therefore rises only
+after every tile has finished.
 
 3.3 Registered ready
 --------------------
@@ -374,21 +403,43 @@ fail bits and ``UPDATE_COUNT``) crosses from the core to the ring the same way.
 Each request and acknowledge passes a two-flop synchronizer. The behaviour at
 the ports is given in the Saluzzo-RE interface, section 5.
 
-The synchronizers of signals from the other domain carry no reset. A reset of
-one domain therefore leaves them tracking the other domain, and the domain
-starts no transfer until it has seen the synchronized acknowledge low. After a
-core reset, the core holds a configuration request as a level until a whole
-configuration has arrived, and uses the reset values of the registers until
-then. After a ring reset, the ring sends its reset values as a new
-configuration. When a configuration transfer arrives, the core writes its five
-words to every tile on ``cfg_valid``, ``cfg_addr`` and ``cfg_data``, in
-consecutive cycles. Note that a pass can therefore see the words of one
-transfer partly applied. Each word is whole.
+The protocol models fixed the handshake rules below, and the RTL follows
+them.
+
+* A receiver (the core for configuration, the ring for status) captures when
+  its synchronized request is high and its own acknowledge is low, and drops
+  the acknowledge when the request is low.
+* A sender starts a transfer only after it has seen its synchronized
+  acknowledge low. The ring's configuration sender returns to that wait at a
+  ring reset, and the core's status sender at a core reset.
+* The ring's configuration snapshot and the core's status snapshot have no
+  reset. They load only when a transfer starts, so data that the other side
+  may still be sampling never changes under a reset.
+* The core's configuration request is set by the core reset and cleared at
+  the first configuration capture after it, whichever transfer that is. A
+  capture of an older snapshot is safe, because a write that came later
+  leaves the ring with a transfer pending.
+
+The synchronizers of signals from the other domain carry no reset, so a reset
+of one domain leaves them tracking the other domain. Until its first capture
+after a core reset, the core uses the reset values of the registers. After a
+ring reset, the ring sends its reset values as a new configuration. The ring
+clears ``config_synced`` at every write to ``CONTROL`` to ``BIST_CONTROL`` and
+sets it again once no write waits for a snapshot, the ring's request has
+been acknowledged and no core request is pending.
+
+When a configuration transfer arrives, the core writes its five words to
+every tile on ``cfg_valid``, ``cfg_addr`` and ``cfg_data``, in consecutive
+cycles. Note that a pass can therefore see the words of one transfer partly
+applied. Each word is whole.
 
 A write of 1 to ``BIST_CONTROL`` sets a start request in the ring domain. The
 request rides in the next configuration snapshot and is cleared when that
 snapshot loads, and the core starts memory BIST when it captures a transfer
-that carries it. A ring reset clears the request.
+that carries it. A ring reset clears the request. A core reset that falls
+between the core's capture and the end of the transfer makes the core capture
+the same snapshot again, so BIST can start twice. The second run gives the
+same result.
 
 A reset of one domain alone has the effects given in the Saluzzo-RE interface,
 section 1.2. Both resets must be low for at least 25 ns with both clocks
@@ -415,7 +466,9 @@ side's first synchronizer stage. The other side then raises its acknowledge,
 sees the request low and drops it again within three of its periods. Both
 handshakes are thus at rest before either reset ends. The length also gives the
 other domain at least two of its clock periods, so its synchronizer samples
-the reset side's signals low at least twice.
+the reset side's signals low at least twice. The message model fails with a
+core or ring reset of two ring periods and passes from three, so the five ring
+periods of the minimum leave two periods of margin.
 
 Paths between the clocks carry only the held data and the request and
 acknowledge into the synchronizers. The held data must settle before its
@@ -449,14 +502,36 @@ the BIST input multiplexer and a comparator. A read with ``bist_check`` is
 compared with the pattern for its address (``bist_pattern``: 0 all zeros, 1
 all ones, 2 checkerboard, 3 inverse checkerboard), and a wrong word sets the
 macro's sticky fail bit. The fail bits are cleared by ``bist_clear`` at the
-start of a run and by reset. Every BIST input passes the same number of
-register stages into the tile, so the comparison is fixed relative to the
-command at the pins.
+start of a run and by reset.
+
+Every BIST command leaves the controller from a register and passes the same
+number of register stages into the tile, so the comparison is fixed relative
+to the command at the tile pins. The following table gives the edges of one
+checked read, counted from the edge at which the tile's input registers
+sample the command.
+
+=====  ==================================================================
+Edge   Work at the edge
+=====  ==================================================================
+T0     the tile's input registers sample the command
+T1     the macro input register in ``row_sram`` loads the read
+T2     the SRAM reads, and the expected pattern loads
+T3     the comparator sets the sticky fail bit on a wrong word
+T4     the fail register in the tile's interface band loads ``bist_fail``
+T5     the controller's fail register loads
+=====  ==================================================================
+
+The fail bits sit beside their macros, far from the tile's south edge, which
+is why they leave through the register at T4. The controller sets
+``bist_done`` 16 edges after its last read leaves the command registers, one
+edge before T0, so the fail bits have settled 10 edges before it.
 
 The controller drives the SRAMs only while ``test_mbist`` is high. The tiles
-see ``bist_mode`` as ``test_mbist`` through a register. When ``test_mbist``
-falls, a running BIST stops without setting ``bist_done``, and the tiles
-initialise their tables.
+take ``bist_mode`` from ``test_mbist`` through two registers in the controller
+and their own input register. ``upd_ready`` takes ``test_mbist`` straight
+from the pin and falls at the first edge after it rises, and the result valid
+bits are low from the seventh edge. When ``test_mbist`` falls, a running BIST
+stops without setting ``bist_done``, and the tiles initialise their tables.
 
 
 4. Modes and test
@@ -588,8 +663,9 @@ launched by a register beside the macro, at about 30 ps after its clock at FF
 (estimate, from the FF view of the LVT scan flop). The macros' hold of 55 ps
 (the typical 50 ps with a 10% derate, estimate) and the 8 ps of hold
 uncertainty then need a lead of 33 ps, which this lead meets with about 7 ps
-to spare and without a hold buffer on each input. The lead also adds its own time to the read path. It is
-built from clock tree delay, which shrinks at FF, so it is sized at FF.
+to spare and without a hold buffer on each input. The lead also adds its own
+time to the read path. It is built from clock tree delay, which shrinks at FF,
+so it is sized at FF.
 
 5.5 Routing and power
 ---------------------
@@ -617,8 +693,10 @@ the top's grid, both at 1.0 times virus power. Each SRAM is taken at 2.5 mW.
 6. Sizes and margins
 ====================
 
-The main budgets are derived below. Cell and flop counts and every figure that
-depends on wire or SRAM timing are estimates until measured.
+The main budgets are derived below. Every figure that depends on wire or SRAM
+timing is an estimate until measured. The tile's cell and register counts are
+those of synthesis, before layout, and the strip and port register figures
+were measured in the first top layout run.
 
 =============================  ==================  ====================================================
 Budget                         Figure              Derivation
@@ -628,42 +706,48 @@ SRAM read path slack           over 350 ps         data 240 ps after the SRAM cl
 SRAM input setup at SS         about 500 ps slack  740 ps less the 70 ps lead, 55 ps setup, 25 ps uncertainty and about 80 ps of launch and wire (estimate)
 SRAM hold at FF                about 7 ps margin   55 ps hold and 8 ps uncertainty need a lead of 33 ps over a launch of about 30 ps (estimate), against 40 ps built
 wire per cycle in the strip    about 320 um        about 0.7 ps/um for repeated wire on M4 to M6 at SS (estimate), under half the stage
-strip tracks                   at most 60% used    about 720 wires cross west of tile 7, on about 1,290 usable tracks of M4 and M6 in 45 um (estimate)
+strip tracks                   at most 60% used    about 720 wires cross west of tile 7, on about 1,290 usable tracks of M4 and M6 in 45 um (estimate). Measured: about 710 nets, at most 33% of the tracks of any layer, no overflow
 result pins                    about 32 um         576 pins on alternate tracks of M4 and M6 at the east edge
-port registers                 37 ps               5% of the period, from the level's mean clock arrival
+port registers                 37 ps               5% of the period, from the level's mean clock arrival. Measured at the top: 6.3 ps
 tile ports                     370 ps each side    half the period, because both levels register every tile port at its pin
 SLVT cells                     at most 28%         of the cells at each level, LVT elsewhere
-cells per tile                 about 33,000        at 128 lanes (estimate), ceiling 66,000
-flops per tile                 about 2,600         two 768-bit row registers, the reduce, the result and the queue (estimate)
+cells per tile                 28,248              at 128 lanes, against an estimate of 33,000 and a ceiling of 66,000
+registers per tile             4,298               row registers 1,536, queue and credits 817, reduce and result 668, scatter 640, ``link_up`` and its copy 256, input registers, row choice, SRAM wrappers and pass settings 381
 cells of the top's logic       about 32,000        (estimate), ceiling 64,000
 sweep                          512 cycles          256 rows of P = 2 cycles at 128 lanes
 sustained update rate          4(N-1)/N a cycle    four passes a cycle, one in N a sweep, for distinct destinations
 update to result               about 115 cycles    at most 24 queued rows, 48 passes at N = 2, one slot in flight, pipeline and strip
 =============================  ==================  ====================================================
 
-The 720 wires that cross the strip west of tile 7 are three result lanes of
-144, tile 6's result, the shared update lanes, configuration, BIST and test.
+The 720 wires planned across the strip west of tile 7 are three result lanes
+of 144, tile 6's result, the shared update lanes, configuration, BIST and
+test. The first top global route counted about 710.
+
 The bound on update-to-result latency is within the 200 cycles of the
-Saluzzo-RE interface, section 2.3, at 128 lanes. At 32 lanes the same count
-gives about 260 cycles.
+Saluzzo-RE interface, section 2.3, which hold at 128 lanes. At 32 lanes the
+same count gives about 260 cycles.
 
 
 7. Verification
 ===============
 
-Two protocol models are checked with ``make model`` before the tile's RTL is
-final. The message model holds one update lane, a two-entry tile queue with
-credits and the registered ready, and both clock-domain handshakes with a
-reset of either side at any step. The pipeline model holds two rows of two
-links, the queue, the in-flight table and the SRAM port, cycle by cycle at 128
-lanes. Both check that no accepted update is lost, that the newest update to
-an entry wins, that no row is read before its previous write, and that nothing
-deadlocks.
+Two protocol models are checked with ``make model``, outside CI. The message
+model holds one update lane, a two-entry tile queue with credits and the
+registered ready, and both clock-domain handshakes with a reset of either side
+at any step. The pipeline model steps one tile through every edge at 128
+lanes, with three rows of two links, a five-entry queue, the in-flight table
+and the SRAM port. Both check that no accepted update is lost, that the newest
+update to an entry wins, that no row is read before its previous write, and
+that nothing deadlocks. Their contents, what they leave out, and the eight
+cases that each take one rule out and must fail, are given in the Saluzzo-RE
+protocol models.
 
 The self-checking testbench drives the top's ports only and compares every
-result with a reference model. Its runs are ``sweep``, ``workload`` (the power
-virus), ``random``, ``hazards``, ``link_state``, ``limits``, ``core_reset``,
-``ring_reset``, ``reset_min``, ``ring`` and ``bist``. The tile is tested where
-it stands, through the top. The 32- and 64-lane test (``make lanes``) builds
-the design at those sizes and runs the sweep and random tests. The design
-review table gives the test or run that covers each finding of the review.
+result with a reference model. Its runs are ``+test=sweep``, ``workload``
+(the power virus), ``random`` (seeds 1 and 2), ``hazards``, ``links``,
+``limits``, ``resets``, ``min_resets``, ``ring`` and ``bist``. What each
+covers is given in the Saluzzo-RE testbench, section 2. The tile is tested
+where it stands, through the top. ``make lanes`` builds the design at 32 and
+64 lanes and runs the sweep and both random runs, in which a full sweep must
+take 1,280 and 768 cycles. The design review table gives the run or case that
+covers each finding of the review.
