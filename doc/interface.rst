@@ -319,7 +319,8 @@ Bits    Field              Meaning
 ======  =================  ================================================
 
 Fail bit 6t+m belongs to SRAM m of tile t. SRAM m holds row bits 128m to
-128m+127, that is entries 21.33m onward (entries 0 to 63 in SRAMs 0 to 2).
+128m+127, so entries 0 to 63 lie in SRAMs 0 to 2 and entries 64 to 127 in
+SRAMs 3 to 5.
 
 Fields 1 to 4 of ``STATUS``, ``BIST_FAIL_*`` and ``UPDATE_COUNT`` are mirrors of
 core state, refreshed by the status transfer of section 5.2 at least once

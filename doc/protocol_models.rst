@@ -12,8 +12,9 @@ from the pins to one tile queue with its credits, and the configuration and
 status handshakes between the ring and core domains. The pipeline model holds
 one tile's passes cycle by cycle at 128 lanes (P = 2). Both are checked with
 Rumur by ``make model``, which runs outside CI. The specification they follow
-is the interface document (sections 2, 3 and 5) and the implementation plan
-(sections 3.2, 3.3, 4 and 8).
+is the Saluzzo-RE interface (sections 2, 3 and 5) and the Saluzzo-RE
+specification (pipeline, update queue, update distribution and clock-domain
+handshakes).
 
 1. Message model
 ================
