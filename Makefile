@@ -98,8 +98,9 @@ handoff: tile-final tile-views top-final
 	for file in $(HANDOFF_TOP); do \
 	    cp $(BUILD_ROOT)/reach_engine/$$file $(HANDOFF_DIR)/reach_engine/; \
 	done
-	cp -r constraints/reach_tile $(HANDOFF_DIR)/reach_tile/sdc
-	cp -r constraints/reach_engine $(HANDOFF_DIR)/reach_engine/sdc
+	# The mode files source their common file by its path from the root.
+	mkdir -p $(HANDOFF_DIR)/constraints
+	cp -r constraints/reach_tile constraints/reach_engine $(HANDOFF_DIR)/constraints/
 
 clean:
 	rm -rf $(BUILD_ROOT)/*
