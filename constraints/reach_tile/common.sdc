@@ -36,9 +36,13 @@ if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
 # Port electrical environment
 # ==========================================================================
 # Each input is driven by a register or a buffer of the top's strip, and
-# each output loads a register pin there plus a short wire.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# each output loads a register pin there plus a short wire. The flow sets
+# timing_view while it writes the tile's Liberty, which must leave the
+# drivers to the top, or every arc would count the clock port's driver.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+}
 set_load 4.0 [all_outputs]
 
 # ==========================================================================

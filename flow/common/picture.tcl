@@ -16,4 +16,7 @@ foreach net [[ord::get_db_block] getNets] {
     foreach wire [$net getSWires] { odb::dbSWire_destroy $wire }
 }
 
-save_image -resolution 0.08 $::env(PICTURE_FILE)
+# About 600 pixels tall, small enough for a README
+set picture_height 600
+set die_height [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]
+save_image -resolution [expr {$die_height / $picture_height}] $::env(PICTURE_FILE)

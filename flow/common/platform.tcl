@@ -18,9 +18,13 @@ read_lef $platform/lef/$sram_master.lef
 # ==========================================================================
 # Timing views
 # ==========================================================================
-# ss times setup and ff times hold. The SRAM has one view, read in both.
-define_corners ss ff
-foreach {corner tag} {ss SS ff FF} {
+# ss times setup and ff times hold. The SRAM has one view, read in every
+# corner. A session that writes a timing view sets timing_corners to its
+# one corner before it sources this file.
+if {![info exists timing_corners]} { set timing_corners {ss ff} }
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    set tag [string toupper $corner]
     foreach flavour {LVT RVT SLVT} {
         read_liberty -corner $corner $library_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
         read_liberty -corner $corner $library_dir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz

@@ -36,6 +36,14 @@ proc logic_cells {} {
     return $count
 }
 
+# Worst slack (ps) of one corner, max for setup and min for hold
+proc corner_slack {corner min_max} {
+    foreach scene [sta::scenes] {
+        if {[$scene name] eq $corner} { return [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] }
+    }
+    error "stage: no corner $corner"
+}
+
 proc report_stage {name} {
     set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -44,6 +52,9 @@ proc report_stage {name} {
         [format "%-12s %d"       cells [logic_cells]] \
         [format "%-12s %.1f ps"  wns $wns] \
         [format "%-12s %.1f ps"  tns $tns]]
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        lappend lines [format "%-12s %.1f ps" "hold $corner" [corner_slack $corner min]]
+    }
     sta::with_output_to_variable area { report_design_area }
     sta::with_output_to_variable paths {
         report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1

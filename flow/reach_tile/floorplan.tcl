@@ -46,7 +46,7 @@ set core_area   [expr {($placed_area + $sram_area) / $target_utilization}]
 
 # Height: one column of three SRAMs above the interface band, in steps of
 # the grid on which rows and M4 tracks both line up.
-set core_height [expr {ceil((3 * $sram_height + $band_height) / $outline_grid) * $outline_grid}]
+set core_height [expr {ceil((3 * $sram_height + 2 * $sram_gap + $band_height) / $outline_grid) * $outline_grid}]
 set core_width  [expr {ceil($core_area / $core_height / $width_grid) * $width_grid}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
@@ -66,12 +66,15 @@ source $platform/openRoad/make_tracks.tcl
 # south, which puts link j and link j+64 at one height. The west column is
 # mirrored so that both pin edges face the lane logic between them. Both
 # columns are flush with the core's north, west and east edges, because a
-# row sliver beside a macro would get no tap.
+# row sliver beside a macro would get no tap. Stacked SRAMs stand two M4
+# pitches apart, because M4 beside a wide shape needs 72 nm, both between
+# the two macros' obstructions and from the lower one to the wire into
+# rd_out[0], which lies 48 nm above the upper macro's edge.
 set core_top [expr {$core_margin + $core_height}]
 set east_x   [expr {$core_margin + $core_width - $sram_width}]
 foreach name $srams index {0 1 2 3 4 5} {
     set level_from_top [expr {2 - $index % 3}]
-    set y [expr {$core_top - ($level_from_top + 1) * $sram_height}]
+    set y [expr {$core_top - ($level_from_top + 1) * $sram_height - $level_from_top * $sram_gap}]
     if {$index < 3} {
         place_macro -macro_name $name -location [list $core_margin $y] -orientation MY -exact
     } else {

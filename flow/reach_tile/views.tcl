@@ -1,0 +1,52 @@
+# ==========================================================================
+# views.tcl   tile timing view of one corner
+# ==========================================================================
+# One session per corner, because with several corners loaded every view
+# gets the slow corner's clock-to-output.
+
+set view_corner     $::env(VIEW_CORNER)
+set timing_corners  [list $view_corner]
+source flow/common/platform.tcl
+source flow/common/stage.tcl
+source flow/reach_tile/settings.tcl
+
+read_db $build_dir/final.odb
+
+# The views are written without the ports' driving cells, which the model
+# would otherwise count into every arc, the clock's included. The SPEF is
+# read again after the constraints, because their loads change its nets.
+set ::clock_tree_built 1
+set ::timing_view 1
+read_spef $build_dir/final.spef
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
+
+# ==========================================================================
+# Timing view
+# ==========================================================================
+# The model's arcs count from the tile's clk pin, so they carry the
+# tile's own clock latency.
+write_timing_model -corner $view_corner -library_name reach_tile_$view_corner \
+    $build_dir/reach_tile_$view_corner.lib
+
+# ==========================================================================
+# Clock slew
+# ==========================================================================
+# The clock pins of registers, clock gates and SRAMs are held to the
+# specification's limit at tt. Tree buffers are reported beside them.
+set worst [dict create sink {0.0 ""} tree {0.0 ""}]
+foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    set cell [get_property [get_property $pin instance] ref_name]
+    set kind [expr {[regexp {^(BUF|INV|HB)} $cell] ? "tree" : "sink"}]
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex [dict get $worst $kind] 0]} { dict set worst $kind [list $slew [get_full_name $pin]] }
+}
+foreach kind {sink tree} {
+    lassign [dict get $worst $kind] slew pin
+    puts [format "clock %s slew at %s: %.1f ps at %s" $kind $view_corner $slew $pin]
+}
+if {$view_corner eq "tt" && [lindex [dict get $worst sink] 0] > $clock_slew_most} {
+    error [format "views: clock pin slew %.1f ps at tt is over %.0f ps" [lindex [dict get $worst sink] 0] $clock_slew_most]
+}
