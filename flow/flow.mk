@@ -10,27 +10,14 @@
 # PREFIX-place          placed and repaired, with place.def
 # PREFIX-cts            clock tree
 # PREFIX-route          detailed route
-# PREFIX-final          final database, DEF, GDS, netlist and SPEF
-# PREFIX-views          abstract and one Liberty per corner (tile only)
-# PREFIX-picture        pictures of the placed and the routed level
+# PREFIX-final          final database, DEF, GDS and netlist
+# PREFIX-picture        picture of the placed level (build/LEVEL/place.png)
 # PREFIX-check          floorplan and scan targets on the placed level
 # PREFIX is tile for reach_tile. A stage runs again only when the content
 # of one of its inputs has changed, whatever the files' dates.
 
 BUILD_ROOT     ?= build
 FLOW_COMMON    := $(wildcard flow/common/*.tcl)
-KLAYOUT        := klayout
-PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
-
-# ==========================================================================
-# Stream
-# ==========================================================================
-# The kit has no layout of the SRAM, so its cell stays empty in the GDS.
-STREAM_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-                  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-STREAM_GDS      = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-STREAM_EMPTY   := fakeram_256x128
 
 # ==========================================================================
 # Levels
@@ -41,7 +28,7 @@ RTL_reach_tile           = rtl/reach_tile.sv rtl/row_sram.sv rtl/clock_gate.sv $
 BLACKBOXES_reach_tile   :=
 EXTRA_LIBS_reach_tile   :=
 STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch place \
-                           cts global_route detail_route eco fill final
+                           cts global_route detail_route fill final
 
 # ==========================================================================
 # Top level
@@ -59,7 +46,8 @@ PREFIX_reach_engine     := top
 RTL_reach_engine         = $(wildcard rtl/*.sv)
 BLACKBOXES_reach_engine := reach_tile
 EXTRA_LIBS_reach_engine  = $(filter %_ss.lib,$(TILE_VIEWS))
-STAGES_reach_engine     := floorplan scan_swap power global_place scan_stitch place cts
+STAGES_reach_engine     := floorplan scan_swap power global_place scan_stitch place \
+                           cts global_route detail_route fill final
 
 # ==========================================================================
 # Content check
@@ -117,7 +105,7 @@ $(call synth_rules,$(1))
 $(foreach stage,$(STAGES_$(1)),$(eval $(call stage_rules,$(1),$(stage),$(if $(filter $(stage),$(firstword $(STAGES_$(1)))),$(BUILD_ROOT)/$(1)/synth.v,$(BUILD_ROOT)/$(1)/$(word $(words $(previous_$(1))),$(previous_$(1))).odb))) $(eval previous_$(1) += $(stage)))
 
 $(PREFIX_$(1))-route: $(PREFIX_$(1))-detail_route
-$(PREFIX_$(1))-picture: $(BUILD_ROOT)/$(1)/place.png $(if $(filter final,$(STAGES_$(1))),$(BUILD_ROOT)/$(1)/final.png)
+$(PREFIX_$(1))-picture: $(BUILD_ROOT)/$(1)/place.png
 $(PREFIX_$(1))-check: $(BUILD_ROOT)/$(1)/place.odb
 	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/check_floorplan.tcl
 .PHONY: $(PREFIX_$(1))-route $(PREFIX_$(1))-picture $(PREFIX_$(1))-check
@@ -125,14 +113,6 @@ $(PREFIX_$(1))-check: $(BUILD_ROOT)/$(1)/place.odb
 $(BUILD_ROOT)/$(1)/place.png: $(BUILD_ROOT)/$(1)/place.odb flow/common/picture.tcl
 	PICTURE_DEF=$(BUILD_ROOT)/$(1)/place.def PICTURE_FILE=$$@ $$(VIEWER_RUN) flow/common/picture.tcl \
 	    > $(BUILD_ROOT)/$(1)/logs/picture.log 2>&1
-
-$(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/final.odb flow/common/stream.py
-	$$(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$(BUILD_ROOT)/$(1)/final.def -rd gds_file=$$@ \
-	    -rd top=$(1) -rd lefs="$$(STREAM_LEFS) $$(STREAM_LEFS_$(1))" \
-	    -rd cell_gds="$$(STREAM_GDS) $$(STREAM_GDS_$(1))" -rd empty_cells="$$(STREAM_EMPTY)" \
-	    > $(BUILD_ROOT)/$(1)/logs/stream.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/stream.log; exit 1; }
-
-$(PREFIX_$(1))-final: $(BUILD_ROOT)/$(1)/final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -141,31 +121,92 @@ FORCE:
 .PHONY: FORCE
 
 # ==========================================================================
-# Tile views
-# ==========================================================================
-# Each Liberty is written in a session of its own with one corner loaded.
-TILE_DIR := $(BUILD_ROOT)/reach_tile
-
-$(TILE_DIR)/reach_tile_%.lib: $(TILE_DIR)/final.odb flow/reach_tile/views.tcl $(FLOW_COMMON) \
-        $(wildcard constraints/reach_tile/*.sdc)
-	VIEW_CORNER=$* LEVEL=reach_tile BUILD_DIR=$(TILE_DIR) $(PNR_RUN) flow/reach_tile/views.tcl \
-	    > $(TILE_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(TILE_DIR)/logs/views_$*.log; exit 1; }
-
-$(TILE_DIR)/reach_tile.lef: $(TILE_DIR)/final.odb flow/reach_tile/abstract.tcl
-	LEVEL=reach_tile BUILD_DIR=$(TILE_DIR) $(PNR_RUN) flow/reach_tile/abstract.tcl \
-	    > $(TILE_DIR)/logs/abstract.log 2>&1 || { tail -20 $(TILE_DIR)/logs/abstract.log; exit 1; }
-
-tile-views: $(TILE_DIR)/reach_tile.lef $(foreach corner,ss tt ff,$(TILE_DIR)/reach_tile_$(corner).lib)
-.PHONY: tile-views
-
-$(TILE_DIR)/final.png: $(TILE_DIR)/final.odb flow/common/picture.tcl
-	PICTURE_DEF=$(TILE_DIR)/final.def PICTURE_FILE=$@ $(VIEWER_RUN) flow/common/picture.tcl \
-	    > $(TILE_DIR)/logs/final_picture.log 2>&1
-
-# ==========================================================================
 # Top level inputs
 # ==========================================================================
 # Every top stage reads the tile's abstract and views as well.
 $(BUILD_ROOT)/reach_engine/synth.v: $(EXTRA_LIBS_reach_engine)
 $(foreach stage,$(STAGES_reach_engine),$(BUILD_ROOT)/reach_engine/$(stage).odb): \
     flow/reach_engine/tile_views.tcl $(TILE_VIEWS)
+$(foreach stage,$(STAGES_reach_engine),$(BUILD_ROOT)/reach_engine/$(stage).odb): \
+    flow/reach_engine/checks.tcl
+
+# ==========================================================================
+# Top level views and pictures
+# ==========================================================================
+# The tile's abstract and GDS go into the top's stream. TILE_LEF, TILE_GDS
+# and TOP_TILE_DIR point the top at another copy of the tile's files, as
+# TILE_LEF and TILE_LIB_* do for the layout stages.
+TOP_DIR                  := $(BUILD_ROOT)/reach_engine
+TOP_KLAYOUT              ?= klayout
+TOP_TILE_DIR             ?= $(BUILD_ROOT)/reach_tile
+TOP_TILE_LEF              = $(or $(TILE_LEF),$(BUILD_ROOT)/reach_tile/reach_tile.lef)
+TOP_TILE_GDS              = $(or $(TILE_GDS),$(BUILD_ROOT)/reach_tile/final.gds)
+STREAM_LEFS_reach_engine  = $(abspath $(TOP_TILE_LEF))
+STREAM_GDS_reach_engine   = $(TOP_TILE_GDS)
+$(TOP_DIR)/final.gds: $(TOP_TILE_GDS)
+
+# The common picture script knows only the kit's cells, so the top has a
+# script of its own that also reads the tile's abstract.
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.odb flow/reach_engine/picture.tcl
+	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_TILE_LEF=$(TOP_TILE_LEF) PICTURE_FILE=$@ \
+	    $(VIEWER_RUN) flow/reach_engine/picture.tcl > $(TOP_DIR)/logs/final_picture.log 2>&1
+
+$(TOP_DIR)/congestion.png: $(TOP_DIR)/global_route.odb flow/reach_engine/heat_map.py
+	$(TOP_KLAYOUT) -zz -r flow/reach_engine/heat_map.py -rd kind=congestion -rd guide=$(TOP_DIR)/route.guide \
+	    -rd tech=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef -rd def=$(TOP_DIR)/global_route.def \
+	    -rd tile_lef=$(TOP_TILE_LEF) -rd out=$@ > $(TOP_DIR)/logs/congestion_picture.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/congestion_picture.log; exit 1; }
+
+top-global_route top-route: $(TOP_DIR)/congestion.png
+top-final: $(TOP_DIR)/final.png
+
+# ==========================================================================
+# Flat timing across both levels
+# ==========================================================================
+# Every mode in a session of its own, at both corners, on the final
+# netlists and parasitics of the top and the tile.
+TOP_MODES := func shift bist
+
+top-flat: $(TOP_DIR)/final.odb $(TOP_TILE_DIR)/final.v
+	for mode in $(TOP_MODES); do \
+	    FLAT_MODE=$$mode FLAT_TILE_DIR=$(TOP_TILE_DIR) LEVEL=reach_engine BUILD_DIR=$(TOP_DIR) $(PNR_RUN) flow/reach_engine/flat_timing.tcl \
+	        > $(TOP_DIR)/logs/flat_$$mode.log 2>&1 || { tail -20 $(TOP_DIR)/logs/flat_$$mode.log; exit 1; }; \
+	    grep "^flat " $(TOP_DIR)/logs/flat_$$mode.log; \
+	done
+.PHONY: top-flat
+
+# ==========================================================================
+# Bump points for sign-off
+# ==========================================================================
+# The power stage writes the feed points under every bump. The sign-off
+# configuration includes a committed copy, which this rule brings up to
+# date whenever the grid is rebuilt.
+signoff/reach_engine.bumps.toml: $(TOP_DIR)/power.odb
+	{ printf '%s\n' \
+	    '# ==========================================================================' \
+	    '# reach_engine.bumps.toml   VDD and VSS bump feed points on M9' \
+	    '# ==========================================================================' \
+	    '# Generated by make top-bumps from build/reach_engine/power_sources.toml,' \
+	    '# which flow/reach_engine/power.tcl writes. Do not edit by hand.' \
+	    '[power]'; \
+	  cat $(TOP_DIR)/power_sources.toml; } > $@
+
+top-bumps: signoff/reach_engine.bumps.toml
+top-final: signoff/reach_engine.bumps.toml
+.PHONY: top-bumps
+
+# ==========================================================================
+# IR drop maps
+# ==========================================================================
+# Drawn from the voltage files of a sign-off run of power and ir. That run
+# takes the typical corner, so drop counts from its 0.7 V supply.
+TOP_IR_DIR   ?= $(BUILD_ROOT)/signoff/top.ir
+TOP_IR_VOLTS := 0.7
+
+$(TOP_DIR)/ir_%.png: $(TOP_IR_DIR)/ir/%.voltage.csv flow/reach_engine/heat_map.py
+	$(TOP_KLAYOUT) -zz -r flow/reach_engine/heat_map.py -rd kind=ir -rd voltage=$< -rd net=$* \
+	    -rd supply=$(TOP_IR_VOLTS) -rd def=$(TOP_DIR)/final.def -rd tile_lef=$(TOP_TILE_LEF) -rd out=$@ \
+	    > $(TOP_DIR)/logs/ir_$*_picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/ir_$*_picture.log; exit 1; }
+
+top-ir-maps: $(TOP_DIR)/ir_VDD.png $(TOP_DIR)/ir_VSS.png
+.PHONY: top-ir-maps
