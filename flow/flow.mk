@@ -10,14 +10,27 @@
 # PREFIX-place          placed and repaired, with place.def
 # PREFIX-cts            clock tree
 # PREFIX-route          detailed route
-# PREFIX-final          final database, DEF, GDS and netlist
-# PREFIX-picture        picture of the placed level (build/LEVEL/place.png)
+# PREFIX-final          final database, DEF, GDS, netlist and SPEF
+# PREFIX-views          abstract and one Liberty per corner (tile only)
+# PREFIX-picture        pictures of the placed and the routed level
 # PREFIX-check          floorplan and scan targets on the placed level
 # PREFIX is tile for reach_tile. A stage runs again only when the content
 # of one of its inputs has changed, whatever the files' dates.
 
 BUILD_ROOT     ?= build
 FLOW_COMMON    := $(wildcard flow/common/*.tcl)
+KLAYOUT        := klayout
+PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+
+# ==========================================================================
+# Stream
+# ==========================================================================
+# The kit has no layout of the SRAM, so its cell stays empty in the GDS.
+STREAM_LEFS     = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+STREAM_GDS      = $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+STREAM_EMPTY   := fakeram_256x128
 
 # ==========================================================================
 # Levels
@@ -28,7 +41,7 @@ RTL_reach_tile           = rtl/reach_tile.sv rtl/row_sram.sv rtl/clock_gate.sv $
 BLACKBOXES_reach_tile   :=
 EXTRA_LIBS_reach_tile   :=
 STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch place \
-                           cts global_route detail_route fill final
+                           cts global_route detail_route eco fill final
 
 # ==========================================================================
 # Top level
@@ -105,7 +118,7 @@ $(call synth_rules,$(1))
 $(foreach stage,$(STAGES_$(1)),$(eval $(call stage_rules,$(1),$(stage),$(if $(filter $(stage),$(firstword $(STAGES_$(1)))),$(BUILD_ROOT)/$(1)/synth.v,$(BUILD_ROOT)/$(1)/$(word $(words $(previous_$(1))),$(previous_$(1))).odb))) $(eval previous_$(1) += $(stage)))
 
 $(PREFIX_$(1))-route: $(PREFIX_$(1))-detail_route
-$(PREFIX_$(1))-picture: $(BUILD_ROOT)/$(1)/place.png
+$(PREFIX_$(1))-picture: $(BUILD_ROOT)/$(1)/place.png $(if $(filter final,$(STAGES_$(1))),$(BUILD_ROOT)/$(1)/final.png)
 $(PREFIX_$(1))-check: $(BUILD_ROOT)/$(1)/place.odb
 	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/check_floorplan.tcl
 .PHONY: $(PREFIX_$(1))-route $(PREFIX_$(1))-picture $(PREFIX_$(1))-check
@@ -113,12 +126,42 @@ $(PREFIX_$(1))-check: $(BUILD_ROOT)/$(1)/place.odb
 $(BUILD_ROOT)/$(1)/place.png: $(BUILD_ROOT)/$(1)/place.odb flow/common/picture.tcl
 	PICTURE_DEF=$(BUILD_ROOT)/$(1)/place.def PICTURE_FILE=$$@ $$(VIEWER_RUN) flow/common/picture.tcl \
 	    > $(BUILD_ROOT)/$(1)/logs/picture.log 2>&1
+
+$(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/final.odb flow/common/stream.py
+	$$(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$(BUILD_ROOT)/$(1)/final.def -rd gds_file=$$@ \
+	    -rd top=$(1) -rd lefs="$$(STREAM_LEFS) $$(STREAM_LEFS_$(1))" \
+	    -rd cell_gds="$$(STREAM_GDS) $$(STREAM_GDS_$(1))" -rd empty_cells="$$(STREAM_EMPTY)" \
+	    > $(BUILD_ROOT)/$(1)/logs/stream.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/stream.log; exit 1; }
+
+$(PREFIX_$(1))-final: $(BUILD_ROOT)/$(1)/final.gds
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 FORCE:
 .PHONY: FORCE
+
+# ==========================================================================
+# Tile views
+# ==========================================================================
+# Each Liberty is written in a session of its own with one corner loaded.
+TILE_DIR := $(BUILD_ROOT)/reach_tile
+
+$(TILE_DIR)/reach_tile_%.lib: $(TILE_DIR)/final.odb flow/reach_tile/views.tcl $(FLOW_COMMON) \
+        $(wildcard constraints/reach_tile/*.sdc)
+	VIEW_CORNER=$* LEVEL=reach_tile BUILD_DIR=$(TILE_DIR) $(PNR_RUN) flow/reach_tile/views.tcl \
+	    > $(TILE_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(TILE_DIR)/logs/views_$*.log; exit 1; }
+
+$(TILE_DIR)/reach_tile.lef: $(TILE_DIR)/final.odb flow/reach_tile/abstract.tcl
+	LEVEL=reach_tile BUILD_DIR=$(TILE_DIR) $(PNR_RUN) flow/reach_tile/abstract.tcl \
+	    > $(TILE_DIR)/logs/abstract.log 2>&1 || { tail -20 $(TILE_DIR)/logs/abstract.log; exit 1; }
+
+tile-views: $(TILE_DIR)/reach_tile.lef $(foreach corner,ss tt ff,$(TILE_DIR)/reach_tile_$(corner).lib)
+.PHONY: tile-views
+
+$(TILE_DIR)/final.png: $(TILE_DIR)/final.odb flow/common/picture.tcl
+	PICTURE_DEF=$(TILE_DIR)/final.def PICTURE_FILE=$@ $(VIEWER_RUN) flow/common/picture.tcl \
+	    > $(TILE_DIR)/logs/final_picture.log 2>&1
 
 # ==========================================================================
 # Top level inputs
