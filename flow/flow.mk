@@ -211,11 +211,13 @@ top-final: $(TOP_DIR)/final.png
 TOP_MODES := func shift bist
 
 top-flat: $(TOP_DIR)/final.odb $(TOP_TILE_DIR)/final.v
+	failed=""; \
 	for mode in $(TOP_MODES); do \
 	    FLAT_MODE=$$mode FLAT_TILE_DIR=$(TOP_TILE_DIR) LEVEL=reach_engine BUILD_DIR=$(TOP_DIR) $(PNR_RUN) flow/reach_engine/flat_timing.tcl \
-	        > $(TOP_DIR)/logs/flat_$$mode.log 2>&1 || { tail -20 $(TOP_DIR)/logs/flat_$$mode.log; exit 1; }; \
-	    grep "^flat " $(TOP_DIR)/logs/flat_$$mode.log; \
-	done
+	        > $(TOP_DIR)/logs/flat_$$mode.log 2>&1 || failed="$$failed $$mode"; \
+	    grep "^flat \|rror" $(TOP_DIR)/logs/flat_$$mode.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed in:$$failed"; exit 1; fi
 .PHONY: top-flat
 
 # ==========================================================================
