@@ -205,7 +205,8 @@ if {[dict exists $target channel_most]} {
 # ==========================================================================
 # Follows each chain from scan_in[c] through SI and QN to scan_out[c].
 # Repair may put buffers and inverter pairs on a chain, so each step
-# searches up to eight cells deep through them. A hardened block is
+# searches up to sixteen cells deep through them, since hold repair can
+# string a dozen buffers on a port's path. A hardened block is
 # entered at its scan_in[k] and left at its scan_out[k].
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -216,7 +217,7 @@ foreach inst [$block getInsts] {
 # scan_out, or {} where the chain is broken
 proc next_in_chain {net port} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 8} {incr depth} {
+    for {set depth 0} {$depth < 16} {incr depth} {
         set further {}
         foreach net $frontier {
             if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} { return end }
