@@ -8,7 +8,7 @@ Run table
 
 Every run that decided something has a record in this folder. Slack is in ps at
 the SS corner for setup and at FF for hold, from the flow's own timer unless the
-row says sign-off. Overflow counts global-route edges without free tracks, and
+stage says sign-off. Overflow counts global-route edges without free tracks, and
 DRC counts the router's markers after detailed routing.
 
 1. Layout runs
@@ -16,17 +16,17 @@ DRC counts the router's markers after detailed routing.
 
 The layout runs are listed in the order they were made.
 
-=====  =============  =======  ==============  ========  =======  ========  ========  ===  =======  =======================
-Run    Level          Commit   Stage reached   WNS       TNS      Hold FF   Overflow  DRC  Cells    Record
-=====  =============  =======  ==============  ========  =======  ========  ========  ===  =======  =======================
-T1     reach_tile     743bb40  global route    -53.9     -20,163  n/a       0         n/a  37,402   tile-01-first-route
-T2     reach_tile     fa6e6e4  GDS, views      +16.7     0        +8.3      0         0    35,013   tile-02-signoff-timing
-T2s    reach_tile     fa6e6e4  sign-off timing +30.1     0        +6.4      n/a       n/a  35,013   tile-02-signoff-timing
-P1     reach_engine   47fd57a  GDS             +0.9      0        +6.8      0         0    13,032   top-01-first-route
-P1s    reach_engine   47fd57a  sign-off timing -5.9      n/a      +10       n/a       n/a  13,032   top-01-first-route
-=====  =============  =======  ==============  ========  =======  ========  ========  ===  =======  =======================
+===  ============  =======  ===============  =====  =======  =======  ========  ===  ======  ======================
+Run  Level         Commit   Stage reached    WNS    TNS      Hold FF  Overflow  DRC  Cells   Record
+===  ============  =======  ===============  =====  =======  =======  ========  ===  ======  ======================
+T1   reach_tile    743bb40  global route     -53.9  -20,163  n/a      0         n/a  37,402  tile-01-first-route
+T2   reach_tile    fa6e6e4  GDS, views       +16.7  0        +8.3     0         0    35,013  tile-02-signoff-timing
+T2s  reach_tile    fa6e6e4  sign-off timing  +30.1  0        +6.4     n/a       n/a  35,013  tile-02-signoff-timing
+P1   reach_engine  47fd57a  GDS              +0.9   0        +6.8     0         0    13,032  top-01-first-route
+P1s  reach_engine  47fd57a  sign-off timing  -5.9   n/a      +10      n/a       n/a  13,032  top-01-first-route
+===  ============  =======  ===============  =====  =======  =======  ========  ===  ======  ======================
 
-The top's cells are its own logic. Its area is 665.28 x 332.64 um (221,299
+The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
 um2), of which the eight tiles take 8 x 79.49 x 282.96 um.
 
 2. Verification runs
@@ -34,10 +34,10 @@ um2), of which the eight tiles take 8 x 79.49 x 282.96 um.
 
 The verification runs are listed in the same way.
 
-=====  ==============================  =======  =================================  ============================
-Run    Check                           Commit   Result                             Record
-=====  ==============================  =======  =================================  ============================
-B1     bench, top                      1dbfe5e  11 of 15, reset edge               bench-01-reset-edge
-B2     bench, top                      c47ebce  15 of 15, sweep 512 cycles         bench-01-reset-edge
-M1     mutants, top                    327f5bd  25 of 30, 12 of 20                 mutants-01
-=====  ==============================  =======  =================================  ============================
+===  ============  =======  ==========================  ===================
+Run  Check         Commit   Result                      Record
+===  ============  =======  ==========================  ===================
+B1   bench, top    1dbfe5e  11 of 15, reset edge        bench-01-reset-edge
+B2   bench, top    c47ebce  15 of 15, sweep 512 cycles  bench-01-reset-edge
+M1   mutants, top  327f5bd  25 of 30, 12 of 20          mutants-01
+===  ============  =======  ==========================  ===================
