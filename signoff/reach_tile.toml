@@ -25,19 +25,35 @@ name = "bist"
 sdc  = ["constraints/reach_tile/bist.sdc"]
 
 # ==========================================================================
-# Port budgets
+# Clocks and port budgets
 # ==========================================================================
+# Shift runs at 100 MHz with the core clock's margins.
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["shift"]
+uncertainty_ns = [0.008, 0.025]
+
 # Every tile port is registered next to its pin, at the tile and at the
-# top, so each side of a crossing gets half the period from the mean
-# clock arrival. The strip drives each input with a small buffer and each
+# top, so each side of a crossing gets half the period from the mean clock
+# arrival. The strip drives each pin with at most a 4x buffer and each
 # output sees one register pin and a short wire.
 [[timing.port]]
-name      = "*"
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name      = ["*"]
 modes     = ["func", "bist"]
 input_ns  = [0.015, 0.370]
 output_ns = [0.0, 0.370]
-driver    = "BUFx2_ASAP7_75t_L"
-load_ff   = 4.0
+
+# In shift the same budgets are half the 10 ns period.
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.015, 5.0]
+output_ns = [0.0, 5.0]
 
 # ==========================================================================
 # SRAM model
