@@ -18,12 +18,14 @@ module fakeram_256x128 (
   // ------------------------------------------------------------------------
 
   // +sram_fault=TEXT sticks one cell of every instance whose path contains
-  // TEXT. The cell is set by +sram_fault_address, +sram_fault_bit and
-  // +sram_fault_value.
-  bit fault_on;
-  int fault_address;
-  int fault_bit;
-  int fault_value;
+  // TEXT, unless it also contains the text of +sram_fault_skip. The cell is
+  // set by +sram_fault_address, +sram_fault_bit and +sram_fault_value, and
+  // recovers at +sram_fault_until_ns.
+  bit  fault_on;
+  int  fault_address;
+  int  fault_bit;
+  int  fault_value;
+  real fault_until_ns;
 
   function automatic bit path_contains(string path, string part);
     if (part.len() == 0 || part.len() > path.len())
@@ -48,17 +50,24 @@ module fakeram_256x128 (
 
   initial begin
     string part;
+    string skip;
     fault_on = 0;
     fault_address = 37;
     fault_bit = 77;
     fault_value = 1;
+    fault_until_ns = 1.0e12;
     if ($value$plusargs("sram_fault=%s", part) && path_contains(plain_path($sformatf("%m")), plain_path(part))) begin
       fault_on = 1;
+      if ($value$plusargs("sram_fault_skip=%s", skip) && path_contains(plain_path($sformatf("%m")), plain_path(skip)))
+        fault_on = 0;
+    end
+    if (fault_on) begin
       void'($value$plusargs("sram_fault_address=%d", fault_address));
       void'($value$plusargs("sram_fault_bit=%d", fault_bit));
       void'($value$plusargs("sram_fault_value=%d", fault_value));
-      $display("fakeram_256x128: %m: bit %0d of word %0d stuck at %0d",
-               fault_bit, fault_address, fault_value);
+      void'($value$plusargs("sram_fault_until_ns=%f", fault_until_ns));
+      $display("fakeram_256x128: %m: bit %0d of word %0d stuck at %0d until %0.1f ns",
+               fault_bit, fault_address, fault_value, fault_until_ns);
     end
   end
 
@@ -72,7 +81,7 @@ module fakeram_256x128 (
       if (we_in)
         memory[addr_in] <= wd_in;
       rd_out <= memory[addr_in];
-      if (fault_on && addr_in == 8'(fault_address))
+      if (fault_on && addr_in == 8'(fault_address) && $realtime < fault_until_ns)
         rd_out[fault_bit] <= fault_value[0];
     end else begin
       rd_out <= 'x;

@@ -20,8 +20,9 @@ module reach_engine_tb;
   int     period;
   int     seed;
   string  test;
-  int     expect_bist_fail;
-  int     fault_dest;
+  logic [47:0] expect_bist_fail;
+  int     fault_row;
+  real    fault_until_ns;
   real    watchdog_us;
 
   // Times after which the core must have taken a configuration write
@@ -154,19 +155,17 @@ module reach_engine_tb;
     lanes = 128;
     seed = 1;
     test = "sweep";
-    expect_bist_fail = -1;
+    expect_bist_fail = '0;
     watchdog_us = 60.0;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("lanes=%d", lanes));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("test=%s", test));
-    void'($value$plusargs("expect_bist_fail=%d", expect_bist_fail));
-    fault_dest = -1;
-    if (expect_bist_fail >= 0) begin
-      fault_dest = 37;
-      void'($value$plusargs("sram_fault_address=%d", fault_dest));
-      fault_dest += (expect_bist_fail / 6) * 256;
-    end
+    void'($value$plusargs("expect_bist_fail=%h", expect_bist_fail));
+    fault_row = 37;
+    void'($value$plusargs("sram_fault_address=%d", fault_row));
+    fault_until_ns = 1.0e12;
+    void'($value$plusargs("sram_fault_until_ns=%f", fault_until_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     period = 128 / lanes + 1;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -174,7 +173,9 @@ module reach_engine_tb;
     config_deadline_ns = 30.0 * ring_period_ns + 50.0 * period_ns;
     board = new();
     board.period = period;
-    board.blind_dest = fault_dest;
+    board.blind_row = fault_row;
+    for (int tile = 0; tile < TILES; tile++)
+      board.blind_tile[tile] = expect_bist_fail[6 * tile +: 6] != 0;
   endfunction
 
   initial begin
@@ -325,8 +326,8 @@ module reach_engine_tb;
           if (random_below(100) < random_load) begin
             batch.valid[lane] = 1;
             batch.dest[lane] = random_below(2) == 0 ? hot_dest[random_below(16)] : random_below(DESTS);
-            if (batch.dest[lane] == fault_dest)
-              batch.dest[lane] = fault_dest ^ 1;
+            if (board.blind(batch.dest[lane]))
+              batch.dest[lane] = batch.dest[lane] ^ 1;
             batch.link[lane] = random_below(2) == 0 ? hot_link[random_below(8)] : random_below(LINKS);
             batch.count[lane] = random_count();
           end
@@ -937,6 +938,261 @@ module reach_engine_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Update queue: overwrites, allocation and age order
+  // ------------------------------------------------------------------------
+
+  // Traffic for these tests is laid out slot by slot before it is sent.
+  // Each row carries one link, and every count differs from the counts
+  // before it, so each result shows exactly which prefix of its row's
+  // updates was merged, and the model knows the queue of every tile.
+  batch_t plan [$];
+  int     unused_row [TILES];
+
+  initial
+    foreach (unused_row[tile])
+      unused_row[tile] = 0;
+
+  function automatic int take_row(int tile);
+    int row = unused_row[tile];
+    if (row >= ROWS)
+      fail($sformatf("the queue tests ran out of unused rows in tile %0d", tile));
+    unused_row[tile] = row + 1;
+    return tile * ROWS + row % ROWS;
+  endfunction
+
+  // Counts for the updates of one entry, all different and different from
+  // the stored count. Single-bit counts make two entries that are merged
+  // together visible, since their OR is neither of them.
+  function automatic void pick_counts(int dest, int link, int updates, ref int counts [$]);
+    int  seen [$];
+    int  value;
+    bit  single = updates <= 3 && random_below(2) == 0;
+    bit  taken;
+    counts.delete();
+    seen.push_back(board.latest_count(dest, link));
+    while (counts.size() < updates) begin
+      value = single ? 1 << random_below(4) : random_below(15);
+      taken = 0;
+      foreach (seen[index])
+        taken |= seen[index] == value;
+      if (!taken) begin
+        counts.push_back(value);
+        seen.push_back(value);
+      end
+    end
+  endfunction
+
+  function automatic int free_lanes(int slot);
+    int free = 0;
+    while (plan.size() <= slot)
+      plan.push_back(empty_batch());
+    for (int lane = 0; lane < 4; lane++)
+      free += plan[slot].valid[lane] ? 0 : 1;
+    return free;
+  endfunction
+
+  // Last index of the run of updates that share the slot of the first
+  function automatic int same_slot_end(int offsets [$], int first);
+    int last = first;
+    while (last + 1 < offsets.size() && offsets[last + 1] == offsets[first])
+      last++;
+    return last;
+  endfunction
+
+  // Lays out the updates of one entry at the first slot from start where
+  // they fit. Updates that share a slot take rising lanes, so that the
+  // later one is the newer.
+  function automatic void plan_entry(int start, int dest, int link, int offsets [$], int counts [$]);
+    int     slot = start;
+    int     first;
+    int     last;
+    int     lanes [$];
+    bit     fits = 0;
+    batch_t batch;
+
+    while (!fits) begin
+      fits = 1;
+      for (first = 0; first < offsets.size(); first = last + 1) begin
+        last = same_slot_end(offsets, first);
+        if (free_lanes(slot + offsets[first]) < last - first + 1)
+          fits = 0;
+      end
+      if (!fits)
+        slot++;
+    end
+
+    for (first = 0; first < offsets.size(); first = last + 1) begin
+      last = same_slot_end(offsets, first);
+      batch = plan[slot + offsets[first]];
+      lanes.delete();
+      for (int lane = 0; lane < 4; lane++)
+        if (!batch.valid[lane])
+          lanes.push_back(lane);
+      while (lanes.size() > last - first + 1)
+        lanes.delete(random_below(lanes.size()));
+      for (int index = first; index <= last; index++) begin
+        batch.valid[lanes[index - first]] = 1'b1;
+        batch.dest[lanes[index - first]] = dest;
+        batch.link[lanes[index - first]] = link;
+        batch.count[lanes[index - first]] = counts[index];
+      end
+      plan[slot + offsets[first]] = batch;
+    end
+  endfunction
+
+  task automatic send_plan();
+    foreach (plan[slot])
+      scripted.push_back(plan[slot]);
+    plan.delete();
+    quiet_bus();
+  endtask
+
+  // Waits until every update sent has been merged
+  task automatic wait_merged(int limit);
+    int waited = 0;
+    while (board.pending_total() != 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%0d updates were still queued %0d cycles after the queue test", board.pending_total(), limit));
+  endtask
+
+  // A second and third update to an entry at every spacing from 0 to 9
+  // cycles, on a lightly loaded queue, so that they land before, at and
+  // after the cycles in which the first is claimed and freed.
+  task automatic test_queue_spacing();
+    int offsets [$];
+    int counts [$];
+    int dest;
+    int link;
+    int next;
+    int start = 0;
+
+    for (int round = 0; round < 24; round++) begin
+      for (int tile = 0; tile < TILES; tile++) begin
+        offsets.delete();
+        if (round < 10)
+          offsets = '{0, round};
+        else if (round < 20)
+          offsets = '{0, 0, round - 10};
+        else begin
+          next = 0;
+          repeat (4) begin
+            offsets.push_back(next);
+            next += random_below(3);
+          end
+        end
+        dest = take_row(tile);
+        link = random_below(LINKS);
+        pick_counts(dest, link, offsets.size(), counts);
+        plan_entry(start + random_below(4), dest, link, offsets, counts);
+      end
+      start += 6;
+    end
+    send_plan();
+  endtask
+
+  // Bursts of updates to one tile at a time fill that tile's queue to its
+  // top entries, and the next burst goes to the next tile once upd_ready
+  // rises again. A third of the rows get two links at one count, which are
+  // freed together and so vary the order in which entries are reused. Half
+  // of the other rows get a second update while they wait.
+  task automatic test_queue_full();
+    localparam int BURST = 36;
+    int offsets [$];
+    int counts [$];
+    int dest;
+    int link;
+    int start = 0;
+    int low_ready = 0;
+
+    for (int round = 0; round < 2 * TILES; round++) begin
+      for (int update = 0; update < BURST; update++) begin
+        dest = take_row(round % TILES);
+        link = random_below(LINKS);
+        offsets.delete();
+        offsets.push_back(0);
+        if (random_below(3) == 0) begin
+          counts = '{1 + random_below(14)};
+          plan_entry(start, dest, link, offsets, counts);
+          offsets[0] = random_below(3);
+          plan_entry(start, dest, (link + 1 + random_below(LINKS - 1)) % LINKS, offsets, counts);
+        end else begin
+          if (random_below(2) == 0)
+            offsets.push_back(1 + random_below(40));
+          pick_counts(dest, link, offsets.size(), counts);
+          plan_entry(start, dest, link, offsets, counts);
+        end
+        while (free_lanes(start) == 0)
+          start++;
+      end
+      start += 4;
+    end
+
+    foreach (plan[slot])
+      scripted.push_back(plan[slot]);
+    plan.delete();
+    while (scripted.size() != 0 || on_bus.valid != 0) begin
+      @(negedge clk);
+      if (upd_ready !== 1'b1)
+        low_ready++;
+    end
+    $display("hazards: full queues held upd_ready low in %0d cycles", low_ready);
+    if (low_ready < 4 * TILES)
+      fail($sformatf("upd_ready was low in only %0d cycles, so the queues did not fill", low_ready));
+  endtask
+
+  // Every lane to one tile, on four rows, until back-pressure. Every entry
+  // gets two updates a few cycles apart, so that the second often lands
+  // while the first waits, is chosen or is claimed, in any queue position.
+  // All first counts of a row are equal and all second counts are equal
+  // and lower, so a lost second update, or two entries merged together,
+  // takes its link out of the row's mask.
+  task automatic test_queue_hot(int tile);
+    localparam int SLOTS = 32;
+    int offsets [$];
+    int counts [$];
+    int rows [4];
+    int first [4];
+    int second [4];
+    int next_link [4];
+    int pairs [5][2] = '{'{6, 5}, '{10, 9}, '{12, 11}, '{3, 0}, '{14, 1}};
+    int pick;
+    int row;
+    int start = 0;
+    int low_ready = 0;
+
+    for (row = 0; row < 4; row++) begin
+      rows[row] = take_row(tile);
+      pick = random_below(5);
+      first[row] = pairs[pick][0];
+      second[row] = pairs[pick][1];
+      next_link[row] = random_below(LINKS);
+    end
+    while (start < SLOTS) begin
+      row = random_below(4);
+      offsets = '{0, 1 + random_below(16)};
+      counts = '{first[row], second[row]};
+      plan_entry(start, rows[row], next_link[row], offsets, counts);
+      next_link[row] = (next_link[row] + 1) % LINKS;
+      while (free_lanes(start) == 0)
+        start++;
+    end
+
+    foreach (plan[slot])
+      scripted.push_back(plan[slot]);
+    plan.delete();
+    while (scripted.size() != 0 || on_bus.valid != 0) begin
+      @(negedge clk);
+      if (upd_ready !== 1'b1)
+        low_ready++;
+    end
+    if (low_ready == 0)
+      fail($sformatf("no back-pressure with every lane aimed at tile %0d", tile));
+  endtask
+
+  // ------------------------------------------------------------------------
   // Hazards of the design review
   // ------------------------------------------------------------------------
 
@@ -960,6 +1216,20 @@ module reach_engine_tb;
     int tile;
     int dest;
 
+    // Queue tests on the empty table, then every lane to one tile with a
+    // short sweep share
+    board.order_check = 1;
+    test_queue_spacing();
+    test_queue_full();
+    wait_merged(REFLECT_CYCLES + 64);
+    board.order_check = 0;
+    set_control(control_word(14, 15, 2, 0));
+    wait_config_synced();
+    for (tile = 0; tile < TILES; tile++)
+      test_queue_hot(tile);
+    set_control(control_word(14, 15, 8, 0));
+    wait_config_synced();
+
     // Bursts of 24 updates to one row while it is in flight
     for (int burst = 0; burst < 24; burst++) begin
       tile = random_below(TILES);
@@ -970,27 +1240,6 @@ module reach_engine_tb;
       wait_cycles(random_below(12));
     end
     wait_ready(REFLECT_CYCLES);
-
-    // Every lane to one tile until back-pressure, with a short sweep share
-    set_control(control_word(14, 15, 2, 0));
-    wait_config_synced();
-    for (int round = 0; round < 2; round++) begin
-      focus_tile = random_below(TILES);
-      focus_rows = round == 0 ? 256 : 6;
-      traffic = TRAFFIC_ONE_TILE;
-      low_ready = 0;
-      repeat (400) begin
-        @(negedge clk);
-        if (upd_ready !== 1'b1)
-          low_ready++;
-      end
-      traffic = TRAFFIC_IDLE;
-      if (low_ready == 0)
-        fail($sformatf("no back-pressure with every lane aimed at tile %0d", focus_tile));
-      wait_ready(REFLECT_CYCLES);
-    end
-    set_control(control_word(14, 15, 8, 0));
-    wait_config_synced();
 
     // Updates aimed at the sweep row
     for (int round = 0; round < 4; round++) begin
@@ -1005,8 +1254,11 @@ module reach_engine_tb;
     read_settled(UPDATE_COUNT, value);
     if (value != 32'(accepted_since_reset))
       fail($sformatf("UPDATE_COUNT reads %0d, %0d updates were accepted", value, accepted_since_reset));
+    if (board.order_checks < 500)
+      fail($sformatf("only %0d update passes were checked for age order", board.order_checks));
     $display("hazards: %0d updates, %0d sweep passes merged updates, longest run of update passes %0d",
              accepted_since_reset, board.sweep_merges, board.longest_update_run);
+    $display("hazards: %0d update passes checked for age order", board.order_checks);
   endtask
 
   // ------------------------------------------------------------------------
@@ -1088,6 +1340,7 @@ module reach_engine_tb;
   task automatic test_limits();
     int dest;
     int expiring [$];
+    int refreshed [$];
     int waited;
 
     // Stage limit 5 on an empty table, then counts 0 to 14
@@ -1136,8 +1389,13 @@ module reach_engine_tb;
     pulse_core_reset(30.0);
     wait_ready(256 * period + 200);
 
-    // Falling counts in one batch make every merged prefix visible.
-    for (int tile = 0; tile < TILES; tile += 3) begin
+    // Three rows in every tile. Falling counts in one batch make every
+    // merged prefix visible. A row with a route on every link at one count
+    // shows the age of every lane in its mask. The third row keeps link 20
+    // at count 5 and gets fresh counts of 5 and 6 on link 21 through the
+    // ageing sweeps, and the update passes that these make must not age
+    // link 20.
+    for (int tile = 0; tile < TILES; tile++) begin
       batch_t batch = empty_batch();
       dest = tile * ROWS + random_below(ROWS);
       batch.valid = 4'b1111;
@@ -1148,7 +1406,22 @@ module reach_engine_tb;
       end
       scripted.push_back(batch);
       expiring.push_back(dest);
+      expiring.push_back(dest ^ 8'h80);
+      refreshed.push_back(dest ^ 8'h40);
+      script_update(dest ^ 8'h40, 20, 5);
     end
+    for (int group = 0; group < LINKS / 4; group++)
+      foreach (expiring[index])
+        if (index % 2 == 1) begin
+          batch_t batch = empty_batch();
+          batch.valid = 4'b1111;
+          for (int lane = 0; lane < 4; lane++) begin
+            batch.dest[lane] = expiring[index];
+            batch.link[lane] = 4 * group + lane;
+            batch.count[lane] = 7;
+          end
+          scripted.push_back(batch);
+        end
     quiet_bus();
 
     // Sweeps 2, 4 and 6 age the entries to 3, so they expire in sweep 6.
@@ -1157,10 +1430,17 @@ module reach_engine_tb;
       while (board.sweep_number[expiring[index] / ROWS] <= 6 && waited < 7 * 256 * period) begin
         @(negedge clk);
         waited++;
+        if (waited % 240 == 0)
+          foreach (refreshed[slot])
+            script_update(refreshed[slot], 21, 5 + waited / 240 % 2);
       end
+    quiet_bus();
     foreach (expiring[index])
       if (board.stored_min(expiring[index]) != 15)
         fail($sformatf("destination %0d still holds a route after three ageing sweeps", expiring[index]));
+    foreach (refreshed[index])
+      if (board.count[refreshed[index]][20] != 15 || board.count[refreshed[index]][21] == 15)
+        fail($sformatf("destination %0d: link 20 should have expired and link 21 not", refreshed[index]));
     $display("limits: %0d results, %0d with minimum 15", board.results, board.empty_results);
   endtask
 
@@ -1472,9 +1752,7 @@ module reach_engine_tb;
     logic [31:0] status;
     logic [31:0] low;
     logic [31:0] high;
-    logic [47:0] expected = '0;
-    if (expect_bist_fail >= 0)
-      expected[expect_bist_fail] = 1'b1;
+    real         started;
 
     // A start with test_mbist low is ignored, then and on entry to BIST mode
     pick_hot_set();
@@ -1492,13 +1770,10 @@ module reach_engine_tb;
     // Full BIST, with updates offered all along
     ring_write(BIST_CONTROL, 32'h1);
     wait_bist_done(12, status);
-    check_bist_result(expected);
-    test_mbist = 0;
-    wait_ready(256 * period + 200);
+    check_bist_result(expect_bist_fail);
 
     // A core reset clears the BIST state
     pulse_core_reset(30.0);
-    wait_ready(256 * period + 200);
     read_settled(BIST_FAIL_LO, low);
     ring_read(BIST_FAIL_HI, high);
     if (low != 0 || high != 0)
@@ -1507,17 +1782,40 @@ module reach_engine_tb;
     if (status[3:1] != 0)
       fail($sformatf("STATUS reads %08h after a core reset", status));
 
-    // BIST stopped by test_mbist falling leaves bist_done clear
-    test_mbist = 1;
-    wait_cycles(32);
+    // A second BIST finds the stuck cells again before they recover
+    if (expect_bist_fail != 0) begin
+      ring_write(BIST_CONTROL, 32'h1);
+      started = $realtime;
+      do begin
+        ring_idle(4);
+        ring_read(STATUS, status);
+      end while (!status[3] && $realtime - started < 12000.0);
+      if (!status[3])
+        fail($sformatf("STATUS reads %08h, a second BIST did not find the stuck cells", status));
+      if ($realtime > fault_until_ns)
+        fail($sformatf("the stuck cells recovered at %0.1f ns, before a second BIST found them", fault_until_ns));
+      $display("bist: a second BIST found the stuck cells by %0.1f ns, they recover at %0.1f ns",
+               $realtime, fault_until_ns);
+    end
+
+    // With every cell sound again, a start clears the fail bits, and
+    // test_mbist falling stops the BIST without setting bist_done.
+    if ($realtime < fault_until_ns)
+      #(fault_until_ns - $realtime);
     ring_write(BIST_CONTROL, 32'h1);
     read_settled(STATUS, status);
-    if (status[2:1] != 2'b01)
-      fail($sformatf("STATUS reads %08h while BIST runs", status));
+    if (status[3:1] != 3'b001)
+      fail($sformatf("STATUS reads %08h while a BIST runs on sound SRAMs", status));
+    ring_read(BIST_FAIL_LO, low);
+    ring_read(BIST_FAIL_HI, high);
+    if (low != 0 || high != 0)
+      fail($sformatf("BIST fail bits read %08h %08h after a new start", high, low));
     test_mbist = 0;
     read_settled(STATUS, status);
     if (status[3:1] != 0)
       fail($sformatf("STATUS reads %08h after BIST was stopped", status));
+    wait_ready(256 * period + 200);
+    wait_cycles(64);
   endtask
 
 endmodule

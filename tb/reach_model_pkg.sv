@@ -36,6 +36,7 @@ package reach_model_pkg;
     int     link;
     int     count;
     longint cycle;
+    longint order;
   } update_t;
 
   function automatic logic [31:0] store_control(logic [31:0] written);
@@ -77,8 +78,9 @@ package reach_model_pkg;
     int        errors;
     int        error_limit;
 
-    // The row that holds an injected SRAM fault, whose results are not judged
-    int        blind_dest;
+    // Rows that hold an injected SRAM fault, whose results are not judged
+    int        blind_row;
+    bit        blind_tile [TILES];
 
     // Table state after the last judged pass
     byte       count [DESTS][LINKS];
@@ -90,6 +92,15 @@ package reach_model_pkg;
     int        sweep_number [TILES];
     int        update_run   [TILES];
     longint    last_result  [TILES];
+    int        last_row     [TILES];
+
+    // With order_check set, every update pass must take the row of the
+    // oldest queued update (section 3.3). Only traffic in which every update
+    // changes its row's result may run with it, so that the merged prefix,
+    // and with it the queue, is known exactly.
+    bit        order_check;
+    longint    accepted_order;
+    longint    order_checks;
     longint    sweep_start  [TILES][$];
 
     // Configuration versions, oldest first
@@ -117,7 +128,12 @@ package reach_model_pkg;
     function new();
       period = 2;
       errors = 0;
-      blind_dest = -1;
+      blind_row = -1;
+      foreach (blind_tile[tile])
+        blind_tile[tile] = 0;
+      order_check = 0;
+      accepted_order = 0;
+      order_checks = 0;
       error_limit = 20;
       versions.delete();
       versions.push_back('{default_config(), 0.0, 0.0});
@@ -159,6 +175,7 @@ package reach_model_pkg;
         sweep_number[tile] = 1;
         update_run[tile] = 0;
         last_result[tile] = -1000;
+        last_row[tile] = -1;
         sweep_start[tile].delete();
       end
     endfunction
@@ -169,7 +186,7 @@ package reach_model_pkg;
     endfunction
 
     function void add_update(int dest, int link, int value, longint cycle);
-      pending[dest].push_back('{link, value, cycle});
+      pending[dest].push_back('{link, value, cycle, accepted_order++});
       if (pending[dest].size() > deepest_pending)
         deepest_pending = pending[dest].size();
     endfunction
@@ -293,7 +310,10 @@ package reach_model_pkg;
       if (last < first)
         last = first;
 
-      if (dest == blind_dest) begin
+      if (!sweep && order_check && high_used > 0)
+        check_order(cycle, tile, row);
+
+      if (blind(dest)) begin
         try_pass(dest, low_used, versions[first].settings, 0);
         found = 1;
         commit(dest, low_used);
@@ -326,6 +346,8 @@ package reach_model_pkg;
         floor_version[tile] = first;
       end
 
+      last_row[tile] = row;
+
       if (result_min == 15)
         empty_results++;
 
@@ -350,6 +372,49 @@ package reach_model_pkg;
           report($sformatf("cycle %0d: tile %0d made %0d update passes in a row with sweep share %0d",
                            cycle, tile, update_run[tile], share));
       end
+    endfunction
+
+    function bit blind(int dest);
+      return blind_tile[dest / ROWS] && dest % ROWS == blind_row;
+    endfunction
+
+    // The row just passed held the oldest queued update of its tile, apart
+    // from the row of the tile's previous pass, which may still be in flight.
+    // Updates reach a tile in acceptance order, so an older update of another
+    // row was queued when this row was chosen. Called before the commit.
+    function void check_order(longint cycle, int tile, int row);
+      int     dest = tile * ROWS + row;
+      longint own = pending[dest][0].order;
+      order_checks++;
+      for (int other = 0; other < ROWS; other++)
+        if (other != row && other != last_row[tile] && pending[tile * ROWS + other].size() != 0
+            && pending[tile * ROWS + other][0].order < own) begin
+          report($sformatf("cycle %0d: tile %0d passed row %0d (oldest update accepted at cycle %0d) ahead of row %0d (queued since cycle %0d)",
+                           cycle, tile, row, pending[dest][0].cycle, other,
+                           pending[tile * ROWS + other][0].cycle));
+          return;
+        end
+    endfunction
+
+    // Count that the next pass over an entry will give it, with every
+    // queued update merged
+    function int latest_count(int dest, int link);
+      int value = count[dest][link];
+      foreach (pending[dest][index])
+        if (pending[dest][index].link == link)
+          value = pending[dest][index].count;
+      return value;
+    endfunction
+
+    function bit row_idle(int dest);
+      return pending[dest].size() == 0;
+    endfunction
+
+    function int pending_total();
+      int total = 0;
+      for (int dest = 0; dest < DESTS; dest++)
+        total += pending[dest].size();
+      return total;
     endfunction
 
     function void commit(int dest, int used);
