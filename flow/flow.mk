@@ -47,18 +47,15 @@ STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch pl
 # Top level
 # ==========================================================================
 # PREFIX top is reach_engine. Its synthesis reads every RTL file and keeps
-# reach_tile as a black box, timed by the tile's slow view once it exists.
+# reach_tile as a black box, timed by the tile's slow view.
 RTL_TOP_ONLY             = $(wildcard rtl/reach_engine.sv rtl/engine_*.sv rtl/ring_*.sv \
                                rtl/*_crossing.sv rtl/memory_bist.sv rtl/reset_control.sv \
                                rtl/synchronizer.sv)
-TILE_VIEWS               = $(wildcard $(BUILD_ROOT)/reach_tile/reach_tile.lef \
-                               $(BUILD_ROOT)/reach_tile/reach_tile_ss.lib \
-                               $(BUILD_ROOT)/reach_tile/reach_tile_ff.lib)
 LEVELS                  += reach_engine
 PREFIX_reach_engine     := top
 RTL_reach_engine         = $(wildcard rtl/*.sv)
 BLACKBOXES_reach_engine := reach_tile
-EXTRA_LIBS_reach_engine  = $(filter %_ss.lib,$(TILE_VIEWS))
+EXTRA_LIBS_reach_engine  = $(BUILD_ROOT)/reach_engine/tile/reach_tile_ss.lib
 STAGES_reach_engine     := floorplan scan_swap power global_place scan_stitch place \
                            cts global_route detail_route fill final
 
@@ -166,27 +163,60 @@ $(TILE_DIR)/final.png: $(TILE_DIR)/final.odb flow/common/picture.tcl
 # ==========================================================================
 # Top level inputs
 # ==========================================================================
+# The top reads a copy of the tile's files in its own build folder. A copy
+# is rewritten only when its content differs, and the tile's rules are
+# never asked, so a tile file with a newer date but the same content
+# starts no tile stage and no top stage. The tile is built by its own
+# targets (tile-final, tile-views). TOP_TILE_DIR may point at another
+# copy of the tile's build folder.
+TOP_DIR        := $(BUILD_ROOT)/reach_engine
+TOP_TILE_DIR   ?= $(BUILD_ROOT)/reach_tile
+TILE_COPY_DIR  := $(TOP_DIR)/tile
+TILE_COPIES    := reach_tile.lef reach_tile_ss.lib reach_tile_tt.lib reach_tile_ff.lib \
+                  final.gds final.v final.spef
+TILE_VIEWS      = $(addprefix $(TILE_COPY_DIR)/,reach_tile.lef reach_tile_ss.lib reach_tile_ff.lib)
+
+$(addprefix $(TILE_COPY_DIR)/,$(TILE_COPIES)): $(TILE_COPY_DIR)/%: FORCE
+	@if [ ! -e $(TOP_TILE_DIR)/$* ]; then \
+	    echo "$(TOP_TILE_DIR)/$* is missing: build the tile first (make tile-final tile-views)"; exit 1; \
+	fi
+	@mkdir -p $(@D)
+	@cmp -s $(TOP_TILE_DIR)/$* $@ || { cp $(TOP_TILE_DIR)/$* $@; echo "$@: copied from $(TOP_TILE_DIR)"; }
+
+top-tile-copy: $(addprefix $(TILE_COPY_DIR)/,$(TILE_COPIES))
+.PHONY: top-tile-copy
+
 # Every top stage reads the tile's abstract and views as well.
-$(BUILD_ROOT)/reach_engine/synth.v: $(EXTRA_LIBS_reach_engine)
-$(foreach stage,$(STAGES_reach_engine),$(BUILD_ROOT)/reach_engine/$(stage).odb): \
+$(TOP_DIR)/synth.v: $(EXTRA_LIBS_reach_engine)
+$(foreach stage,$(STAGES_reach_engine),$(TOP_DIR)/$(stage).odb): \
     flow/reach_engine/tile_views.tcl $(TILE_VIEWS)
-$(foreach stage,$(STAGES_reach_engine),$(BUILD_ROOT)/reach_engine/$(stage).odb): \
+$(foreach stage,$(STAGES_reach_engine),$(TOP_DIR)/$(stage).odb): \
     flow/reach_engine/checks.tcl
 
 # ==========================================================================
 # Top level views and pictures
 # ==========================================================================
-# The tile's abstract and GDS go into the top's stream. TILE_LEF, TILE_GDS
-# and TOP_TILE_DIR point the top at another copy of the tile's files, as
-# TILE_LEF and TILE_LIB_* do for the layout stages.
-TOP_DIR                  := $(BUILD_ROOT)/reach_engine
+# The tile's abstract and GDS go into the top's stream.
 TOP_KLAYOUT              ?= klayout
-TOP_TILE_DIR             ?= $(BUILD_ROOT)/reach_tile
-TOP_TILE_LEF              = $(or $(TILE_LEF),$(BUILD_ROOT)/reach_tile/reach_tile.lef)
-TOP_TILE_GDS              = $(or $(TILE_GDS),$(BUILD_ROOT)/reach_tile/final.gds)
+TOP_TILE_LEF              = $(TILE_COPY_DIR)/reach_tile.lef
+TOP_TILE_GDS              = $(TILE_COPY_DIR)/final.gds
 STREAM_LEFS_reach_engine  = $(abspath $(TOP_TILE_LEF))
 STREAM_GDS_reach_engine   = $(TOP_TILE_GDS)
 $(TOP_DIR)/final.gds: $(TOP_TILE_GDS)
+
+# Hand-off views of the top: an abstract and one Liberty per corner, each
+# Liberty in a session of its own with one corner loaded.
+$(TOP_DIR)/reach_engine_%.lib: $(TOP_DIR)/final.odb flow/reach_engine/views.tcl $(TILE_COPY_DIR)/reach_tile_%.lib \
+        $(FLOW_COMMON) flow/reach_engine/settings.tcl flow/reach_engine/tile_views.tcl $(wildcard constraints/reach_engine/*.sdc)
+	VIEW_CORNER=$* LEVEL=reach_engine BUILD_DIR=$(TOP_DIR) $(PNR_RUN) flow/reach_engine/views.tcl \
+	    > $(TOP_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(TOP_DIR)/logs/views_$*.log; exit 1; }
+
+$(TOP_DIR)/reach_engine.lef: $(TOP_DIR)/final.odb flow/reach_engine/abstract.tcl
+	LEVEL=reach_engine BUILD_DIR=$(TOP_DIR) $(PNR_RUN) flow/reach_engine/abstract.tcl \
+	    > $(TOP_DIR)/logs/abstract.log 2>&1 || { tail -20 $(TOP_DIR)/logs/abstract.log; exit 1; }
+
+top-views: $(TOP_DIR)/reach_engine.lef $(foreach corner,ss tt ff,$(TOP_DIR)/reach_engine_$(corner).lib)
+.PHONY: top-views
 
 # The common picture script knows only the kit's cells, so the top has a
 # script of its own that also reads the tile's abstract.
@@ -210,10 +240,10 @@ top-final: $(TOP_DIR)/final.png
 # netlists and parasitics of the top and the tile.
 TOP_MODES := func shift bist
 
-top-flat: $(TOP_DIR)/final.odb $(TOP_TILE_DIR)/final.v
+top-flat: $(TOP_DIR)/final.odb $(TILE_COPY_DIR)/final.v $(TILE_COPY_DIR)/final.spef
 	failed=""; \
 	for mode in $(TOP_MODES); do \
-	    FLAT_MODE=$$mode FLAT_TILE_DIR=$(TOP_TILE_DIR) LEVEL=reach_engine BUILD_DIR=$(TOP_DIR) $(PNR_RUN) flow/reach_engine/flat_timing.tcl \
+	    FLAT_MODE=$$mode FLAT_TILE_DIR=$(TILE_COPY_DIR) LEVEL=reach_engine BUILD_DIR=$(TOP_DIR) $(PNR_RUN) flow/reach_engine/flat_timing.tcl \
 	        > $(TOP_DIR)/logs/flat_$$mode.log 2>&1 || failed="$$failed $$mode"; \
 	    grep "^flat \|rror" $(TOP_DIR)/logs/flat_$$mode.log; \
 	done; \

@@ -18,7 +18,12 @@ set_timing_derate -late  1.05
 # ==========================================================================
 # Drivers and loads
 # ==========================================================================
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The flow sets timing_view while it writes the top's Liberty, which must
+# leave the drivers to the chip, or every arc would count the clock
+# port's driver.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # ==========================================================================

@@ -27,12 +27,16 @@ report_stage global_route_unrepaired
 # ==========================================================================
 # Repair on routed wires
 # ==========================================================================
+# Hold is not repaired here. The route estimate prices the clock nets
+# about 10% slow (a mean flop arrival of 605 ps at ss, against 549 ps
+# after the tree and 541 ps extracted), so hold repair on it buffered
+# the update inputs and the tile outputs for skew that the routed tree
+# does not have, and those buffers cost the update inputs their setup.
 global_route -start_incremental
 lift_test_pins
 repair_design
 restore_test_pins
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental \
     -congestion_report_file $report_dir/global_route_congestion_repaired.rpt

@@ -19,12 +19,14 @@ buffer_ports
 
 # Repairs may remove a port's buffer or hang new loads on the port's own
 # net, which sign-off counts as a port without a buffer, so the buffers
-# and those nets are left as they are.
+# and those nets are left as they are. A port that synthesis already
+# buffered gets no second buffer here, so every lone buffer on a port net
+# is kept, whatever its name.
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
     set buffer [[lindex [$net getITerms] 0] getInst]
-    if {[regexp {^(input|output)\d+$} [$buffer getName]]} {
+    if {[regexp {^BUF} [[$buffer getMaster] getName]]} {
         $net setDoNotTouch 1
         $buffer setDoNotTouch 1
     }

@@ -5,13 +5,12 @@
 # ==========================================================================
 # Tile views
 # ==========================================================================
-# The tile flow writes these. A run may point at other copies through the
-# environment, for example a stand-in outline before the tile is placed.
+# The flow reads the copy of the tile's views that make keeps in this
+# level's build folder, which changes only when a view's content does.
 set tile_master    reach_tile
-set tile_lef       [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "build/reach_tile/reach_tile.lef"}]
-set tile_libs      [dict create \
-    ss [expr {[info exists ::env(TILE_LIB_SS)] ? $::env(TILE_LIB_SS) : "build/reach_tile/reach_tile_ss.lib"}] \
-    ff [expr {[info exists ::env(TILE_LIB_FF)] ? $::env(TILE_LIB_FF) : "build/reach_tile/reach_tile_ff.lib"}]]
+set tile_copy_dir  $::env(BUILD_DIR)/tile
+set tile_lef       $tile_copy_dir/reach_tile.lef
+set tile_libs      [dict create ss $tile_copy_dir/reach_tile_ss.lib ff $tile_copy_dir/reach_tile_ff.lib]
 
 # ==========================================================================
 # Floorplan
@@ -57,7 +56,9 @@ set ring_chain         16
 # ==========================================================================
 # Repair
 # ==========================================================================
-set setup_margin       0
+# The flow's extraction read the worst update input path 7 ps faster
+# than sign-off's, so setup repair keeps 10 ps in hand.
+set setup_margin       10
 
 # ==========================================================================
 # Clock tree
