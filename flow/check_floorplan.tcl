@@ -156,22 +156,31 @@ verdict pin_edges [expr {[llength $misplaced] + [llength $unplaced] == 0}] \
 # ==========================================================================
 # Routing layers
 # ==========================================================================
-# The flow's setting, and any signal wire already in the database
+# The flow's setting, and any signal wire already in the database. Wires
+# are read through the wire decoder, whose layer after each step is the
+# layer of that segment, via or pin.
 set top_level   [[$tech findLayer [dict get $target top_layer]] getRoutingLevel]
 set set_top     [lindex [split $signal_layers -] 1]
 set set_level   [[$tech findLayer $set_top] getRoutingLevel]
 set high_wires  0
+set high_names  {}
+set decoder     [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires; break }
+    $decoder begin $wire
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            incr high_wires
+            lappend high_names [$net getName]
+            break
+        }
     }
 }
 verdict routing_layers [expr {$set_level <= $top_level && $high_wires == 0}] \
-    "flow routes signals on $signal_layers, $high_wires nets above [dict get $target top_layer]"
+    "flow routes signals on $signal_layers, $high_wires nets above [dict get $target top_layer] [lrange $high_names 0 4]"
 
 # ==========================================================================
 # Outline
