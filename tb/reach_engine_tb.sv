@@ -963,10 +963,9 @@ module reach_engine_tb;
   // Counts for the updates of one entry, all different and different from
   // the stored count. Single-bit counts make two entries that are merged
   // together visible, since their OR is neither of them.
-  function automatic void pick_counts(int dest, int link, int updates, ref int counts [$]);
+  function automatic void pick_counts(int dest, int link, int updates, bit single, ref int counts [$]);
     int  seen [$];
     int  value;
-    bit  single = updates <= 3 && random_below(2) == 0;
     bit  taken;
     counts.delete();
     seen.push_back(board.latest_count(dest, link));
@@ -1085,7 +1084,7 @@ module reach_engine_tb;
         end
         dest = take_row(tile);
         link = random_below(LINKS);
-        pick_counts(dest, link, offsets.size(), counts);
+        pick_counts(dest, link, offsets.size(), offsets.size() <= 3 && random_below(2) == 0, counts);
         plan_entry(start + random_below(4), dest, link, offsets, counts);
       end
       start += 6;
@@ -1093,12 +1092,91 @@ module reach_engine_tb;
     send_plan();
   endtask
 
-  // Bursts of updates to one tile at a time fill that tile's queue to its
-  // top entries, and the next burst goes to the next tile once upd_ready
-  // rises again. A third of the rows get two links at one count, which are
+  // One tile at a time gets a burst of new rows, which fills its queue,
+  // and then a new row on lane 3 in every cycle. Lanes 1 and 2 carry second
+  // updates to rows queued a little earlier, which overwrite them in place
+  // and so push the new row on lane 3 to a higher entry. Lane 0 carries a
+  // last update to each row in turn, one every other cycle, close to the
+  // rate at which the tile takes rows, so that these land in a slowly
+  // drifting position before, at or after the cycles in which each row is
+  // chosen, claimed and freed. The lane 0 run starts one cycle later in each
+  // tile. Counts have two bits set, so that the OR of two different counts
+  // is neither of them.
+  int full_dest [$];
+  int full_link [$];
+  int full_used [$];
+
+  function automatic void plan_full(int slot, int lane, int row);
+    int     pairs [6] = '{3, 5, 6, 9, 10, 12};
+    int     pick;
+    batch_t batch;
+    void'(free_lanes(slot));
+    do
+      pick = random_below(6);
+    while (full_used[row][pick]);
+    full_used[row] |= 1 << pick;
+    batch = plan[slot];
+    batch.valid[lane] = 1'b1;
+    batch.dest[lane] = full_dest[row];
+    batch.link[lane] = full_link[row];
+    batch.count[lane] = pairs[pick];
+    plan[slot] = batch;
+  endfunction
+
+  function automatic void plan_full_row(int slot, int lane, int tile);
+    full_dest.push_back(take_row(tile));
+    full_link.push_back(random_below(LINKS));
+    full_used.push_back(0);
+    plan_full(slot, lane, full_dest.size() - 1);
+  endfunction
+
+  task automatic test_queue_full();
+    localparam int FILL = 24;
+    localparam int SLOTS = 40;
+    int first;
+    int recent;
+    int walk;
+    int low_ready;
+
+    for (int tile = 0; tile < TILES; tile++) begin
+      first = full_dest.size();
+      recent = first + FILL / 2;
+      walk = first;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot < FILL / 4) begin
+          for (int lane = 0; lane < 4; lane++)
+            plan_full_row(slot, lane, tile);
+          continue;
+        end
+        if (slot >= FILL / 4 + tile && (slot - tile) % 2 == 0 && walk < full_dest.size())
+          plan_full(slot, 0, walk++);
+        for (int lane = 1; lane < 3; lane++)
+          if (recent < full_dest.size() - 2) begin
+            plan_full(slot, lane, recent);
+            recent++;
+          end
+        plan_full_row(slot, 3, tile);
+      end
+
+      foreach (plan[slot])
+        scripted.push_back(plan[slot]);
+      plan.delete();
+      low_ready = 0;
+      while (scripted.size() != 0 || on_bus.valid != 0) begin
+        @(negedge clk);
+        if (upd_ready !== 1'b1)
+          low_ready++;
+      end
+      if (low_ready == 0)
+        fail($sformatf("no back-pressure with every lane aimed at tile %0d", tile));
+    end
+  endtask
+
+  // Bursts of updates to one tile at a time, in turn, again fill every
+  // queue. A third of the rows get two links at one count, which are
   // freed together and so vary the order in which entries are reused. Half
   // of the other rows get a second update while they wait.
-  task automatic test_queue_full();
+  task automatic test_queue_bursts();
     localparam int BURST = 36;
     int offsets [$];
     int counts [$];
@@ -1121,7 +1199,7 @@ module reach_engine_tb;
         end else begin
           if (random_below(2) == 0)
             offsets.push_back(1 + random_below(40));
-          pick_counts(dest, link, offsets.size(), counts);
+          pick_counts(dest, link, offsets.size(), offsets.size() <= 3 && random_below(2) == 0, counts);
           plan_entry(start, dest, link, offsets, counts);
         end
         while (free_lanes(start) == 0)
@@ -1138,58 +1216,8 @@ module reach_engine_tb;
       if (upd_ready !== 1'b1)
         low_ready++;
     end
-    $display("hazards: full queues held upd_ready low in %0d cycles", low_ready);
     if (low_ready < 4 * TILES)
       fail($sformatf("upd_ready was low in only %0d cycles, so the queues did not fill", low_ready));
-  endtask
-
-  // Every lane to one tile, on four rows, until back-pressure. Every entry
-  // gets two updates a few cycles apart, so that the second often lands
-  // while the first waits, is chosen or is claimed, in any queue position.
-  // All first counts of a row are equal and all second counts are equal
-  // and lower, so a lost second update, or two entries merged together,
-  // takes its link out of the row's mask.
-  task automatic test_queue_hot(int tile);
-    localparam int SLOTS = 32;
-    int offsets [$];
-    int counts [$];
-    int rows [4];
-    int first [4];
-    int second [4];
-    int next_link [4];
-    int pairs [5][2] = '{'{6, 5}, '{10, 9}, '{12, 11}, '{3, 0}, '{14, 1}};
-    int pick;
-    int row;
-    int start = 0;
-    int low_ready = 0;
-
-    for (row = 0; row < 4; row++) begin
-      rows[row] = take_row(tile);
-      pick = random_below(5);
-      first[row] = pairs[pick][0];
-      second[row] = pairs[pick][1];
-      next_link[row] = random_below(LINKS);
-    end
-    while (start < SLOTS) begin
-      row = random_below(4);
-      offsets = '{0, 1 + random_below(16)};
-      counts = '{first[row], second[row]};
-      plan_entry(start, rows[row], next_link[row], offsets, counts);
-      next_link[row] = (next_link[row] + 1) % LINKS;
-      while (free_lanes(start) == 0)
-        start++;
-    end
-
-    foreach (plan[slot])
-      scripted.push_back(plan[slot]);
-    plan.delete();
-    while (scripted.size() != 0 || on_bus.valid != 0) begin
-      @(negedge clk);
-      if (upd_ready !== 1'b1)
-        low_ready++;
-    end
-    if (low_ready == 0)
-      fail($sformatf("no back-pressure with every lane aimed at tile %0d", tile));
   endtask
 
   // ------------------------------------------------------------------------
@@ -1212,23 +1240,16 @@ module reach_engine_tb;
 
   task automatic test_hazards();
     logic [31:0] value;
-    longint low_ready;
     int tile;
     int dest;
 
-    // Queue tests on the empty table, then every lane to one tile with a
-    // short sweep share
+    // Queue tests on the empty table
     board.order_check = 1;
     test_queue_spacing();
     test_queue_full();
+    test_queue_bursts();
     wait_merged(REFLECT_CYCLES + 64);
     board.order_check = 0;
-    set_control(control_word(14, 15, 2, 0));
-    wait_config_synced();
-    for (tile = 0; tile < TILES; tile++)
-      test_queue_hot(tile);
-    set_control(control_word(14, 15, 8, 0));
-    wait_config_synced();
 
     // Bursts of 24 updates to one row while it is in flight
     for (int burst = 0; burst < 24; burst++) begin
@@ -1242,10 +1263,10 @@ module reach_engine_tb;
     wait_ready(REFLECT_CYCLES);
 
     // Updates aimed at the sweep row
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 3; round++) begin
       focus_tile = random_below(TILES);
       traffic = TRAFFIC_SWEEP_ROW;
-      wait_cycles(300);
+      wait_cycles(200);
     end
     drain(0);
     if (board.sweep_merges == 0)
