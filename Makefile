@@ -87,9 +87,10 @@ signoff: tile-final tile-views top-final
 # ==========================================================================
 HANDOFF_TILE := final.gds final.def final.v final.spef reach_tile.lef \
                 reach_tile_ss.lib reach_tile_tt.lib reach_tile_ff.lib
-HANDOFF_TOP  := final.gds final.def final.v final.spef
+HANDOFF_TOP  := final.gds final.def final.v final.spef reach_engine.lef \
+                reach_engine_ss.lib reach_engine_tt.lib reach_engine_ff.lib
 
-handoff: tile-final tile-views top-final
+handoff: tile-final tile-views top-final top-views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/reach_tile $(HANDOFF_DIR)/reach_engine
 	for file in $(HANDOFF_TILE); do \

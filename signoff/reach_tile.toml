@@ -35,11 +35,16 @@ uncertainty_ns = [0.008, 0.025]
 
 # Every tile port is registered next to its pin, at the tile and at the
 # top, so each side of a crossing gets half the period from the mean clock
-# arrival. The strip drives each pin with at most a 4x buffer and each
-# output sees one register pin and a short wire.
+# arrival. The strip drives each pin with a 2x buffer and each output
+# sees one register pin and a short wire. The clock pin is driven by the
+# last buffer of the top's tree, and its entry comes first to bind.
+[[timing.port]]
+name   = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
 [[timing.port]]
 name    = "*"
-driver  = "BUFx4_ASAP7_75t_L"
+driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
