@@ -2,9 +2,9 @@
 .. top-02-setup-closed.rst   top setup closed by lighter hold repair
 .. ==========================================================================
 
-=============================================
+==============================================
 Top run 2: setup closed by lighter hold repair
-=============================================
+==============================================
 
 1. Run
 ======
@@ -41,16 +41,16 @@ about 2.4 times their FF delay at SS.
 
 The table gives the sign-off and flat figures before and after.
 
-=============================  ====================  ==========
-Figure                         Before                After
-=============================  ====================  ==========
-Sign-off setup, SS             -5.9 ps (43 paths)    +4.6 ps
-Sign-off hold, FF              +10.1 ps              +5.0 ps
-Port registers from mean       17.5 ps               6.9 ps
-Flat setup, SS                 -31.2 ps              +5.5 ps
-Flat hold, FF                  -0.2 ps               +6.5 ps
-Cells, hold buffers            13,032, 2,167         11,731, 1,323
-=============================  ====================  ==========
+========================  ==================  =============
+Figure                    Before              After
+========================  ==================  =============
+Sign-off setup, SS        -5.9 ps (43 paths)  +4.6 ps
+Sign-off hold, FF         +10.1 ps            +5.0 ps
+Port registers from mean  17.5 ps             6.9 ps
+Flat setup, SS            -31.2 ps            +5.5 ps
+Flat hold, FF             -0.2 ps             +6.5 ps
+Cells, hold buffers       13,032, 2,167       11,731, 1,323
+========================  ==================  =============
 
 The router left no marker. Top and tile flops arrive 0.1 ps apart at SS in the
 flat run. About 5 ps remains on setup at the update inputs and on hold at FF.
