@@ -54,7 +54,7 @@
       "+test=resets",
       "+test=min_resets",
       "+test=ring",
-      "+test=bist +sram_fault=u_sram_ +sram_fault_skip=u_tile_5.u_sram_2 +sram_fault_address=77 +sram_fault_bit=9 +sram_fault_value=1 +sram_fault_until_ns=5800 +expect_bist_fail=fffeffffffff"
+      "+test=bist +sram_fault=u_sram_ +sram_fault_skip=u_tile_5*u_sram_2 +sram_fault_address=77 +sram_fault_bit=9 +sram_fault_value=1 +sram_fault_until_ns=5800 +expect_bist_fail=fffeffffffff"
     ],
     "timescale": "1ns/1ps"
   },

@@ -124,6 +124,17 @@ from   = ["u_config_crossing*snapshot_*", "u_status_crossing*snapshot*"]
 reason = "held data, loaded by the receiving clock only after the synchronized request"
 
 # ==========================================================================
+# Structure
+# ==========================================================================
+# Result lane k carries only tiles 2k and 2k+1, so destination bits 10 and
+# 9 of each lane are the lane number itself.
+[[allow]]
+what   = "constant_output"
+names  = ["res_dest[9]", "res_dest[10]", "res_dest[20]", "res_dest[21]",
+          "res_dest[31]", "res_dest[32]", "res_dest[42]", "res_dest[43]"]
+reason = "the tile-pair part of each result lane's destination is fixed by the lane"
+
+# ==========================================================================
 # Scan
 # ==========================================================================
 [[inserted]]

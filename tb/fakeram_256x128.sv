@@ -18,7 +18,8 @@ module fakeram_256x128 (
   // ------------------------------------------------------------------------
 
   // +sram_fault=TEXT sticks one cell of every instance whose path contains
-  // TEXT, unless it also contains the text of +sram_fault_skip. The cell is
+  // TEXT, unless it also matches +sram_fault_skip, whose pieces between
+  // "*" must appear in order. The cell is
   // set by +sram_fault_address, +sram_fault_bit and +sram_fault_value, and
   // recovers at +sram_fault_until_ns.
   bit  fault_on;
@@ -48,6 +49,28 @@ module fakeram_256x128 (
     return plain;
   endfunction
 
+  // A pattern matches when its pieces between '*' appear in the path in
+  // order, because a netlist can rename the levels between them.
+  function automatic bit path_matches(string path, string pattern);
+    int from = 0;
+    int start = 0;
+    for (int index = 0; index <= pattern.len(); index++) begin
+      if (index == pattern.len() || pattern[index] == "*") begin
+        string piece = pattern.substr(start, index - 1);
+        bit found = (piece.len() == 0);
+        for (int place = from; !found && place + piece.len() <= path.len(); place++)
+          if (path.substr(place, place + piece.len() - 1) == piece) begin
+            found = 1;
+            from = place + piece.len();
+          end
+        if (!found)
+          return 0;
+        start = index + 1;
+      end
+    end
+    return 1;
+  endfunction
+
   initial begin
     string part;
     string skip;
@@ -58,7 +81,7 @@ module fakeram_256x128 (
     fault_until_ns = 1.0e12;
     if ($value$plusargs("sram_fault=%s", part) && path_contains(plain_path($sformatf("%m")), plain_path(part))) begin
       fault_on = 1;
-      if ($value$plusargs("sram_fault_skip=%s", skip) && path_contains(plain_path($sformatf("%m")), plain_path(skip)))
+      if ($value$plusargs("sram_fault_skip=%s", skip) && path_matches(plain_path($sformatf("%m")), plain_path(skip)))
         fault_on = 0;
     end
     if (fault_on) begin
