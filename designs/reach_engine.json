@@ -8,6 +8,7 @@
     "rtl/memory_bist.sv",
     "rtl/reach_engine.sv",
     "rtl/reach_tile.sv",
+    "rtl/reset_bypass.sv",
     "rtl/reset_control.sv",
     "rtl/ring_node.sv",
     "rtl/ring_registers.sv",

@@ -30,6 +30,7 @@
       "rtl/engine_update_distribution.sv",
       "rtl/memory_bist.sv",
       "rtl/reach_engine.sv",
+      "rtl/reset_bypass.sv",
       "rtl/reset_control.sv",
       "rtl/ring_node.sv",
       "rtl/ring_registers.sv",

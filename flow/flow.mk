@@ -49,7 +49,7 @@ STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch pl
 # PREFIX top is reach_engine. Its synthesis reads every RTL file and keeps
 # reach_tile as a black box, timed by the tile's slow view.
 RTL_TOP_ONLY             = $(wildcard rtl/reach_engine.sv rtl/engine_*.sv rtl/ring_*.sv \
-                               rtl/*_crossing.sv rtl/memory_bist.sv rtl/reset_control.sv \
+                               rtl/*_crossing.sv rtl/memory_bist.sv rtl/reset_control.sv rtl/reset_bypass.sv \
                                rtl/synchronizer.sv)
 LEVELS                  += reach_engine
 PREFIX_reach_engine     := top

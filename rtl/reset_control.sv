@@ -33,9 +33,27 @@ module reset_control (
     .q   (ring_released)
   );
 
-  // Scan test takes every reset straight from its pin.
-  assign port_reset = test_mode ? ~rst_n : ~core_released;
-  assign ring_reset = test_mode ? ~ring_rst_n : ~ring_released;
+  // Scan test takes every reset straight from its pin, through one bypass
+  // cell for each reset output.
+  logic core_pin_reset;
+  logic ring_pin_reset;
+
+  assign core_pin_reset = ~rst_n;
+  assign ring_pin_reset = ~ring_rst_n;
+
+  reset_bypass u_port_bypass (
+    .test_mode        (test_mode),
+    .test_reset       (core_pin_reset),
+    .functional_reset (~core_released),
+    .reset            (port_reset)
+  );
+
+  reset_bypass u_ring_bypass (
+    .test_mode        (test_mode),
+    .test_reset       (ring_pin_reset),
+    .functional_reset (~ring_released),
+    .reset            (ring_reset)
+  );
 
   // --------------------------------------------------------------------
   // Core reset tree
@@ -58,7 +76,22 @@ module reset_control (
     logic_leaf <= pair_reset[1:0];
   end
 
-  assign tile_reset  = test_mode ? {8{~rst_n}} : tile_leaf;
-  assign logic_reset = test_mode ? {2{~rst_n}} : logic_leaf;
+  for (genvar tile = 0; tile < 8; tile++) begin : g_tile_bypass
+    reset_bypass u_bypass (
+      .test_mode        (test_mode),
+      .test_reset       (core_pin_reset),
+      .functional_reset (tile_leaf[tile]),
+      .reset            (tile_reset[tile])
+    );
+  end
+
+  for (genvar region = 0; region < 2; region++) begin : g_logic_bypass
+    reset_bypass u_bypass (
+      .test_mode        (test_mode),
+      .test_reset       (core_pin_reset),
+      .functional_reset (logic_leaf[region]),
+      .reset            (logic_reset[region])
+    );
+  end
 
 endmodule
