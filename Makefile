@@ -24,22 +24,48 @@ all: handoff
 # ==========================================================================
 # Landing checks
 # ==========================================================================
-# Every step runs even when an earlier one fails, and the summary line
-# counts them. The layout steps take each level through detailed routing.
-CI_STEPS := lock design bench lanes tile-route tile-views top-route early \
-            check-floorplan check-route check-equiv check-targets
+# Two groups run side by side, the sign-off checks of the RTL and bench in
+# one and the layout through detailed routing in the other. Every step runs
+# even when an earlier one fails, and the summary line counts them. The
+# function group's log is printed once it ends.
+CI_FUNCTION_STEPS := lock function-reach_tile function-reach_engine
+CI_LAYOUT_STEPS   := lanes tile-route tile-views top-route early check-floorplan \
+                     check-route check-equiv check-targets
+CI_LOG_DIR        := $(BUILD_ROOT)/ci
+
+define run_steps
+passed=0; failed=0; failures=""; \
+for step in $(1); do \
+    echo "==== $$step"; \
+    if $(MAKE) --no-print-directory $$step; then \
+        passed=$$((passed + 1)); \
+    else \
+        failed=$$((failed + 1)); failures="$$failures $$step"; \
+    fi; \
+done; \
+echo "$$passed $$failed$$failures" > $(2)
+endef
 
 test:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	    echo "==== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	@mkdir -p $(CI_LOG_DIR)
+	@rm -f $(CI_LOG_DIR)/function.count $(CI_LOG_DIR)/layout.count
+	@( $(call run_steps,$(CI_FUNCTION_STEPS),$(CI_LOG_DIR)/function.count) ) \
+	    > $(CI_LOG_DIR)/function.log 2>&1 & \
+	function_job=$$!; \
+	$(call run_steps,$(CI_LAYOUT_STEPS),$(CI_LOG_DIR)/layout.count); \
+	wait $$function_job || true; \
+	cat $(CI_LOG_DIR)/function.log; \
+	passed=0; failed=0; failures=""; \
+	for group in function layout; do \
+	    if [ ! -s $(CI_LOG_DIR)/$$group.count ]; then \
+	        echo "$$group group: no result"; failed=$$((failed + 1)); failures="$$failures $$group"; \
+	        continue; \
 	    fi; \
+	    read group_passed group_failed group_failures < $(CI_LOG_DIR)/$$group.count; \
+	    passed=$$((passed + group_passed)); failed=$$((failed + group_failed)); \
+	    failures="$$failures $$group_failures"; \
 	done; \
-	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	[ $$failed -eq 0 ] || echo "failed steps:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -49,6 +75,11 @@ test:
 # Every partial run gets a folder of its own, because a run empties it.
 lock:
 	$(SIGNOFF) lock
+
+# The landing's function checks of one level, in one run
+function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD_ROOT)/signoff/$*.function
 
 design bench mutants coverage:
 	for config in $(CONFIGS); do \
