@@ -57,7 +57,7 @@ RTL_reach_engine         = $(wildcard rtl/*.sv)
 BLACKBOXES_reach_engine := reach_tile
 EXTRA_LIBS_reach_engine  = $(BUILD_ROOT)/reach_engine/tile/reach_tile_ss.lib
 STAGES_reach_engine     := floorplan scan_swap power global_place scan_stitch place \
-                           cts global_route detail_route fill final
+                           cts global_route detail_route eco fill final
 
 # ==========================================================================
 # Content check

@@ -8,7 +8,7 @@ source flow/reach_engine/settings.tcl
 source flow/reach_engine/tile_views.tcl
 source flow/reach_engine/checks.tcl
 
-load_stage detail_route
+load_stage eco
 
 # Fillers carry only the M1 rails, so they go in after routing without a
 # second route. Decaps are left out, because their M1 shapes can meet the

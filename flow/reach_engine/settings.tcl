@@ -60,6 +60,13 @@ set ring_chain         16
 # than sign-off's, so setup repair keeps 10 ps in hand.
 set setup_margin       10
 
+# Flat timing across both levels reads the update inputs' setup 16 ps
+# below this level's own reading, because the tiles' registers move the
+# mean clock arrival that the port budgets count from. The routed ECO
+# trims hold delay on those paths to this target at SS.
+set eco_update_setup_target 20
+set eco_hold_floor          3
+
 # ==========================================================================
 # Clock tree
 # ==========================================================================
