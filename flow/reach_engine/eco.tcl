@@ -10,67 +10,258 @@ source flow/reach_engine/checks.tcl
 
 load_stage detail_route
 set ::clock_tree_built 1
-read_constraints
 set_propagated_clock [all_clocks]
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics -for_timing
+
+# The port budgets' reference register is chosen from the clock arrivals
+# when the constraints are read, so they are read again on extracted wires.
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage eco_before
 
 # ==========================================================================
 # Update bus window
 # ==========================================================================
 # Hold repair at the tree stage buffers the update inputs against clock
-# estimates, and routed wires leave up to 25 ps of hold to spare at FF on
-# paths that are short of setup at SS. A faster threshold flavour of a
-# hold buffer has the same footprint and pins, so it needs no new routing.
-# Buffers nearest the register are swapped first, and a swap that leaves
-# less than the hold floor at either corner is taken back.
+# estimates, so on extracted wires some paths keep hold to spare at FF and
+# miss the setup target at SS, and others are short of hold. Flat timing
+# reads these paths' setup about 16 ps below this level's reading, and
+# sign-off reads their hold about 4 ps below it. A threshold flavour of a
+# buffer has the same footprint and pins, so a swap needs no new routing.
+# Buffers nearest the register go first, and a swap that takes any
+# endpoint behind the buffer below either target is taken back.
 proc endpoint_slack {pin min_max scene} {
     set path [lindex [find_timing_paths -to $pin -path_delay $min_max -scenes $scene] 0]
     if {$path eq ""} { return 1e9 }
     get_property $path slack
 }
 
-proc faster_flavour {master} {
-    foreach {from to} {_R _L _L _SL} {
-        if {[string match *$from $master]} {
-            return [string range $master 0 end-[string length $from]]$to
+proc flavour {master step} {
+    set order {_R _L _SL}
+    foreach suffix $order {
+        if {[string match *$suffix $master]} {
+            set index [expr {[lsearch $order $suffix] + $step}]
+            if {$index < 0 || $index >= [llength $order]} { return "" }
+            return [string range $master 0 end-[string length $suffix]][lindex $order $index]
         }
     }
     return ""
 }
 
-set update_inputs [get_ports {upd_valid* upd_dest* upd_link* upd_count*}]
-set endpoints [get_fanout -from $update_inputs -endpoints_only -flat]
-set swapped 0
-foreach pin $endpoints {
-    set name [get_full_name $pin]
-    if {[endpoint_slack $pin max ss] >= $eco_update_setup_target} continue
-    set path [lindex [find_timing_paths -to $pin -path_delay max -scenes ss] 0]
+# Buffers on the worst path to a pin, the one nearest the pin first,
+# leaving out those that the flow keeps untouched
+proc path_buffers {pin min_max scene} {
+    set path [lindex [find_timing_paths -to $pin -path_delay $min_max -scenes $scene] 0]
     set buffers {}
     foreach point [get_property $path points] {
         set cell [[get_property $point pin] instance]
-        if {[string match hold* [get_full_name $cell]] && [get_full_name $cell] ni $buffers} {
-            set buffers [linsert $buffers 0 [get_full_name $cell]]
+        set name [get_full_name $cell]
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        if {[string match {BUF*} [get_property $cell ref_name]] && $name ni $buffers} {
+            set buffers [linsert $buffers 0 $name]
         }
     }
-    foreach buffer $buffers {
-        while {[endpoint_slack $pin max ss] < $eco_update_setup_target} {
-            set master [get_property [get_cells $buffer] ref_name]
-            set faster [faster_flavour $master]
-            if {$faster eq ""} break
-            replace_cell $buffer $faster
-            if {[endpoint_slack $pin min ff] < $eco_hold_floor || [endpoint_slack $pin min ss] < $eco_hold_floor} {
-                replace_cell $buffer $master
-                break
-            }
-            incr swapped
-        }
-    }
-    puts [format "eco %-50s setup ss %6.1f ps  hold ff %6.1f ps" $name \
-        [endpoint_slack $pin max ss] [endpoint_slack $pin min ff]]
+    return $buffers
 }
-puts "eco: $swapped threshold swaps"
+
+# A swap stands when no endpoint behind the buffer falls below the floors,
+# or below its own slack where that was already lower.
+proc swap_holds {before setup_floor hold_floor} {
+    foreach {pin setup hold} $before {
+        if {[endpoint_slack $pin max ss] < min($setup, $setup_floor)} { return 0 }
+        if {[endpoint_slack $pin min ff] < min($hold, $hold_floor)} { return 0 }
+        if {[endpoint_slack $pin min ss] < min($hold, $hold_floor)} { return 0 }
+    }
+    return 1
+}
+
+proc try_swap {buffer step setup_floor hold_floor} {
+    set master [get_property [get_cells $buffer] ref_name]
+    set other  [flavour $master $step]
+    if {$other eq ""} { return 0 }
+    set before {}
+    foreach pin [get_fanout -from [get_pins $buffer/Y] -endpoints_only -flat] {
+        lappend before $pin [endpoint_slack $pin max ss] [endpoint_slack $pin min ff]
+    }
+    replace_cell $buffer $other
+    if {[swap_holds $before $setup_floor $hold_floor]} { return 1 }
+    replace_cell $buffer $master
+    return 0
+}
+
+set block [ord::get_db_block]
+set update_inputs [get_ports {upd_valid* upd_dest* upd_link* upd_count*}]
+set endpoints [get_fanout -from $update_inputs -endpoints_only -flat]
+set swaps 0
+
+# Hold first, with slower flavours on the fast corner's path
+foreach pin $endpoints {
+    if {[endpoint_slack $pin min ff] >= $eco_update_hold_target} continue
+    foreach buffer [path_buffers $pin min ff] {
+        while {[endpoint_slack $pin min ff] < $eco_update_hold_target
+               && [try_swap $buffer -1 $eco_update_setup_floor -1e9]} { incr swaps }
+    }
+}
+
+# Then setup, with faster flavours on the slow corner's path
+foreach pin $endpoints {
+    if {[endpoint_slack $pin max ss] >= $eco_update_setup_target} continue
+    foreach buffer [path_buffers $pin max ss] {
+        while {[endpoint_slack $pin max ss] < $eco_update_setup_target
+               && [try_swap $buffer 1 -1e9 $eco_update_hold_target]} { incr swaps }
+    }
+}
+puts "eco: $swaps threshold swaps"
+
+# ==========================================================================
+# Hold buffers
+# ==========================================================================
+# Where swaps leave an endpoint short of hold, a buffer goes in ahead of
+# its register, in the fastest flavour first. Only the new buffers may
+# move, and the nets they touch are routed again.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation]]
+    }
+    lsort $pins
+}
+
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set before([$net getName]) [net_signature $net]
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+global_route -start_incremental
+
+# BUFx4 is the slowest of the kit's buffers at a light load, so it
+# takes the place of a faster size where flavours cannot mend hold. A
+# resized buffer is legalized again.
+proc larger_size {master} {
+    if {![regexp {^BUFx(\w+)_(ASAP7_75t_\w+)$} $master -> size tail]} { return "" }
+    if {$size eq "4"} { return "" }
+    return BUFx4_$tail
+}
+
+proc try_size {buffer setup_floor} {
+    set master [get_property [get_cells $buffer] ref_name]
+    set other  [larger_size $master]
+    if {$other eq ""} { return 0 }
+    set before {}
+    foreach pin [get_fanout -from [get_pins $buffer/Y] -endpoints_only -flat] {
+        lappend before $pin [endpoint_slack $pin max ss] [endpoint_slack $pin min ff]
+    }
+    replace_cell $buffer $other
+    if {[swap_holds $before $setup_floor -1e9]} {
+        [[ord::get_db_block] findInst $buffer] setPlacementStatus PLACED
+        puts "eco: $buffer $master to $other"
+        return 1
+    }
+    replace_cell $buffer $master
+    puts "eco: $buffer stays $master, $other would break setup behind it"
+    return 0
+}
+
+set resized 0
+set inserted 0
+foreach pin $endpoints {
+    if {[endpoint_slack $pin min ff] >= $eco_update_hold_floor} continue
+    foreach buffer [path_buffers $pin min ff] {
+        while {[endpoint_slack $pin min ff] < $eco_update_hold_floor
+               && [try_size $buffer $eco_update_setup_floor]} { incr resized }
+    }
+    if {[endpoint_slack $pin min ff] < $eco_update_hold_floor
+        && [endpoint_slack $pin max ss] >= $eco_update_setup_floor + $eco_hold_buffer_delay} {
+        insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
+            -buffer_name eco_hold -net_name eco_hold
+        incr inserted
+    }
+}
+puts "eco: $resized buffers resized, $inserted hold buffers inserted"
+
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+
+proc reroute {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer \
+        -output_drc $::report_dir/eco_drc.rpt -verbose 1
+}
+
+set changed {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[info exists before($name)] && $before($name) eq [net_signature $net]} continue
+    lappend changed $net
+}
+puts "eco: [llength $changed] nets to route again"
+reroute $changed
+
+# The router also moves neighbouring wires. Where its markers remain, the
+# nets of every cell within a few microns of a marker lose their wires
+# and are routed again, for at most two more rounds.
+proc marker_nets {report margin} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {all x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $text] {
+        set box [list [expr {round(($x0 - $margin) * $units)}] [expr {round(($y0 - $margin) * $units)}] \
+                      [expr {round(($x1 + $margin) * $units)}] [expr {round(($y1 + $margin) * $units)}]]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            set bounds [$inst getBBox]
+            if {[$bounds xMax] < [lindex $box 0] || [$bounds xMin] > [lindex $box 2]} continue
+            if {[$bounds yMax] < [lindex $box 1] || [$bounds yMin] > [lindex $box 3]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} { lappend nets $net }
+            }
+        }
+    }
+    foreach name [regexp -all -inline {net:\S+} $text] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && $net ni $nets} { lappend nets $net }
+    }
+    return $nets
+}
+
+for {set round 0} {$round < 2} {incr round} {
+    set nets [marker_nets $report_dir/eco_drc.rpt $eco_reroute_margin]
+    if {![llength $nets]} break
+    puts "eco: round [expr {$round + 2}], [llength $nets] nets near router markers"
+    global_route -start_incremental
+    reroute $nets
+}
+
+extract_parasitics -for_timing
+read_constraints
+set_propagated_clock [all_clocks]
+
+set short 0
+foreach pin $endpoints {
+    set setup [endpoint_slack $pin max ss]
+    set hold  [endpoint_slack $pin min ff]
+    if {$setup < $eco_update_setup_target || $hold < $eco_update_hold_target} {
+        puts [format "eco short %-50s setup ss %6.1f ps  hold ff %6.1f ps" [get_full_name $pin] $setup $hold]
+        incr short
+    }
+}
+puts "eco: $short update endpoints short of a target"
 
 # ==========================================================================
 # Checks

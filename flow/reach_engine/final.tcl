@@ -27,6 +27,11 @@ extract_parasitics
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 
+# The port budgets' reference register is chosen when the constraints are
+# read, so they are read again on the extracted wires.
+read_constraints
+set_propagated_clock [all_clocks]
+
 report_port_skew
 report_stage final
 sta::with_output_to_variable hold {

@@ -23,20 +23,22 @@ read_verilog $build_dir/final.v
 link_design -hier reach_engine
 
 # ==========================================================================
-# Constraints and parasitics
+# Parasitics and constraints
 # ==========================================================================
-# The sign-off reading of each mode: scan_en and the scan inputs are held
-# by the mode's case analysis, and the clocks are propagated.
-set ::clock_tree_built 1
-read_sdc constraints/reach_engine/$mode.sdc
-set_propagated_clock [all_clocks]
-
 read_spef $top_spef
 set tiles [lmap cell [get_cells u_tile_*] { get_full_name $cell }]
 set tiles [lsort -dictionary [lsearch -all -inline -regexp $tiles {^u_tile_\d+$}]]
 foreach tile $tiles {
     read_spef -path $tile $tile_spef
 }
+
+# The sign-off reading of each mode: scan_en and the scan inputs are held
+# by the mode's case analysis, and the clocks are propagated. The port
+# budgets' reference register is chosen from the clock arrivals when the
+# file is read, so it is read after the parasitics.
+set ::clock_tree_built 1
+read_sdc constraints/reach_engine/$mode.sdc
+set_propagated_clock [all_clocks]
 puts "flat $mode: [llength $tiles] tiles, [llength [get_cells -hierarchical *]] cells"
 
 # ==========================================================================

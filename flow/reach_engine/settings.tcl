@@ -60,12 +60,15 @@ set ring_chain         16
 # than sign-off's, so setup repair keeps 10 ps in hand.
 set setup_margin       10
 
-# Flat timing across both levels reads the update inputs' setup 16 ps
-# below this level's own reading, because the tiles' registers move the
-# mean clock arrival that the port budgets count from. The routed ECO
-# trims hold delay on those paths to this target at SS.
-set eco_update_setup_target 20
-set eco_hold_floor          3
+# Targets of the routed ECO on the update inputs, in this level's own
+# reading (see eco.tcl)
+set eco_update_setup_target 19
+set eco_update_setup_floor  5
+set eco_update_hold_target  6
+set eco_update_hold_floor   6
+set eco_hold_buffer         BUFx2_ASAP7_75t_SL
+set eco_hold_buffer_delay   25
+set eco_reroute_margin      3
 
 # ==========================================================================
 # Clock tree
