@@ -25,11 +25,11 @@ all: handoff
 # Landing checks
 # ==========================================================================
 # Two groups run side by side, the sign-off checks of the RTL and bench in
-# one and the layout through detailed routing in the other. Every step runs
-# even when an earlier one fails, and the summary line counts them. The
-# function group's log is printed once it ends.
+# one, and in the other the layout through detailed routing and the routed
+# ECO. Every step runs even when an earlier one fails, and the summary line
+# counts them. The function group's log is printed once it ends.
 CI_FUNCTION_STEPS := lock function-reach_tile function-reach_engine
-CI_LAYOUT_STEPS   := lanes tile-route tile-views top-route early check-floorplan \
+CI_LAYOUT_STEPS   := lanes tile-eco tile-views top-eco early check-floorplan \
                      check-route check-equiv check-targets
 CI_LOG_DIR        := $(BUILD_ROOT)/ci
 
