@@ -275,7 +275,8 @@ top-final: signoff/reach_engine.bumps.toml
 # ==========================================================================
 # Drawn from the voltage files of a sign-off run of power and ir. That run
 # takes the typical corner, so drop counts from its 0.7 V supply.
-TOP_IR_DIR   ?= $(BUILD_ROOT)/signoff/top.ir
+TOP_IR_DIR   ?= $(BUILD_ROOT)/signoff/reach_engine
+TILE_IR_DIR  ?= $(BUILD_ROOT)/signoff/reach_tile
 TOP_IR_VOLTS := 0.7
 
 $(TOP_DIR)/ir_%.png: $(TOP_IR_DIR)/ir/%.voltage.csv flow/reach_engine/heat_map.py
@@ -285,3 +286,12 @@ $(TOP_DIR)/ir_%.png: $(TOP_IR_DIR)/ir/%.voltage.csv flow/reach_engine/heat_map.p
 
 top-ir-maps: $(TOP_DIR)/ir_VDD.png $(TOP_DIR)/ir_VSS.png
 .PHONY: top-ir-maps
+
+# The tile's maps use the same script, which then finds no tile instance.
+$(TILE_DIR)/ir_%.png: $(TILE_IR_DIR)/ir/%.voltage.csv flow/reach_engine/heat_map.py
+	$(TOP_KLAYOUT) -zz -r flow/reach_engine/heat_map.py -rd kind=ir -rd voltage=$< -rd net=$* \
+	    -rd supply=$(TOP_IR_VOLTS) -rd def=$(TILE_DIR)/final.def -rd tile_lef=$(TILE_DIR)/reach_tile.lef -rd width=480 \
+	    -rd out=$@ > $(TILE_DIR)/logs/ir_$*_picture.log 2>&1 || { tail -20 $(TILE_DIR)/logs/ir_$*_picture.log; exit 1; }
+
+tile-ir-maps: $(TILE_DIR)/ir_VDD.png $(TILE_DIR)/ir_VSS.png
+.PHONY: tile-ir-maps
