@@ -302,6 +302,11 @@ credit counter is cleared.
 Each reset pin passes a two-flop synchronizer in its own clock domain, and the
 domain's registers take the result synchronously. The synchronizers are
 bypassed by ``test_mode``, so that scan test controls the resets from the pins.
+Each bypass is one AND-OR cell of the kit behind the ``reset_bypass`` wrapper.
+With ``test_mode`` low the pin's path then ends inside that cell. Merged by
+synthesis into the gates behind it, the selection kept a consensus term that
+left the raw pin reaching 249 registers and clock-gate enables in functional
+mode.
 
 The core reset reaches the tiles and the top's core logic through a tree of
 three register levels (root, pair and leaf), with the same latency to every
