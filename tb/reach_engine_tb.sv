@@ -1172,6 +1172,59 @@ module reach_engine_tb;
     end
   endtask
 
+  // One tile at a time gets 20 new rows in five cycles, and then each of
+  // those rows gets one to three more updates in consecutive cycles, some
+  // of them two lanes in one cycle, timed around the pass that takes it.
+  // New rows on random lanes keep the queue close to full, so entries are
+  // taken at every rank and the last update of a row lands before, at and
+  // after its claim. Counts are single bits, all different within a row,
+  // so a lost last update or two entries merged together always shows.
+  task automatic test_queue_streams();
+    localparam int FILL = 20;
+    localparam int SPAN = 48;
+    int counts [$];
+    int first [$];
+    int offsets [$];
+    int start;
+    int gap;
+    int dest;
+    int link;
+
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int index = 0; index < FILL; index++) begin
+        dest = take_row(tile);
+        link = random_below(LINKS);
+        pick_counts(dest, link, 1 + random_below(4), 1, counts);
+        offsets = '{0};
+        first = '{counts[0]};
+        plan_entry(index / 4, dest, link, offsets, first);
+        if (counts.size() > 1) begin
+          void'(counts.pop_front());
+          offsets.delete();
+          gap = 0;
+          foreach (counts[update]) begin
+            offsets.push_back(gap);
+            gap += random_below(3) == 0 ? 0 : 1;
+          end
+          start = FILL / 4 + 2 * index + random_below(9) - 4;
+          plan_entry(start < FILL / 4 ? FILL / 4 : start, dest, link, offsets, counts);
+        end
+      end
+
+      for (int slot = FILL / 4; slot < SPAN; slot++)
+        if (free_lanes(slot) != 0 && random_below(3) == 0) begin
+          dest = take_row(tile);
+          link = random_below(LINKS);
+          pick_counts(dest, link, 1, 1, counts);
+          offsets = '{0};
+          plan_entry(slot, dest, link, offsets, counts);
+        end
+
+      send_plan();
+      wait_cycles(random_below(8));
+    end
+  endtask
+
   // Bursts of updates to one tile at a time, in turn, again fill every
   // queue. A third of the rows get two links at one count, which are
   // freed together and so vary the order in which entries are reused. Half
@@ -1246,6 +1299,7 @@ module reach_engine_tb;
     // Queue tests on the empty table
     board.order_check = 1;
     test_queue_spacing();
+    test_queue_streams();
     test_queue_full();
     test_queue_bursts();
     wait_merged(REFLECT_CYCLES + 64);
@@ -1358,6 +1412,14 @@ module reach_engine_tb;
       @(negedge clk);
   endtask
 
+  function automatic int slowest_sweep();
+    int slowest = board.sweep_number[0];
+    foreach (board.sweep_number[tile])
+      if (board.sweep_number[tile] < slowest)
+        slowest = board.sweep_number[tile];
+    return slowest;
+  endfunction
+
   task automatic test_limits();
     int dest;
     int expiring [$];
@@ -1418,7 +1480,7 @@ module reach_engine_tb;
     // link 20.
     for (int tile = 0; tile < TILES; tile++) begin
       batch_t batch = empty_batch();
-      dest = tile * ROWS + random_below(ROWS);
+      dest = tile * ROWS + 192 + random_below(64);
       batch.valid = 4'b1111;
       for (int lane = 0; lane < 4; lane++) begin
         batch.dest[lane] = dest;
@@ -1427,9 +1489,9 @@ module reach_engine_tb;
       end
       scripted.push_back(batch);
       expiring.push_back(dest);
-      expiring.push_back(dest ^ 8'h80);
-      refreshed.push_back(dest ^ 8'h40);
-      script_update(dest ^ 8'h40, 20, 5);
+      expiring.push_back(dest ^ 8'h20);
+      refreshed.push_back(dest ^ 8'h10);
+      script_update(dest ^ 8'h10, 20, 5);
     end
     for (int group = 0; group < LINKS / 4; group++)
       foreach (expiring[index])
@@ -1445,16 +1507,25 @@ module reach_engine_tb;
         end
     quiet_bus();
 
-    // Sweeps 2, 4 and 6 age the entries to 3, so they expire in sweep 6.
+    // Sweep 2 ages the entries with age_shift 1, sweep 3 with 0. With 3,
+    // sweep 4 must not age them, and sweep 5 ages them again with 0, so
+    // they expire in sweep 5. Each change is written just after every
+    // tile has started a sweep, so it is in use long before that sweep
+    // reaches rows 192 to 255, which hold every count.
     waited = 0;
-    foreach (expiring[index])
-      while (board.sweep_number[expiring[index] / ROWS] <= 6 && waited < 7 * 256 * period) begin
+    for (int sweep = 3; sweep <= 6; sweep++) begin
+      while (slowest_sweep() < sweep && waited < 7 * 256 * period) begin
         @(negedge clk);
         waited++;
         if (waited % 240 == 0)
           foreach (refreshed[slot])
             script_update(refreshed[slot], 21, 5 + waited / 240 % 2);
       end
+      if (sweep < 6)
+        set_control(control_word(14, sweep == 4 ? 3 : 0, 8, 0));
+    end
+    if (slowest_sweep() < 6)
+      fail($sformatf("the tiles reached only sweep %0d of the ageing test", slowest_sweep()));
     quiet_bus();
     foreach (expiring[index])
       if (board.stored_min(expiring[index]) != 15)
