@@ -51,4 +51,5 @@ C1   make test, clean clone  d81500a  10 passed, 2 failed, 17.7 min  ci-01-first
 T4   whole sign-off, tile    7336995  24 passed, 3 pending rows      tile-05-signoff-pass
 T5   whole sign-off, tile    1d72ee7  SIGNOFF PASS, 27 checks        tile-05-signoff-pass
 S10  whole sign-off, top     31dc9c3  SIGNOFF PASS, 29 checks        top-04-signoff-pass
+C2   make test, clean clone  03856c6  12 passed, 0 failed, 18.9 min  ci-02-both-groups
 ===  ======================  =======  =============================  =====================
