@@ -1,6 +1,7 @@
 {
   "top": "reach_engine",
   "files": [
+    "rtl/clock_buffer.sv",
     "rtl/clock_gate.sv",
     "rtl/config_crossing.sv",
     "rtl/engine_result_merge.sv",
@@ -17,6 +18,7 @@
     "rtl/synchronizer.sv",
     "rtl/tile_lane_merge.sv",
     "rtl/tile_reduce.sv",
+    "rtl/tile_row_port.sv",
     "rtl/tile_row_select.sv",
     "rtl/tile_update_queue.sv"
   ],
@@ -66,7 +68,7 @@
       "+test=resets",
       "+test=min_resets",
       "+test=ring",
-      "+test=bist +sram_fault=u_sram_ +sram_fault_skip=u_tile_5*u_sram_2 +sram_fault_address=77 +sram_fault_bit=9 +sram_fault_value=1 +sram_fault_until_ns=5800 +expect_bist_fail=fffeffffffff"
+      "+test=bist +sram_fault=u_sram_ +sram_fault_skip=u_sram_5_2 +sram_fault_address=77 +sram_fault_bit=9 +sram_fault_value=1 +sram_fault_until_ns=5800 +expect_bist_fail=fffeffffffff"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2,10 +2,11 @@
   "top": "reach_tile",
   "files": [
     "rtl/reach_tile.sv",
-    "rtl/row_sram.sv",
+    "rtl/clock_buffer.sv",
     "rtl/clock_gate.sv",
     "rtl/tile_lane_merge.sv",
     "rtl/tile_reduce.sv",
+    "rtl/tile_row_port.sv",
     "rtl/tile_row_select.sv",
     "rtl/tile_update_queue.sv"
   ],
@@ -34,6 +35,7 @@
       "rtl/reset_control.sv",
       "rtl/ring_node.sv",
       "rtl/ring_registers.sv",
+      "rtl/row_sram.sv",
       "rtl/status_crossing.sv",
       "rtl/synchronizer.sv",
       "tb/reach_model_pkg.sv",
@@ -55,15 +57,13 @@
       "+test=resets",
       "+test=min_resets",
       "+test=ring",
-      "+test=bist +sram_fault=u_sram_ +sram_fault_skip=u_tile_5*u_sram_2 +sram_fault_address=77 +sram_fault_bit=9 +sram_fault_value=1 +sram_fault_until_ns=5800 +expect_bist_fail=fffeffffffff"
+      "+test=bist +sram_fault=u_sram_ +sram_fault_skip=u_sram_5_2 +sram_fault_address=77 +sram_fault_bit=9 +sram_fault_value=1 +sram_fault_until_ns=5800 +expect_bist_fail=fffeffffffff"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/reach_model_pkg.sv",
-  "macros": [
-    "fakeram_256x128"
-  ],
+  "macros": [],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",

@@ -37,7 +37,7 @@ STREAM_EMPTY   := fakeram_256x128
 # ==========================================================================
 LEVELS                  += reach_tile
 PREFIX_reach_tile       := tile
-RTL_reach_tile           = rtl/reach_tile.sv rtl/row_sram.sv rtl/clock_gate.sv $(wildcard rtl/tile_*.sv)
+RTL_reach_tile           = rtl/reach_tile.sv rtl/clock_buffer.sv rtl/clock_gate.sv $(wildcard rtl/tile_*.sv)
 BLACKBOXES_reach_tile   :=
 EXTRA_LIBS_reach_tile   :=
 STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch place \
@@ -50,7 +50,7 @@ STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch pl
 # reach_tile as a black box, timed by the tile's slow view.
 RTL_TOP_ONLY             = $(wildcard rtl/reach_engine.sv rtl/engine_*.sv rtl/ring_*.sv \
                                rtl/*_crossing.sv rtl/memory_bist.sv rtl/reset_control.sv rtl/reset_bypass.sv \
-                               rtl/synchronizer.sv)
+                               rtl/synchronizer.sv rtl/row_sram.sv)
 LEVELS                  += reach_engine
 PREFIX_reach_engine     := top
 RTL_reach_engine         = $(wildcard rtl/*.sv)

@@ -239,6 +239,14 @@ module reach_engine (
   // Tiles
   // ======================================================================
 
+  // Each tile drives the row bus of its six SRAMs, clocks included.
+  logic [7:0][5:0]   row_clk;
+  logic [7:0][5:0]   row_ce;
+  logic [7:0][5:0]   row_we;
+  logic [7:0][47:0]  row_addr;
+  logic [7:0][767:0] row_wdata;
+  logic [7:0][767:0] row_rdata;
+
   // Chain c runs through chain c mod 2 of tile c/2. The top's own segments
   // and chain 16 are stitched after placement, so scan_out is tied here.
   logic [7:0][1:0] tile_scan_out;
@@ -269,6 +277,12 @@ module reach_engine (
     .bist_check   (bist_check),
     .bist_clear   (bist_clear),
     .bist_fail    (tile_bist_fail[5:0]),
+    .row_clk      (row_clk[0]),
+    .row_ce       (row_ce[0]),
+    .row_we       (row_we[0]),
+    .row_addr     (row_addr[0]),
+    .row_wdata    (row_wdata[0]),
+    .row_rdata    (row_rdata[0]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[1:0]),
     .scan_out     (tile_scan_out[0])
@@ -298,6 +312,12 @@ module reach_engine (
     .bist_check   (bist_check),
     .bist_clear   (bist_clear),
     .bist_fail    (tile_bist_fail[11:6]),
+    .row_clk      (row_clk[1]),
+    .row_ce       (row_ce[1]),
+    .row_we       (row_we[1]),
+    .row_addr     (row_addr[1]),
+    .row_wdata    (row_wdata[1]),
+    .row_rdata    (row_rdata[1]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:2]),
     .scan_out     (tile_scan_out[1])
@@ -327,6 +347,12 @@ module reach_engine (
     .bist_check   (bist_check),
     .bist_clear   (bist_clear),
     .bist_fail    (tile_bist_fail[17:12]),
+    .row_clk      (row_clk[2]),
+    .row_ce       (row_ce[2]),
+    .row_we       (row_we[2]),
+    .row_addr     (row_addr[2]),
+    .row_wdata    (row_wdata[2]),
+    .row_rdata    (row_rdata[2]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[5:4]),
     .scan_out     (tile_scan_out[2])
@@ -356,6 +382,12 @@ module reach_engine (
     .bist_check   (bist_check),
     .bist_clear   (bist_clear),
     .bist_fail    (tile_bist_fail[23:18]),
+    .row_clk      (row_clk[3]),
+    .row_ce       (row_ce[3]),
+    .row_we       (row_we[3]),
+    .row_addr     (row_addr[3]),
+    .row_wdata    (row_wdata[3]),
+    .row_rdata    (row_rdata[3]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:6]),
     .scan_out     (tile_scan_out[3])
@@ -385,6 +417,12 @@ module reach_engine (
     .bist_check   (bist_check),
     .bist_clear   (bist_clear),
     .bist_fail    (tile_bist_fail[29:24]),
+    .row_clk      (row_clk[4]),
+    .row_ce       (row_ce[4]),
+    .row_we       (row_we[4]),
+    .row_addr     (row_addr[4]),
+    .row_wdata    (row_wdata[4]),
+    .row_rdata    (row_rdata[4]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[9:8]),
     .scan_out     (tile_scan_out[4])
@@ -414,6 +452,12 @@ module reach_engine (
     .bist_check   (bist_check),
     .bist_clear   (bist_clear),
     .bist_fail    (tile_bist_fail[35:30]),
+    .row_clk      (row_clk[5]),
+    .row_ce       (row_ce[5]),
+    .row_we       (row_we[5]),
+    .row_addr     (row_addr[5]),
+    .row_wdata    (row_wdata[5]),
+    .row_rdata    (row_rdata[5]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:10]),
     .scan_out     (tile_scan_out[5])
@@ -443,6 +487,12 @@ module reach_engine (
     .bist_check   (bist_check),
     .bist_clear   (bist_clear),
     .bist_fail    (tile_bist_fail[41:36]),
+    .row_clk      (row_clk[6]),
+    .row_ce       (row_ce[6]),
+    .row_we       (row_we[6]),
+    .row_addr     (row_addr[6]),
+    .row_wdata    (row_wdata[6]),
+    .row_rdata    (row_rdata[6]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[13:12]),
     .scan_out     (tile_scan_out[6])
@@ -472,9 +522,453 @@ module reach_engine (
     .bist_check   (bist_check),
     .bist_clear   (bist_clear),
     .bist_fail    (tile_bist_fail[47:42]),
+    .row_clk      (row_clk[7]),
+    .row_ce       (row_ce[7]),
+    .row_we       (row_we[7]),
+    .row_addr     (row_addr[7]),
+    .row_wdata    (row_wdata[7]),
+    .row_rdata    (row_rdata[7]),
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:14]),
     .scan_out     (tile_scan_out[7])
+  );
+
+  // ======================================================================
+  // SRAMs
+  // ======================================================================
+
+  // u_sram_T_M holds row bits 128M to 128M+127 of tile T.
+
+  row_sram u_sram_0_0 (
+    .clk        (row_clk[0][0]),
+    .ce         (row_ce[0][0]),
+    .we         (row_we[0][0]),
+    .addr       (row_addr[0][7:0]),
+    .write_data (row_wdata[0][127:0]),
+    .read_data  (row_rdata[0][127:0])
+  );
+
+  row_sram u_sram_0_1 (
+    .clk        (row_clk[0][1]),
+    .ce         (row_ce[0][1]),
+    .we         (row_we[0][1]),
+    .addr       (row_addr[0][15:8]),
+    .write_data (row_wdata[0][255:128]),
+    .read_data  (row_rdata[0][255:128])
+  );
+
+  row_sram u_sram_0_2 (
+    .clk        (row_clk[0][2]),
+    .ce         (row_ce[0][2]),
+    .we         (row_we[0][2]),
+    .addr       (row_addr[0][23:16]),
+    .write_data (row_wdata[0][383:256]),
+    .read_data  (row_rdata[0][383:256])
+  );
+
+  row_sram u_sram_0_3 (
+    .clk        (row_clk[0][3]),
+    .ce         (row_ce[0][3]),
+    .we         (row_we[0][3]),
+    .addr       (row_addr[0][31:24]),
+    .write_data (row_wdata[0][511:384]),
+    .read_data  (row_rdata[0][511:384])
+  );
+
+  row_sram u_sram_0_4 (
+    .clk        (row_clk[0][4]),
+    .ce         (row_ce[0][4]),
+    .we         (row_we[0][4]),
+    .addr       (row_addr[0][39:32]),
+    .write_data (row_wdata[0][639:512]),
+    .read_data  (row_rdata[0][639:512])
+  );
+
+  row_sram u_sram_0_5 (
+    .clk        (row_clk[0][5]),
+    .ce         (row_ce[0][5]),
+    .we         (row_we[0][5]),
+    .addr       (row_addr[0][47:40]),
+    .write_data (row_wdata[0][767:640]),
+    .read_data  (row_rdata[0][767:640])
+  );
+
+  row_sram u_sram_1_0 (
+    .clk        (row_clk[1][0]),
+    .ce         (row_ce[1][0]),
+    .we         (row_we[1][0]),
+    .addr       (row_addr[1][7:0]),
+    .write_data (row_wdata[1][127:0]),
+    .read_data  (row_rdata[1][127:0])
+  );
+
+  row_sram u_sram_1_1 (
+    .clk        (row_clk[1][1]),
+    .ce         (row_ce[1][1]),
+    .we         (row_we[1][1]),
+    .addr       (row_addr[1][15:8]),
+    .write_data (row_wdata[1][255:128]),
+    .read_data  (row_rdata[1][255:128])
+  );
+
+  row_sram u_sram_1_2 (
+    .clk        (row_clk[1][2]),
+    .ce         (row_ce[1][2]),
+    .we         (row_we[1][2]),
+    .addr       (row_addr[1][23:16]),
+    .write_data (row_wdata[1][383:256]),
+    .read_data  (row_rdata[1][383:256])
+  );
+
+  row_sram u_sram_1_3 (
+    .clk        (row_clk[1][3]),
+    .ce         (row_ce[1][3]),
+    .we         (row_we[1][3]),
+    .addr       (row_addr[1][31:24]),
+    .write_data (row_wdata[1][511:384]),
+    .read_data  (row_rdata[1][511:384])
+  );
+
+  row_sram u_sram_1_4 (
+    .clk        (row_clk[1][4]),
+    .ce         (row_ce[1][4]),
+    .we         (row_we[1][4]),
+    .addr       (row_addr[1][39:32]),
+    .write_data (row_wdata[1][639:512]),
+    .read_data  (row_rdata[1][639:512])
+  );
+
+  row_sram u_sram_1_5 (
+    .clk        (row_clk[1][5]),
+    .ce         (row_ce[1][5]),
+    .we         (row_we[1][5]),
+    .addr       (row_addr[1][47:40]),
+    .write_data (row_wdata[1][767:640]),
+    .read_data  (row_rdata[1][767:640])
+  );
+
+  row_sram u_sram_2_0 (
+    .clk        (row_clk[2][0]),
+    .ce         (row_ce[2][0]),
+    .we         (row_we[2][0]),
+    .addr       (row_addr[2][7:0]),
+    .write_data (row_wdata[2][127:0]),
+    .read_data  (row_rdata[2][127:0])
+  );
+
+  row_sram u_sram_2_1 (
+    .clk        (row_clk[2][1]),
+    .ce         (row_ce[2][1]),
+    .we         (row_we[2][1]),
+    .addr       (row_addr[2][15:8]),
+    .write_data (row_wdata[2][255:128]),
+    .read_data  (row_rdata[2][255:128])
+  );
+
+  row_sram u_sram_2_2 (
+    .clk        (row_clk[2][2]),
+    .ce         (row_ce[2][2]),
+    .we         (row_we[2][2]),
+    .addr       (row_addr[2][23:16]),
+    .write_data (row_wdata[2][383:256]),
+    .read_data  (row_rdata[2][383:256])
+  );
+
+  row_sram u_sram_2_3 (
+    .clk        (row_clk[2][3]),
+    .ce         (row_ce[2][3]),
+    .we         (row_we[2][3]),
+    .addr       (row_addr[2][31:24]),
+    .write_data (row_wdata[2][511:384]),
+    .read_data  (row_rdata[2][511:384])
+  );
+
+  row_sram u_sram_2_4 (
+    .clk        (row_clk[2][4]),
+    .ce         (row_ce[2][4]),
+    .we         (row_we[2][4]),
+    .addr       (row_addr[2][39:32]),
+    .write_data (row_wdata[2][639:512]),
+    .read_data  (row_rdata[2][639:512])
+  );
+
+  row_sram u_sram_2_5 (
+    .clk        (row_clk[2][5]),
+    .ce         (row_ce[2][5]),
+    .we         (row_we[2][5]),
+    .addr       (row_addr[2][47:40]),
+    .write_data (row_wdata[2][767:640]),
+    .read_data  (row_rdata[2][767:640])
+  );
+
+  row_sram u_sram_3_0 (
+    .clk        (row_clk[3][0]),
+    .ce         (row_ce[3][0]),
+    .we         (row_we[3][0]),
+    .addr       (row_addr[3][7:0]),
+    .write_data (row_wdata[3][127:0]),
+    .read_data  (row_rdata[3][127:0])
+  );
+
+  row_sram u_sram_3_1 (
+    .clk        (row_clk[3][1]),
+    .ce         (row_ce[3][1]),
+    .we         (row_we[3][1]),
+    .addr       (row_addr[3][15:8]),
+    .write_data (row_wdata[3][255:128]),
+    .read_data  (row_rdata[3][255:128])
+  );
+
+  row_sram u_sram_3_2 (
+    .clk        (row_clk[3][2]),
+    .ce         (row_ce[3][2]),
+    .we         (row_we[3][2]),
+    .addr       (row_addr[3][23:16]),
+    .write_data (row_wdata[3][383:256]),
+    .read_data  (row_rdata[3][383:256])
+  );
+
+  row_sram u_sram_3_3 (
+    .clk        (row_clk[3][3]),
+    .ce         (row_ce[3][3]),
+    .we         (row_we[3][3]),
+    .addr       (row_addr[3][31:24]),
+    .write_data (row_wdata[3][511:384]),
+    .read_data  (row_rdata[3][511:384])
+  );
+
+  row_sram u_sram_3_4 (
+    .clk        (row_clk[3][4]),
+    .ce         (row_ce[3][4]),
+    .we         (row_we[3][4]),
+    .addr       (row_addr[3][39:32]),
+    .write_data (row_wdata[3][639:512]),
+    .read_data  (row_rdata[3][639:512])
+  );
+
+  row_sram u_sram_3_5 (
+    .clk        (row_clk[3][5]),
+    .ce         (row_ce[3][5]),
+    .we         (row_we[3][5]),
+    .addr       (row_addr[3][47:40]),
+    .write_data (row_wdata[3][767:640]),
+    .read_data  (row_rdata[3][767:640])
+  );
+
+  row_sram u_sram_4_0 (
+    .clk        (row_clk[4][0]),
+    .ce         (row_ce[4][0]),
+    .we         (row_we[4][0]),
+    .addr       (row_addr[4][7:0]),
+    .write_data (row_wdata[4][127:0]),
+    .read_data  (row_rdata[4][127:0])
+  );
+
+  row_sram u_sram_4_1 (
+    .clk        (row_clk[4][1]),
+    .ce         (row_ce[4][1]),
+    .we         (row_we[4][1]),
+    .addr       (row_addr[4][15:8]),
+    .write_data (row_wdata[4][255:128]),
+    .read_data  (row_rdata[4][255:128])
+  );
+
+  row_sram u_sram_4_2 (
+    .clk        (row_clk[4][2]),
+    .ce         (row_ce[4][2]),
+    .we         (row_we[4][2]),
+    .addr       (row_addr[4][23:16]),
+    .write_data (row_wdata[4][383:256]),
+    .read_data  (row_rdata[4][383:256])
+  );
+
+  row_sram u_sram_4_3 (
+    .clk        (row_clk[4][3]),
+    .ce         (row_ce[4][3]),
+    .we         (row_we[4][3]),
+    .addr       (row_addr[4][31:24]),
+    .write_data (row_wdata[4][511:384]),
+    .read_data  (row_rdata[4][511:384])
+  );
+
+  row_sram u_sram_4_4 (
+    .clk        (row_clk[4][4]),
+    .ce         (row_ce[4][4]),
+    .we         (row_we[4][4]),
+    .addr       (row_addr[4][39:32]),
+    .write_data (row_wdata[4][639:512]),
+    .read_data  (row_rdata[4][639:512])
+  );
+
+  row_sram u_sram_4_5 (
+    .clk        (row_clk[4][5]),
+    .ce         (row_ce[4][5]),
+    .we         (row_we[4][5]),
+    .addr       (row_addr[4][47:40]),
+    .write_data (row_wdata[4][767:640]),
+    .read_data  (row_rdata[4][767:640])
+  );
+
+  row_sram u_sram_5_0 (
+    .clk        (row_clk[5][0]),
+    .ce         (row_ce[5][0]),
+    .we         (row_we[5][0]),
+    .addr       (row_addr[5][7:0]),
+    .write_data (row_wdata[5][127:0]),
+    .read_data  (row_rdata[5][127:0])
+  );
+
+  row_sram u_sram_5_1 (
+    .clk        (row_clk[5][1]),
+    .ce         (row_ce[5][1]),
+    .we         (row_we[5][1]),
+    .addr       (row_addr[5][15:8]),
+    .write_data (row_wdata[5][255:128]),
+    .read_data  (row_rdata[5][255:128])
+  );
+
+  row_sram u_sram_5_2 (
+    .clk        (row_clk[5][2]),
+    .ce         (row_ce[5][2]),
+    .we         (row_we[5][2]),
+    .addr       (row_addr[5][23:16]),
+    .write_data (row_wdata[5][383:256]),
+    .read_data  (row_rdata[5][383:256])
+  );
+
+  row_sram u_sram_5_3 (
+    .clk        (row_clk[5][3]),
+    .ce         (row_ce[5][3]),
+    .we         (row_we[5][3]),
+    .addr       (row_addr[5][31:24]),
+    .write_data (row_wdata[5][511:384]),
+    .read_data  (row_rdata[5][511:384])
+  );
+
+  row_sram u_sram_5_4 (
+    .clk        (row_clk[5][4]),
+    .ce         (row_ce[5][4]),
+    .we         (row_we[5][4]),
+    .addr       (row_addr[5][39:32]),
+    .write_data (row_wdata[5][639:512]),
+    .read_data  (row_rdata[5][639:512])
+  );
+
+  row_sram u_sram_5_5 (
+    .clk        (row_clk[5][5]),
+    .ce         (row_ce[5][5]),
+    .we         (row_we[5][5]),
+    .addr       (row_addr[5][47:40]),
+    .write_data (row_wdata[5][767:640]),
+    .read_data  (row_rdata[5][767:640])
+  );
+
+  row_sram u_sram_6_0 (
+    .clk        (row_clk[6][0]),
+    .ce         (row_ce[6][0]),
+    .we         (row_we[6][0]),
+    .addr       (row_addr[6][7:0]),
+    .write_data (row_wdata[6][127:0]),
+    .read_data  (row_rdata[6][127:0])
+  );
+
+  row_sram u_sram_6_1 (
+    .clk        (row_clk[6][1]),
+    .ce         (row_ce[6][1]),
+    .we         (row_we[6][1]),
+    .addr       (row_addr[6][15:8]),
+    .write_data (row_wdata[6][255:128]),
+    .read_data  (row_rdata[6][255:128])
+  );
+
+  row_sram u_sram_6_2 (
+    .clk        (row_clk[6][2]),
+    .ce         (row_ce[6][2]),
+    .we         (row_we[6][2]),
+    .addr       (row_addr[6][23:16]),
+    .write_data (row_wdata[6][383:256]),
+    .read_data  (row_rdata[6][383:256])
+  );
+
+  row_sram u_sram_6_3 (
+    .clk        (row_clk[6][3]),
+    .ce         (row_ce[6][3]),
+    .we         (row_we[6][3]),
+    .addr       (row_addr[6][31:24]),
+    .write_data (row_wdata[6][511:384]),
+    .read_data  (row_rdata[6][511:384])
+  );
+
+  row_sram u_sram_6_4 (
+    .clk        (row_clk[6][4]),
+    .ce         (row_ce[6][4]),
+    .we         (row_we[6][4]),
+    .addr       (row_addr[6][39:32]),
+    .write_data (row_wdata[6][639:512]),
+    .read_data  (row_rdata[6][639:512])
+  );
+
+  row_sram u_sram_6_5 (
+    .clk        (row_clk[6][5]),
+    .ce         (row_ce[6][5]),
+    .we         (row_we[6][5]),
+    .addr       (row_addr[6][47:40]),
+    .write_data (row_wdata[6][767:640]),
+    .read_data  (row_rdata[6][767:640])
+  );
+
+  row_sram u_sram_7_0 (
+    .clk        (row_clk[7][0]),
+    .ce         (row_ce[7][0]),
+    .we         (row_we[7][0]),
+    .addr       (row_addr[7][7:0]),
+    .write_data (row_wdata[7][127:0]),
+    .read_data  (row_rdata[7][127:0])
+  );
+
+  row_sram u_sram_7_1 (
+    .clk        (row_clk[7][1]),
+    .ce         (row_ce[7][1]),
+    .we         (row_we[7][1]),
+    .addr       (row_addr[7][15:8]),
+    .write_data (row_wdata[7][255:128]),
+    .read_data  (row_rdata[7][255:128])
+  );
+
+  row_sram u_sram_7_2 (
+    .clk        (row_clk[7][2]),
+    .ce         (row_ce[7][2]),
+    .we         (row_we[7][2]),
+    .addr       (row_addr[7][23:16]),
+    .write_data (row_wdata[7][383:256]),
+    .read_data  (row_rdata[7][383:256])
+  );
+
+  row_sram u_sram_7_3 (
+    .clk        (row_clk[7][3]),
+    .ce         (row_ce[7][3]),
+    .we         (row_we[7][3]),
+    .addr       (row_addr[7][31:24]),
+    .write_data (row_wdata[7][511:384]),
+    .read_data  (row_rdata[7][511:384])
+  );
+
+  row_sram u_sram_7_4 (
+    .clk        (row_clk[7][4]),
+    .ce         (row_ce[7][4]),
+    .we         (row_we[7][4]),
+    .addr       (row_addr[7][39:32]),
+    .write_data (row_wdata[7][639:512]),
+    .read_data  (row_rdata[7][639:512])
+  );
+
+  row_sram u_sram_7_5 (
+    .clk        (row_clk[7][5]),
+    .ce         (row_ce[7][5]),
+    .we         (row_we[7][5]),
+    .addr       (row_addr[7][47:40]),
+    .write_data (row_wdata[7][767:640]),
+    .read_data  (row_rdata[7][767:640])
   );
 
 endmodule

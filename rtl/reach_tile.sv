@@ -37,6 +37,14 @@ module reach_tile #(
     input  logic         bist_clear,
     output logic [5:0]   bist_fail,
 
+    // row bus, SRAM m on data bits 128m to 128m+127 and address bits 8m to 8m+7
+    output logic [5:0]   row_clk,
+    output logic [5:0]   row_ce,
+    output logic [5:0]   row_we,
+    output logic [47:0]  row_addr,
+    output logic [767:0] row_wdata,
+    input  logic [767:0] row_rdata,
+
     // scan
     input  logic         scan_en,
     input  logic [1:0]   scan_in,
@@ -291,10 +299,10 @@ module reach_tile #(
     end
 
     // ------------------------------------------------------------------------
-    // SRAMs
+    // Row-bus ports
     // ------------------------------------------------------------------------
 
-    // The SRAM input registers load one cycle ahead: the read address with
+    // The SRAM command registers load one cycle ahead: the read address with
     // the select register, the write address at the end of slot 1. Reads
     // fall in slot 1 and writes in the capture slot, so the single port
     // never sees both.
@@ -307,118 +315,35 @@ module reach_tile #(
     assign sram_addr = last_chunk ? read_row : choice_row;
 
     logic [767:0] write_data;
-    logic [767:0] read_data;
+    logic [767:0] read_entries;
     logic [5:0]   sram_fail;
 
-    row_sram u_sram_0 (
-        .clk          (clk),
-        .rst          (rst_q),
-        .ce_next      (sram_ce),
-        .we_next      (sram_we),
-        .addr_next    (sram_addr),
-        .write_data   (write_data[127:0]),
-        .read_data    (read_data[127:0]),
-        .bist_mode    (bist_mode_q),
-        .bist_ce      (bist_ce_q),
-        .bist_we      (bist_we_q),
-        .bist_addr    (bist_addr_q),
-        .bist_pattern (bist_pattern_q),
-        .bist_check   (bist_check_q),
-        .bist_clear   (bist_clear_q),
-        .bist_fail    (sram_fail[0])
-    );
+    for (genvar m = 0; m < 6; m++) begin : g_port
+        tile_row_port u_port (
+            .clk          (clk),
+            .rst          (rst_q),
+            .ce_next      (sram_ce),
+            .we_next      (sram_we),
+            .addr_next    (sram_addr),
+            .bist_mode    (bist_mode_q),
+            .bist_ce      (bist_ce_q),
+            .bist_we      (bist_we_q),
+            .bist_addr    (bist_addr_q),
+            .bist_pattern (bist_pattern_q),
+            .bist_check   (bist_check_q),
+            .bist_clear   (bist_clear_q),
+            .read_entries (read_entries[128*m +: 128]),
+            .bist_fail    (sram_fail[m]),
+            .row_clk      (row_clk[m]),
+            .row_ce       (row_ce[m]),
+            .row_we       (row_we[m]),
+            .row_addr     (row_addr[8*m +: 8])
+        );
+    end
 
-    row_sram u_sram_1 (
-        .clk          (clk),
-        .rst          (rst_q),
-        .ce_next      (sram_ce),
-        .we_next      (sram_we),
-        .addr_next    (sram_addr),
-        .write_data   (write_data[255:128]),
-        .read_data    (read_data[255:128]),
-        .bist_mode    (bist_mode_q),
-        .bist_ce      (bist_ce_q),
-        .bist_we      (bist_we_q),
-        .bist_addr    (bist_addr_q),
-        .bist_pattern (bist_pattern_q),
-        .bist_check   (bist_check_q),
-        .bist_clear   (bist_clear_q),
-        .bist_fail    (sram_fail[1])
-    );
+    assign row_wdata = write_data;
 
-    row_sram u_sram_2 (
-        .clk          (clk),
-        .rst          (rst_q),
-        .ce_next      (sram_ce),
-        .we_next      (sram_we),
-        .addr_next    (sram_addr),
-        .write_data   (write_data[383:256]),
-        .read_data    (read_data[383:256]),
-        .bist_mode    (bist_mode_q),
-        .bist_ce      (bist_ce_q),
-        .bist_we      (bist_we_q),
-        .bist_addr    (bist_addr_q),
-        .bist_pattern (bist_pattern_q),
-        .bist_check   (bist_check_q),
-        .bist_clear   (bist_clear_q),
-        .bist_fail    (sram_fail[2])
-    );
-
-    row_sram u_sram_3 (
-        .clk          (clk),
-        .rst          (rst_q),
-        .ce_next      (sram_ce),
-        .we_next      (sram_we),
-        .addr_next    (sram_addr),
-        .write_data   (write_data[511:384]),
-        .read_data    (read_data[511:384]),
-        .bist_mode    (bist_mode_q),
-        .bist_ce      (bist_ce_q),
-        .bist_we      (bist_we_q),
-        .bist_addr    (bist_addr_q),
-        .bist_pattern (bist_pattern_q),
-        .bist_check   (bist_check_q),
-        .bist_clear   (bist_clear_q),
-        .bist_fail    (sram_fail[3])
-    );
-
-    row_sram u_sram_4 (
-        .clk          (clk),
-        .rst          (rst_q),
-        .ce_next      (sram_ce),
-        .we_next      (sram_we),
-        .addr_next    (sram_addr),
-        .write_data   (write_data[639:512]),
-        .read_data    (read_data[639:512]),
-        .bist_mode    (bist_mode_q),
-        .bist_ce      (bist_ce_q),
-        .bist_we      (bist_we_q),
-        .bist_addr    (bist_addr_q),
-        .bist_pattern (bist_pattern_q),
-        .bist_check   (bist_check_q),
-        .bist_clear   (bist_clear_q),
-        .bist_fail    (sram_fail[4])
-    );
-
-    row_sram u_sram_5 (
-        .clk          (clk),
-        .rst          (rst_q),
-        .ce_next      (sram_ce),
-        .we_next      (sram_we),
-        .addr_next    (sram_addr),
-        .write_data   (write_data[767:640]),
-        .read_data    (read_data[767:640]),
-        .bist_mode    (bist_mode_q),
-        .bist_ce      (bist_ce_q),
-        .bist_we      (bist_we_q),
-        .bist_addr    (bist_addr_q),
-        .bist_pattern (bist_pattern_q),
-        .bist_check   (bist_check_q),
-        .bist_clear   (bist_clear_q),
-        .bist_fail    (sram_fail[5])
-    );
-
-    // The fail bits sit beside their macros, far from the south edge, so
+    // The fail bits sit beside the long edges, far from the south edge, so
     // they leave through a register in the interface band.
     always_ff @(posedge clk) begin
         bist_fail <= sram_fail;
@@ -432,24 +357,24 @@ module reach_tile #(
     // step, so the merge always reads the bottom chunk. With gate_force set,
     // this and every other gated register load on each cycle. The extra loads
     // fall after the next stage has sampled the value, so they change nothing.
-    logic         read_clk;
-    logic [767:0] read_entries;
+    // In BIST the register takes every read, for the row ports' checks.
+    logic read_clk;
 
     clock_gate u_read_gate (
         .clk         (clk),
-        .enable      (~last_chunk | gate_force),
+        .enable      (~last_chunk | gate_force | bist_mode_q),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );
 
     if (CHUNKS == 1) begin : g_read_whole
         always_ff @(posedge read_clk) begin
-            read_entries <= read_data;
+            read_entries <= row_rdata;
         end
     end else begin : g_read_chunked
         always_ff @(posedge read_clk) begin
-            if (capture) begin
-                read_entries <= read_data;
+            if (capture | bist_mode_q) begin
+                read_entries <= row_rdata;
             end else begin
                 read_entries <= {read_entries[CHUNK_WIDTH-1:0], read_entries[767:CHUNK_WIDTH]};
             end
@@ -496,24 +421,33 @@ module reach_tile #(
     // Merged chunks enter at the top and move down, so that the whole row is
     // in place for the write. The link_up copy moves down with them, so its
     // bottom chunk belongs to the chunk at the top of the write-back register.
+    // The register drives the row bus, so in BIST it takes the test pattern
+    // on every cycle, in step with the row ports' command registers.
     logic         write_clk;
     logic [127:0] links_copy;
+    logic         bist_even;
+    logic         bist_odd;
+    logic [767:0] bist_row;
+
+    assign bist_even = bist_pattern_q[1] ? (bist_addr_q[0] ^ bist_pattern_q[0]) : bist_pattern_q[0];
+    assign bist_odd  = bist_pattern_q[1] ? ~(bist_addr_q[0] ^ bist_pattern_q[0]) : bist_pattern_q[0];
+    assign bist_row  = {384{bist_odd, bist_even}};
 
     clock_gate u_write_gate (
         .clk         (clk),
-        .enable      (merge_cycle | gate_force),
+        .enable      (merge_cycle | gate_force | bist_mode_q),
         .test_enable (scan_en),
         .gated_clk   (write_clk)
     );
 
     if (CHUNKS == 1) begin : g_write_whole
         always_ff @(posedge write_clk) begin
-            write_data <= merged_entries;
+            write_data <= bist_mode_q ? bist_row : merged_entries;
             links_copy <= link_up;
         end
     end else begin : g_write_chunked
         always_ff @(posedge write_clk) begin
-            write_data <= {merged_entries, write_data[767:CHUNK_WIDTH]};
+            write_data <= bist_mode_q ? bist_row : {merged_entries, write_data[767:CHUNK_WIDTH]};
             if (first_chunk) begin
                 links_copy <= link_up;
             end else begin
