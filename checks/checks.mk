@@ -93,8 +93,21 @@ check-targets:
 .PHONY: check-targets
 
 # ==========================================================================
+# Combined static drop
+# ==========================================================================
+# Worst drop per rail of the tile and the top from their whole sign-off
+# runs, added and scaled to 1.25 times virus power.
+IR_TILE_REPORT ?= $(BUILD_ROOT)/signoff/reach_tile/report.json
+IR_TOP_REPORT  ?= $(BUILD_ROOT)/signoff/reach_engine/report.json
+
+check-ir:
+	python3 checks/combined_ir.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
+
+.PHONY: check-ir
+
+# ==========================================================================
 # Every own check
 # ==========================================================================
-check-all: check-equiv check-scan check-xprop check-route check-targets
+check-all: check-equiv check-scan check-xprop check-route check-targets check-ir
 
 .PHONY: check-all
