@@ -322,6 +322,7 @@ module reach_tile #(
         tile_row_port u_port (
             .clk          (clk),
             .rst          (rst_q),
+            .scan_en      (scan_en),
             .ce_next      (sram_ce),
             .we_next      (sram_we),
             .addr_next    (sram_addr),

@@ -5,6 +5,7 @@
 module tile_row_port (
     input  logic         clk,
     input  logic         rst,
+    input  logic         scan_en,
 
     // functional command, one cycle ahead of the SRAM's edge
     input  logic         ce_next,
@@ -44,16 +45,21 @@ module tile_row_port (
     // Command registers
     // ------------------------------------------------------------------------
 
+    logic ce_register;
     logic pattern_even;
     logic pattern_odd;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            row_ce <= 1'b0;
+            ce_register <= 1'b0;
         end else begin
-            row_ce <= bist_mode ? bist_ce : ce_next;
+            ce_register <= bist_mode ? bist_ce : ce_next;
         end
     end
+
+    // The enable register shifts scan data like any other, so the enable is
+    // held low while scan_en is high, or shifted data would write the SRAMs.
+    assign row_ce = ce_register & ~scan_en;
 
     // Patterns 2 and 3 are checkerboards, so only the values of the even and
     // the odd bit positions are kept.
