@@ -7,22 +7,27 @@ Saluzzo-RE design review
 ============================
 
 The plan of Saluzzo-RE was reviewed against the statement of work before
-design work started. Each finding below was shown with a failing case, and the
+design work started. The change of partition that moved the 48 SRAMs from the
+tiles to the top was reviewed the same way, by working cases through the
+revised plan against the statement of work and the figures of the built
+design. Each finding below was shown with a failing case, and the
 specification carries every fix.
 
-The results given are those of the following runs, on the RTL and models as
-they stand:
+The results given are those of the following runs:
 
-* the testbench runs of the top's sign-off bench group, named by their
-  plusargs (15 of 15 items passed), and one more ``+test=workload`` run on
-  its own, which gave the figures of R6;
-* ``make lanes``, which passed;
-* ``make model``, in which both models passed and each of the eight cases
-  that take one rule out stopped on its own error, as intended;
-* the first layout run of the top, for R8 and R9.
+* the 11 testbench runs, named by their plusargs, which passed on the RTL with
+  the SRAMs in the top and gave the figures of R6 again;
+* the top's sign-off bench group with the SRAMs inside the tiles (15 of 15
+  items passed);
+* ``make lanes`` and ``make model``, both of which passed with the SRAMs
+  inside the tiles, with each of the eight model cases that take one rule out
+  stopping on its own error, as intended;
+* the first layout run of the top, with the SRAMs inside the tiles, for R8 and
+  R9.
 
 Where a result reads "no result recorded here", no passing run of that check
-stands behind the row yet.
+stands behind the row yet. Where it reads "open: run pending", the check named
+in the row has not yet run on the layout with the SRAMs in the top.
 
 
 1. Findings
@@ -83,7 +88,8 @@ result.
        its pair is valid, and the read and write edges differ modulo P.
      - ``make lanes``: ``+test=sweep`` and ``+test=random`` with seeds 1 and
        2, at 32 and 64 lanes
-     - passed, sweeps of 1,280 and 768 cycles
+     - passed with the SRAMs inside the tiles, sweeps of 1,280 and 768
+       cycles. With the SRAMs in the top: open: run pending
    * - R5
      - A core reset of six core cycles falls between two ring edges. The ring
        never sees the core's request drop, the core takes the stale
@@ -146,13 +152,13 @@ result.
      - A 40 ps SRAM clock lead built at SS is about 22 ps at FF, just the
        hold that the macros need, with no margin on 6,624 checks.
      - minor
-     - The lead is at least 30 ps at FF, about 55 ps at SS. Once every SRAM
-       input came from a register beside its macro, the launch at FF fell to
-       about 30 ps, and the lead was raised to at least 40 ps at FF.
-     - The SRAM clock lead at FF, measured by the tile's layout flow. Hold at
-       FF on the SRAM inputs in the tile's sign-off
-     - lead measured in the tile's run record. Sign-off: no result recorded
-       here
+     - The lead is at least 40 ps at FF, about 60 ps at SS. Every SRAM input
+       comes from a register at the tile's pin, whose launch at FF is about
+       30 ps, so the hold bound is 33 ps and 40 ps keeps 7 ps of margin.
+     - The tile's final stage, which measures each SRAM's lead at SS and FF
+       and fails under 40 ps at FF. Hold at FF on the row-bus outputs in the
+       tile's sign-off
+     - open: run pending
    * - S1
      - A core reset of two ring periods and a synchronizer clears the core's
        acknowledge synchronizer while the ring's acknowledge of the last status
@@ -181,13 +187,102 @@ result.
        ``+test=ring``: short and long frames
      - passed
    * - S3
-     - One sentence of the statement of work places the 48 SRAMs in the top
-       level, not in the tiles.
-     - none
-     - Not a fault of this design, and no change. The six SRAMs of each tile
-       stay inside it, because the tile's limits include their power and 48
-       row buses of 768 bits across the tile boundaries would need 12,288
-       tile pins for each pair of directions. The row buses enter on each
-       macro's pin edge, which faces the lane logic.
-     - The floorplan check of macro placement and orientation
-     - no result recorded here
+     - The statement of work places the 48 SRAMs in the top, has each row bus
+       enter on the tile's long edge that faces its macro column, and gives
+       the tile 62% utilization. With the SRAMs inside, the tile reached 62%
+       only by counting their area, and its cells filled about 39% of the
+       core beside the macros.
+     - serious
+     - The SRAMs stand in the top (``u_sram_<t>_<m>``), six beside each tile
+       in two columns, and each tile drives its six over a registered row bus
+       with its pins on the long edges. The earlier reason for no change, that
+       the tile's limits carried the SRAMs' power, no longer stands, because
+       that power is now in the top's limits.
+     - The 11 testbench runs, with ``+test=bist`` injecting a fault into the
+       macros at their new paths. The floorplan check of macro placement and
+       orientation, pin sides and tile utilization
+     - testbench: passed, 11 of 11. Floorplan check: open: run pending
+
+
+2. Findings on the partition
+============================
+
+The following table gives the findings of the review of the partition with the
+SRAMs in the top, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Result
+   * - R11
+     - The SRAM clock is a leaf of the top's tree, balanced to the tile's
+       clock pin. The SRAM then leads the tile's registers by the tile's
+       whole insertion delay, about 260 to 357 ps at SS. Its data changes
+       196 ps after its edge at the earliest, so the read register fails
+       hold by about 80 to 190 ps on 768 bits of every tile, in function and
+       in BIST. The tile's own sign-off does not see it, because its input
+       budget hides the SRAM's clock.
+     - serious
+     - Each SRAM is clocked by its tile through ``row_clk[m]``, from a tap of
+       the tile's tree through a buffer beside the pin, opposite the macro's
+       clock pin. The lead over the tile's registers is at least 40 ps at FF
+       and under about 170 ps, and each ``row_clk`` carries a generated clock
+       that the row-bus budgets count from.
+     - Hold at SS and FF on the read register and the SRAM inputs, in each
+       level's sign-off and in the flat timing of both levels. The tile's
+       final stage lead check at SS and FF
+     - open: run pending
+   * - R12
+     - The SRAM clock pin lies 0.4 um below the macro's upper edge, the gaps
+       and channels hold no cells and stacked macros stand 0.096 um apart, so
+       the nearest cell site is about 84 um from the clock pin of the middle
+       and lower SRAMs. A wire of that length into the 25 fF pin gives about
+       70 ps of slew on M7, over the 60 ps limit on clock pins, on at least 32
+       of the 48 SRAMs.
+     - serious
+     - The tile-driven clock of R11, whose last buffer stands beside the tile
+       pin, a few um from the macro's clock pin.
+     - The sign-off clock-pin slew at every SRAM, and the final stage's lead
+       at SS and FF
+     - open: run pending
+   * - R13
+     - The farthest SRAM clock pin is about 608 um of route from ``clk``,
+       against about 310 um for the farthest tile clock pin. With every SRAM
+       on the tiles' arrival, the tiles and the strip registers move about
+       180 ps later, and the window of the update inputs widens by about
+       18 ps, where the top had +6.3 ps of setup, +0.05 ps of hold at FF and
+       a flat miss of 5.0 ps (estimate).
+     - serious
+     - The top's tree serves only the tiles' clock pins and the top's own
+       registers, and each SRAM clock pin is wired straight from its tile's
+       ``row_clk`` pin.
+     - The top's sign-off slack, and the flat timing of both levels
+     - open: run pending
+   * - R14
+     - The sign-off command adds the locked 2.5 mW of each SRAM to the power
+       of its own view, about 3.8 mW at the workload, so each SRAM counts as
+       about 6.3 mW and the 48 as about 300 of the block's 410 mW (estimate).
+       With the SRAMs in the top, all of it flows in the top's grid.
+     - minor
+     - The SRAMs' power is in the top's limits and none is in the tile's. The
+       stricter reading is kept, the column straps are sized for about
+       6.3 mW for each SRAM, and the run records say how the power of each
+       SRAM was counted.
+     - The top's sign-off ir check and its IR maps per rail
+     - limits: SRAM power in the top's only. IR: open: run pending
+   * - R15
+     - A match vector of 16 bits for a queue of 24 entries. In R1's case of
+       24 updates to one row in flight, entries 16 to 23 are never marked,
+       merged or freed, and 8 credits are lost.
+     - minor
+     - The match vector has one bit for each queue entry, 24 bits. The RTL's
+       queue and merge take their width from the entry count, and the
+       specification gives 24.
+     - ``+test=hazards``: the bursts of R1, 24 updates to a row in flight
+     - passed

@@ -7,8 +7,9 @@ Saluzzo-RE integration notes
 =================================
 
 Saluzzo-RE is delivered as the hardened block ``reach_engine``, a 2:1
-rectangle of about 680 x 340 um (estimate) that contains eight hardened tiles
-``reach_tile`` and their 48 SRAMs. It runs at 1.35 GHz at SS (0.63 V, 100 C).
+rectangle of at most 666 x 333 um that contains eight hardened tiles
+``reach_tile`` and 48 SRAMs (``fakeram_256x128``), six beside each tile. It
+runs at 1.35 GHz at SS (0.63 V, 100 C).
 The behaviour at the ports and the register map are given in the Saluzzo-RE
 interface. The floorplan and budgets are derived in the Saluzzo-RE
 specification.
@@ -119,8 +120,10 @@ analysis, so the drop in the package and above the bumps belongs to the chip.
 
 The block is designed to a static drop of 3% per rail at 1.25 times the power
 of its power-virus testbench run. At 1.0 times that power this is 2.4%, shared as
-1.7% on the top-level grid and 0.7% inside each tile. Each SRAM is taken at
-2.5 mW. The block uses signal routing on M1 to M7 only, so M8 and M9 above
+1.7% on the top-level grid and 0.7% inside each tile. The SRAMs are fed by the
+top's grid alone. Each is counted at the power of its own view plus 2.5 mW,
+about 6.3 mW (estimate), which is more than the 2.5 mW that the statement of
+work gives. The block uses signal routing on M1 to M7 only, so M8 and M9 above
 it carry nothing but its own power.
 
 
@@ -136,23 +139,28 @@ are there for timing and for checks that read the tile as a macro.
 File             In ``reach_tile/``                             In ``reach_engine/``
 ===============  =============================================  =============================================
 ``final.gds``    routed tile                                    routed block, with the eight tiles merged in
-``final.def``    routed tile                                    routed top, with the tiles as macros
-``final.v``      netlist of the tile                            netlist of the top, with the tiles as macros
+``final.def``    routed tile                                    routed top, with the tiles and SRAMs as macros
+``final.v``      netlist of the tile                            netlist of the top, with the tiles and SRAMs as macros
 ``final.spef``   parasitics of the tile                         parasitics of the top, outside the tiles
 LEF              ``reach_tile.lef``, the tile's abstract        none
 Liberty          ``reach_tile_CORNER.lib`` for ss, tt and ff    none
 ``sdc/``         mode files and ``common.sdc``                  mode files and ``interfaces.sdc``
 ===============  =============================================  =============================================
 
-The mode files are ``func.sdc``, ``shift.sdc`` and ``bist.sdc``.
+The mode files are ``func.sdc``, ``shift.sdc`` and ``bist.sdc``. The kit has
+no layout of the SRAM, so each of the 48 SRAMs is an empty cell of its name in
+the top's GDS, and its views (LEF and typical Liberty) are the kit's.
 
 The block has no abstract or timing view of its own. Chip timing reads the
-top's netlist and parasitics with the tile's Liberty at each corner, and the
-chip's floorplan takes the block's outline and pins from the top's DEF. The
-tile's Liberty is written from its routed layout, one corner at a time, and
-its arcs count from the tile's ``clk`` pin, so they include the tile's own
-clock latency. Each level has one parasitics file, extracted with the kit's
-rules.
+top's netlist and parasitics with the tile's Liberty at each corner and the
+SRAM's typical Liberty, and the chip's floorplan takes the block's outline and pins from
+the top's DEF. The tile's Liberty is written from its routed layout, one
+corner at a time, and its arcs count from the tile's ``clk`` pin, so they
+include the tile's own clock latency. It also carries the clock arc from
+``clk`` to each ``row_clk`` port, which clocks one SRAM, and the arcs of the
+row-bus ports, so chip timing reaches every SRAM through its tile. The SRAMs
+take no clock from the chip's tree. Each level has one parasitics file,
+extracted with the kit's rules.
 
 Each mode file is read alone and brings in its level's shared file. The
 tile's mode files name ``common.sdc`` by its path from the top of the

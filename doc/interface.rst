@@ -318,8 +318,8 @@ Bits    Field              Meaning
 4       ``table_ready``    every tile has initialised its table
 ======  =================  ================================================
 
-Fail bit 6t+m belongs to SRAM m of tile t. SRAM m holds row bits 128m to
-128m+127, so entries 0 to 63 lie in SRAMs 0 to 2 and entries 64 to 127 in
+Fail bit 6t+m belongs to SRAM m of tile t (instance ``u_sram_<t>_<m>``). SRAM
+m holds row bits 128m to 128m+127, so entries 0 to 63 lie in SRAMs 0 to 2 and entries 64 to 127 in
 SRAMs 3 to 5.
 
 Fields 1 to 4 of ``STATUS``, ``BIST_FAIL_*`` and ``UPDATE_COUNT`` are mirrors of
@@ -407,3 +407,54 @@ While ``test_mbist`` is high the functional pipeline is idle, ``upd_ready`` and
 ``res_valid`` are low, and updates that were queued are discarded.
 ``upd_ready`` falls at the first ``clk`` edge after ``test_mbist`` rises, and
 ``res_valid`` within 16 cycles.
+
+
+7. Tile row bus
+===============
+
+7.1 Ports
+---------
+
+Each tile drives its six SRAMs in the top over its row bus. SRAM m of tile t
+(``u_sram_<t>_<m>``, a ``fakeram_256x128`` in the wrapper ``row_sram``) is
+wired pin to pin to the tile's ports below, with no logic between them.
+
+===============================  ====  =====================================================
+Tile port                        Dir   SRAM pin
+===============================  ====  =====================================================
+``row_clk[m]``                   out   ``clk``
+``row_ce[m]``                    out   ``ce_in``, high for an access
+``row_we[m]``                    out   ``we_in``, high for a write, low for a read
+``row_addr[8m+7:8m]``            out   ``addr_in``, the row
+``row_wdata[128m+127:128m]``     out   ``wd_in``, row bits 128m+127 to 128m
+``row_rdata[128m+127:128m]``     in    ``rd_out``, row bits 128m+127 to 128m
+===============================  ====  =====================================================
+
+The SRAM samples its inputs at the rising edge of ``row_clk[m]``, which the
+tile buffers from ``clk`` so that it leads the tile's registers (the
+Saluzzo-RE specification, section 5.6). Every other output of the row bus
+comes from a register that loads on ``clk``. An access that the SRAM makes at
+an edge was loaded into those registers at the edge before, and the data of a
+read is taken into a register at the pins at the edge after.
+
+7.2 Accesses
+------------
+
+The single port of each SRAM is shared by the reads and writes of the passes
+and by memory BIST. These never meet, and the outcome is fixed as follows.
+
+* In functional mode a tile reads a row at E1 of a pass and writes it at
+  E(K+3), where K = 128/L. Counted from the edges that select a row, reads
+  fall on edges 1 modulo P and writes on edges 2 modulo P, so no edge carries
+  both.
+* A row is not selected again until its pass has written it, so a read of a
+  row always returns the data of the last write to it.
+* The six SRAMs of a tile take the same command at the same edge in
+  functional mode.
+* While ``bist_mode`` is high the functional pipeline is idle, and only the
+  BIST commands reach the SRAMs, one access a cycle.
+* In scan shift ``row_ce`` is held low, so no shifted value reaches an SRAM
+  as an access. Capture cycles of scan test can access the SRAMs, so their
+  contents are undefined after scan test. A core reset must follow scan test,
+  and the table is initialised after it (section 3.5).
+* During table initialisation every row is written once and none is read.

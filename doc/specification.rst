@@ -8,10 +8,12 @@ Saluzzo-RE specification
 
 Saluzzo-RE is the reachability engine of a fabric element chip. It is built in
 ASAP7 for 1.35 GHz at the slow corner (SS, 0.63 V, 100 C). The top level
-``reach_engine`` holds eight identical hardened tiles ``reach_tile``. Each tile
-owns 256 of the 2,048 destinations and keeps their rows in six single-port
-SRAMs. The top's own logic distributes updates to the tiles, merges their
-results, serves the register ring and runs memory BIST for all 48 SRAMs.
+``reach_engine`` holds eight identical hardened tiles ``reach_tile`` and 48
+single-port SRAMs. Each tile owns 256 of the 2,048 destinations, whose rows are
+held in six SRAMs that stand in the top beside it, three on each long side. The
+tile drives its SRAMs over a registered row bus and clocks them itself. The
+top's own logic distributes updates to the tiles, merges their results, serves
+the register ring and runs memory BIST for all 48 SRAMs.
 
 What is seen at the ports and registers is given in the Saluzzo-RE interface,
 which this document cites by section and does not repeat. Figures marked
@@ -37,7 +39,10 @@ core clock            ``clk``, 0.740 ns
 ring clock            ``ring_clk``, 5.0 ns, asynchronous to ``clk``
 resets                ``rst_n`` (core) and ``ring_rst_n`` (ring), active low
 modes                 ``func``, ``shift``, ``bist``
-SRAM                  ``fakeram_256x128`` in the wrapper ``row_sram``, instances ``u_sram_0`` to ``u_sram_5``
+SRAM                  ``fakeram_256x128`` in the wrapper ``row_sram``, instances ``u_sram_<t>_<m>`` in the top for SRAM m (0 to 5) of tile t (0 to 7)
+row bus               tile ports with the prefix ``row_`` (section 2.8)
+row port              ``tile_row_port``, instances ``g_port[m].u_port`` in the tile, one for each SRAM
+SRAM clock buffer     ``BUFx4_ASAP7_75t_L`` in the wrapper ``clock_buffer``, instance ``g_port[m].u_port.u_clock_buffer.u_cell``
 clock gate            ``ICGx2_ASAP7_75t_L`` in the wrapper ``clock_gate``
 synchronizer          two flops with no reset, in the wrapper ``synchronizer``
 sizing parameter      ``LANES`` of ``reach_tile``: 128, also built at 64 and 32
@@ -147,21 +152,23 @@ cycle by cycle, with edges counted from the selection.
 =====  ========  ==============================================================
 Edge   Stage     Work at the edge
 =====  ========  ==============================================================
-E0     select    the select register and the SRAMs' input registers load the chosen row
+E0     select    the select register and the row ports' command registers load the chosen row
 E1     read      the six SRAMs read the row
-E2     capture   the read register (768 flops beside the macros), the 24-bit match vector, the claimed-entry count (``u_queue.claimed``), the per-lane scatter registers and the per-group pass settings load
-E3     merge     the write-back register loads the merged, aged and limited row, the reduce's ``link_up`` copy loads and the matched queue entries are freed
+E2     capture   the read register (768 flops at the long edges, beside the row-bus pins), the 24-bit match vector, the claimed-entry count (``u_queue.claimed``), the per-lane scatter registers and the per-group pass settings load
+E3     merge     the write-back register loads the merged, aged and limited row and drives it onto ``row_wdata``, the row ports load the write command, the reduce's ``link_up`` copy loads and the matched queue entries are freed
 E4     write     the SRAMs write the row, and the reduce step for count bits 3 and 2 loads
 E5     reduce    the reduce step for bits 1 and 0 loads, and the candidates are the mask
 E6     result    the result register in the tile's interface band loads
 =====  ========  ==============================================================
 
 Reads fall on E1 of each slot and writes on E4, which is E0 of the slot after
-the next, so reads and writes fall on edges of opposite parity. The SRAMs'
-input registers load one edge ahead of each access, the read address at E0
-and the write address at E3, so every SRAM input but the write data comes
-straight from a register. The SRAM data is out about 240 ps after E1
-(estimate, from the 218 ps of the typical view and a 10% derate). The read,
+the next, so reads and writes fall on edges of opposite parity. The row ports'
+command registers load one edge ahead of each access, the read address at E0
+and the write address at E3, and the write-back register holds the write data
+from E3. Every SRAM input therefore comes straight from a register at the
+tile's pin. The SRAM data is out about 240 ps after the SRAM's own edge E1
+(estimate, from the 218 ps of the typical view and a 10% derate), and the read
+register takes it at the pin at E2. The read,
 scatter, write-back and reduce registers and the result register sit behind
 clock gates, and at 128 lanes each loads once in a slot.
 
@@ -230,8 +237,9 @@ paths. The flag lags the select register by one cycle, and it is read only in
 the select and capture cycles, before which the select register has held
 still for at least one cycle.
 
-The match vector loads at E2 with every queued entry for the row, that is every
-update in the queue after E1. This is the forwarding of updates into rows in
+The match vector has one bit for each of the 24 queue entries, so one pass can
+claim the whole queue. It loads at E2 with every queued entry for the row, that
+is every update in the queue after E1. This is the forwarding of updates into rows in
 flight. An update that reaches the queue later stays queued, and the row is
 selected again after its write. An update that reaches the queue at E2 for a
 link of the row being captured must take a new entry and not overwrite the
@@ -282,7 +290,11 @@ to updates, and a sweep takes 4/3 x 512, about 683 cycles.
 2.7 Table initialisation
 ------------------------
 
-The SRAM contents are undefined at power-up and after BIST. After ``rst``
+The SRAM contents are undefined at power-up, after BIST and after scan test.
+In shift mode the row-bus registers are scan flops in the chains, and
+``row_ce`` is held low while ``scan_en`` is high, so the shifted values never
+reach an SRAM as an access. A capture cycle of scan test can access the SRAMs.
+After ``rst``
 falls, and after ``bist_mode`` falls, the tile passes rows 0 to 255 through the
 pipeline without reading them and writes all ones to each. This takes 256 P
 cycles and sends no results. When it selects row 255, the tile adds its 24
@@ -291,6 +303,86 @@ free entries to the credit counter, and its first results are those of sweep
 
 While ``bist_mode`` is high the pipeline is idle, the queue is emptied and the
 credit counter is cleared.
+
+2.8 Tile ports
+--------------
+
+Every tile input but ``scan_en`` is registered next to its pin, and every
+output but ``row_clk`` comes from a register at its pin. Each level therefore
+times only its own half of a path across the tile boundary.
+The row bus has its pins on the two long edges, SRAMs 0 to 2 on the west edge
+and SRAMs 3 to 5 on the east edge. Every other pin is on the south edge. The
+ports are given below.
+
+==================  ====  =====  ==========================================================
+Port                Dir   Width  Description
+==================  ====  =====  ==========================================================
+``clk``             in    1      core clock
+``rst``             in    1      synchronous reset, active high, from the top's reset tree
+``upd_valid``       in    4      lane l carries an update for this tile
+``upd_row``         in    32     lane l row in bits 8l+7 to 8l
+``upd_link``        in    28     lane l link in bits 7l+6 to 7l
+``upd_count``       in    16     lane l stage count in bits 4l+3 to 4l
+``upd_credit``      out   3      queue entries freed, at most four a cycle
+``res_valid``       out   1      a result is on ``res_row``, ``res_min`` and ``res_mask``
+``res_row``         out   8      row of the result
+``res_min``         out   4      minimum effective count
+``res_mask``        out   128    eligible-link mask
+``cfg_valid``       in    1      a configuration word is on ``cfg_addr`` and ``cfg_data``
+``cfg_addr``        in    3      0 ``CONTROL``, 1 to 4 ``LINK_UP0`` to ``LINK_UP3``
+``cfg_data``        in    32     configuration word
+``slot_phase``      in    1      tied, 0 on even tiles and 1 on odd tiles
+``bist_mode``       in    1      memory BIST holds the pipeline and drives the row bus
+``bist_ce``         in    1      BIST access
+``bist_we``         in    1      BIST write
+``bist_addr``       in    8      BIST row
+``bist_pattern``    in    2      0 all zeros, 1 all ones, 2 checkerboard, 3 inverse checkerboard
+``bist_check``      in    1      compare this read with the pattern
+``bist_clear``      in    1      clear the fail bits
+``bist_fail``       out   6      sticky fail bit of SRAM m in bit m
+``row_clk``         out   6      clock of SRAM m in bit m
+``row_ce``          out   6      chip enable of SRAM m in bit m
+``row_we``          out   6      write enable of SRAM m in bit m
+``row_addr``        out   48     row of SRAM m in bits 8m+7 to 8m
+``row_wdata``       out   768    write data of SRAM m in bits 128m+127 to 128m
+``row_rdata``       in    768    read data of SRAM m in bits 128m+127 to 128m
+``scan_en``         in    1      scan shift enable, also opens every clock gate
+``scan_in``         in    2      scan chain inputs
+``scan_out``        out   2      scan chain outputs
+==================  ====  =====  ==========================================================
+
+2.9 Row bus
+-----------
+
+Each SRAM of the top is wired pin to pin to its tile's row bus, with no logic
+between, so every SRAM input comes from a register in the tile and the read
+data goes straight to a register in the tile. The register or cell behind each
+row-bus pin is given below.
+
+===============  ====================================================  ==========================
+Port             Register or cell in the tile                          Loads at 128 lanes
+===============  ====================================================  ==========================
+``row_clk[m]``   ``g_port[m].u_port.u_clock_buffer.u_cell``            buffer of the tile's clock
+``row_ce[m]``    ``ce_register`` of ``g_port[m].u_port``, AND not      E0 for a read, E3 for a write
+                 ``scan_en``
+``row_we[m]``    ``row_we`` of ``g_port[m].u_port``                    E0 and E3
+``row_addr``     ``row_addr`` of ``g_port[m].u_port``                  E0 and E3
+``row_wdata``    write-back register ``write_data``                    E3
+``row_rdata``    read register ``read_entries``                        E2
+===============  ====================================================  ==========================
+
+In functional mode the six row ports take the same command in the same cycle
+and the SRAMs act as one 768-bit memory. In BIST the row ports' command
+registers take the BIST command instead, the write-back register takes the
+test pattern on every cycle and the read register takes every read, so BIST
+uses the functional path to and from each SRAM. ``row_ce`` is low while the
+tile is in reset and while ``scan_en`` is high, and during table
+initialisation it is high only for the writes.
+
+The last buffer of each ``row_clk`` is placed beside its pin, and it is fed
+from a tap of the tile's clock tree that gives the SRAM its lead over the
+tile's registers (section 5.6). The pin lies opposite the macro's clock pin,
+so the top's clock wire to the SRAM is a few um long and has no buffer.
 
 
 3. Top logic
@@ -502,34 +594,40 @@ M4       down        r1, w0        2
 M5       up          r0            1
 =======  ==========  ============  ====================
 
-A run takes 2 x 10 x 256 = 5,120 SRAM cycles (3.8 us). Each ``row_sram`` holds
-the BIST input multiplexer and a comparator. A read with ``bist_check`` is
-compared with the pattern for its address (``bist_pattern``: 0 all zeros, 1
-all ones, 2 checkerboard, 3 inverse checkerboard), and a wrong word sets the
-macro's sticky fail bit. The fail bits are cleared by ``bist_clear`` at the
-start of a run and by reset.
+A run takes 2 x 10 x 256 = 5,120 SRAM cycles (3.8 us). The SRAMs are reached
+through the tiles' row buses (section 2.9). Each row port holds the BIST
+command multiplexer and a comparator, and the write-back register of the tile
+takes the pattern for every write. A read with ``bist_check`` is compared with
+the pattern for its address (``bist_pattern``: 0 all zeros, 1 all ones, 2
+checkerboard, 3 inverse checkerboard), and a wrong word sets the macro's
+sticky fail bit. The fail bits are cleared by ``bist_clear`` at the start of a
+run and by reset.
 
-Every BIST command leaves the controller from a register and passes the same
-number of register stages into the tile, so the comparison is fixed relative
-to the command at the tile pins. The following table gives the edges of one
-checked read, counted from the edge at which the tile's input registers
-sample the command.
+Every BIST command leaves the controller from a register and goes straight to
+the tiles' input registers, so the comparison is fixed relative to the command
+at the tile pins. The following table gives the edges of one checked read,
+counted from the edge at which the tile's input registers sample the command.
 
 =====  ==================================================================
 Edge   Work at the edge
 =====  ==================================================================
 T0     the tile's input registers sample the command
-T1     the macro input register in ``row_sram`` loads the read
-T2     the SRAM reads, and the expected pattern loads
-T3     the comparator sets the sticky fail bit on a wrong word
-T4     the fail register in the tile's interface band loads ``bist_fail``
-T5     the controller's fail register loads
+T1     the row port's command registers load the read, and the expected pattern loads
+T2     the SRAM reads at its own clock edge
+T3     the read register takes the word at the ``row_rdata`` pins
+T4     the row port compares the read register and sets the sticky fail bit on a wrong word
+T5     the fail register in the tile's interface band loads ``bist_fail``
+T6     the controller's fail register loads
 =====  ==================================================================
 
-The fail bits sit beside their macros, far from the tile's south edge, which
-is why they leave through the register at T4. The controller sets
-``bist_done`` 16 edges after its last read leaves the command registers, one
-edge before T0, so the fail bits have settled 10 edges before it.
+A write takes the same first two edges. At T1 the write-back register loads
+the pattern with the command, and the SRAM writes at T2. The check compares
+the read register rather than the macro output, so the fail bit is set one
+edge later than a compare at the macro would set it. The fail bits sit beside
+the long edges, far from the tile's south edge, which is why they leave
+through the register at T5. The controller sets ``bist_done`` 16 edges after
+its last read leaves the command registers, one edge before T0, so the fail
+bits have settled 9 edges before it.
 
 The controller drives the SRAMs only while ``test_mbist`` is high. The tiles
 take ``bist_mode`` from ``test_mbist`` through two registers in the controller
@@ -598,49 +696,56 @@ gate is ``scan_en``, so every flop is clocked in scan shift.
 
 The data flows west to east, so the tiles stand in one row, ``u_tile_0`` at
 the west end, and the top's logic lies in a strip along the south edge under
-them. The die is a 2:1 rectangle whose size follows from the tile and the
-strip. These figures are estimates for the first floorplan.
+them. Each tile stands between its two macro columns, and the eight units of
+west column, tile and east column stand side by side. The die is a 2:1
+rectangle. Its height, not its width, is set by the floorplan: three stacked
+SRAMs, the tile's south band, the strip and the margins. These figures are
+estimates for the floorplan.
 
-====================  =============  ==============================================
-Item                  Size           Rule
-====================  =============  ==============================================
-tile                  70 x 282 um    62% utilization (cells and macros over the core) at placement
-channel               12 um or less  no standard cells, power and routing only
-top strip             45 um or more  the full die width, along the south edge
-die                   680 x 340 um   8 x 70 + 7 x 12 = 644 um of tiles and channels, 282 + 45 = 327 um high, then margins to 2:1
-====================  =============  ==============================================
+====================  =====================  ==============================================
+Item                  Size                   Rule
+====================  =====================  ==============================================
+SRAM                  16.72 x 84.0 um        every pin on one long edge, on M4, placed R0 or MY only, because M4 is horizontal
+macro column          16.72 x 252 um         three SRAMs stacked, the west column MY and the east column R0, so that both pin edges face the tile
+gap                   at most 12 um          a few um planned, no standard cells, straight row-bus wires from macro pin to tile pin
+tile                  about 28 x 285 um      62% starting utilization of standard cells over the tile's core, no macros
+unit                  about 71 um wide       west column, gap, tile, gap, east column
+channel               at most 12 um          between neighbouring units, no standard cells, power and routing only
+top strip             at least 45 um         the full die width, along the south edge
+die                   at most 666 x 333 um   2:1 and at most 222,000 um2, eight units and seven channels take about 590 um of the width
+====================  =====================  ==============================================
 
 The strip holds update distribution, result merging, the ring node and its
 registers, the BIST controller, the reset control and the clock entry. It is
 the only place where the top can run wires east and west, because over the
 tiles the top has only M7, which is vertical.
 
-The six SRAMs of each tile are placed inside that tile and not in the top. The
-tile's limits include the power of its SRAMs, and each SRAM exchanges a 768-bit
-row bus with its tile. With the macros in the top, the 48 row buses would cross
-the tile boundaries as 12,288 tile pins for each pair of read and write
-directions. Each row bus enters on the long edge of its macro, the pin edge,
-which faces the tile's lane logic between the two macro columns.
+5.2 Units and tile
+------------------
 
-5.2 Tile
---------
+The west column holds SRAMs 0 to 2 of its tile and the east column SRAMs 3 to
+5. The west column is mirrored (MY) and the east column is not (R0), so that
+each column's pin edge faces the tile across its gap. The gaps and channels
+hold no standard cells. Each row bus enters the tile on the long edge that
+faces its macro column, and each tile pin, ``row_clk[m]`` included, lies
+opposite its macro pin, so the top's row-bus wires are straight M4 runs across
+the gap.
 
-A ``fakeram_256x128`` is 16.72 x 84.0 um, with every pin on one long edge, on
-M4. The tile has two macro columns of three SRAMs, 252 um tall, one at each
-long edge. The west column (SRAMs 0 to 2) is mirrored and the east column
-(SRAMs 3 to 5) is not, so that every pin edge faces the lane logic between the
-columns. The read and write-back registers lie beside the macro pins. Lane j
-and lane j+64 lie at the same height, so the first OR of each reduce step joins
-them across the tile.
-
-An interface band of about 25 um (estimate) at the tile's south end holds the
-port registers, the update queue and the result register. Every signal pin of
-the tile is on its south edge, facing the strip.
+The tile contains no macros. Its read and write-back registers lie along the
+long edges beside the row-bus pins, entries 0 to 63 on the west side and 64 to
+127 on the east side. Lane j and lane j+64 lie at the same height, so the
+first OR of each reduce step joins them across the tile. An interface band of
+about 25 um (estimate) at the tile's south end holds the south-edge port
+registers, the update queue and the result register. The tile's core is sized
+for 62% utilization of standard cells at placement, counted by the project's
+own check with no macro area. Synthesis gives 3,941 um2 of cells, which needs
+about 6,400 um2 of core before placement buffers.
 
 5.3 Pins
 --------
 
-Pins are placed by script from the port groups. The edges are given below.
+Pins are placed by script from the port groups. The edges of the top's pins
+are given below.
 
 ====================  ======  ================================================
 Group                 Edge    Position
@@ -652,47 +757,143 @@ test                  south   in the strip
 ``clk``, ``rst_n``    south   at the centre
 ====================  ======  ================================================
 
+The edges of the tile's pins are given below.
+
+======================  ======  ==================================================
+Group                   Edge    Position
+======================  ======  ==================================================
+row bus of SRAMs 0-2    west    on M4, each pin at the height of its macro pin and in the macro's pin order
+row bus of SRAMs 3-5    east    on M4, each pin at the height of its macro pin and in the macro's pin order
+every other port        south   facing the strip, 289 pins
+======================  ======  ==================================================
+
+Each SRAM has 267 signal pins at a pitch of 0.288 um, its clock 0.4 um below
+its upper edge. The row bus of one SRAM is therefore 267 tile pins, 801 on
+each long edge and 1,602 in all.
+
 5.4 Clocks
 ----------
 
 ``clk`` enters at the south centre. The top's tree runs along the strip to the
-tiles' clock pins and the strip's flops. It allows for the tile's own latency,
-taken from the tile's Liberty view, so that the top's registers and the tiles'
-registers share one arrival. Every port register of either level lies within
-37 ps of that level's mean clock arrival at every corner. ``ring_clk`` clocks
-only flops in the strip.
+tiles' clock pins and the strip's flops, and serves nothing else. It allows
+for the tile's own latency, taken from the tile's Liberty view, so that the
+top's registers and the tiles' registers share one arrival. Every port
+register of either level lies within 37 ps of that level's mean clock arrival
+at every corner. ``ring_clk`` clocks only flops in the strip.
 
-Inside the tile, the SRAM clock arrives at least 40 ps before the flops' clock
-at FF, and about 70 ps before at SS. Every one of the macros' 828 inputs is
-launched by a register beside the macro, at about 30 ps after its clock at FF
-(estimate, from the FF view of the LVT scan flop). The macros' hold of 55 ps
-(the typical 50 ps with a 10% derate, estimate) and the 8 ps of hold
-uncertainty then need a lead of 33 ps, which this lead meets with about 7 ps
-to spare and without a hold buffer on each input. The lead also adds its own
-time to the read path. It is built from clock tree delay, which shrinks at FF,
-so it is sized at FF.
+Each SRAM is clocked by its tile. ``row_clk[m]`` is driven by a buffer beside
+the pin, fed from a tap of the tile's tree, and the top wires it straight to
+the SRAM's clock pin. The tile's constraints put a generated clock on each
+``row_clk`` port (``row_clk_0`` to ``row_clk_5``), the row bus is budgeted
+against it (section 5.6), and the tile's Liberty view carries the clock arc
+from ``clk`` to each ``row_clk``, so that the top times every SRAM through the
+tile. The flat timing of both levels checks the same paths on the netlists,
+because each level's sign-off sees only the other's view.
+
+The SRAM clock is not a leaf of the top's tree, for the following reasons.
+
+* Balanced to the tile's clock pin, the SRAM would lead the tile's registers
+  by the tile's whole insertion delay, about 260 to 357 ps at SS. That is far
+  above the bound of about 170 ps in section 5.6, so every read register would
+  fail hold.
+* The gaps and channels hold no cells and stacked macros stand 0.096 um
+  apart, so the nearest cell site is about 84 um from the clock pins of the
+  middle and lower SRAMs. A wire of that length into the 25 fF pin gives about
+  70 ps of slew on M7, over the sign-off limit of 60 ps on clock pins.
+* With 48 far SRAM clock pins on the tiles' arrival, the top's tree would grow
+  by about 180 ps (estimate), and the window of the update inputs would widen
+  with it.
 
 5.5 Routing and power
 ---------------------
 
 The routing layers of each level are given below.
 
-======  ==========  ========================================================
+======  ==========  ==============================================================
 Level   Signals     Power
-======  ==========  ========================================================
+======  ==========  ==============================================================
 tile    M1 to M6    M1 and M2 rails, M5 and M6 straps, none on M3 or M4
-top     M1 to M7    M7 straps over the tiles, M8 and M9 mesh from the bumps
-======  ==========  ========================================================
+top     M1 to M7    M5 to M7 straps over the macro columns, M7 straps over the tiles, M8 and M9 mesh from the bumps
+======  ==========  ==============================================================
 
-The tile has no straps on M3 or M4, because the row buses run on M4 from the
-macro pins. The M5 straps over the macros reach the SRAMs' power pins on M4.
-The top's M7 straps join the tiles' straps. M8 and M9 carry power from a VDD
-and VSS bump array at 50 um pitch over the whole die.
+The tile has no straps on M3 or M4, because the row bus enters it on M4, and
+its M5 and M6 straps are placed so that the row bus keeps its tracks into the
+tile. The top's M7 straps join the tiles' straps. Over each macro column the
+top's own M5 to M7 straps reach the SRAMs' supply bars, which run across the
+macro on M4. M8 and M9 carry power from a VDD and VSS bump array at 50 um
+pitch over the whole die.
 
 The static IR limit is 3% per rail at 1.25 times virus power. Static drop
-scales with current, so that is 2.4% at 1.0 times virus power. The drops of the
-two levels add, and the limit is shared as 0.7% inside the tile and 1.7% on
-the top's grid, both at 1.0 times virus power. Each SRAM is taken at 2.5 mW.
+scales with current, so that is 2.4% at 1.0 times virus power. The drops of
+the two levels add, and the limit is shared as 0.7% inside the tile and 1.7%
+on the top's grid, both at 1.0 times virus power. The SRAMs' current flows in
+the top's grid alone. The sign-off command adds the 2.5 mW of each SRAM to the
+power that its own view gives at the workload (about 3.8 mW, estimate), so
+each SRAM counts as about 6.3 mW in the top's IR analysis, more than the 2.5
+mW of the statement of work, and the column straps are sized for that. The
+tile's cells stand at 62% utilization, about 1.6 times their density when the
+SRAMs were inside the tile, so the tile's own drop rises (estimate).
+
+5.6 SRAM clock lead and row-bus budgets
+---------------------------------------
+
+The SRAM's timing view is typical only. It gives the following, the same at
+every corner.
+
+=========================  =======  ==================  ========================
+Arc                        View     With 10% derate     Use
+=========================  =======  ==================  ========================
+clock to ``rd_out``        218 ps   196 ps to 240 ps    read path, early and late
+setup of every input       50 ps    55 ps               write and command paths
+hold of every input        50 ps    55 ps               write and command paths
+clock pin capacitance      25 fF                        ``row_clk`` load
+=========================  =======  ==================  ========================
+
+A view that is typical only takes 10% either way instead of the 5% OCV of the
+cells. The gap's straight M4 wire is a few um long and adds under 2 ps. It is
+allowed as 5 ps on the max side and as nothing on the min side. The tile's
+budgets count from the generated clock ``row_clk_<m>`` at the ``row_clk[m]``
+pin, which is the SRAM's clock within the few um of wire. They are given
+below in ps.
+
+=========================================================  =========  ======  ======  ===================================
+Ports of SRAM m                                            Direction  Max     Min     Derivation
+=========================================================  =========  ======  ======  ===================================
+``row_ce[m]``, ``row_we[m]``, ``row_addr``, ``row_wdata``  out        60      -55     setup 55 plus wire 5, hold 55
+``row_rdata``                                              in         245     196     late 240 plus wire 5, early 196
+=========================================================  =========  ======  ======  ===================================
+
+The lead is the arrival of the SRAM's clock less the mean arrival at the
+tile's registers. It must satisfy four paths. The following figures come from
+the kit's LVT scan flop (``SDFHx1``) and D flop (``DFFHQNx1``). Their
+clock-to-output at FF is about 30 ps with a light load (1.44 fF) and about 43
+ps with the 5 fF of an SRAM pin and its wire. Their SLVT twins are about 5 ps
+faster. Clock-to-output at SS is about 60 to 85 ps, setup at SS about 30 ps,
+and hold at most about 19 ps. Figures are in ps, with the lead at about 60 ps
+at SS where a slack is given.
+
+===========================  ======  ===============================================  ======================
+Path                         Corner  Requirement                                      Result
+===========================  ======  ===============================================  ======================
+hold at the SRAM inputs      FF      lead + 30 launch - 55 hold - 8 >= 0              lead at least 33 ps
+setup at the SRAM inputs     SS      740 - lead - 85 launch - 5 wire - 55 - 25        slack over 500 ps
+read register setup          SS      740 - 25 - 245 + lead - 30 setup                 slack about 500 ps
+read register hold           FF, SS  196 - lead - 19 hold - 8 >= 0                    lead under about 170 ps
+===========================  ======  ===============================================  ======================
+
+The lead is therefore held at 40 ps or more at FF, which keeps 7 ps over the
+hold bound and also covers an SLVT launch flop at light load, with no hold
+buffer on the 138 inputs of each SRAM. It is built from clock tree delay,
+which shrinks at FF, so it is sized at FF and is about 60 ps at SS. Setup into
+the SRAM loses the lead from the period and the read path gains it, and both
+keep hundreds of ps at any lead in the window. The upper bound is what rules
+out clocking the SRAMs from the top (section 5.4).
+
+Note that hold depends on the lead over the register that launches each
+input, not over the mean. A row-bus register whose clock arrives early eats
+into the 7 ps. The 30 ps launch is that of a light load, and the 5 fF of the
+SRAM pin gives about 43 ps, which adds about 13 ps of room. Timing checks
+every path with its own register's arrival, so the mean only sizes the tap.
 
 
 6. Sizes and margins
@@ -700,25 +901,28 @@ the top's grid, both at 1.0 times virus power. Each SRAM is taken at 2.5 mW.
 
 The main budgets are derived below. Every figure that depends on wire or SRAM
 timing is an estimate until measured. The tile's cell and register counts are
-those of synthesis, before layout, and the strip and port register figures
-were measured in the first top layout run.
+those of synthesis, before layout. The strip figures were measured in the
+first top layout run, whose strip holds the same logic. The top's cell count
+is that of its last placed layout.
 
 =============================  ==================  ====================================================
 Budget                         Figure              Derivation
 =============================  ==================  ====================================================
 logic per stage at SS          about 600 ps        740 ps less 25 ps uncertainty, about 60 ps of clock-to-output and setup and about 30 ps of OCV
-SRAM read path slack           over 350 ps         data 240 ps after the SRAM clock (estimate), which leads by about 70 ps, into one register beside the macro
-SRAM input setup at SS         about 500 ps slack  740 ps less the 70 ps lead, 55 ps setup, 25 ps uncertainty and about 80 ps of launch and wire (estimate)
+SRAM clock lead                40 ps to 170 ps     at least 40 ps at FF for hold at the SRAM inputs, under about 170 ps for hold at the read register (section 5.6)
+SRAM read path slack           about 500 ps        data 240 ps after the SRAM clock and 5 ps of wire, a lead of about 60 ps at SS, into the read register at the pin (estimate)
+SRAM input setup at SS         over 500 ps slack   740 ps less the lead, 55 ps setup, 25 ps uncertainty and about 90 ps of launch and wire (estimate)
 SRAM hold at FF                about 7 ps margin   55 ps hold and 8 ps uncertainty need a lead of 33 ps over a launch of about 30 ps (estimate), against 40 ps built
+row-bus budgets                60/-55 and 245/196  outputs and ``row_rdata``, max and min in ps against ``row_clk_<m>`` (section 5.6)
 wire per cycle in the strip    about 320 um        about 0.7 ps/um for repeated wire on M4 to M6 at SS (estimate), under half the stage
 strip tracks                   at most 60% used    about 720 wires cross west of tile 7, on about 1,290 usable tracks of M4 and M6 in 45 um (estimate). Measured: about 710 nets, at most 33% of the tracks of any layer, no overflow
 result pins                    about 32 um         576 pins on alternate tracks of M4 and M6 at the east edge
-port registers                 37 ps               5% of the period, from the level's mean clock arrival. Measured at the top: 6.3 ps
-tile ports                     370 ps each side    half the period, because both levels register every tile port at its pin
+port registers                 37 ps               5% of the period, from the level's mean clock arrival, the row-bus registers included
+tile ports                     370 ps each side    half the period for every port but the row bus, because both levels register those ports at the pin
 SLVT cells                     at most 28%         of the cells at each level, LVT elsewhere
-cells per tile                 28,248              at 128 lanes, against an estimate of 33,000 and a ceiling of 66,000
-registers per tile             4,298               row registers 1,536, queue and credits 817, reduce and result 668, scatter 640, ``link_up`` and its copy 256, input registers, row choice, SRAM wrappers and pass settings 381
-cells of the top's logic       about 32,000        (estimate), ceiling 64,000
+cells per tile                 28,403              at 128 lanes, 3,941 um2 without SRAMs, against an estimate of 33,000 and a ceiling of 66,000
+registers per tile             4,310               row registers 1,536, queue and credits 817, reduce and result 668, scatter 640, ``link_up`` and its copy 256, input registers, row choice, row ports and pass settings 393
+cells of the top's logic       11,969              placed, against an estimate of 32,000 and a ceiling of 64,000
 sweep                          512 cycles          256 rows of P = 2 cycles at 128 lanes
 sustained update rate          4(N-1)/N a cycle    four passes a cycle, one in N a sweep, for distinct destinations
 update to result               about 115 cycles    at most 24 queued rows, 48 passes at N = 2, one slot in flight, pipeline and strip
@@ -727,6 +931,25 @@ update to result               about 115 cycles    at most 24 queued rows, 48 pa
 The 720 wires planned across the strip west of tile 7 are three result lanes
 of 144, tile 6's result, the shared update lanes, configuration, BIST and
 test. The first top global route counted about 710.
+
+The estimate of 32,000 cells for the top's own logic was high, although the
+top holds every function that the statement of work gives it. The top's logic
+is small for the following reasons, which the RTL shows:
+
+* Update distribution pipelines one shared copy of the four lanes (92 bits)
+  east along the strip in four stages, and each pair of tiles taps its stage
+  with only its lane valids decoded. No tile gets a copy of its own.
+* Memory BIST is one controller whose registered command bus (15 bits) goes
+  to all eight tiles at once. The pattern multiplexers and the 48 comparators
+  of 128 bits are in the tiles' row ports, so the top keeps only the sequence,
+  the drain counter and the 48 fail bits.
+* Result merging takes the two tiles of a pair onto one lane without
+  arbitration or a buffer, so the top registers four result lanes of 142 bits
+  rather than eight.
+
+The register ring, its registers and the two crossings are small, fixed
+pieces. The top now also holds the 48 SRAMs, which are macros and add no
+cells.
 
 The bound on update-to-result latency is within the 200 cycles of the
 Saluzzo-RE interface, section 2.3, which hold at 128 lanes. At 32 lanes the
