@@ -76,12 +76,19 @@ module reset_xprop_tb;
     .scan_out       ()
   );
 
-  bit ready_reported, valid_reported, ring_valid_reported, ring_data_reported;
+  // Enables of the 48 SRAMs, at the tiles' pins
+  wire [47:0] row_ce = {
+    dut.u_tile_7.row_ce, dut.u_tile_6.row_ce, dut.u_tile_5.row_ce, dut.u_tile_4.row_ce,
+    dut.u_tile_3.row_ce, dut.u_tile_2.row_ce, dut.u_tile_1.row_ce, dut.u_tile_0.row_ce
+  };
+
+  bit ready_reported, valid_reported, ring_valid_reported, ring_data_reported, enable_reported;
 
   always @(negedge clk)
     if (checking) begin
       expect_known("upd_ready", upd_ready, ready_reported);
       expect_known("res_valid", res_valid, valid_reported);
+      expect_known("row_ce", row_ce, enable_reported);
       active += (upd_ready === 1'b1);
       checked++;
     end
@@ -135,10 +142,16 @@ module reset_xprop_tb;
   // Tile
   // ------------------------------------------------------------------------
 
-  logic       rst;
-  wire  [2:0] upd_credit;
-  wire        res_valid;
-  wire  [5:0] bist_fail;
+  logic         rst;
+  wire  [2:0]   upd_credit;
+  wire          res_valid;
+  wire  [5:0]   bist_fail;
+  wire  [5:0]   row_clk;
+  wire  [5:0]   row_ce;
+  wire  [5:0]   row_we;
+  wire  [47:0]  row_addr;
+  wire  [767:0] row_wdata;
+  wire  [767:0] row_rdata;
 
   reach_tile dut (
     .clk          (clk),
@@ -164,18 +177,41 @@ module reset_xprop_tb;
     .bist_check   (1'b0),
     .bist_clear   (1'b0),
     .bist_fail    (bist_fail),
+    .row_clk      (row_clk),
+    .row_ce       (row_ce),
+    .row_we       (row_we),
+    .row_addr     (row_addr),
+    .row_wdata    (row_wdata),
+    .row_rdata    (row_rdata),
     .scan_en      (1'b0),
     .scan_in      (2'b0),
     .scan_out     ()
   );
 
-  bit credit_reported, valid_reported, fail_reported;
+  // The six SRAMs of the tile, as the top wires them
+  for (genvar m = 0; m < 6; m++) begin : g_sram
+    fakeram_256x128 u_macro (
+      .clk     (row_clk[m]),
+      .ce_in   (row_ce[m]),
+      .we_in   (row_we[m]),
+      .addr_in (row_addr[8*m +: 8]),
+      .wd_in   (row_wdata[128*m +: 128]),
+      .rd_out  (row_rdata[128*m +: 128])
+    );
+  end
+
+  bit credit_reported, valid_reported, fail_reported, enable_reported, command_reported;
 
   always @(negedge clk)
     if (checking) begin
       expect_known("upd_credit", upd_credit, credit_reported);
       expect_known("res_valid", res_valid, valid_reported);
       expect_known("bist_fail", bist_fail, fail_reported);
+      expect_known("row_ce", row_ce, enable_reported);
+      for (int m = 0; m < 6; m++)
+        if (row_ce[m] === 1'b1)
+          expect_known($sformatf("row_we and row_addr of SRAM %0d", m), {row_we[m], row_addr[8*m +: 8]},
+                       command_reported);
       active += (res_valid === 1'b1);
       checked++;
     end

@@ -56,7 +56,15 @@ module scan_shift_tb;
     dut.u_tile_7.scan_out, dut.u_tile_6.scan_out, dut.u_tile_5.scan_out, dut.u_tile_4.scan_out,
     dut.u_tile_3.scan_out, dut.u_tile_2.scan_out, dut.u_tile_1.scan_out, dut.u_tile_0.scan_out
   };
+
+  // Enables of the 48 SRAMs, at the tiles' pins
+  wire [47:0] row_ce = {
+    dut.u_tile_7.row_ce, dut.u_tile_6.row_ce, dut.u_tile_5.row_ce, dut.u_tile_4.row_ce,
+    dut.u_tile_3.row_ce, dut.u_tile_2.row_ce, dut.u_tile_1.row_ce, dut.u_tile_0.row_ce
+  };
 `else
+  wire [5:0] row_ce;
+
   reach_tile dut (
     .clk          (clk),
     .rst          (1'b0),
@@ -81,6 +89,12 @@ module scan_shift_tb;
     .bist_check   (1'b0),
     .bist_clear   (1'b0),
     .bist_fail    (),
+    .row_clk      (),
+    .row_ce       (row_ce),
+    .row_we       (),
+    .row_addr     (),
+    .row_wdata    (),
+    .row_rdata    (768'b0),
     .scan_en      (scan_en),
     .scan_in      (scan_in),
     .scan_out     (scan_out)
@@ -115,6 +129,7 @@ module scan_shift_tb;
 
   int depth;
   int flops;
+  int enabled;
   int tile_flops;
   int cycles;
   int total;
@@ -148,12 +163,20 @@ module scan_shift_tb;
 
     scan_en = 1'b1;
     scan_in = '0;
+    enabled = 0;
     @(negedge clk);
     for (int t = 0; t < cycles; t++) begin
       foreach (scan_in[chain])
         scan_in[chain] = sent[chain][t];
       @(posedge clk);
       @(negedge clk);
+
+      // Shifted data passes the SRAM enable registers, whose pins must stay low
+      if (row_ce !== '0) begin
+        if (enabled == 0)
+          $error("scan: row_ce is %b in shift cycle %0d", row_ce, t);
+        enabled++;
+      end
       foreach (scan_in[chain]) begin
         received[chain][t] = scan_out[chain];
 `ifdef SCAN_TOP
@@ -209,6 +232,10 @@ module scan_shift_tb;
 `endif
     if (failures == 0 && total != flops) begin
       $error("scan: the chains hold %0d flops, the netlist %0d", total, flops);
+      failures++;
+    end
+    if (enabled != 0) begin
+      $error("scan: row_ce was not low in %0d of %0d shift cycles", enabled, cycles);
       failures++;
     end
 

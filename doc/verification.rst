@@ -79,19 +79,26 @@ can write are the next step.
 
 The simulator runs the level's netlist with the PDK's cell models and the
 project's SRAM model, with ``test_mode`` and ``scan_en`` at 1 and both clocks
-at 10 ns. A random pattern goes into every ``scan_in``. The testbench finds,
-for each chain, the one length at which ``scan_out`` repeats the pattern,
-inverted at every stage (each scan flop stores SI and drives QN). A chain
-passes when that repetition holds over the whole run after the chain has
-filled. At the top, the testbench also finds the pattern of chain c at
-``u_tile_<c/2>.scan_out[c mod 2]``, which shows that the chain runs through
-that tile chain first. The check then requires the following:
+at 10 ns. The tile's netlist holds no SRAM, and its ``row_rdata`` is tied low.
+At the top the 48 SRAMs are instances of the top's netlist, clocked through
+the ``clock_buffer`` cell of each tile's row port, and every tile instance
+runs the tile's own last netlist. A random pattern goes into every
+``scan_in``. The testbench finds, for each chain, the one length at which
+``scan_out`` repeats the pattern, inverted at every stage (each scan flop
+stores SI and drives QN). A chain passes when that repetition holds over the
+whole run after the chain has filled. At the top, the testbench also finds the
+pattern of chain c at ``u_tile_<c/2>.scan_out[c mod 2]``, which shows that the
+chain runs through that tile chain first. The check then requires the
+following:
 
 * every chain shows its pattern intact, at the expected polarity;
 * the chains together hold every scan flop of the netlist (at the top, the
   top's flops and eight times the tile's);
 * at the top, chain c passes through tile c/2, and the tile part of every
-  chain of the same parity has the same length.
+  chain of the same parity has the same length;
+* ``row_ce`` of every tile stays low in every shift cycle, because the SRAM
+  enable registers are in the chains and shifted data must never reach an
+  SRAM.
 
 The kit's models have the sequential tables of the ASAP7 library and no
 delays without their timing paths. A copy of them is made under each
@@ -118,15 +125,28 @@ cycles, which covers the table initialisation and the first sweep.
 ================  ======================================================================================
 Level             Outputs
 ================  ======================================================================================
-``reach_tile``    ``upd_credit``, ``res_valid``, ``bist_fail``
-``reach_engine``  ``upd_ready``, ``res_valid``, ``ring_out_valid``, and ``ring_out_data`` while it is high
+``reach_tile``    ``upd_credit``, ``res_valid``, ``bist_fail``, ``row_ce``, and ``row_we`` and
+                  ``row_addr`` of each SRAM while its ``row_ce`` is high
+``reach_engine``  ``upd_ready``, ``res_valid``, ``ring_out_valid``, and ``ring_out_data`` while it is high,
+                  and ``row_ce`` at the pins of the eight tile instances
 ================  ======================================================================================
+
+The tile's six SRAMs are models on its row bus, wired as the top wires them,
+so the read register takes the unknown words of a memory that has not been
+written yet. At the top the SRAMs are instances of the netlist.
 
 At the top, four frames are sent on the ring after reset (reads of ``ID`` and
 ``STATUS``, a write of ``CONTROL`` and a frame for another node), so that
 ``ring_out_data`` is checked on real words. The run does not check values,
 only that they are known. It takes no updates and does not enter memory
 BIST, and a reset of one domain alone is left to the testbench.
+
+With the SRAMs in the top, both simulations have passed at both levels on
+the final netlists, the top's with the tile's in every tile instance. The
+tile holds 4,310 scan flops in two chains of 2,155. At the top, chains 0 to
+14 hold 2,298 flops (2,155 in the tile), chain 15 holds 2,299 and chain 16
+holds 488, 37,257 in all. The top's netlist was written eight minutes
+before the tile's, so the two were not taken from one build.
 
 
 5. Routed level audit
@@ -206,8 +226,7 @@ is set by the floorplan and is not checked here.
 ================
 
 Each check was seen to fail on a bad input, as listed below. The bad inputs
-were copies under ``build/checks/bad/``, passed through the variables of
-section 1.
+were copies in the build folder, passed through the variables of section 1.
 
 =================  ============================================================  ==============================================
 Check              Bad input                                                     Result
@@ -219,6 +238,9 @@ Check              Bad input                                                    
 ``check-scan``     top netlist with ``scan_in[0]`` and ``scan_in[1]`` swapped    chains 0 and 1 show no intact pattern
 ``check-scan``     time limit of 1 s                                             stopped, failed
 ``check-xprop``    tile netlist with the ``rst`` input buffer tied low           ``upd_credit``, ``res_valid``, ``bist_fail`` unknown
+``check-xprop``    tile netlist with the D pin of SRAM 0's enable register open  ``row_ce`` unknown from the first checked edge
+``check-scan``     tile netlist with the ``scan_en`` input of SRAM 0's enable    ``row_ce`` not low in 1739 of 3013 shift cycles
+                   gate tied low
 ``check-route``    tile SDC with a false path from a missing pin                 ``sdc unmatched/func``, 2 warnings
 ``check-route``    tile database with one net's wire removed, one VDD pin        ``unrouted``, ``supply_pins``, ``overlap``,
                    disconnected and one SRAM moved onto its neighbour            ``legal``, 558 router markers, no timing

@@ -11,6 +11,9 @@ module fakeram_256x128 (
   input  logic         ce_in
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   logic [127:0] memory [256];
 
   // ------------------------------------------------------------------------
@@ -19,9 +22,10 @@ module fakeram_256x128 (
 
   // +sram_fault=TEXT sticks one cell of every instance whose path contains
   // TEXT, unless it also matches +sram_fault_skip, whose pieces between
-  // "*" must appear in order. The cell is
-  // set by +sram_fault_address, +sram_fault_bit and +sram_fault_value, and
-  // recovers at +sram_fault_until_ns.
+  // "*" must appear in order. The cell is set by +sram_fault_address,
+  // +sram_fault_bit and +sram_fault_value, and recovers at
+  // +sram_fault_until_ns, or at +sram_fault_late_until_ns in an instance
+  // that also matches +sram_fault_late.
   bit  fault_on;
   int  fault_address;
   int  fault_bit;
@@ -74,6 +78,7 @@ module fakeram_256x128 (
   initial begin
     string part;
     string skip;
+    string late;
     fault_on = 0;
     fault_address = 37;
     fault_bit = 77;
@@ -89,6 +94,8 @@ module fakeram_256x128 (
       void'($value$plusargs("sram_fault_bit=%d", fault_bit));
       void'($value$plusargs("sram_fault_value=%d", fault_value));
       void'($value$plusargs("sram_fault_until_ns=%f", fault_until_ns));
+      if ($value$plusargs("sram_fault_late=%s", late) && path_matches(plain_path($sformatf("%m")), plain_path(late)))
+        void'($value$plusargs("sram_fault_late_until_ns=%f", fault_until_ns));
       $display("fakeram_256x128: %m: bit %0d of word %0d stuck at %0d until %0.1f ns",
                fault_bit, fault_address, fault_value, fault_until_ns);
     end

@@ -21,8 +21,10 @@ module reach_engine_tb;
   int     seed;
   string  test;
   logic [47:0] expect_bist_fail;
+  logic [47:0] expect_bist_fail_late;
   int     fault_row;
   real    fault_until_ns;
+  real    fault_late_until_ns;
   real    watchdog_us;
 
   // Times after which the core must have taken a configuration write
@@ -166,6 +168,10 @@ module reach_engine_tb;
     void'($value$plusargs("sram_fault_address=%d", fault_row));
     fault_until_ns = 1.0e12;
     void'($value$plusargs("sram_fault_until_ns=%f", fault_until_ns));
+    expect_bist_fail_late = '0;
+    void'($value$plusargs("expect_bist_fail_late=%h", expect_bist_fail_late));
+    fault_late_until_ns = fault_until_ns;
+    void'($value$plusargs("sram_fault_late_until_ns=%f", fault_late_until_ns));
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     period = 128 / lanes + 1;
     random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
@@ -1477,10 +1483,11 @@ module reach_engine_tb;
     // shows the age of every lane in its mask. The third row keeps link 20
     // at count 5 and gets fresh counts of 5 and 6 on link 21 through the
     // ageing sweeps, and the update passes that these make must not age
-    // link 20.
+    // link 20. The rows of tile t are t modulo 8, so that ageing which
+    // follows the row instead of the sweep shows in some tile.
     for (int tile = 0; tile < TILES; tile++) begin
       batch_t batch = empty_batch();
-      dest = tile * ROWS + 192 + random_below(64);
+      dest = tile * ROWS + 192 + 8 * random_below(8) + tile;
       batch.valid = 4'b1111;
       for (int lane = 0; lane < 4; lane++) begin
         batch.dest[lane] = dest;
@@ -1844,7 +1851,6 @@ module reach_engine_tb;
     logic [31:0] status;
     logic [31:0] low;
     logic [31:0] high;
-    real         started;
 
     // A start with test_mbist low is ignored, then and on entry to BIST mode
     pick_hot_set();
@@ -1863,6 +1869,9 @@ module reach_engine_tb;
     ring_write(BIST_CONTROL, 32'h1);
     wait_bist_done(12, status);
     check_bist_result(expect_bist_fail);
+    if (expect_bist_fail != 0 && $realtime > fault_until_ns)
+      fail($sformatf("the stuck cells recovered at %0.1f ns, before the first BIST ended", fault_until_ns));
+    $display("bist: first BIST done at %0.1f ns", $realtime);
 
     // A core reset clears the BIST state
     pulse_core_reset(30.0);
@@ -1874,26 +1883,26 @@ module reach_engine_tb;
     if (status[3:1] != 0)
       fail($sformatf("STATUS reads %08h after a core reset", status));
 
-    // A second BIST finds the stuck cells again before they recover
+    // Once the other cells have recovered, a second BIST must report
+    // exactly the SRAMs whose cells are still stuck.
     if (expect_bist_fail != 0) begin
+      if ($realtime < fault_until_ns)
+        #(fault_until_ns - $realtime);
       ring_write(BIST_CONTROL, 32'h1);
-      started = $realtime;
-      do begin
-        ring_idle(4);
-        ring_read(STATUS, status);
-      end while (!status[3] && $realtime - started < 12000.0);
-      if (!status[3])
-        fail($sformatf("STATUS reads %08h, a second BIST did not find the stuck cells", status));
-      if ($realtime > fault_until_ns)
-        fail($sformatf("the stuck cells recovered at %0.1f ns, before a second BIST found them", fault_until_ns));
-      $display("bist: a second BIST found the stuck cells by %0.1f ns, they recover at %0.1f ns",
-               $realtime, fault_until_ns);
+      wait_bist_done(12, status);
+      check_bist_result(expect_bist_fail_late);
+      if (expect_bist_fail_late != 0 && $realtime > fault_late_until_ns)
+        fail($sformatf("the late stuck cells recovered at %0.1f ns, before the second BIST ended",
+                       fault_late_until_ns));
+      $display("bist: second BIST done at %0.1f ns", $realtime);
     end
 
     // With every cell sound again, a start clears the fail bits, and
     // test_mbist falling stops the BIST without setting bist_done.
     if ($realtime < fault_until_ns)
       #(fault_until_ns - $realtime);
+    if (expect_bist_fail_late != 0 && $realtime < fault_late_until_ns)
+      #(fault_late_until_ns - $realtime);
     ring_write(BIST_CONTROL, 32'h1);
     read_settled(STATUS, status);
     if (status[3:1] != 3'b001)
