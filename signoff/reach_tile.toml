@@ -33,7 +33,7 @@ name           = ["clk"]
 modes          = ["shift"]
 uncertainty_ns = [0.008, 0.025]
 
-# Every tile port is registered next to its pin, at the tile and at the
+# Every south port is registered next to its pin, at the tile and at the
 # top, so each side of a crossing gets half the period from the mean clock
 # arrival. The strip drives each pin with a 2x buffer and each output
 # sees one register pin and a short wire. The clock pin is driven by the
@@ -41,6 +41,25 @@ uncertainty_ns = [0.008, 0.025]
 [[timing.port]]
 name   = ["clk"]
 driver = "BUFx4_ASAP7_75t_L"
+
+# The row bus counts from its SRAM's forwarded clock at the row_clk pin,
+# in every mode: 240 ps clock to output and 55 ps setup and hold from the
+# SRAM's typical view with 10% derate, and 5 ps for the straight wire
+# across the gap. Each output loads one SRAM pin and a few um of wire.
+[[timing.port]]
+name      = ["row_ce*", "row_we*", "row_addr*", "row_wdata*"]
+output_ns = [-0.055, 0.060]
+against   = "pin"
+load_ff   = 6.0
+
+[[timing.port]]
+name     = ["row_rdata*"]
+input_ns = [0.196, 0.245]
+against  = "pin"
+
+[[timing.port]]
+name    = ["row_clk*"]
+load_ff = 26.0
 
 [[timing.port]]
 name    = "*"
@@ -59,13 +78,6 @@ name      = ["*"]
 modes     = ["shift"]
 input_ns  = [0.015, 5.0]
 output_ns = [0.0, 5.0]
-
-# ==========================================================================
-# SRAM model
-# ==========================================================================
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/fakeram_256x128.sv"]
 
 # ==========================================================================
 # Scan

@@ -54,35 +54,39 @@ foreach inst [$block getInsts] {
 set cells [logic_cells]
 set slvt_share [expr {100.0 * $slvt / $cells}]
 
-# Hold buffers, and those of them that feed an SRAM input
+# Hold buffers
 set hold_buffers 0
-set sram_hold_buffers 0
 foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]]} continue
-    incr hold_buffers
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $sram_master} { incr sram_hold_buffers; break }
-    }
+    if {[string match hold* [$inst getName]]} { incr hold_buffers }
 }
 
-# SRAM clock lead over the flops' mean
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $sram_master} { lappend sram_clocks [$inst getName]/clk }
-}
-set lead_ss [clock_lead $sram_clocks ss]
-set lead_ff [clock_lead $sram_clocks ff]
-
+# SRAM clock lead of each row_clk pin over the flops' mean, and the port
+# registers' distance from that mean
 set lines [list \
-    [format "%-20s %d of %d (%.1f%%)" "slvt cells"   $slvt $cells $slvt_share] \
-    [format "%-20s %d"            "hold buffers"     $hold_buffers] \
-    [format "%-20s %d"            "on sram inputs"   $sram_hold_buffers] \
-    [format "%-20s %.1f ps"       "sram lead ss"     $lead_ss] \
-    [format "%-20s %.1f ps"       "sram lead ff"     $lead_ff]]
+    [format "%-24s %d of %d (%.1f%%)" "slvt cells" $slvt $cells $slvt_share] \
+    [format "%-24s %d" "hold buffers" $hold_buffers]]
+set least_lead_ff ""
+set worst_skew 0.0
+foreach corner {ss ff} {
+    set mean [flop_clock_arrival $corner]
+    foreach m {0 1 2 3 4 5} {
+        set lead [clock_lead [list "row_clk\[$m\]"] $corner $mean]
+        lappend lines [format "%-24s %.1f ps" "row_clk\[$m\] lead $corner" $lead]
+        if {$corner eq "ff" && ($least_lead_ff eq "" || $lead < $least_lead_ff)} { set least_lead_ff $lead }
+    }
+    lassign [port_register_skew $corner $mean] skew pin
+    lappend lines [format "%-24s %.1f ps at %s" "port register skew $corner" $skew $pin]
+    set worst_skew [expr {max($worst_skew, $skew)}]
+}
 set out [open $report_dir/final_targets.rpt w]
 puts $out [join $lines \n]
 close $out
 puts [join $lines \n]
 
-if {$slvt_share > $slvt_most}    { error [format "final: SLVT share %.1f%% is over %.0f%%" $slvt_share $slvt_most] }
-if {$lead_ff < $sram_lead}       { error [format "final: SRAM clock lead %.1f ps at ff is under %.0f ps" $lead_ff $sram_lead] }
+if {$slvt_share > $slvt_most} { error [format "final: SLVT share %.1f%% is over %.0f%%" $slvt_share $slvt_most] }
+if {$least_lead_ff < $row_clock_lead} {
+    error [format "final: an SRAM clock leads by %.1f ps at ff, under %.0f ps" $least_lead_ff $row_clock_lead]
+}
+if {$worst_skew > $port_skew_most} {
+    error [format "final: a port register is %.1f ps from the mean clock arrival, over %.0f ps" $worst_skew $port_skew_most]
+}

@@ -13,6 +13,9 @@ estimate_parasitics -placement
 # ==========================================================================
 # Electrical repair
 # ==========================================================================
+# The RTL's clock buffer is the only cell on each SRAM clock port, and the
+# clock tree step places it beside the pin.
+set_dont_touch [get_nets {row_clk[*]}]
 buffer_ports
 repair_design
 detailed_placement

@@ -9,6 +9,7 @@ set timing_corners  [list $view_corner]
 source flow/common/platform.tcl
 source flow/common/stage.tcl
 source flow/reach_tile/settings.tcl
+source flow/common/clock.tcl
 
 read_db $build_dir/final.odb
 
@@ -29,6 +30,26 @@ read_spef $build_dir/final.spef
 # tile's own clock latency.
 write_timing_model -corner $view_corner -library_name reach_tile_$view_corner \
     $build_dir/reach_tile_$view_corner.lib
+
+# ==========================================================================
+# SRAM clock arcs
+# ==========================================================================
+# The top clocks each SRAM through the arc from clk to its row_clk pin, so
+# every row_clk pin must carry one. The measured arrival at each pin is
+# printed beside the view's arc for the same load.
+set view [open $build_dir/reach_tile_$view_corner.lib]
+set text [read $view]
+close $view
+foreach m {0 1 2 3 4 5} {
+    set start [string first "pin(\"row_clk\[$m\]\")" $text]
+    set end   [string first "pin(" $text [expr {$start + 1}]]
+    set group [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+    if {$start < 0 || ![regexp {related_pin : "clk";\s+timing_sense : positive_unate;\s+timing_type : combinational;} $group]} {
+        error "views: reach_tile_$view_corner.lib has no clock arc from clk to row_clk\[$m\]"
+    }
+    puts [format "row_clk\[%d\]: clock arc in the view, arrival %.1f ps at %s" \
+        $m [clock_arrival "row_clk\[$m\]" $view_corner] $view_corner]
+}
 
 # ==========================================================================
 # Clock slew
