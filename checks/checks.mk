@@ -69,7 +69,8 @@ check-route-%:
 # SLVT share, outline, strip and bumps from the netlists, the top's last
 # DEF (CHECK_TOP_DEF) and the bump file (CHECK_BUMPS). The channel widths come from the floorplan check, run
 # on the top's placed database (CHECK_TOP_PLACED), and the tile's starting
-# utilization from its first placed database (CHECK_TILE_PLACED).
+# utilization from the database that its placement starts from
+# (CHECK_TILE_PLACED).
 check-targets: PNR_THREADS := 4
 check-targets:
 	@mkdir -p $(CHECK_DIR)/targets
@@ -84,7 +85,7 @@ check-targets:
 	grep -E '^(pass|FAIL) +channels ' $$log || { echo "FAIL   channels           no verdict in $$log"; status=1; }; \
 	! grep -qE '^FAIL +channels ' $$log || status=1; \
 	log=$(CHECK_DIR)/targets/utilization_tile.log; \
-	CHECK_DATABASE=$(or $(CHECK_TILE_PLACED),$(BUILD_ROOT)/reach_tile/global_place.odb) \
+	CHECK_DATABASE=$(or $(CHECK_TILE_PLACED),$(BUILD_ROOT)/reach_tile/power.odb) \
 	    $(PNR_RUN) checks/start_utilization.tcl > $$log 2>&1 || true; \
 	grep -E '^(pass|FAIL) +start_utilization ' $$log || { echo "FAIL   start_utilization  no verdict in $$log"; status=1; }; \
 	! grep -qE '^FAIL +start_utilization ' $$log || status=1; \

@@ -182,7 +182,9 @@ foreach first $macros {
         }
     }
 }
-verdict macros placed [expr {[llength $macros] > 0 && [llength $loose] == 0}] \
+# The top holds the SRAMs and the tiles, and the tile holds no macro.
+set macros_expected [expr {$level eq "reach_engine"}]
+verdict macros placed [expr {([llength $macros] > 0) == $macros_expected && [llength $loose] == 0}] \
     "[llength $macros] macros, [llength $loose] not placed [lrange $loose 0 3]"
 verdict macros inside [expr {[llength $outside] == 0}] \
     "[llength $outside] macros beyond the core [lrange $outside 0 3]"
@@ -221,6 +223,39 @@ foreach net [$block getNets] {
 }
 verdict routing unrouted [expr {[llength $unrouted] == 0}] \
     "[llength $unrouted] signal nets without wires [lrange $unrouted 0 3]"
+
+# At the top every row-bus net joins an SRAM pin to the tile pin facing
+# it, and must be one straight M4 run at the pins' height, with no via.
+if {$level eq "reach_engine"} {
+    set bent {}
+    set row_nets 0
+    set decoder [odb::dbWireDecoder]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            incr row_nets
+            set wire [$net getWire]
+            set straight [expr {$wire ne "NULL"}]
+            set heights {}
+            if {$straight} {
+                $decoder begin $wire
+                while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+                    if {$step in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} { set straight 0 }
+                    set layer [$decoder getLayer]
+                    if {$layer ne "NULL" && [$layer getName] ne "M4"} { set straight 0 }
+                    if {$step in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+                        lappend heights [lindex [$decoder getPoint] 1]
+                    }
+                }
+            }
+            if {!$straight || [llength [lsort -unique $heights]] > 1} { lappend bent [$net getName] }
+        }
+    }
+    verdict routing row_bus [expr {$row_nets > 0 && [llength $bent] == 0}] \
+        "$row_nets row-bus nets, [llength $bent] not one straight M4 run [lrange $bent 0 3]"
+}
 
 set drc_report $report_dir/drc.rpt
 file delete $drc_report

@@ -15,6 +15,11 @@ set_clock_uncertainty -hold  8  [get_clocks {clk ring_clk}]
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
+# The SRAM has only a typical view, so its arcs get 10% either way instead
+# of the 5% of the cells that have slow and fast views.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
 # ==========================================================================
 # Drivers and loads
 # ==========================================================================

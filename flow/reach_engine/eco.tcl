@@ -24,17 +24,22 @@ report_stage eco_before
 # Update bus window
 # ==========================================================================
 # Hold repair at the tree stage buffers the update inputs against clock
-# estimates, so on extracted wires some paths keep hold to spare at FF and
-# miss the setup target at SS, and others are short of hold. Flat timing
-# reads these paths' setup about 16 ps below this level's reading, and
-# sign-off reads their hold about 4 ps below it. A threshold flavour of a
-# buffer has the same footprint and pins, so a swap needs no new routing.
+# estimates, so on extracted wires some paths keep hold to spare and miss
+# the setup target at SS, and others are short of hold at FF or SS.
+# Sign-off has read their hold about 4 ps below this level's reading. A
+# threshold flavour of a buffer has the same footprint and pins, so a swap
+# needs no new routing.
 # Buffers nearest the register go first, and a swap that takes any
 # endpoint behind the buffer below either target is taken back.
 proc endpoint_slack {pin min_max scene} {
     set path [lindex [find_timing_paths -to $pin -path_delay $min_max -scenes $scene] 0]
     if {$path eq ""} { return 1e9 }
     get_property $path slack
+}
+
+# Hold at the fast corner and at the slow one, whichever is less
+proc hold_slack {pin} {
+    expr {min([endpoint_slack $pin min ff], [endpoint_slack $pin min ss])}
 }
 
 proc flavour {master step} {
@@ -71,8 +76,7 @@ proc path_buffers {pin min_max scene} {
 proc swap_holds {before setup_floor hold_floor} {
     foreach {pin setup hold} $before {
         if {[endpoint_slack $pin max ss] < min($setup, $setup_floor)} { return 0 }
-        if {[endpoint_slack $pin min ff] < min($hold, $hold_floor)} { return 0 }
-        if {[endpoint_slack $pin min ss] < min($hold, $hold_floor)} { return 0 }
+        if {[hold_slack $pin] < min($hold, $hold_floor)} { return 0 }
     }
     return 1
 }
@@ -83,7 +87,7 @@ proc try_swap {buffer step setup_floor hold_floor} {
     if {$other eq ""} { return 0 }
     set before {}
     foreach pin [get_fanout -from [get_pins $buffer/Y] -endpoints_only -flat] {
-        lappend before $pin [endpoint_slack $pin max ss] [endpoint_slack $pin min ff]
+        lappend before $pin [endpoint_slack $pin max ss] [hold_slack $pin]
     }
     replace_cell $buffer $other
     if {[swap_holds $before $setup_floor $hold_floor]} { return 1 }
@@ -98,9 +102,9 @@ set swaps 0
 
 # Hold first, with slower flavours on the fast corner's path
 foreach pin $endpoints {
-    if {[endpoint_slack $pin min ff] >= $eco_update_hold_target} continue
+    if {[hold_slack $pin] >= $eco_update_hold_target} continue
     foreach buffer [path_buffers $pin min ff] {
-        while {[endpoint_slack $pin min ff] < $eco_update_hold_target
+        while {[hold_slack $pin] < $eco_update_hold_target
                && [try_swap $buffer -1 $eco_update_setup_floor -1e9]} { incr swaps }
     }
 }
@@ -125,7 +129,7 @@ proc net_signature {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation]]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
     }
     lsort $pins
 }
@@ -154,7 +158,7 @@ proc try_size {buffer setup_floor} {
     if {$other eq ""} { return 0 }
     set before {}
     foreach pin [get_fanout -from [get_pins $buffer/Y] -endpoints_only -flat] {
-        lappend before $pin [endpoint_slack $pin max ss] [endpoint_slack $pin min ff]
+        lappend before $pin [endpoint_slack $pin max ss] [hold_slack $pin]
     }
     replace_cell $buffer $other
     if {[swap_holds $before $setup_floor -1e9]} {
@@ -170,12 +174,12 @@ proc try_size {buffer setup_floor} {
 set resized 0
 set inserted 0
 foreach pin $endpoints {
-    if {[endpoint_slack $pin min ff] >= $eco_update_hold_floor} continue
+    if {[hold_slack $pin] >= $eco_update_hold_floor} continue
     foreach buffer [path_buffers $pin min ff] {
-        while {[endpoint_slack $pin min ff] < $eco_update_hold_floor
+        while {[hold_slack $pin] < $eco_update_hold_floor
                && [try_size $buffer $eco_update_setup_floor]} { incr resized }
     }
-    if {[endpoint_slack $pin min ff] < $eco_update_hold_floor
+    if {[hold_slack $pin] < $eco_update_hold_floor
         && [endpoint_slack $pin max ss] >= $eco_update_setup_floor + $eco_hold_buffer_delay} {
         insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
             -buffer_name eco_hold -net_name eco_hold
@@ -183,6 +187,46 @@ foreach pin $endpoints {
     }
 }
 puts "eco: $resized buffers resized, $inserted hold buffers inserted"
+
+# Where setup is still short, the buffer that drives the path's long wire
+# may take a stronger size of its own flavour, which gains more at SS,
+# where the wire costs more, than it gives up at FF. The weakest size that
+# keeps hold at its floor is taken.
+proc stronger_sizes {master} {
+    set sizes {4 6f 8 12}
+    if {![regexp {^BUFx(\w+)_(ASAP7_75t_\w+)$} $master -> size tail]} { return {} }
+    set index [lsearch $sizes $size]
+    if {$index < 0} { return {} }
+    lmap size [lrange $sizes [expr {$index + 1}] end] { string cat BUFx $size _ $tail }
+}
+
+proc try_drive {buffer hold_floor} {
+    set master [get_property [get_cells $buffer] ref_name]
+    set before {}
+    foreach pin [get_fanout -from [get_pins $buffer/Y] -endpoints_only -flat] {
+        lappend before $pin [endpoint_slack $pin max ss] [hold_slack $pin]
+    }
+    foreach other [stronger_sizes $master] {
+        replace_cell $buffer $other
+        if {[swap_holds $before -1e9 $hold_floor]} {
+            [[ord::get_db_block] findInst $buffer] setPlacementStatus PLACED
+            puts "eco: $buffer $master to $other for setup"
+            return 1
+        }
+    }
+    replace_cell $buffer $master
+    return 0
+}
+
+set driven 0
+foreach pin $endpoints {
+    if {[endpoint_slack $pin max ss] >= $eco_update_setup_target} continue
+    foreach buffer [path_buffers $pin max ss] {
+        if {[endpoint_slack $pin max ss] < $eco_update_setup_target
+            && [try_drive $buffer $eco_update_hold_floor]} { incr driven }
+    }
+}
+puts "eco: $driven buffers made stronger for setup"
 
 detailed_placement
 foreach inst [$block getInsts] {
@@ -255,9 +299,9 @@ set_propagated_clock [all_clocks]
 set short 0
 foreach pin $endpoints {
     set setup [endpoint_slack $pin max ss]
-    set hold  [endpoint_slack $pin min ff]
+    set hold  [hold_slack $pin]
     if {$setup < $eco_update_setup_target || $hold < $eco_update_hold_target} {
-        puts [format "eco short %-50s setup ss %6.1f ps  hold ff %6.1f ps" [get_full_name $pin] $setup $hold]
+        puts [format "eco short %-50s setup ss %6.1f ps  hold %6.1f ps" [get_full_name $pin] $setup $hold]
         incr short
     }
 }

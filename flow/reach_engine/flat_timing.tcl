@@ -57,22 +57,77 @@ foreach scene [sta::scenes] {
 # ==========================================================================
 # One clock arrival for both levels
 # ==========================================================================
-# The top's tree must put the tiles' registers on the strip's arrival.
-# Every tenth tile flop is sampled, which is plenty for a mean.
+# The top's tree must put the tiles' registers on the strip's arrival, and
+# the update inputs' capture registers on the mean of all registers, which
+# the port budgets count from here. Every tenth tile flop is sampled,
+# which is plenty for a mean, and the sample stands for all of them.
 if {$mode ne "shift"} {
     set top_clocks  [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
-    set tile_clocks {}
+    set update_clocks [get_pins -of_objects [get_cells -of_objects \
+        [get_fanout -from [get_ports {upd_valid* upd_dest* upd_link* upd_count*}] -endpoints_only -flat]] -filter "name == CLK"]
+    set tile_clocks [dict create]
+    set tile_flops 0
     foreach tile $tiles {
         set pins [get_pins -of_objects [get_cells $tile/* -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
-        for {set index 0} {$index < [llength $pins]} {incr index 10} { lappend tile_clocks [lindex $pins $index] }
+        incr tile_flops [llength $pins]
+        for {set index 0} {$index < [llength $pins]} {incr index 10} { dict lappend tile_clocks $tile [lindex $pins $index] }
     }
     foreach scene [sta::scenes] {
-        set top_mean  [mean [clock_arrivals $top_clocks [$scene name]]]
-        set tile_mean [mean [clock_arrivals $tile_clocks [$scene name]]]
-        set line [format "flat %-5s %-2s clock arrival: top flops %.1f ps, tile flops %.1f ps, apart %.1f ps" \
-            $mode [$scene name] $top_mean $tile_mean [expr {$tile_mean - $top_mean}]]
-        puts $line
-        puts $out $line
+        set corner    [$scene name]
+        set top_mean  [mean [clock_arrivals $top_clocks $corner]]
+        set tile_means [dict create]
+        dict for {tile pins} $tile_clocks { dict set tile_means $tile [mean [clock_arrivals $pins $corner]] }
+        set tile_mean [mean [dict values $tile_means]]
+        set all_mean  [expr {([llength $top_clocks] * $top_mean + $tile_flops * $tile_mean) / ([llength $top_clocks] + $tile_flops)}]
+        set update_mean [mean [clock_arrivals $update_clocks $corner]]
+        set lines [list \
+            [format "flat %-5s %-2s clock arrival: top flops %.1f ps, tile flops %.1f ps, apart %.1f ps" \
+                $mode $corner $top_mean $tile_mean [expr {$tile_mean - $top_mean}]] \
+            [format "flat %-5s %-2s update capture registers: %d, %.1f ps from the mean of all registers" \
+                $mode $corner [llength $update_clocks] [expr {$update_mean - $all_mean}]]]
+
+        # Each SRAM must lead its tile's registers by sram_lead_least at FF
+        set leads {}
+        foreach sram [get_cells -filter "ref_name == $sram_master"] {
+            set name [get_full_name $sram]
+            if {![regexp {u_sram_(\d+)_(\d+)} $name -> tile index]} continue
+            set arrival [clock_arrivals [get_pins $name/clk] $corner]
+            if {![llength $arrival]} { error "flat timing: no clock at $name/clk in $corner" }
+            lappend leads [list [expr {[dict get $tile_means u_tile_$tile] - $arrival}] $name]
+        }
+        set leads [lsort -real -index 0 $leads]
+        lassign [lindex $leads 0] least least_name
+        lassign [lindex $leads end] most
+        lappend lines [format "flat %-5s %-2s SRAM clock lead over its tile's registers: %d SRAMs, %.1f to %.1f ps (least at %s)" \
+            $mode $corner [llength $leads] $least $most $least_name]
+        if {$corner eq "ff" && $least < $sram_lead_least} {
+            lappend lines [format "flat %-5s %-2s SRAM lead %.1f ps is under %.0f ps" $mode $corner $least $sram_lead_least]
+            incr failures
+        }
+
+        # The update inputs, whose budgets count from the mean of all registers
+        set update_inputs [get_ports {upd_valid* upd_dest* upd_link* upd_count*}]
+        foreach {kind min_max} {setup max hold min} {
+            set path [lindex [find_timing_paths -from $update_inputs -path_delay $min_max -scenes $corner] 0]
+            lappend lines [format "flat %-5s %-2s update inputs %-5s %.1f ps at %s" $mode $corner $kind \
+                [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+        }
+
+        # Both directions of the row bus, and hold at the read registers
+        set sram_cells [get_cells -filter "ref_name == $sram_master"]
+        set reads  [get_pins -of_objects $sram_cells -filter "direction == output"]
+        set writes [get_pins -of_objects $sram_cells -filter "direction == input && name != clk"]
+        foreach {kind min_max through} [list "read setup" max $reads "read hold" min $reads \
+                                             "write setup" max $writes "write hold" min $writes] {
+            set path [lindex [find_timing_paths -through $through -path_delay $min_max -scenes $corner] 0]
+            set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+            lappend lines [format "flat %-5s %-2s row bus %-11s %s ps" $mode $corner $kind $slack]
+            if {$path eq "" || $slack < 0} { incr failures }
+        }
+        foreach line $lines {
+            puts $line
+            puts $out $line
+        }
     }
 }
 

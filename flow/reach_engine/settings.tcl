@@ -15,7 +15,13 @@ set tile_libs      [dict create ss $tile_copy_dir/reach_tile_ss.lib ff $tile_cop
 # ==========================================================================
 # Floorplan
 # ==========================================================================
+# Each unit is a west column of SRAMs 0 to 2, the tile and an east column
+# of SRAMs 3 to 5, with a gap on each side of the tile that holds only the
+# straight M4 wires of the row bus.
 set tile_count         8
+set srams_per_tile     6
+set west_srams         3
+set column_gap         2.16
 set channel_limit      12.0
 set channel_least      2.16
 set strip_least        45.0
@@ -24,6 +30,11 @@ set north_least        4.32
 set core_margin        2.16
 set height_grid        2.16
 set place_grid         0.432
+
+# A tile's lower edge lies on this grid, a multiple of the 0.048 um M4
+# pitch, so that its row-bus pins and the SRAM pins facing them lie on the
+# top's M4 tracks.
+set tile_grid          2.16
 set tile_halo          2.16
 set tap_distance       25
 
@@ -62,12 +73,12 @@ set setup_margin       10
 
 # Targets of the routed ECO on the update inputs, in this level's own
 # reading (see eco.tcl)
-set eco_update_setup_target 19
-set eco_update_setup_floor  5
+set eco_update_setup_target 8
+set eco_update_setup_floor  3
 set eco_update_hold_target  6
-set eco_update_hold_floor   6
+set eco_update_hold_floor   5
 set eco_hold_buffer         BUFx2_ASAP7_75t_SL
-set eco_hold_buffer_delay   25
+set eco_hold_buffer_delay   20
 set eco_reroute_margin      3
 
 # ==========================================================================
@@ -77,7 +88,13 @@ set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew     25
+set tile_clock_buffers {}
+foreach size {4 6f 8 10 12 12f 16f 24} {
+    foreach flavour {L SL} { lappend tile_clock_buffers BUFx${size}_ASAP7_75t_$flavour }
+}
 set port_skew_limit    37
+set update_clock_lead  20
+set sram_lead_least    40
 set hold_margin        5
 
 # ==========================================================================
@@ -94,9 +111,20 @@ set m5_strap_pitch     5.4
 set m5_strap_offset    0.3
 set m7_strap_width     0.544
 set m7_strap_pitch     4.32
-set mesh_strap_width   1.6
-set mesh_pair_spacing  5.0
-set mesh_strap_pitch   10.0
+set m8_strap_width     2.0
+set m8_pair_spacing    5.0
+set m8_strap_pitch     10.0
+set m9_strap_width     1.44
+set m9_pair_spacing    2.5
+set m9_strap_pitch     5.0
+
+# Straps over each SRAM column, sized for about 9 mA a rail per SRAM
+set sram_m5_width      0.216
+set sram_m5_pitch      1.536
+set sram_m6_width      0.288
+set sram_m6_pitch      2.16
+set sram_m7_width      0.544
+set sram_m7_pitch      4.32
 
 # ==========================================================================
 # Routing
