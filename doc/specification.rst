@@ -294,12 +294,11 @@ The SRAM contents are undefined at power-up, after BIST and after scan test.
 In shift mode the row-bus registers are scan flops in the chains, and
 ``row_ce`` is held low while ``scan_en`` is high, so the shifted values never
 reach an SRAM as an access. A capture cycle of scan test can access the SRAMs.
-After ``rst``
-falls, and after ``bist_mode`` falls, the tile passes rows 0 to 255 through the
-pipeline without reading them and writes all ones to each. This takes 256 P
-cycles and sends no results. When it selects row 255, the tile adds its 24
-free entries to the credit counter, and its first results are those of sweep
-1.
+After ``rst`` falls, and after ``bist_mode`` falls, the tile passes rows 0 to
+255 through the pipeline without reading them and writes all ones to each.
+This takes 256 P cycles and sends no results. When it selects row 255, the
+tile adds its 24 free entries to the credit counter, and its first results
+are those of sweep 1.
 
 While ``bist_mode`` is high the pipeline is idle, the queue is emptied and the
 credit counter is cleared.
