@@ -30,10 +30,22 @@ P2f  both levels   7d6523a  flat timing      +5.5   0        +6.5     n/a       
 P3   reach_engine  7a1b2be  GDS, routed ECO  +0.3   0        +4.8     0         0    11,969   top-03-reset-bypass-eco
 P3s  reach_engine  7a1b2be  sign-off timing  +6.3   0        +0.05    n/a       n/a  11,969   top-03-reset-bypass-eco
 P3f  both levels   7a1b2be  flat timing      -5.0   n/a      +6.7     n/a       n/a  292,073  top-03-reset-bypass-eco
+T6   reach_tile    9fb10fb  GDS, views       -40.3  -1,558   +4.0     1         0    37,485   tile-06-row-bus
+T6s  reach_tile    9fb10fb  sign-off timing  -22.7  n/a      +2.2     n/a       n/a  37,485   tile-06-row-bus
+T7   reach_tile    9fb10fb  routed ECO       -44.2  -1,165   -3.7     n/a       0    37,769   tile-06-row-bus
+P5   reach_engine  3469126  GDS, views       +3.2   0        +2.5     0         0    11,499   top-05-srams-in-top
+P5s  reach_engine  3469126  sign-off timing  +2.2   0        +0.96    n/a       n/a  11,499   top-05-srams-in-top
+P5f  both levels   3469126  flat timing      -34.3  n/a      +5.3     n/a       n/a  311,379  top-05-srams-in-top
 ===  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
-um2), of which the eight tiles take 8 x 79.49 x 282.96 um.
+um2). Up to run P3 the eight tiles, each with its six SRAMs inside, took
+8 x 79.49 x 282.96 um. From run T6 on the SRAMs stand in the top, and each
+unit of two SRAM columns, two 2.16 um gaps and a tile of 29.268 x 282.96 um
+takes 67.028 um of the width. Run T7 is the tile's routed ECO with clock
+delays on the registers that missed setup, which was not kept (section 6 of
+its record). Run P5 was built on the tile of run T6 before its SPEF naming
+fix, with the same abstract.
 
 2. Verification runs
 ====================
@@ -52,4 +64,6 @@ T4   whole sign-off, tile    7336995  24 passed, 3 pending rows      tile-05-sig
 T5   whole sign-off, tile    1d72ee7  SIGNOFF PASS, 27 checks        tile-05-signoff-pass
 S10  whole sign-off, top     31dc9c3  SIGNOFF PASS, 29 checks        top-04-signoff-pass
 C2   make test, clean clone  03856c6  12 passed, 0 failed, 18.9 min  ci-02-both-groups
+B3   function groups, both   280e632  5 of 5 groups at each level    bench-02-srams-in-top
+T6i  power and ir, tile      9fb10fb  12.9 mW, drop 0.744%, fails    tile-06-row-bus
 ===  ======================  =======  =============================  =====================

@@ -132,3 +132,92 @@ run were not run on this layout. The
 function checks design and bench passed without the tile's SRAM entry in its
 sign-off configuration, and the macros check has nothing to judge. The IR
 maps and the README's tile figures still show the old tile.
+
+6. Setup at the south port registers
+====================================
+
+The sign-off slack run on the routed tile failed setup at SS in func and
+bist on 25 of 8,625 endpoints. Nine are configuration inputs, about a dozen
+are reg-to-reg paths into ``u_merge.update`` and ``u_merge.hit``, and one is
+the result output ``res_mask[56]``::
+
+    fail setup/func/SS: -0.022665 ns, cfg_data[29] to cfg_data_q[29]$_DFF_P_/D; 25 of 8625 endpoints miss
+    fail output_setup/func/SS: -0.005859 ns, u_reduce.res_mask[56]$_DFF_P_/QN to res_mask[56]; 1 of 980 endpoints miss
+
+The 59 ps between the reference pin (421 ps) and ``cfg_data_q[29]`` (362 ps)
+in that report is mostly derate, not skew. The input budget counts from the
+late arrival at the reference pin, and the register captures on the early
+one, with no reconvergence credit between them. The mean arrivals that
+sign-off lists per register are 396.2 ps for the tile and 388.7 ps for
+``cfg_data_q[29]``, so the register is 7.5 ps early, well inside the 37 ps
+bar. About 50 ps of the gap is the 5% derate on each side of some 400 ps of
+tree, of which the four root delay buffers of the SRAM clocks carry about
+110 ps. The rest of the miss is the 270 ps of buffered wire from the pin to
+a register that the lanes pulled 100 um north.
+
+A leaf of the tree near each missing register arrives within a few ps of
+its own leaf, so moving clock pins between leaves gained at most 9 ps. The
+routed ECO stage now delays the clock of every register that misses setup
+at D through one to four BUFx2 on its own leaf, as far as the register's
+launch paths and hold allow and, for a port register, to at most 30 ps
+after the mean arrival at SS and FF. A shift to an earlier net for the
+output registers was tried in the same stage and dropped, because loading
+the net above a leaf moved the other registers of the gate by up to 30 ps.
+
+The routed ECO moved 181 of 195 registers by 21 to 44 ps at SS through 188
+buffers (``cfg_data_q[29]`` by 24.5 ps, ``cfg_data_q[22]`` by 38.5 ps),
+which left 92 of 250 endpoints below the flow's 5 ps margin, nearly all of
+them ``res_mask`` outputs. The later capture clocks cost hold on the scan
+inputs of the moved registers (-55.7 ps at ``u_merge.update[504]`` SI with
+scan_en free), so the hold repair added 576 buffers, and the ECO's detailed
+route needed many passes.
+The route of the ECO ended with no markers after about 20 passes. The table
+compares the final stage before and after the clock shifts, from the flow's
+own timer.
+
+==============================  ==================  ==================
+Figure                          Before              After
+==============================  ==================  ==================
+Final WNS / TNS at SS           -40.3 / -1,558 ps   -44.2 / -1,165 ps
+Final hold at SS / FF           +16.7 / +4.0 ps     +5.3 / -3.7 ps
+Cells                           37,485              37,769
+Hold buffers                    2,168               2,264
+row_clk lead at FF              42.4 to 56.9 ps     43.8 to 58.2 ps
+row_clk lead at SS              56.4 to 88.2 ps     58.9 to 90.5 ps
+Port register skew, SS / FF     28.1 / 17.3 ps      35.1 / 23.0 ps
+==============================  ==================  ==================
+
+The shifts do not close the tile. The worst path is still ``res_mask[56]``
+(-44.2 ps), a new miss stands from ``write_data[740]`` to
+``u_reduce.candidate[102]`` (-35.6 ps), hold at FF went negative, and the
+delayed ``cfg_data_q[22]`` stands 35.1 ps after the mean at SS, 2 ps from
+the bar. The result registers and the configuration registers still have
+to be placed near their pins, which this change does not do.
+
+The partial sign-off run on this layout (``--only slack,electrical,
+parasitics``) had written its timing reports but not its verdict when this
+record was written. Its reports give 9 of 8,625 setup misses at SS in func
+and bist, where there were 25, and a hold miss at FF:
+
+=======================================  ==============  ==============
+Path                                     Before          After
+=======================================  ==============  ==============
+cfg_data[29] to cfg_data_q[29]           -22.7 ps        +6.7 ps
+cfg_data[22] to cfg_data_q[22]           -18.1 ps        +14.6 ps
+u_queue.link[67] to u_merge.update[460]  -20.2 ps        met
+res_mask[56] output                      -5.9 ps         -4.2 ps
+write_data[740] to candidate[102]        met             -20.6 ps
+Hold at FF (u_merge.update[250] SI)      +2.2 ps         -3.5 ps
+=======================================  ==============  ==============
+
+The new setup misses all start at ``write_data[740]``, and the hold miss is
+a scan path into a register whose clock was delayed. The clocks, sdc,
+constrained and exceptions groups were not run on this layout.
+
+The sign-off slack run on this ECO read 9 setup misses at SS (worst -20.6 ps,
+``write_data[740]`` to ``u_reduce.candidate[102]``), -4.2 ps on
+``res_mask[56]`` and a new hold miss at FF of -3.5 ps on the scan input of
+``u_merge.update[250]``. A hold miss is worse than the setup it traded for,
+so the clock delays were taken out of the routed ECO again, and the tile was
+rebuilt from the ECO stage with the script of commit 9fb10fb. This is the
+third failed attempt at the setup miss, which stands in the pending list.
