@@ -4,6 +4,10 @@
 include = "signoff/reach_tile.limits.toml"
 design  = "designs/reach_tile.json"
 
+# The timing audit of six forwarded SRAM clocks on 37,000 cells has run for
+# over 26 minutes a mode, so every tool time-out is doubled.
+patience = 2
+
 [files]
 synth = "build/reach_tile/synth.v"
 def   = "build/reach_tile/final.def"
