@@ -130,8 +130,10 @@ slew 33.0 ps::
 
     PASS  slack        54 of 54 items passed, 622 s
     PASS  clocks       24 of 24 items passed, 958 s
-    SIGNOFF PARTIAL reach_engine (not signed off): 5 passed The timer carries ``clk`` through the tile's arc from
-``clk`` to each ``row_clk`` and times every SRAM path in both directions::
+    SIGNOFF PARTIAL reach_engine (not signed off): 5 passed
+
+The timer carries ``clk`` through the tile's arc from ``clk`` to each
+``row_clk`` and times every SRAM path in both directions::
 
     row bus: 48 SRAMs, 0 clock pins without clk
     row bus read  at ss: setup 370.7 ps, hold 76.5 ps
@@ -144,12 +146,33 @@ setup miss (-34.3 ps from ``u_tile_0/u_queue.link[67]`` to
 ``u_tile_0/u_merge.update[460]``). The whole flow takes about 6.5 minutes on
 4 threads, of which detailed routing takes 2.
 
-5. Not checked
+5. Static drop
 ==============
 
-The static drop was not measured, because the top's power check needs a whole
-sign-off run of the tile, so the column and mesh straps are sized but not proven
-against the 1.7% limit. No sign-off check beyond the timing groups above was
-run on this layout. The update window is about 10 ps wide, so sign-off's
-margins on it are 2.2 ps of setup at SS and 1.0 ps of hold at FF, and a later
-ECO on these paths has little room.
+The sign-off command's power and ir checks ran on this layout (run P5i, with
+the tile's power from its partial power run on tile run 6). The workload run
+gives 309.3 mW at TT with 100% of 63,909 pins annotated, each SRAM counted at
+its view's power plus the locked 2.5 mW. The drop is well inside the top's
+1.7%, and the worst points are the clock buffers in the strip below tile 4,
+not the SRAM columns::
+
+    PASS  ir           2 of 2 items passed, 1355 s
+        drop/VDD: 0.869 % (at most 1.7), 6.08 mV at clkbuf_2_1_0_clk (448.578, 42.93)
+        drop/VSS: 0.89757 % (at most 1.7), 6.28 mV at clkbuf_leaf_5_clk (447.903, 42.66)
+
+The last top (run S10) read 1.68% on VDD with the SRAMs inside the tiles.
+The denser M9 pairs of this grid and the SRAM column straps take the drop to
+about half of that, although all SRAM current now flows in the top's grid.
+The maps per rail are ``reach_engine_ir_VDD.png`` and ``reach_engine_ir_VSS.png``.
+Each SRAM appears as its supply point, and the hot spots lie along the
+strip's upper edge, where the tile pin buffers and the leaf clock buffers
+stand (6.1 mV on VDD, 6.3 mV on VSS).
+
+6. Not checked
+==============
+
+No sign-off check beyond the timing groups and the power and ir checks above
+was run on this layout: drc, lvs, routing, equivalence and the function
+checks of the whole run are still to come. The update window is about 10 ps
+wide, so sign-off's margins on it are 2.2 ps of setup at SS and 1.0 ps of
+hold at FF, and a later ECO on these paths has little room.
