@@ -129,10 +129,26 @@ if {$timed} {
     set handle [open $endpoint_report]
     set endpoint_text [read $handle]
     close $handle
-    set endpoints [regexp -all -inline -line {^\s+\S+$} $endpoint_text]
-    set counted [regexp -inline {(\d+) unconstrained endpoints} $endpoint_text]
-    verdict constrained unconstrained/$mode [expr {[llength $endpoints] == 0 && $counted eq ""}] \
-        "[llength $endpoints] unconstrained endpoints [lrange [string trim [join $endpoints]] 0 3]"
+    set endpoints [lmap endpoint [regexp -all -inline -line {^\s+\S+$} $endpoint_text] { string trim $endpoint }]
+    set counted 0
+    regexp {(\d+) unconstrained endpoints} $endpoint_text -> counted
+    set unread [expr {$counted != [llength $endpoints]}]
+
+    # An output port that is the source of a generated clock forwards that
+    # clock (the tile's row_clk), so it is a clock pin, not a data endpoint.
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_property $source is_port]} { lappend clock_ports [get_full_name $source] }
+        }
+    }
+    set forwarded [lmap endpoint $endpoints { expr {$endpoint in $clock_ports ? $endpoint : [continue]} }]
+    set endpoints [lmap endpoint $endpoints { expr {$endpoint in $clock_ports ? [continue] : $endpoint} }]
+    if {[llength $forwarded]} {
+        puts "audit: [llength $forwarded] output ports forward a generated clock and are not data endpoints"
+    }
+    verdict constrained unconstrained/$mode [expr {[llength $endpoints] == 0 && !$unread}] \
+        "[llength $endpoints] unconstrained endpoints [lrange $endpoints 0 3][expr {$unread ? ", $counted counted but not all read" : ""}]"
 }
 
 # ==========================================================================

@@ -37,6 +37,12 @@ name           = ["clk"]
 modes          = ["shift"]
 uncertainty_ns = [0.008, 0.025]
 
+# The SRAM clocks forwarded on row_clk carry the core clock's margins in
+# every mode.
+[[timing.clock]]
+name           = ["row_clk_0", "row_clk_1", "row_clk_2", "row_clk_3", "row_clk_4", "row_clk_5"]
+uncertainty_ns = [0.008, 0.025]
+
 # Every south port is registered next to its pin, at the tile and at the
 # top, so each side of a crossing gets half the period from the mean clock
 # arrival. The strip drives each pin with a 2x buffer and each output
