@@ -1,0 +1,53 @@
+.. ==========================================================================
+.. ci-03-srams-in-top.rst   landing checks on the new partition
+.. ==========================================================================
+
+==================================================
+CI run 3: landing checks with the SRAMs in the top
+==================================================
+
+1. Run
+======
+
+``.ci/run`` ran on a fresh clone of commit b030925 with an empty HOME, as CI
+runs it, while a whole sign-off run of the tile and two audit runs shared the
+machine. It took 43 minutes 58 s, against 18 minutes 51 s for CI run 2 on an
+idle machine.
+
+2. Result
+=========
+
+Ten of twelve steps passed. The function group passed at both levels, both
+levels routed with no marker, and equivalence, the floorplan check and the
+targets passed on the new partition::
+
+    floorplan check: all passed
+    equivalence: pass (reach_engine) in 8 s
+    targets: all passed
+    pass   start_utilization  62.0% (standard cells 4309 um2, core 6952 um2, 0 macros)
+    10 passed, 2 failed
+    failed steps:  early check-route
+
+The two failures had the same root, the six forwarded SRAM clocks of the
+tile::
+
+    fail uncertainty/func: row_clk_0, row_clk_1, row_clk_2 and 3 more: no [[timing.clock]] gives uncertainty_ns
+    FAIL    constrained unconstrained/func     6 unconstrained endpoints {row_clk[0]} {row_clk[1]} {row_clk[2]} {row_clk[3]}
+
+3. Fix
+======
+
+The tile's sign-off configuration now gives ``row_clk_0`` to ``row_clk_5``
+the core clock's margins, which the SDC already sets. The sign-off command's
+own ``constrained`` check passed in the same early run, so it does not count
+an output port that forwards a generated clock as an unconstrained endpoint.
+The route audit now does the same. It was seen to pass on the tile's
+constraints and to fail on a copy of them without the output delay of
+``res_valid``::
+
+    audit: 6 output ports forward a generated clock and are not data endpoints
+    pass    constrained unconstrained/func     0 unconstrained endpoints
+    FAIL    constrained unconstrained/func     1 unconstrained endpoints res_valid
+
+The early run stops at the first level that fails, so the top's early check
+did not run in this trial.
