@@ -68,4 +68,5 @@ B3   function groups, both   280e632  5 of 5 groups at each level    bench-02-sr
 T6i  power and ir, tile      9fb10fb  12.9 mW, drop 0.744%, fails    tile-06-row-bus
 P5i  power and ir, top       3469126  309 mW, 0.87% VDD, 0.90% VSS   top-05-srams-in-top
 C3   make test, clean clone  b030925  10 passed, 2 failed, 44.0 min  ci-03-srams-in-top
+C4   make test, clean clone  1d07f53  12 passed, 0 failed, 30.0 min  ci-03-srams-in-top
 ===  ======================  =======  =============================  =====================

@@ -51,3 +51,19 @@ constraints and to fail on a copy of them without the output delay of
 
 The early run stops at the first level that fails, so the top's early check
 did not run in this trial.
+
+4. Run again
+============
+
+``.ci/run`` ran again on a fresh clone of commit 1d07f53, with a whole
+sign-off run of the tile on the same machine. All twelve steps passed in
+29 minutes 59 s. The tile's setup miss at SS is the one pending row that the
+route audit met::
+
+    route audit reach_tile func: 0 failed, 1 pending
+    route audit reach_engine bist: 0 failed, 0 pending
+    equivalence: pass (reach_tile) in 31 s
+    equivalence: pass (reach_engine) in 6 s
+    12 passed, 0 failed
+
+Both levels' early checks passed (tile sdc 29 of 29, top sdc 30 of 30).
