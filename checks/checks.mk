@@ -31,6 +31,21 @@ check-xprop-%:
 .PHONY: check-scan check-xprop
 
 # ==========================================================================
+# Memory BIST simulation
+# ==========================================================================
+# The top's last netlist with the tile's in every tile instance, in a clean
+# run and in one with a stuck cell in BIST_FAULT_SRAM. The limit is per run.
+BIST_TIME_LIMIT ?= 900
+BIST_FAULT_SRAM ?= u_sram_3_4
+
+check-bist:
+	NETLIST_SIM="$(NETLIST_SIM)" BIST_TIME_LIMIT=$(BIST_TIME_LIMIT) BIST_FAULT_SRAM=$(BIST_FAULT_SRAM) \
+	    bash checks/bist_netlist.sh $(call last_netlist,reach_engine) $(call last_netlist,reach_tile) \
+	    $(CHECK_DIR)/bist
+
+.PHONY: check-bist
+
+# ==========================================================================
 # Routed level audit
 # ==========================================================================
 # make check-route LEVEL=reach_tile audits one level, and without LEVEL
@@ -109,6 +124,6 @@ check-ir:
 # ==========================================================================
 # Every own check
 # ==========================================================================
-check-all: check-equiv check-scan check-xprop check-route check-targets check-ir
+check-all: check-equiv check-scan check-xprop check-bist check-route check-targets check-ir
 
 .PHONY: check-all
