@@ -7,12 +7,12 @@ Saluzzo-RE own checks
 ==============================
 
 Beside the sign-off command, the project checks the netlists and layouts of
-both levels, ``reach_tile`` and ``reach_engine``, with five checks of its own.
+both levels, ``reach_tile`` and ``reach_engine``, with six checks of its own.
 They cover what the sign-off command does not measure, and what CI must hold
 on every landing before a level is signed off: the last netlist of each level
-against its RTL, the scan chains, the outputs after reset, the routed
-database, and the floorplan targets of the Saluzzo-RE requirements that have
-no sign-off limit. Each check exits non-zero when it fails, and also when it
+against its RTL, the scan chains, the outputs after reset, memory BIST on the
+netlists of both levels together, the routed database, and the floorplan
+targets of the Saluzzo-RE requirements that have no sign-off limit. Each check exits non-zero when it fails, and also when it
 cannot run (a missing file, a line that it cannot read, a time-out).
 
 
@@ -28,12 +28,15 @@ Target               Checks                                                 Typi
 ``check-equiv``      last netlist of each level equal to its RTL            30 s
 ``check-scan``       every scan chain shifts a pattern intact               10 s
 ``check-xprop``      no control output unknown after reset                  10 s
+``check-bist``       March C- over the 48 SRAMs, clean and with a stuck     15 s
+                     cell
 ``check-route``      constraints, slack and layout of the routed database   30 s
 ``check-targets``    SLVT share, outline, strip, bumps, channels, tile use  5 s
 ===================  =====================================================  ==============
 
-Every target can be narrowed to one level with the suffix ``-reach_tile``
-or ``-reach_engine`` (``check-route`` takes ``LEVEL=`` instead). The inputs are
+Every target but ``check-bist``, which needs both levels, can be narrowed to
+one level with the suffix ``-reach_tile`` or ``-reach_engine``
+(``check-route`` takes ``LEVEL=`` instead). The inputs are
 taken as follows, and each can be replaced by a make variable for a run on
 another file.
 
@@ -149,7 +152,59 @@ holds 488, 37,257 in all. The top's netlist was written eight minutes
 before the tile's, so the two were not taken from one build.
 
 
-5. Routed level audit
+5. Memory BIST simulation
+=========================
+
+The simulator runs the top's last netlist with the tile's last netlist in all
+eight tile instances, the project's SRAM model and the PDK's cell models, made
+as in section 3. The testbench runs its BIST test. It enters BIST mode, starts
+memory BIST through the register ring, and reads ``STATUS`` and the fail bits
+back through the ring, while updates are offered on the update bus all along.
+It then resets the core, runs BIST again where the first one had to fail,
+and stops one more BIST by lowering ``test_mbist``.
+
+A monitor is bound into every SRAM model and follows its pins while
+``test_mbist`` is high. Every whole BIST must reach every SRAM as March C- of
+the Saluzzo-RE specification, section 3.7: the six elements in order, first in
+the solid and then in the checkerboard background, with each of the 5,120
+accesses at its address and each written word equal to its pattern. An access
+out of that order fails the run, and a BIST cut short by ``test_mbist`` is not
+counted. The monitor also compares every word read with the pattern and
+records the SRAMs that returned a wrong word. Once every SRAM has finished a
+run, that set must equal the fail bits at the ``bist_fail`` pins of the eight
+tiles, and the testbench requires the fail bits and ``STATUS.bist_fail`` read
+through the ring to equal it too.
+
+The check makes two runs, which must both pass. They are listed below.
+
+=========  ===============================================  =================================================
+Run        Stuck cell                                       Required
+=========  ===============================================  =================================================
+clean      none                                             one whole March C- over the 48 SRAMs, no wrong
+                                                            word, every fail bit 0
+stuck      bit 77 of word 37 of ``u_sram_3_4`` at 1, until  first BIST: wrong words and fail bit 22 from
+           4,900 ns                                         ``u_sram_3_4`` alone; second BIST after a core
+                                                            reset: no wrong word, every fail bit 0
+=========  ===============================================  =================================================
+
+``BIST_FAULT_SRAM`` names another SRAM for the stuck run, and the fail bit
+6t+m of ``u_sram_<t>_<m>`` is then required. The model's report must show
+the stuck cell in that SRAM and in no other. The first BIST ends at 4,795 ns
+with the testbench's default seed, so the cell recovers between the two.
+The testbench waits for every stuck cell to recover before its last BIST,
+and the default recovery time is never, so the clean run sets
+``+sram_fault_until_ns=0``. Each run is stopped after 900 s
+(``BIST_TIME_LIMIT``).
+
+The simulation has no delays, so it shows the BIST's function at the
+netlist's clock period and not its timing, which the sign-off command checks
+in the bist mode. Only one stuck cell in one SRAM is injected. Coupling,
+address and transition faults are not, and neither are two failing SRAMs at
+once. On the final netlists both runs passed, the clean run in 5 s and the
+stuck run in 7 s.
+
+
+6. Routed level audit
 =====================
 
 ``check-route`` reads a level's routed database in one session for each
@@ -187,7 +242,7 @@ flow reads, so a top database built on older tile views is timed against
 the new ones.
 
 
-6. Own targets
+7. Own targets
 ==============
 
 ``check-targets`` holds the level to the targets of the Saluzzo-RE
@@ -222,7 +277,7 @@ flops and taps but no port or repair buffers yet. The strip's full die width
 is set by the floorplan and is not checked here.
 
 
-7. Failures seen
+8. Failures seen
 ================
 
 Each check was seen to fail on a bad input, as listed below. The bad inputs
@@ -241,6 +296,13 @@ Check              Bad input                                                    
 ``check-xprop``    tile netlist with the D pin of SRAM 0's enable register open  ``row_ce`` unknown from the first checked edge
 ``check-scan``     tile netlist with the ``scan_en`` input of SRAM 0's enable    ``row_ce`` not low in 1739 of 3013 shift cycles
                    gate tied low
+``check-bist``     top netlist with the fail bit of ``u_sram_3_4`` tied low at   clean run passed, stuck run read fail bits
+                   the top                                                       000000000000 through the ring
+``check-bist``     top netlist with ``we_in`` of ``u_sram_2_1`` tied low         ``u_sram_2_1`` not covered by March C-
+``check-bist``     top netlist with ``bist_pattern[1]`` of every tile tied low   testbench passed, 96 accesses out of March C-
+                                                                                 order, no SRAM covered
+``check-bist``     a copy of the script whose stuck run expects ``u_sram_3_5``   fail bits 000000400000, expected 000000800000
+``check-bist``     time limit of 2 s                                             stopped, failed
 ``check-route``    tile SDC with a false path from a missing pin                 ``sdc unmatched/func``, 2 warnings
 ``check-route``    tile database with one net's wire removed, one VDD pin        ``unrouted``, ``supply_pins``, ``overlap``,
                    disconnected and one SRAM moved onto its neighbour            ``legal``, 558 router markers, no timing
