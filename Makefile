@@ -107,11 +107,36 @@ lanes:
 # ==========================================================================
 # Whole sign-off
 # ==========================================================================
-# One whole run at a time, the tile first because the top reads its report.
-signoff: tile-final tile-views top-final
-	$(SIGNOFF) run signoff/reach_tile.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/reach_engine.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory check-all top-flat
+# Both levels are built to GDS first, and a build failure stops the run.
+# Then one whole run at a time, the tile first because the top reads its
+# report, and every own check. Each step runs even when an earlier one
+# fails, its verdict and duration go to the summary, and the target fails
+# if any step failed. SIGNOFF_FLAGS=--release asks for the release bars.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_SUMMARY := $(BUILD_ROOT)/signoff/summary.txt
+
+define signoff_step
+start=$$(date +%s); \
+if $(2) > $(BUILD_ROOT)/signoff/$(1).log 2>&1; then result=passed; else result=failed; failed="$$failed $(1)"; fi; \
+verdict=$$(grep -aE '^SIGNOFF [A-Z]+' $(BUILD_ROOT)/signoff/$(1).log | tail -1); \
+printf "%-14s %-7s %6d s  %s\n" $(1) $$result $$(( $$(date +%s) - start )) "$$verdict" | tee -a $(SIGNOFF_SUMMARY);
+endef
+
+signoff:
+	@mkdir -p $(BUILD_ROOT)/signoff
+	@echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' (with changes)'), started $$(date -u '+%Y-%m-%d %H:%M UTC')" \
+	    > $(SIGNOFF_SUMMARY)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory tile-final tile-views top-final > $(BUILD_ROOT)/signoff/build.log 2>&1 \
+	    || { tail -20 $(BUILD_ROOT)/signoff/build.log; echo "build failed" | tee -a $(SIGNOFF_SUMMARY); exit 1; }; \
+	printf "%-14s %-7s %6d s\n" build passed $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_SUMMARY)
+	@failed=""; \
+	$(call signoff_step,reach_tile,$(SIGNOFF) run signoff/reach_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) \
+	$(call signoff_step,reach_engine,$(SIGNOFF) run signoff/reach_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) \
+	$(call signoff_step,check-all,$(MAKE) --no-print-directory -k check-all) \
+	$(call signoff_step,top-flat,$(MAKE) --no-print-directory top-flat) \
+	echo "ended $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(SIGNOFF_SUMMARY); \
+	[ -z "$$failed" ] || { echo "failed steps:$$failed"; exit 1; }
 
 # ==========================================================================
 # Hand-off views
