@@ -141,23 +141,8 @@ signoff:
 # ==========================================================================
 # Hand-off views
 # ==========================================================================
-HANDOFF_TILE := final.gds final.def final.v final.spef reach_tile.lef \
-                reach_tile_ss.lib reach_tile_tt.lib reach_tile_ff.lib
-HANDOFF_TOP  := final.gds final.def final.v final.spef reach_engine.lef \
-                reach_engine_ss.lib reach_engine_tt.lib reach_engine_ff.lib
-
-handoff: tile-final tile-views top-final top-views
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/reach_tile $(HANDOFF_DIR)/reach_engine
-	for file in $(HANDOFF_TILE); do \
-	    cp $(BUILD_ROOT)/reach_tile/$$file $(HANDOFF_DIR)/reach_tile/; \
-	done
-	for file in $(HANDOFF_TOP); do \
-	    cp $(BUILD_ROOT)/reach_engine/$$file $(HANDOFF_DIR)/reach_engine/; \
-	done
-	# The mode files source their common file by its path from the root.
-	mkdir -p $(HANDOFF_DIR)/constraints
-	cp -r constraints/reach_tile constraints/reach_engine $(HANDOFF_DIR)/constraints/
+# Views, parasitics and constraints of both levels, with their manifest
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD_ROOT)/*

@@ -1,0 +1,74 @@
+# ==========================================================================
+# handoff.mk   hand-off views of both levels and their manifest
+# ==========================================================================
+
+HANDOFF_LEVELS  := reach_tile reach_engine
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES   := func shift bist
+TCLSH           := tclsh
+
+# ==========================================================================
+# Provenance
+# ==========================================================================
+# Every view gets a record of the commit and tree state that built it.
+# Both are read once, when make starts, so a file older than that start was
+# built by an earlier call, whose commit is not known and is recorded as
+# unknown.
+HANDOFF_START  := $(shell date +%s)
+HANDOFF_COMMIT := $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
+HANDOFF_TREE   := $(shell if ! git rev-parse HEAD > /dev/null 2>&1; then echo unknown; \
+                      elif [ -z "$$(git status --porcelain)" ]; then echo clean; else echo modified; fi)
+
+$(BUILD_ROOT)/%.provenance: $(BUILD_ROOT)/%
+	@if [ $$(stat -c %Y $<) -ge $(HANDOFF_START) ]; then \
+	    printf 'commit %s\ntree   %s\nbuilt  %s\n' $(HANDOFF_COMMIT) $(HANDOFF_TREE) "$$(date -u -r $< '+%F %R UTC')"; \
+	else \
+	    printf 'commit unknown\ntree   unknown\nbuilt  %s\n' "$$(date -u -r $< '+%F %R UTC')"; \
+	fi > $@
+
+# The final stage writes the DEF, netlist and SPEF beside final.odb, so its
+# record covers them.
+tile-final: $(TILE_DIR)/final.odb.provenance $(TILE_DIR)/final.gds.provenance
+top-final: $(TOP_DIR)/final.odb.provenance $(TOP_DIR)/final.gds.provenance
+tile-views: $(addsuffix .provenance,$(TILE_DIR)/reach_tile.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TILE_DIR)/reach_tile_$(corner).lib))
+top-views: $(addsuffix .provenance,$(TOP_DIR)/reach_engine.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(TOP_DIR)/reach_engine_$(corner).lib))
+
+# ==========================================================================
+# Parasitics and constraints
+# ==========================================================================
+# One extraction per level, written under each corner's name. Each mode's
+# constraints are written from a session that has read the final database,
+# the ss and ff parasitics and the mode's own SDC.
+define handoff_rules
+$(foreach corner,$(HANDOFF_CORNERS),$(BUILD_ROOT)/$(1)/handoff_$(corner).spef) &: \
+        $(BUILD_ROOT)/$(1)/final.odb flow/common/handoff_spef.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/common/handoff_spef.tcl \
+	    > $(BUILD_ROOT)/$(1)/logs/handoff_spef.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/handoff_spef.log; exit 1; }
+
+$(BUILD_ROOT)/$(1)/handoff_%.sdc: $(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/handoff_ss.spef \
+        $(BUILD_ROOT)/$(1)/handoff_ff.spef flow/common/handoff_sdc.tcl flow/common/platform.tcl \
+        $$(wildcard constraints/$(1)/*.sdc) $(HANDOFF_SDC_EXTRA_$(1))
+	HANDOFF_MODE=$$* LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/common/handoff_sdc.tcl \
+	    > $(BUILD_ROOT)/$(1)/logs/handoff_$$*.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/handoff_$$*.log; exit 1; }
+
+HANDOFF_INPUTS += $(addprefix $(BUILD_ROOT)/$(1)/,final.odb final.gds $(1).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib handoff_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),handoff_$(mode).sdc))
+endef
+
+# The top's session also reads the tile's ss and ff views.
+HANDOFF_SDC_EXTRA_reach_engine = flow/reach_engine/settings.tcl flow/reach_engine/tile_views.tcl \
+                                 $(TILE_COPY_DIR)/reach_tile_ss.lib $(TILE_COPY_DIR)/reach_tile_ff.lib
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# ==========================================================================
+# Hand-off set
+# ==========================================================================
+# The tile's files come first, because the top's rules only copy them.
+handoff: $(HANDOFF_INPUTS) $(addsuffix .provenance,$(HANDOFF_INPUTS)) flow/common/manifest.tcl
+	rm -rf $(HANDOFF_DIR)
+	HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_TREE=$(HANDOFF_TREE) $(TCLSH) flow/common/manifest.tcl $(BUILD_ROOT) $(HANDOFF_DIR) "$(HANDOFF_LEVELS)" \
+	    "$(HANDOFF_CORNERS)" "$(HANDOFF_MODES)"
