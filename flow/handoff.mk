@@ -10,17 +10,17 @@ TCLSH           := tclsh
 # ==========================================================================
 # Provenance
 # ==========================================================================
-# Every view gets a record of the commit and tree state that built it.
-# Both are read once, when make starts, so a file older than that start was
-# built by an earlier call, whose commit is not known and is recorded as
-# unknown.
-HANDOFF_START  := $(shell date +%s)
+# Every view gets a record of the commit and tree state that built it. Both
+# are read once when make starts, and so is the start time, in ns. A file
+# older than that start was built by an earlier call, whose commit is not
+# known and is recorded as unknown.
+HANDOFF_START  := $(shell date +%s%N)
 HANDOFF_COMMIT := $(shell git rev-parse HEAD 2>/dev/null || echo unknown)
 HANDOFF_TREE   := $(shell if ! git rev-parse HEAD > /dev/null 2>&1; then echo unknown; \
                       elif [ -z "$$(git status --porcelain)" ]; then echo clean; else echo modified; fi)
 
 $(BUILD_ROOT)/%.provenance: $(BUILD_ROOT)/%
-	@if [ $$(stat -c %Y $<) -ge $(HANDOFF_START) ]; then \
+	@if [ $$(stat -c %.9Y $< | tr -d .) -ge $(HANDOFF_START) ]; then \
 	    printf 'commit %s\ntree   %s\nbuilt  %s\n' $(HANDOFF_COMMIT) $(HANDOFF_TREE) "$$(date -u -r $< '+%F %R UTC')"; \
 	else \
 	    printf 'commit unknown\ntree   unknown\nbuilt  %s\n' "$$(date -u -r $< '+%F %R UTC')"; \
