@@ -7,9 +7,11 @@ Saluzzo-RE integration notes
 =================================
 
 Saluzzo-RE is delivered as the hardened block ``reach_engine``, a 2:1
-rectangle of at most 666 x 333 um that contains eight hardened tiles
-``reach_tile`` and 48 SRAMs (``fakeram_256x128``), six beside each tile. It
-runs at 1.35 GHz at SS (0.63 V, 100 C).
+rectangle of 665.28 x 332.64 um (top run P5) that contains eight hardened
+tiles ``reach_tile`` of 29.268 x 282.96 um and 48 SRAMs
+(``fakeram_256x128``), six beside each tile. It runs at 1.35 GHz at SS
+(0.63 V, 100 C). The block is not signed off, and its open items stand in
+the repository's README.
 The behaviour at the ports and the register map are given in the Saluzzo-RE
 interface. The floorplan and budgets are derived in the Saluzzo-RE
 specification.
@@ -21,18 +23,21 @@ specification.
 The ports are placed by edge as follows. Every port on ``clk`` is registered
 next to its pin inside the block.
 
-==================  ======  =====  ==========================================
-Group               Edge    Pins   Ports
-==================  ======  =====  ==========================================
-update bus          west    93     ``upd_valid[3:0]``, ``upd_dest[43:0]``, ``upd_link[27:0]``, ``upd_count[15:0]`` in, ``upd_ready`` out
-result bus          east    576    ``res_valid[3:0]``, ``res_dest[43:0]``, ``res_min[15:0]``, ``res_mask[511:0]`` out
-register ring       south   36     ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]`` in, ``ring_out_valid``, ``ring_out_data[15:0]`` out
-test                south   37     ``test_mode``, ``test_mbist``, ``scan_en``, ``scan_in[16:0]`` in, ``scan_out[16:0]`` out
-clock and reset     south   2      ``clk``, ``rst_n`` in, at the centre of the edge
-==================  ======  =====  ==========================================
+==================  ======  ==========  =====  ==========================================
+Group               Edge    Layers      Pins   Ports
+==================  ======  ==========  =====  ==========================================
+update bus          west    M4, M6      93     ``upd_valid[3:0]``, ``upd_dest[43:0]``, ``upd_link[27:0]``, ``upd_count[15:0]`` in, ``upd_ready`` out
+result bus          east    M4, M6      576    ``res_valid[3:0]``, ``res_dest[43:0]``, ``res_min[15:0]``, ``res_mask[511:0]`` out
+register ring       south   M5          36     ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]`` in, ``ring_out_valid``, ``ring_out_data[15:0]`` out
+test                south   M5          37     ``test_mode``, ``test_mbist``, ``scan_en``, ``scan_in[16:0]`` in, ``scan_out[16:0]`` out
+clock and reset     south   M5          2      ``clk``, ``rst_n`` in, at the centre of the edge
+supply              die     M9          2      ``VDD``, ``VSS`` (section 5)
+==================  ======  ==========  =====  ==========================================
 
 The update and result pins lie within the bottom 45 um of the west and east
-edges, next to the block's strip of top-level logic.
+edges, next to the block's strip of top-level logic. The ring and test-mode
+pins stand beside ``clk`` and ``rst_n``, and the scan pins are spread along
+the south edge.
 
 
 2. Clocks and resets
@@ -69,15 +74,15 @@ rises.
 ======================
 
 The test pins are static in every mode except scan shift. The three modes are
-set as follows.
+set by the case settings below, which the top's SDC file of each mode holds.
 
-========  =============  ===========  ==============
-Mode      ``test_mode``  ``scan_en``  ``test_mbist``
-========  =============  ===========  ==============
-func      0              0            0
-shift     1              1            0
-bist      0              0            1
-========  =============  ===========  ==============
+========  =============  ===========  ==============  ===========
+Mode      ``test_mode``  ``scan_en``  ``test_mbist``  ``scan_in``
+========  =============  ===========  ==============  ===========
+func      0              0            0               0
+shift     1              1            0               free
+bist      0              0            1               0
+========  =============  ===========  ==============  ===========
 
 ``test_mode`` bypasses the reset synchronizers, so that the tester drives the
 resets straight from the pins. ``scan_en`` also opens every clock gate. In
@@ -87,6 +92,12 @@ chain 16 is clocked by ``ring_clk`` while chains 0 to 15 are clocked by
 ``test_mbist`` is high. In that mode ``upd_ready`` and ``res_valid`` are low,
 and when ``test_mbist`` falls the block initialises its table again, as after
 a core reset.
+
+The tile's constraints have ``clk`` alone as a primary clock, at 0.740 ns in
+func and bist and 10 ns in shift, and ``scan_en`` as their only case setting
+(0 in func and bist, 1 in shift). Each ``row_clk[m]`` output carries the
+generated clock ``row_clk_m``, a copy of ``clk`` that clocks SRAM m of the
+tile's unit.
 
 
 4. Port timing
@@ -105,72 +116,122 @@ Clock         Direction  External delay  Ports
 ``clk``       out        300 ps          ``res_valid``, ``res_dest``, ``res_min``, ``res_mask``
 ``ring_clk``  in         2.5 ns (50%)    ``ring_in_valid``, ``ring_in_data``
 ``ring_clk``  out        2.5 ns (50%)    ``ring_out_valid``, ``ring_out_data``
+both          in, out    100 ps          ``scan_in``, ``scan_out``, on the clock of their chain
 ============  =========  ==============  =================================================
 
-The test pins are static and are not timed in function. The link receivers
-sit at the die edge beside the west side of the block.
+The scan budget is small because the flow times the scan pins at the
+functional period. ``rst_n`` and ``ring_rst_n`` must reach the block within
+one period of their own clock, with no hold check. The other test pins are
+static and are not timed. The link receivers sit at the die edge beside the
+west side of the block.
 
 
 5. Power
 ========
 
-The block's grid runs on M8 and M9 and is fed by a VDD and VSS bump array at
-50 um pitch over the whole block. The bumps are the sources of the block's IR
-analysis, so the drop in the package and above the bumps belongs to the chip.
+The block's supply pins are its M9 straps, 1.44 um wide, in VDD and VSS
+pairs every 5 um across the whole die. They are fed by a bump array of one
+site every 50 um, 13 columns by 7 rows centred on the die, with 46 VDD and 45
+VSS sites in a checkerboard. M8 carries the block's own mesh below them. The
+block uses signal routing on M1 to M7 only, so M8 and M9 above it carry
+nothing but its own power.
 
 The block is designed to a static drop of 3% per rail at 1.25 times the power
-of its power-virus testbench run. At 1.0 times that power this is 2.4%, shared as
-1.7% on the top-level grid and 0.7% inside each tile. The SRAMs are fed by the
-top's grid alone. Each is counted at the power of its own view plus 2.5 mW,
-about 6.3 mW (estimate), which is more than the 2.5 mW that the statement of
-work gives. The block uses signal routing on M1 to M7 only, so M8 and M9 above
-it carry nothing but its own power.
+of its power-virus testbench run. At 1.0 times that power this is 2.4%,
+shared as 1.7% on the top-level grid and 0.7% inside each tile. The measured
+figures are given below, at 1.0 times virus power on the TT corner, whose
+0.7 V supply the drop is counted from.
+
+=================================  ======  ============================  ==========
+Figure                             Limit   Measured                      Run
+=================================  ======  ============================  ==========
+Block power, virus workload        none    309.3 mW (estimate)           P5i
+Top drop, VDD                      1.7%    0.869%, 6.08 mV (estimate)    P5i
+Top drop, VSS                      1.7%    0.898%, 6.28 mV (estimate)    P5i
+Tile drop, VDD and VSS             0.7%    0.744%, open                  T6i
+Sum at 1.25 times, worst rail      3%      2.05% (estimate)              P5i, T6i
+=================================  ======  ============================  ==========
+
+The sum was added by hand from the two runs, because no whole sign-off run
+of either level has yet ended on this partition. The SRAMs are fed by the
+top's grid alone. Each is counted at the power of its own typical view plus
+2.5 mW, about 6.3 mW (estimate), which is more than the 2.5 mW that the
+statement of work gives.
+
+The IR analysis takes every bump as an ideal source. The chip's grid and
+package must bring VDD and VSS to all 91 sites and carry the block's current
+there, and any drop that they add comes on top of the block's own.
 
 
-6. Hand-off views
-=================
+6. Hand-off set
+===============
 
-``make handoff`` builds both levels through their final stage and the tile's
-views, and then collects the files below under ``build/handoff/``. The top's
-GDS contains the tile's GDS, so it alone is the whole block. The tile's files
-are there for timing and for checks that read the tile as a macro.
+``make handoff`` builds both levels through their final stage and views,
+writes the parasitics and constraints below, and collects every file in
+``build/handoff/``, one folder per level. The files of each level are given
+below, where ``LEVEL`` stands for ``reach_engine`` or ``reach_tile``.
 
-===============  =============================================  =============================================
-File             In ``reach_tile/``                             In ``reach_engine/``
-===============  =============================================  =============================================
-``final.gds``    routed tile                                    routed block, with the eight tiles merged in
-``final.def``    routed tile                                    routed top, with the tiles and SRAMs as macros
-``final.v``      netlist of the tile                            netlist of the top, with the tiles and SRAMs as macros
-``final.spef``   parasitics of the tile                         parasitics of the top, outside the tiles
-LEF              ``reach_tile.lef``, the tile's abstract        none
-Liberty          ``reach_tile_CORNER.lib`` for ss, tt and ff    none
-``sdc/``         mode files and ``common.sdc``                  mode files and ``interfaces.sdc``
-===============  =============================================  =============================================
+========================  ===============  ===========================================================
+File                      Corner or mode   Content
+========================  ===============  ===========================================================
+``LEVEL.gds``             all              routed layout, the top with the eight tiles' GDS merged in
+``LEVEL.def``             all              routed layout, with the tiles and SRAMs as macros in the top
+``LEVEL.lef``             all              abstract, with every layer that the level uses blocked
+``LEVEL.v``               all              netlist without fill and tap cells
+``LEVEL_CORNER.lib``      ss, tt, ff       timing view of the routed layout in func mode
+``LEVEL_CORNER.spef``     ss, tt, ff       parasitics of the level's own nets, the top's outside the tiles
+``LEVEL_MODE.sdc``        func, shift,     constraints of the mode, standing alone
+                          bist
+``manifest.rst``                           size, SHA-256, commit and sign-off run of every file
+========================  ===============  ===========================================================
 
-The mode files are ``func.sdc``, ``shift.sdc`` and ``bist.sdc``. The kit has
-no layout of the SRAM, so each of the 48 SRAMs is an empty cell of its name in
-the top's GDS, and its views (LEF and typical Liberty) are the kit's.
+The kit ships one extraction rule set (``rcx_patterns.rules``) with a single
+model, so every corner gets the same RC. Each level is therefore extracted
+once from its final database, and the same parasitics are written under the
+name of each corner. The three SPEF files of a level are identical, and the
+manifest says so. The timing views were written from the final stage's own
+extraction with the same rules.
 
-The block has no abstract or timing view of its own. Chip timing reads the
-top's netlist and parasitics with the tile's Liberty at each corner and the
-SRAM's typical Liberty, and the chip's floorplan takes the block's outline and pins from
-the top's DEF. The tile's Liberty is written from its routed layout, one
-corner at a time, and its arcs count from the tile's ``clk`` pin, so they
-include the tile's own clock latency. It also carries the clock arc from
-``clk`` to each ``row_clk`` port, which clocks one SRAM, and the arcs of the
-row-bus ports, so chip timing reaches every SRAM through its tile. The SRAMs
-take no clock from the chip's tree. Each level has one parasitics file,
-extracted with the kit's rules.
+The mode files in the repository source a shared file and a procedure of the
+sign-off command that picks the register nearest the mean clock arrival as
+the reference of every port budget. Each hand-off SDC file is written from a
+session that has read the final database, the level's ss and ff SPEF and the
+mode file, so it names that register and sources nothing. Its first lines
+name the files that it was written from. Times are in ps and capacitances in
+fF. Read alone, each of the six files gave the same worst setup and hold
+slack at ss and ff as its mode file on the flow's timer.
 
-Each mode file is read alone and brings in its level's shared file. The
-tile's mode files name ``common.sdc`` by its path from the top of the
-repository. Both levels also source the sign-off command's SDC procedures
-from their installed location, for the port budgets counted from the mean
-clock arrival. Both files must be found where the constraints are read.
+The manifest lists every file with its size and SHA-256. It also gives the
+commit and tree state of the make call that built the file, which make
+records beside each view when it builds it, and the verdict and date of the
+level's sign-off run, with whether that run judged the DEF of the set. A file
+built before make kept such records shows the commit as unknown. The set
+fails to build, and has no manifest, when any file or record is missing or
+empty, or when a sign-off report cannot be read.
 
-The SRAM has a typical-only timing view, which the block's timing derates.
-The Liberty figures for paths through an SRAM are therefore estimates. No
-hand-off set has yet been built from a signed-off layout.
+The top's GDS contains the tile's GDS, so it alone is the whole block. The
+tile's files serve timing and the checks that read the tile as a macro. The
+kit has no layout of the SRAM, so each of the 48 SRAMs is an empty cell of
+its name in the top's GDS, and its views (LEF and typical Liberty) are the
+kit's.
+
+Chip timing can read the top's Liberty at each corner, or the top's netlist
+and SPEF with the tile's Liberty and the SRAM's typical Liberty. The tile's
+Liberty arcs count from the tile's ``clk`` pin, so they include the tile's
+own clock latency. It also carries the clock arc from ``clk`` to each
+``row_clk`` port, which clocks one SRAM, and the arcs of the row-bus ports,
+so chip timing reaches every SRAM through its tile. The SRAMs take no clock
+from the chip's tree.
+
+The SRAM has a typical-only timing view, which the block's timing derates by
+10% either way. The Liberty figures for paths through an SRAM, the block's
+power and the top's drop in section 5 are therefore estimates.
+
+The set was built on commit d93bd04 from final layouts that were made before
+make kept provenance records, so the manifest gives their commit as unknown.
+By their SHA-256, its top DEF and its tile GDS, LEF and Liberty are those
+that run P5i read. No hand-off set has yet been built from a signed-off
+layout.
 
 
 7. Tie and drive
