@@ -271,13 +271,35 @@ top-final: signoff/reach_engine.bumps.toml
 .PHONY: top-bumps
 
 # ==========================================================================
-# IR drop maps
+# IR drop maps and hot spots
 # ==========================================================================
 # Drawn from the voltage files of a sign-off run of power and ir. That run
 # takes the typical corner, so drop counts from its 0.7 V supply.
 TOP_IR_DIR   ?= $(BUILD_ROOT)/signoff/reach_engine
 TILE_IR_DIR  ?= $(BUILD_ROOT)/signoff/reach_tile
 TOP_IR_VOLTS := 0.7
+IR_LIBERTY    = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach flavour,LVT RVT SLVT, \
+                    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_*.lib*)))
+IR_HOT_SPOTS  = python3 flow/common/ir_hot_spots.py --supply $(TOP_IR_VOLTS) --liberty $(IR_LIBERTY)
+
+# Worst drop of each rail overall and per cell group, as a table and as
+# the points that the maps mark.
+$(TILE_DIR)/ir_hot_spots.csv: $(TILE_IR_DIR)/ir/VDD.voltage.csv $(TILE_IR_DIR)/ir/VSS.voltage.csv \
+        flow/common/ir_hot_spots.py
+	rm -f $@
+	$(IR_HOT_SPOTS) --level tile --def $(TILE_DIR)/final.def --ir-dir $(TILE_IR_DIR)/ir --marks $@ \
+	    > $(TILE_DIR)/ir_hot_spots.rst || { cat $(TILE_DIR)/ir_hot_spots.rst; exit 1; }
+
+$(TOP_DIR)/ir_hot_spots.csv: $(TOP_IR_DIR)/ir/VDD.voltage.csv $(TOP_IR_DIR)/ir/VSS.voltage.csv \
+        flow/common/ir_hot_spots.py
+	rm -f $@
+	$(IR_HOT_SPOTS) --level top --def $(TOP_DIR)/final.def --ir-dir $(TOP_IR_DIR)/ir \
+	    --block-lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TOP_TILE_LEF) --marks $@ \
+	    > $(TOP_DIR)/ir_hot_spots.rst || { cat $(TOP_DIR)/ir_hot_spots.rst; exit 1; }
+
+ir-hot-spots: $(TILE_DIR)/ir_hot_spots.csv $(TOP_DIR)/ir_hot_spots.csv
+	@cat $(TILE_DIR)/ir_hot_spots.rst $(TOP_DIR)/ir_hot_spots.rst
+.PHONY: ir-hot-spots
 
 $(TOP_DIR)/ir_%.png: $(TOP_IR_DIR)/ir/%.voltage.csv flow/reach_engine/heat_map.py
 	$(TOP_KLAYOUT) -zz -r flow/reach_engine/heat_map.py -rd kind=ir -rd voltage=$< -rd net=$* \
