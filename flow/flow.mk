@@ -301,19 +301,22 @@ ir-hot-spots: $(TILE_DIR)/ir_hot_spots.csv $(TOP_DIR)/ir_hot_spots.csv
 	@cat $(TILE_DIR)/ir_hot_spots.rst $(TOP_DIR)/ir_hot_spots.rst
 .PHONY: ir-hot-spots
 
-$(TOP_DIR)/ir_%.png: $(TOP_IR_DIR)/ir/%.voltage.csv flow/reach_engine/heat_map.py
+$(TOP_DIR)/ir_%.png: $(TOP_IR_DIR)/ir/%.voltage.csv $(TOP_DIR)/ir_hot_spots.csv flow/reach_engine/heat_map.py
 	$(TOP_KLAYOUT) -zz -r flow/reach_engine/heat_map.py -rd kind=ir -rd voltage=$< -rd net=$* \
-	    -rd supply=$(TOP_IR_VOLTS) -rd def=$(TOP_DIR)/final.def -rd tile_lef=$(TOP_TILE_LEF) -rd out=$@ \
+	    -rd supply=$(TOP_IR_VOLTS) -rd def=$(TOP_DIR)/final.def -rd tile_lef=$(TOP_TILE_LEF) \
+	    -rd marks=$(TOP_DIR)/ir_hot_spots.csv -rd out=$@ \
 	    > $(TOP_DIR)/logs/ir_$*_picture.log 2>&1 || { tail -20 $(TOP_DIR)/logs/ir_$*_picture.log; exit 1; }
 
 top-ir-maps: $(TOP_DIR)/ir_VDD.png $(TOP_DIR)/ir_VSS.png
 .PHONY: top-ir-maps
 
-# The tile's maps use the same script, which then finds no tile instance.
-$(TILE_DIR)/ir_%.png: $(TILE_IR_DIR)/ir/%.voltage.csv flow/reach_engine/heat_map.py
+# The tile is 29 um wide, so its maps take a 1 um grid and 1500 px along
+# its height, with the key and scale beside it.
+$(TILE_DIR)/ir_%.png: $(TILE_IR_DIR)/ir/%.voltage.csv $(TILE_DIR)/ir_hot_spots.csv flow/reach_engine/heat_map.py
 	$(TOP_KLAYOUT) -zz -r flow/reach_engine/heat_map.py -rd kind=ir -rd voltage=$< -rd net=$* \
-	    -rd supply=$(TOP_IR_VOLTS) -rd def=$(TILE_DIR)/final.def -rd tile_lef=$(TILE_DIR)/reach_tile.lef -rd width=480 \
-	    -rd out=$@ > $(TILE_DIR)/logs/ir_$*_picture.log 2>&1 || { tail -20 $(TILE_DIR)/logs/ir_$*_picture.log; exit 1; }
+	    -rd supply=$(TOP_IR_VOLTS) -rd def=$(TILE_DIR)/final.def -rd grid=1 -rd size=1500 \
+	    -rd marks=$(TILE_DIR)/ir_hot_spots.csv -rd out=$@ \
+	    > $(TILE_DIR)/logs/ir_$*_picture.log 2>&1 || { tail -20 $(TILE_DIR)/logs/ir_$*_picture.log; exit 1; }
 
 tile-ir-maps: $(TILE_DIR)/ir_VDD.png $(TILE_DIR)/ir_VSS.png
 .PHONY: tile-ir-maps
