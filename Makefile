@@ -109,7 +109,8 @@ lanes:
 # ==========================================================================
 # Both levels are built to GDS first, and a build failure stops the run.
 # Then one whole run at a time, the tile first because the top reads its
-# report, and every own check. Each step runs even when an earlier one
+# report, every own check, the flat timing and the IR maps and hot spots
+# of both levels from the whole runs. Each step runs even when an earlier one
 # fails, its verdict and duration go to the summary, and the target fails
 # if any step failed. SIGNOFF_FLAGS=--release asks for the release bars.
 SIGNOFF_FLAGS   ?=
@@ -135,6 +136,7 @@ signoff:
 	$(call signoff_step,reach_engine,$(SIGNOFF) run signoff/reach_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) \
 	$(call signoff_step,check-all,$(MAKE) --no-print-directory -k check-all) \
 	$(call signoff_step,top-flat,$(MAKE) --no-print-directory top-flat) \
+	$(call signoff_step,ir-maps,$(MAKE) --no-print-directory ir-hot-spots tile-ir-maps top-ir-maps) \
 	echo "ended $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(SIGNOFF_SUMMARY); \
 	[ -z "$$failed" ] || { echo "failed steps:$$failed"; exit 1; }
 
