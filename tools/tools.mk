@@ -28,8 +28,10 @@ SYNTH_RUN       = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 # ==========================================================================
 # Place and route
 # ==========================================================================
-# $(PNR_RUN) SCRIPT
-PNR_RUN         = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+# $(PNR_RUN) SCRIPT. Every stage sources the hook file, which holds the
+# settings that only this tool knows.
+LAYOUT_HOOKS   := tools/layout_hooks.tcl
+PNR_RUN         = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # ==========================================================================
 # Simulation and equivalence
