@@ -100,7 +100,7 @@ endef
 # $(1) level, $(2) stage, $(3) file of the stage before
 define stage_rules
 $(BUILD_ROOT)/$(1)/$(2).odb: $(3) flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/settings.tcl) $(FLOW_COMMON) \
-        $$(wildcard constraints/$(1)/*.sdc) FORCE
+        $$(wildcard constraints/$(1)/*.sdc) $(LAYOUT_HOOKS) FORCE
 	$$(call on_change,$$(filter-out FORCE,$$^),\
 	    LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/$(1)/$(2).tcl \
 	    > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 \

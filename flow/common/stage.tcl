@@ -16,8 +16,11 @@ proc read_constraints {} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
+# The layout tool's own settings, kept with the tools, apply once a
+# design is loaded.
 proc load_stage {name} {
     read_db $::build_dir/$name.odb
+    if {[info exists ::env(LAYOUT_HOOKS)]} { uplevel #0 [list source $::env(LAYOUT_HOOKS)] }
     read_constraints
 }
 
