@@ -43,14 +43,14 @@ top-views: $(addsuffix .provenance,$(TOP_DIR)/reach_engine.lef \
 # the ss and ff parasitics and the mode's own SDC.
 define handoff_rules
 $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_ROOT)/$(1)/handoff_$(corner).spef) &: \
-        $(BUILD_ROOT)/$(1)/final.odb flow/common/handoff_spef.tcl
-	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/common/handoff_spef.tcl \
+        $(BUILD_ROOT)/$(1)/final.odb flow/handoff/spef.tcl
+	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/handoff/spef.tcl \
 	    > $(BUILD_ROOT)/$(1)/logs/handoff_spef.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/handoff_spef.log; exit 1; }
 
 $(BUILD_ROOT)/$(1)/handoff_%.sdc: $(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/handoff_ss.spef \
-        $(BUILD_ROOT)/$(1)/handoff_ff.spef flow/common/handoff_sdc.tcl flow/common/platform.tcl \
+        $(BUILD_ROOT)/$(1)/handoff_ff.spef flow/handoff/sdc.tcl flow/common/platform.tcl \
         $$(wildcard constraints/$(1)/*.sdc) $(HANDOFF_SDC_EXTRA_$(1))
-	HANDOFF_MODE=$$* LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/common/handoff_sdc.tcl \
+	HANDOFF_MODE=$$* LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/handoff/sdc.tcl \
 	    > $(BUILD_ROOT)/$(1)/logs/handoff_$$*.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/handoff_$$*.log; exit 1; }
 
 HANDOFF_INPUTS += $(addprefix $(BUILD_ROOT)/$(1)/,final.odb final.gds $(1).lef \
@@ -68,7 +68,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 # Hand-off set
 # ==========================================================================
 # The tile's files come first, because the top's rules only copy them.
-handoff: $(HANDOFF_INPUTS) $(addsuffix .provenance,$(HANDOFF_INPUTS)) flow/common/manifest.tcl
+handoff: $(HANDOFF_INPUTS) $(addsuffix .provenance,$(HANDOFF_INPUTS)) flow/handoff/manifest.tcl
 	rm -rf $(HANDOFF_DIR)
-	HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_TREE=$(HANDOFF_TREE) $(TCLSH) flow/common/manifest.tcl $(BUILD_ROOT) $(HANDOFF_DIR) "$(HANDOFF_LEVELS)" \
+	HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_TREE=$(HANDOFF_TREE) $(TCLSH) flow/handoff/manifest.tcl $(BUILD_ROOT) $(HANDOFF_DIR) "$(HANDOFF_LEVELS)" \
 	    "$(HANDOFF_CORNERS)" "$(HANDOFF_MODES)"

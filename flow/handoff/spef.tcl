@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff_spef.tcl   hand-off parasitics of one level, per corner
+# spef.tcl   hand-off parasitics of one level, per corner
 # ==========================================================================
 
 set build_dir $::env(BUILD_DIR)

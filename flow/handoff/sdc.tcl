@@ -1,5 +1,5 @@
 # ==========================================================================
-# handoff_sdc.tcl   stand-alone hand-off constraints of one mode
+# sdc.tcl   stand-alone hand-off constraints of one mode
 # ==========================================================================
 
 set level     $::env(LEVEL)
