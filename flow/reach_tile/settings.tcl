@@ -40,7 +40,7 @@ set place_density      0.70
 set m5_strap_width     0.12
 set m5_strap_spacing   0.072
 set m5_strap_pitch     5.4
-set m5_edge_band       3.0
+set m5_edge_band       1.4
 set m5_track_pitch     0.048
 set m6_strap_width     0.288
 set m6_strap_spacing   0.096
