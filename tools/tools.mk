@@ -14,8 +14,10 @@ LAYOUT_VIEWER  := openroad
 # ==========================================================================
 # Threads
 # ==========================================================================
+# Layout runs are compared at one thread count, and the layouts of the
+# sign-off runs were built at 7.
 SYNTH_THREADS  ?= 8
-PNR_THREADS    ?= 8
+PNR_THREADS    ?= 7
 
 # ==========================================================================
 # Synthesis
