@@ -116,6 +116,30 @@ lanes:
 SIGNOFF_FLAGS   ?=
 SIGNOFF_SUMMARY := $(BUILD_ROOT)/signoff/summary.txt
 
+# A level's whole run is kept while its report covers every check, every
+# input that it lists is unchanged, and so are the level's configuration,
+# its pending rows and the flags.
+signoff_config_sum = { echo "$(SIGNOFF_FLAGS)"; cat signoff/$(1).toml signoff/$(1).limits.toml \
+    $(wildcard signoff/$(1).bumps.toml); grep -hE '^($(1)|\*)[:-]' signoff/pending $(wildcard tb/pending) || true; } \
+    | sha256sum | cut -c1-64
+
+signoff-%:
+	@mkdir -p $(BUILD_ROOT)/signoff
+	@sum=$$($(call signoff_config_sum,$*)); \
+	if [ "$$sum" = "$$(cat $(BUILD_ROOT)/signoff/$*.config 2>/dev/null)" ] \
+	    && python3 flow/common/report_current.py $(BUILD_ROOT)/signoff/$*/report.json; then \
+	    echo "$*: the whole run of $$(date -u -r $(BUILD_ROOT)/signoff/$*/report.json '+%Y-%m-%d %H:%M UTC') is current"; \
+	    grep -aE '^SIGNOFF [A-Z]+' $(BUILD_ROOT)/signoff/$*.run.log | tail -1; \
+	    grep -aqE '^SIGNOFF (PASS|OPEN)' $(BUILD_ROOT)/signoff/$*.run.log; \
+	else \
+	    rm -f $(BUILD_ROOT)/signoff/$*.config; \
+	    status=0; \
+	    $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD_ROOT)/signoff/$*.run.log 2>&1 || status=$$?; \
+	    cat $(BUILD_ROOT)/signoff/$*.run.log; \
+	    echo $$sum > $(BUILD_ROOT)/signoff/$*.config; \
+	    exit $$status; \
+	fi
+
 define signoff_step
 start=$$(date +%s); \
 if $(2) > $(BUILD_ROOT)/signoff/$(1).log 2>&1; then result=passed; else result=failed; failed="$$failed $(1)"; fi; \
@@ -132,8 +156,8 @@ signoff:
 	    || { tail -20 $(BUILD_ROOT)/signoff/build.log; echo "build failed" | tee -a $(SIGNOFF_SUMMARY); exit 1; }; \
 	printf "%-14s %-7s %6d s\n" build passed $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_SUMMARY)
 	@failed=""; \
-	$(call signoff_step,reach_tile,$(SIGNOFF) run signoff/reach_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) \
-	$(call signoff_step,reach_engine,$(SIGNOFF) run signoff/reach_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) \
+	$(call signoff_step,reach_tile,$(MAKE) --no-print-directory signoff-reach_tile) \
+	$(call signoff_step,reach_engine,$(MAKE) --no-print-directory signoff-reach_engine) \
 	$(call signoff_step,check-all,$(MAKE) --no-print-directory -k check-all) \
 	$(call signoff_step,top-flat,$(MAKE) --no-print-directory top-flat) \
 	$(call signoff_step,ir-maps,$(MAKE) --no-print-directory ir-hot-spots tile-ir-maps top-ir-maps) \
