@@ -30,10 +30,13 @@ SYNTH_RUN       = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 # ==========================================================================
 # Place and route
 # ==========================================================================
-# $(PNR_RUN) SCRIPT. Every stage sources the hook file, which holds the
-# settings that only this tool knows.
-LAYOUT_HOOKS   := tools/layout_hooks.tcl
-PNR_RUN         = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+# $(PNR_RUN) SCRIPT. A level's stages source its hook file, which holds
+# the settings that only this tool knows. The top takes the tool's
+# defaults: with the tile's repair price its tree could no longer bring
+# the tiles' registers to the strip flops, and setup at the update inputs
+# fell from +8.2 ps to -51.6 ps.
+LAYOUT_HOOKS_reach_tile := tools/layout_hooks.tcl
+PNR_RUN         = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 
 # ==========================================================================
 # Simulation and equivalence
