@@ -100,9 +100,9 @@ endef
 # $(1) level, $(2) stage, $(3) file of the stage before
 define stage_rules
 $(BUILD_ROOT)/$(1)/$(2).odb: $(3) flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/settings.tcl) $(FLOW_COMMON) \
-        $$(wildcard constraints/$(1)/*.sdc) $(LAYOUT_HOOKS) FORCE
+        $$(wildcard constraints/$(1)/*.sdc) $(LAYOUT_HOOKS_$(1)) FORCE
 	$$(call on_change,$$(filter-out FORCE,$$^),\
-	    LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/$(1)/$(2).tcl \
+	    $(if $(LAYOUT_HOOKS_$(1)),LAYOUT_HOOKS=$(LAYOUT_HOOKS_$(1))) LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/$(1)/$(2).tcl \
 	    > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -20 $(BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; })
 
