@@ -16,27 +16,33 @@ DRC counts the router's markers after detailed routing.
 
 The layout runs are listed in the order they were made.
 
-===  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
-Run  Level         Commit   Stage reached    WNS    TNS      Hold FF  Overflow  DRC  Cells    Record
-===  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
-T1   reach_tile    743bb40  global route     -53.9  -20,163  n/a      0         n/a  37,402   tile-01-first-route
-T2   reach_tile    fa6e6e4  GDS, views       +16.7  0        +8.3     0         0    35,013   tile-02-signoff-timing
-T2s  reach_tile    fa6e6e4  sign-off timing  +30.1  0        +6.4     n/a       n/a  35,013   tile-02-signoff-timing
-P1   reach_engine  47fd57a  GDS              +0.9   0        +6.8     0         0    13,032   top-01-first-route
-P1s  reach_engine  47fd57a  sign-off timing  -5.9   n/a      +10      n/a       n/a  13,032   top-01-first-route
-P2   reach_engine  7d6523a  GDS, views       n/a    0        n/a      0         0    11,731   top-02-setup-closed
-P2s  reach_engine  7d6523a  sign-off timing  +4.6   0        +5.0     n/a       n/a  11,731   top-02-setup-closed
-P2f  both levels   7d6523a  flat timing      +5.5   0        +6.5     n/a       n/a  291,835  top-02-setup-closed
-P3   reach_engine  7a1b2be  GDS, routed ECO  +0.3   0        +4.8     0         0    11,969   top-03-reset-bypass-eco
-P3s  reach_engine  7a1b2be  sign-off timing  +6.3   0        +0.05    n/a       n/a  11,969   top-03-reset-bypass-eco
-P3f  both levels   7a1b2be  flat timing      -5.0   n/a      +6.7     n/a       n/a  292,073  top-03-reset-bypass-eco
-T6   reach_tile    9fb10fb  GDS, views       -40.3  -1,558   +4.0     1         0    37,485   tile-06-row-bus
-T6s  reach_tile    9fb10fb  sign-off timing  -22.7  n/a      +2.2     n/a       n/a  37,485   tile-06-row-bus
-T7   reach_tile    9fb10fb  routed ECO       -44.2  -1,165   -3.7     n/a       0    37,769   tile-06-row-bus
-P5   reach_engine  3469126  GDS, views       +3.2   0        +2.5     0         0    11,499   top-05-srams-in-top
-P5s  reach_engine  3469126  sign-off timing  +2.2   0        +0.96    n/a       n/a  11,499   top-05-srams-in-top
-P5f  both levels   3469126  flat timing      -34.3  n/a      +5.3     n/a       n/a  311,379  top-05-srams-in-top
-===  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
+====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
+Run   Level         Commit   Stage reached    WNS    TNS      Hold FF  Overflow  DRC  Cells    Record
+====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
+T1    reach_tile    743bb40  global route     -53.9  -20,163  n/a      0         n/a  37,402   tile-01-first-route
+T2    reach_tile    fa6e6e4  GDS, views       +16.7  0        +8.3     0         0    35,013   tile-02-signoff-timing
+T2s   reach_tile    fa6e6e4  sign-off timing  +30.1  0        +6.4     n/a       n/a  35,013   tile-02-signoff-timing
+P1    reach_engine  47fd57a  GDS              +0.9   0        +6.8     0         0    13,032   top-01-first-route
+P1s   reach_engine  47fd57a  sign-off timing  -5.9   n/a      +10      n/a       n/a  13,032   top-01-first-route
+P2    reach_engine  7d6523a  GDS, views       n/a    0        n/a      0         0    11,731   top-02-setup-closed
+P2s   reach_engine  7d6523a  sign-off timing  +4.6   0        +5.0     n/a       n/a  11,731   top-02-setup-closed
+P2f   both levels   7d6523a  flat timing      +5.5   0        +6.5     n/a       n/a  291,835  top-02-setup-closed
+P3    reach_engine  7a1b2be  GDS, routed ECO  +0.3   0        +4.8     0         0    11,969   top-03-reset-bypass-eco
+P3s   reach_engine  7a1b2be  sign-off timing  +6.3   0        +0.05    n/a       n/a  11,969   top-03-reset-bypass-eco
+P3f   both levels   7a1b2be  flat timing      -5.0   n/a      +6.7     n/a       n/a  292,073  top-03-reset-bypass-eco
+T6    reach_tile    9fb10fb  GDS, views       -40.3  -1,558   +4.0     1         0    37,485   tile-06-row-bus
+T6s   reach_tile    9fb10fb  sign-off timing  -22.7  n/a      +2.2     n/a       n/a  37,485   tile-06-row-bus
+T7    reach_tile    9fb10fb  routed ECO       -44.2  -1,165   -3.7     n/a       0    37,769   tile-06-row-bus
+P5    reach_engine  3469126  GDS, views       +3.2   0        +2.5     0         0    11,499   top-05-srams-in-top
+P5s   reach_engine  3469126  sign-off timing  +2.2   0        +0.96    n/a       n/a  11,499   top-05-srams-in-top
+P5f   both levels   3469126  flat timing      -34.3  n/a      +5.3     n/a       n/a  311,379  top-05-srams-in-top
+T8a   reach_tile    e228a71  GDS              -86.1  -6,793   +5.5     0         0    37,613   tile-07-grid-and-repair
+T8b   reach_tile    e228a71  GDS, views       -54.3  -2,998   +6.6     0         0    37,342   tile-07-grid-and-repair
+T8c   reach_tile    1a101c9  GDS, views       -8.2   -19.9    +5.3     0         0    38,726   tile-07-grid-and-repair
+T8cs  reach_tile    1a101c9  sign-off timing  +9.1   0        +2.0     n/a       n/a  38,726   tile-07-grid-and-repair
+T8d   reach_tile    1a101c9  GDS              -22.1  -504     +5.4     0         0    38,535   tile-07-grid-and-repair
+T8e   reach_tile    1a101c9  detailed route   -17.8  -176     +5.1     0         0    n/a      tile-07-grid-and-repair
+====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
 um2). Up to run P3 the eight tiles, each with its six SRAMs inside, took
@@ -46,27 +52,31 @@ takes 67.028 um of the width. Run T7 is the tile's routed ECO with clock
 delays on the registers that missed setup, which was not kept (section 6 of
 its record). Run P5 was built on the tile of run T6 before its SPEF naming
 fix, with the same abstract.
+Runs T8a, T8b, T8d and T8e were settings variants made beside run T8c in
+working copies, so their commit column names the nearest commit, whose
+settings differ from theirs as the record says.
 
 2. Verification runs
 ====================
 
 The verification runs are listed in the same way.
 
-===  ======================  =======  =============================  =====================
-Run  Check                   Commit   Result                         Record
-===  ======================  =======  =============================  =====================
-B1   bench, top              1dbfe5e  11 of 15, reset edge           bench-01-reset-edge
-B2   bench, top              c47ebce  15 of 15, sweep 512 cycles     bench-01-reset-edge
-M1   mutants, top            327f5bd  25 of 30, 12 of 20             mutants-01
-T3   whole sign-off, tile    fa6e6e4  24 passed, 4 failed            tile-03-whole-signoff
-C1   make test, clean clone  d81500a  10 passed, 2 failed, 17.7 min  ci-01-first-trial
-T4   whole sign-off, tile    7336995  24 passed, 3 pending rows      tile-05-signoff-pass
-T5   whole sign-off, tile    1d72ee7  SIGNOFF PASS, 27 checks        tile-05-signoff-pass
-S10  whole sign-off, top     31dc9c3  SIGNOFF PASS, 29 checks        top-04-signoff-pass
-C2   make test, clean clone  03856c6  12 passed, 0 failed, 18.9 min  ci-02-both-groups
-B3   function groups, both   280e632  5 of 5 groups at each level    bench-02-srams-in-top
-T6i  power and ir, tile      9fb10fb  12.9 mW, drop 0.744%, fails    tile-06-row-bus
-P5i  power and ir, top       3469126  309 mW, 0.87% VDD, 0.90% VSS   top-05-srams-in-top
-C3   make test, clean clone  b030925  10 passed, 2 failed, 44.0 min  ci-03-srams-in-top
-C4   make test, clean clone  1d07f53  12 passed, 0 failed, 30.0 min  ci-03-srams-in-top
-===  ======================  =======  =============================  =====================
+====  ======================  =======  =============================  =====================
+Run   Check                   Commit   Result                         Record
+====  ======================  =======  =============================  =====================
+B1    bench, top              1dbfe5e  11 of 15, reset edge           bench-01-reset-edge
+B2    bench, top              c47ebce  15 of 15, sweep 512 cycles     bench-01-reset-edge
+M1    mutants, top            327f5bd  25 of 30, 12 of 20             mutants-01
+T3    whole sign-off, tile    fa6e6e4  24 passed, 4 failed            tile-03-whole-signoff
+C1    make test, clean clone  d81500a  10 passed, 2 failed, 17.7 min  ci-01-first-trial
+T4    whole sign-off, tile    7336995  24 passed, 3 pending rows      tile-05-signoff-pass
+T5    whole sign-off, tile    1d72ee7  SIGNOFF PASS, 27 checks        tile-05-signoff-pass
+S10   whole sign-off, top     31dc9c3  SIGNOFF PASS, 29 checks        top-04-signoff-pass
+C2    make test, clean clone  03856c6  12 passed, 0 failed, 18.9 min  ci-02-both-groups
+B3    function groups, both   280e632  5 of 5 groups at each level    bench-02-srams-in-top
+T6i   power and ir, tile      9fb10fb  12.9 mW, drop 0.744%, fails    tile-06-row-bus
+P5i   power and ir, top       3469126  309 mW, 0.87% VDD, 0.90% VSS   top-05-srams-in-top
+C3    make test, clean clone  b030925  10 passed, 2 failed, 44.0 min  ci-03-srams-in-top
+C4    make test, clean clone  1d07f53  12 passed, 0 failed, 30.0 min  ci-03-srams-in-top
+T8ci  ir, tile                1a101c9  0.451% VDD, 0.425% VSS         tile-07-grid-and-repair
+====  ======================  =======  =============================  =====================
