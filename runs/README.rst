@@ -42,6 +42,12 @@ T8c   reach_tile    1a101c9  GDS, views       -8.2   -19.9    +5.3     0        
 T8cs  reach_tile    1a101c9  sign-off timing  +9.1   0        +2.0     n/a       n/a  38,726   tile-07-grid-and-repair
 T8d   reach_tile    1a101c9  GDS              -22.1  -504     +5.4     0         0    38,535   tile-07-grid-and-repair
 T8e   reach_tile    1a101c9  detailed route   -17.8  -176     +5.1     0         0    n/a      tile-07-grid-and-repair
+P6    reach_engine  c890841  GDS              -51.6  n/a      +6.6     0         0    n/a      top-06-tile-t8
+P6s   reach_engine  c890841  sign-off timing  -60.5  n/a      +6.7     n/a       n/a  n/a      top-06-tile-t8
+P6a   reach_engine  c890841  GDS              +8.2   0        +4.1     0         0    11,407   top-06-tile-t8
+P7    reach_engine  b539aa2  GDS, views       +8.2   0        +4.1     0         0    11,407   top-06-tile-t8
+P7s   reach_engine  b539aa2  sign-off timing  +2.8   0        +4.4     n/a       n/a  11,407   top-06-tile-t8
+P7f   both levels   b539aa2  flat timing      -9.3   n/a      +5.3     n/a       n/a  321,271  top-06-tile-t8
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
@@ -52,7 +58,7 @@ takes 67.028 um of the width. Run T7 is the tile's routed ECO with clock
 delays on the registers that missed setup, which was not kept (section 6 of
 its record). Run P5 was built on the tile of run T6 before its SPEF naming
 fix, with the same abstract.
-Runs T8a, T8b, T8d and T8e were settings variants made beside run T8c in
+Runs T8a, T8b, T8d, T8e and P6a were settings variants made beside run T8c in
 working copies, so their commit column names the nearest commit, whose
 settings differ from theirs as the record says.
 
