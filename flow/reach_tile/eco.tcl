@@ -55,6 +55,25 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
+# ==========================================================================
+# Sign-off rule fixes
+# ==========================================================================
+# The router patched M1 beside pin B of _50995_ (an XOR2x2), which widened
+# M1 at the cell's V0 and broke V0.M1.AUX.3 in the kit's rules, a rule that
+# the router does not check. The cell is mirrored in its place, so that its
+# nets are routed again to pins at other places.
+foreach name {_50995_} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no cell $name to mirror" }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    set flipped [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+    $inst setOrient $flipped
+    $inst setLocation $x $y
+    puts "eco: $name mirrored to $flipped"
+}
+
 # Nets whose cells changed or moved lose their wires and are routed anew.
 set rerouted 0
 foreach net [$block getNets] {
