@@ -18,7 +18,9 @@ file mkdir $report_dir
 # Verdicts and pending rows
 # ==========================================================================
 # A pending row is NAME:CHECK[:ITEM] and a reason, with * allowed in NAME
-# and ITEM. Lines that start with # and rows of other keys are skipped.
+# and ITEM. Lines that start with # and rows of other keys are skipped. A
+# NAME of flow-LEVEL holds what only this audit reads, because the sign-off
+# command takes a row with the level's own name as its own.
 set pending {}
 if {[file exists $::env(AUDIT_PENDING)]} {
     set handle [open $::env(AUDIT_PENDING)]
@@ -41,7 +43,7 @@ proc verdict {check item passed text} {
     }
     foreach row $::pending {
         lassign $row name row_check row_item key
-        if {![string match $name $::level] || $row_check ne $check} continue
+        if {(![string match $name $::level] && ![string match $name flow-$::level]) || $row_check ne $check} continue
         if {$row_item ne "" && ![string match $row_item $item]} continue
         puts [format "pending %-10s %-22s %s (covered by %s)" $check $item $text $key]
         incr ::covered
