@@ -234,7 +234,13 @@ Check            Item                        Fails on
 A row of ``signoff/pending`` has the key ``NAME:CHECK[:ITEM]`` and a reason,
 with ``*`` allowed in NAME and ITEM (``reach_engine:slack:hold/*/ff``). A
 failure under a row is printed as pending with the row's key, and does not
-fail the run. The layout items are checked once, with the first mode.
+fail the run. The layout items are checked once, with the first mode. NAME
+may also be ``flow-LEVEL``, for a miss that only the flow's own extraction
+reads, because the sign-off command takes every row with the level's own
+name as one of its items and fails a row under which it finds nothing. The
+tile's setup at SS is such a row: the flow's extraction reads -7.9 ps where
+the sign-off command reads +9.1 ps on the same layout. Without the row the
+audit fails on it.
 
 The audit does not check antennas, opens inside a routed net, the kit's DRC
 deck, the TT corner or crosstalk, and it takes the tile views that the top's
