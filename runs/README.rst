@@ -86,4 +86,6 @@ C3    make test, clean clone  b030925  10 passed, 2 failed, 44.0 min  ci-03-sram
 C4    make test, clean clone  1d07f53  12 passed, 0 failed, 30.0 min  ci-03-srams-in-top
 T8ci  ir, tile                1a101c9  0.451% VDD, 0.425% VSS         tile-07-grid-and-repair
 T9    whole sign-off, tile    929cd2c  26 passed, drc, record fail     tile-08-whole-signoff
+C5    make test, clean clone  2974c95  12 passed, 0 failed, 34.6 min  ci-03-srams-in-top
+T10   whole sign-off, tile    1a8245d  27 passed, drc fails           tile-08-whole-signoff
 ====  ======================  =======  =============================  =====================

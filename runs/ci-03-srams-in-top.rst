@@ -67,3 +67,22 @@ route audit met::
     12 passed, 0 failed
 
 Both levels' early checks passed (tile sdc 29 of 29, top sdc 30 of 30).
+
+5. Run on the tile of run T8c
+=============================
+
+``.ci/run`` ran on a fresh clone of commit 2974c95, with the tile's whole
+sign-off run of ``make signoff`` on the same machine. All twelve steps
+passed in 34 minutes 34 s. The route audit met the tile's one flow-only
+row, the flow's own reading of setup at SS::
+
+    route audit reach_tile func: 0 failed, 1 pending
+    route audit reach_tile bist: 0 failed, 1 pending
+    route audit reach_engine func: 0 failed, 0 pending
+    pass   start_utilization  0.617 (standard cells 4287 um2, core 6952 um2), target 0.60 to 0.64
+    pass   edge_keep_outs     0 supply shapes on M3 or M4 within 1.40 um of the core's long edges
+    12 passed, 0 failed
+
+Both levels' early checks passed (tile sdc 29 of 29, top sdc 30 of 30). The
+run took 4.6 minutes more than run C4, because the whole sign-off run shared
+the machine with it.

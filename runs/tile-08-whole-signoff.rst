@@ -69,3 +69,37 @@ Worst drop, VSS                 0.425%, 2.98 mV at ``_49639_`` (16.39, 69.66)
 The sign-off DRC ran on 36 of the die's 87 windows, as it draws them, so the
 rest of the tile was not checked for rules that the router does not know.
 Hold at FF has 2 ps of margin.
+
+5. Run T10 in make signoff
+==========================
+
+``make signoff`` on a clean checkout of commit 1a8245d rebuilt the tile
+from the ECO stage with the mirrored cell, and its whole run passed 27
+checks, the record check among them, and failed on one DRC marker at
+another cell::
+
+    FAIL  drc          3 of 4 items passed, 1665 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (16.61, 237.19) in reach_tile; stock blocks have none
+    SIGNOFF FAIL reach_tile (not signed off): 27 passed; failed: drc; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The marker lies in ``rebuffer2146``, a BUFx10 of the repair, 22 um from the
+first one. The routed ECO reroutes about 1,750 nets after its repair, and the
+router's patches on M1 fall in new places after any change, so mirroring
+one cell moved the marker rather than removing its cause. It stands in the
+pending list for both levels, and the row was added after this run had
+started, so the run could not count it. The figures below are from run T10.
+
+==============================  =====================================
+Figure                          Value
+==============================  =====================================
+Setup at SS (func, bist)        +9.2 ps
+Hold at FF                      +2.0 ps
+Clock latency, skew             416.2 ps, 34.6 ps
+Port register skew              22.2 ps (limit 37 ps)
+Power, virus workload at TT     13.36 mW, 100% of 168,629 pins annotated
+Static drop VDD / VSS           0.451% / 0.425% (limit 0.7%)
+Cells placed, cell area         38,726, 5,257.7 um2
+Wire length, vias               414,702 um, 557,685
+Coverage, lines and branches    99.7%, 98.5%
+Mutants, all and control        26 of 30, 18 of 20
+==============================  =====================================
