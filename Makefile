@@ -143,7 +143,7 @@ signoff-%:
 define signoff_step
 start=$$(date +%s); \
 if $(2) > $(BUILD_ROOT)/signoff/$(1).log 2>&1; then result=passed; else result=failed; failed="$$failed $(1)"; fi; \
-verdict=$$(grep -aE '^SIGNOFF [A-Z]+' $(BUILD_ROOT)/signoff/$(1).log | tail -1); \
+verdict=$$(grep -aE '^SIGNOFF [A-Z]+' $(BUILD_ROOT)/signoff/$(1).log | tail -1 || true); \
 printf "%-14s %-7s %6d s  %s\n" $(1) $$result $$(( $$(date +%s) - start )) "$$verdict" | tee -a $(SIGNOFF_SUMMARY);
 endef
 
