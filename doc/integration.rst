@@ -145,18 +145,21 @@ figures are given below, at 1.0 times virus power on the TT corner, whose
 =================================  ======  ============================  ==========
 Figure                             Limit   Measured                      Run
 =================================  ======  ============================  ==========
-Block power, virus workload        none    309.3 mW (estimate)           P5i
-Top drop, VDD                      1.7%    0.869%, 6.08 mV (estimate)    P5i
-Top drop, VSS                      1.7%    0.898%, 6.28 mV (estimate)    P5i
-Tile drop, VDD and VSS             0.7%    0.744%, open                  T6i
-Sum at 1.25 times, worst rail      3%      2.05% (estimate)              P5i, T6i
+Block power, virus workload        none    416.1 mW (estimate)           S11
+Tile power, virus workload         none    13.36 mW                      T10
+Top drop, VDD                      1.7%    0.934%, 6.54 mV (estimate)    S11
+Top drop, VSS                      1.7%    1.039%, 7.27 mV (estimate)    S11
+Tile drop, VDD                     0.7%    0.451%, 3.16 mV               T10
+Tile drop, VSS                     0.7%    0.425%, 2.98 mV               T10
+Sum at 1.25 times, VDD             3%      1.73% (estimate)              R1
+Sum at 1.25 times, VSS             3%      1.83% (estimate)              R1
 =================================  ======  ============================  ==========
 
-The sum was added by hand from the two runs, because no whole sign-off run
-of either level has yet ended on this partition. The SRAMs are fed by the
-top's grid alone. Each is counted at the power of its own typical view plus
-2.5 mW, about 6.3 mW (estimate), which is more than the 2.5 mW that the
-statement of work gives.
+The sums are those of ``make check-ir``, which adds the worst drop of each
+rail at the two levels and scales it by 1.25. The block's power counts each
+tile at the power of its own run and each SRAM at the power of its typical
+view plus 2.5 mW, about 6.3 mW (estimate), which is more than the 2.5 mW
+that the statement of work gives.
 
 The IR analysis takes every bump as an ideal source. The chip's grid and
 package must bring VDD and VSS to all 91 sites and carry the block's current
@@ -227,11 +230,8 @@ The SRAM has a typical-only timing view, which the block's timing derates by
 10% either way. The Liberty figures for paths through an SRAM, the block's
 power and the top's drop in section 5 are therefore estimates.
 
-The set was built on commit d93bd04 from final layouts that were made before
-make kept provenance records, so the manifest gives their commit as unknown.
-By their SHA-256, its top DEF and its tile GDS, LEF and Liberty are those
-that run P5i read. No hand-off set has yet been built from a signed-off
-layout.
+The set of release 1.0 was built from the layouts of ``make signoff`` run
+R1, and its manifest names run T10 for the tile and run S11 for the top.
 
 
 7. Tie and drive

@@ -48,6 +48,11 @@ P6a   reach_engine  c890841  GDS              +8.2   0        +4.1     0        
 P7    reach_engine  b539aa2  GDS, views       +8.2   0        +4.1     0         0    11,407   top-06-tile-t8
 P7s   reach_engine  b539aa2  sign-off timing  +2.8   0        +4.4     n/a       n/a  11,407   top-06-tile-t8
 P7f   both levels   b539aa2  flat timing      -9.3   n/a      +5.3     n/a       n/a  321,271  top-06-tile-t8
+T10   reach_tile    1a8245d  GDS, views       -7.9   -16.9    +5.4     0         0    38,726   tile-08-whole-signoff
+T10s  reach_tile    1a8245d  sign-off timing  +9.2   0        +2.0     n/a       n/a  38,726   tile-08-whole-signoff
+S11   reach_engine  4ad7f29  GDS, views       +3.9   0        +4.9     0         0    11,424   release-01-make-signoff
+S11s  reach_engine  4ad7f29  sign-off timing  +4.1   0        +1.9     n/a       n/a  11,424   release-01-make-signoff
+R1f   both levels   4ad7f29  flat timing      -22.9  n/a      +3.2     n/a       n/a  321,288  release-01-make-signoff
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
@@ -88,4 +93,6 @@ T8ci  ir, tile                1a101c9  0.451% VDD, 0.425% VSS         tile-07-gr
 T9    whole sign-off, tile    929cd2c  26 passed, drc, record fail     tile-08-whole-signoff
 C5    make test, clean clone  2974c95  12 passed, 0 failed, 34.6 min  ci-03-srams-in-top
 T10   whole sign-off, tile    1a8245d  27 passed, drc fails           tile-08-whole-signoff
+S11   whole sign-off, top     4ad7f29  27 passed, levels fails        release-01-make-signoff
+R1    make signoff            4ad7f29  3 of 6 steps fail, 131 min     release-01-make-signoff
 ====  ======================  =======  =============================  =====================
