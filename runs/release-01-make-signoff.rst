@@ -9,16 +9,22 @@ Run R1: make signoff for release 1.0
 1. Run
 ======
 
-``make signoff`` ran on a fresh clone of commit 1a8245d, with ``build`` a
-link to an empty folder, at the default 7 layout threads. The checkout was
-fast-forwarded twice while it ran, and both times only the pending list,
-the route audit, documents and run records changed:
+``make signoff`` ran on a clone of commit 1a8245d at the default 7 layout
+threads. The clone had been made at commit c890841, with ``build`` a link to
+an empty folder, and a first call of ``make signoff`` there had built the
+tile from synthesis before it was stopped while the top was built, because
+the top's repair price was being changed. Its tile DEF had the same SHA-256
+as that of run T8c, and the tile's whole run T9 judged it. Run R1 built the
+tile again from its routed ECO stage, whose script had changed, and the top
+from synthesis. The checkout was fast-forwarded twice while it ran, and
+both times only the pending list, the route audit, documents and run
+records changed:
 
 =============  ==========  =========================================================
 Time (UTC)     Commit      Change
 =============  ==========  =========================================================
 04:36          1a8245d     start, build of both levels
-04:40          2974c95     route audit reads flow-LEVEL rows, and the tile's row
+04:40          2974c95     route audit reads flow-LEVEL rows, the flow-reach_tile row
 05:13          4ad7f29     the tile's DRC row, after the tile's run had started
 =============  ==========  =========================================================
 
