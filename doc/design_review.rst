@@ -26,8 +26,7 @@ The results given are those of the following runs:
   R9.
 
 Where a result reads "no result recorded here", no passing run of that check
-stands behind the row yet. Where it reads "open: run pending", the check named
-in the row has not yet run on the layout with the SRAMs in the top.
+stands behind the row yet.
 
 
 1. Findings
@@ -89,7 +88,7 @@ result.
      - ``make lanes``: ``+test=sweep`` and ``+test=random`` with seeds 1 and
        2, at 32 and 64 lanes
      - passed with the SRAMs inside the tiles, sweeps of 1,280 and 768
-       cycles. With the SRAMs in the top: open: run pending
+       cycles, and with the SRAMs in the top (CI run C5)
    * - R5
      - A core reset of six core cycles falls between two ring edges. The ring
        never sees the core's request drop, the core takes the stale
@@ -158,7 +157,8 @@ result.
      - The tile's final stage, which measures each SRAM's lead at SS and FF
        and fails under 40 ps at FF. Hold at FF on the row-bus outputs in the
        tile's sign-off
-     - open: run pending
+     - passed: lead 54.0 to 73.1 ps at FF (tile run T8c), output hold at FF
+       +23.9 ps (run T8cs)
    * - S1
      - A core reset of two ring periods and a synchronizer clears the core's
        acknowledge synchronizer while the ring's acknowledge of the last status
@@ -201,7 +201,8 @@ result.
      - The 11 testbench runs, with ``+test=bist`` injecting a fault into the
        macros at their new paths. The floorplan check of macro placement and
        orientation, pin sides and tile utilization
-     - testbench: passed, 11 of 11. Floorplan check: open: run pending
+     - testbench: passed, 11 of 11. Floorplan check: passed, tile
+       utilization 61.7% (CI run C5)
 
 
 2. Findings on the partition
@@ -237,7 +238,8 @@ SRAMs in the top, in the same form.
      - Hold at SS and FF on the read register and the SRAM inputs, in each
        level's sign-off and in the flat timing of both levels. The tile's
        final stage lead check at SS and FF
-     - open: run pending
+     - passed: hold at FF +2.0 ps in the tile (run T10), row-bus read hold
+       64.1 ps at SS and 96.9 ps at FF in flat timing (run R1f)
    * - R12
      - The SRAM clock pin lies 0.4 um below the macro's upper edge, the gaps
        and channels hold no cells and stacked macros stand 0.096 um apart, so
@@ -250,7 +252,8 @@ SRAMs in the top, in the same form.
        pin, a few um from the macro's clock pin.
      - The sign-off clock-pin slew at every SRAM, and the final stage's lead
        at SS and FF
-     - open: run pending
+     - lead passed (above). The top's clock-pin slew check gave 32.0 ps at
+       TT over 2,777 pins (run S11), which may leave out the SRAMs' pins
    * - R13
      - The farthest SRAM clock pin is about 608 um of route from ``clk``,
        against about 310 um for the farthest tile clock pin. With every SRAM
@@ -263,7 +266,8 @@ SRAMs in the top, in the same form.
        registers, and each SRAM clock pin is wired straight from its tile's
        ``row_clk`` pin.
      - The top's sign-off slack, and the flat timing of both levels
-     - open: run pending
+     - top passed, +4.1 ps setup and +1.9 ps hold (run S11). Flat timing
+       misses the update inputs by 3.7 ps (run R1f), open
    * - R14
      - The sign-off command adds the locked 2.5 mW of each SRAM to the power
        of its own view, about 3.8 mW at the workload, so each SRAM counts as
@@ -275,7 +279,8 @@ SRAMs in the top, in the same form.
        6.3 mW for each SRAM, and the run records say how the power of each
        SRAM was counted.
      - The top's sign-off ir check and its IR maps per rail
-     - limits: SRAM power in the top's only. IR: open: run pending
+     - limits: SRAM power in the top's only. IR: passed, 0.934% VDD and
+       1.039% VSS at 416.1 mW (run S11)
    * - R15
      - A match vector of 16 bits for a queue of 24 entries. In R1's case of
        24 updates to one row in flight, entries 16 to 23 are never marked,
