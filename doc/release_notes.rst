@@ -29,9 +29,10 @@ reach_engine  S11   SIGNOFF FAIL, 27 passed, levels failed, drc and      70 min
                     record open
 ============  ====  ===================================================  ==========
 
-The release bars (``signoff run --release``) were not run on the top, whose
-whole run takes 70 minutes. A release run of the tile was started after run
-R1, and its verdict stands in the record of run R1.
+With the release bars (``signoff run --release``), the tile's run T11 gave
+SIGNOFF FAIL, 27 passed and drc failed, the same checks as run T10. The top
+had no release run, because its whole run takes 70 minutes and its levels
+check fails while the tile's run says FAIL.
 
 
 2. Results

@@ -95,4 +95,5 @@ C5    make test, clean clone  2974c95  12 passed, 0 failed, 34.6 min  ci-03-sram
 T10   whole sign-off, tile    1a8245d  27 passed, drc fails           tile-08-whole-signoff
 S11   whole sign-off, top     4ad7f29  27 passed, levels fails        release-01-make-signoff
 R1    make signoff            4ad7f29  3 of 6 steps fail, 131 min     release-01-make-signoff
+T11   release run, tile       4ad7f29  27 passed, drc fails           release-01-make-signoff
 ====  ======================  =======  =============================  =====================

@@ -160,9 +160,18 @@ others beside it.
     reach_engine/reach_engine.gds   GDS    all  169563722  5a13571124f28d0b...
     reach_tile/reach_tile.def   final stage   1a8245d...   clean   SIGNOFF FAIL, 2026-12-25 05:36 UTC, this DEF
 
-5. Not checked
-==============
+5. Release bars
+===============
 
-``signoff run --release`` was not run at either level. The top's run took
-70 minutes and a tile run 52 minutes, and the items in the pending list
-would have failed the release bars.
+After run R1, ``signoff run signoff/reach_tile.toml --release`` ran on the
+same checkout and build (run T11, 07:07 to 07:58). Every check gave the
+result of run T10, and the release bars counted the pending DRC row as a
+failure::
+
+    FAIL  drc          3 of 4 items passed, 1306 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (16.61, 237.19) in reach_tile; stock blocks have none [open: ...]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL reach_tile (not signed off): 27 passed; failed: drc; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's release run was not made, because its whole run takes 70 minutes
+and its levels check fails while the tile's run says FAIL.
