@@ -49,7 +49,7 @@ check-bist:
 # Routed level audit
 # ==========================================================================
 # make check-route LEVEL=reach_tile audits one level, and without LEVEL
-# both. The database is the newest of final.odb, eco.odb and
+# both. The database is the newest of final.odb, v0_repair.odb, eco.odb and
 # detail_route.odb, or CHECK_DATABASE_LEVEL. The layout checks run with the
 # first mode.
 ROUTE_MODES      ?= func shift bist
@@ -57,7 +57,7 @@ ROUTE_PENDING    ?= signoff/pending
 ROUTE_TIME_LIMIT ?= 1800
 
 routed_database = $(or $(CHECK_DATABASE_$(1)),\
-    $(call newest_of,$(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/eco.odb $(BUILD_ROOT)/$(1)/detail_route.odb))
+    $(call newest_of,$(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/v0_repair.odb $(BUILD_ROOT)/$(1)/eco.odb $(BUILD_ROOT)/$(1)/detail_route.odb))
 
 check-route: $(addprefix check-route-,$(or $(LEVEL),$(CHECK_LEVELS)))
 

@@ -41,7 +41,12 @@ RTL_reach_tile           = rtl/reach_tile.sv rtl/clock_buffer.sv rtl/clock_gate.
 BLACKBOXES_reach_tile   :=
 EXTRA_LIBS_reach_tile   :=
 STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch place \
-                           cts global_route detail_route eco fill final
+                           cts global_route detail_route eco v0_repair fill final
+
+# The V0 repair streams the layout with the kit's cells to find its cuts.
+STAGE_INPUTS_reach_tile_v0_repair := flow/common/stream.py flow/common/v0_sites.py
+STAGE_ENV_reach_tile_v0_repair     = KLAYOUT="$(KLAYOUT)" STREAM_LEFS="$(STREAM_LEFS)" \
+                                     STREAM_GDS="$(STREAM_GDS)" STREAM_EMPTY="$(STREAM_EMPTY)"
 
 # ==========================================================================
 # Top level
@@ -100,9 +105,9 @@ endef
 # $(1) level, $(2) stage, $(3) file of the stage before
 define stage_rules
 $(BUILD_ROOT)/$(1)/$(2).odb: $(3) flow/$(1)/$(2).tcl $$(wildcard flow/$(1)/settings.tcl) $(FLOW_COMMON) \
-        $$(wildcard constraints/$(1)/*.sdc) $(LAYOUT_HOOKS_$(1)) FORCE
+        $$(wildcard constraints/$(1)/*.sdc) $(LAYOUT_HOOKS_$(1)) $(STAGE_INPUTS_$(1)_$(2)) FORCE
 	$$(call on_change,$$(filter-out FORCE,$$^),\
-	    $(if $(LAYOUT_HOOKS_$(1)),LAYOUT_HOOKS=$(LAYOUT_HOOKS_$(1))) LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/$(1)/$(2).tcl \
+	    $(if $(LAYOUT_HOOKS_$(1)),LAYOUT_HOOKS=$(LAYOUT_HOOKS_$(1))) $(STAGE_ENV_$(1)_$(2)) LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/$(1)/$(2).tcl \
 	    > $(BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 \
 	    || { tail -20 $(BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; })
 

@@ -6,7 +6,7 @@ source flow/common/platform.tcl
 source flow/common/stage.tcl
 source flow/reach_tile/settings.tcl
 
-load_stage eco
+load_stage v0_repair
 
 # Plain fillers only, of every flavour, since a gap takes the implant of
 # its neighbours. The decap cells carry M1 shapes that the router never
