@@ -10,6 +10,7 @@ PNR            := laypnr
 SIM            := poppy
 EQUIV          := eqcheck
 LAYOUT_VIEWER  := openroad
+EXTRACTOR      := openroad
 
 # ==========================================================================
 # Threads
@@ -37,6 +38,13 @@ SYNTH_RUN       = SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT)
 # fell from +8.2 ps to -51.6 ps.
 LAYOUT_HOOKS_reach_tile := tools/layout_hooks.tcl
 PNR_RUN         = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
+
+# Sessions that read timing as sign-off does source the timing hooks, and
+# take their parasitics from OpenROAD's extraction of the written DEF,
+# which gives the same SPEF as sign-off's. The layout tool's own
+# extraction gives the tile 7.7% more capacitance.
+export TIMING_HOOKS := tools/timing_hooks.tcl
+export EXTRACT_RUN   = $(EXTRACTOR) -exit -no_splash -threads $(PNR_THREADS)
 
 # ==========================================================================
 # Simulation and equivalence
