@@ -18,7 +18,7 @@
 # of one of its inputs has changed, whatever the files' dates.
 
 BUILD_ROOT     ?= build
-FLOW_COMMON    := $(wildcard flow/common/*.tcl)
+FLOW_COMMON    := $(wildcard flow/common/*.tcl) $(TIMING_HOOKS)
 KLAYOUT        := klayout
 PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 

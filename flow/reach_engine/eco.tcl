@@ -11,13 +11,18 @@ source flow/reach_engine/checks.tcl
 load_stage detail_route
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+
+# The window of the update inputs is a few ps wide, so this stage times
+# the routed top as sign-off does, from a DEF written for the purpose.
+signoff_timer
+write_def $build_dir/eco_before.def
+signoff_parasitics $build_dir/eco_before.def $build_dir/eco_before.spef [list $tile_lef]
 
 # The port budgets' reference register is chosen from the clock arrivals
 # when the constraints are read, so they are read again on extracted wires.
 read_constraints
 set_propagated_clock [all_clocks]
+read_spef $build_dir/eco_before.spef
 report_stage eco_before
 
 # ==========================================================================
@@ -292,9 +297,11 @@ for {set round 0} {$round < 2} {incr round} {
     reroute $nets
 }
 
-extract_parasitics -for_timing
+write_def $build_dir/eco_after.def
+signoff_parasitics $build_dir/eco_after.def $build_dir/eco_after.spef [list $tile_lef]
 read_constraints
 set_propagated_clock [all_clocks]
+read_spef $build_dir/eco_after.spef
 
 set short 0
 foreach pin $endpoints {

@@ -14,8 +14,6 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches from the design in memory.
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells $physical_cells $build_dir/final.v
@@ -23,10 +21,8 @@ write_verilog -remove_cells $physical_cells $build_dir/final.v
 # ==========================================================================
 # Parasitics and timing
 # ==========================================================================
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+signoff_timer
+signoff_parasitics $build_dir/final.def $build_dir/final.spef [list $tile_lef]
 
 # The port budgets' reference register is chosen when the constraints are
 # read, so they are read again on the extracted wires.

@@ -20,7 +20,6 @@ check_placement -verbose
 # ==========================================================================
 # Hand-off files
 # ==========================================================================
-# Written ahead of extraction, which drops the router's patches.
 save_stage final
 write_def $build_dir/final.def
 write_verilog -remove_cells $physical_cells $build_dir/final.v
@@ -31,9 +30,8 @@ write_verilog -remove_cells $physical_cells $build_dir/final.v
 # The port budgets count from the registers' mean clock arrival, so the
 # constraints are read again once the wires are extracted, and the SPEF
 # after them, because their loads change its nets.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+signoff_timer
+signoff_parasitics $build_dir/final.def $build_dir/final.spef
 read_constraints
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef

@@ -18,6 +18,7 @@ read_db $build_dir/final.odb
 # read again after the constraints, because their loads change its nets.
 set ::clock_tree_built 1
 set ::timing_view 1
+signoff_timer
 read_spef $build_dir/final.spef
 read_constraints
 set_propagated_clock [all_clocks]
