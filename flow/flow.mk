@@ -241,16 +241,22 @@ top-final: $(TOP_DIR)/final.png
 # ==========================================================================
 # Flat timing across both levels
 # ==========================================================================
-# Every mode in a session of its own, at both corners, on the final
-# netlists and parasitics of the top and the tile.
-TOP_MODES := func shift bist
+# Every mode and corner in a session of its own, on the final netlists and
+# parasitics of the top and the tile. A session that loads both corners
+# picks the port budgets' reference register against both at once, where
+# sign-off picks it for each corner alone.
+TOP_MODES   := func shift bist
+TOP_CORNERS := ss ff
 
 top-flat: $(TOP_DIR)/final.odb $(TILE_COPY_DIR)/final.v $(TILE_COPY_DIR)/final.spef
 	failed=""; \
 	for mode in $(TOP_MODES); do \
-	    FLAT_MODE=$$mode FLAT_TILE_DIR=$(TILE_COPY_DIR) LEVEL=reach_engine BUILD_DIR=$(TOP_DIR) $(PNR_RUN) flow/reach_engine/flat_timing.tcl \
-	        > $(TOP_DIR)/logs/flat_$$mode.log 2>&1 || failed="$$failed $$mode"; \
-	    grep "^flat \|rror" $(TOP_DIR)/logs/flat_$$mode.log; \
+	    for corner in $(TOP_CORNERS); do \
+	        log=$(TOP_DIR)/logs/flat_$${mode}_$$corner.log; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TILE_DIR=$(TILE_COPY_DIR) LEVEL=reach_engine BUILD_DIR=$(TOP_DIR) \
+	            $(PNR_RUN) flow/reach_engine/flat_timing.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	        grep "^flat \|rror" $$log; \
+	    done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "flat timing failed in:$$failed"; exit 1; fi
 .PHONY: top-flat

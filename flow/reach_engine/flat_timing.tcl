@@ -1,16 +1,20 @@
 # ==========================================================================
-# flat_timing.tcl   top and tiles timed flat in one mode
+# flat_timing.tcl   top and tiles timed flat, one mode and corner
 # ==========================================================================
 # The tiles are read as their final netlists with their own parasitics,
 # so paths across the tile boundary and the tiles' clock trees are timed
 # as built, not through the tile's timing views.
+
+set mode   $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+if {$corner ni {ss ff}} { error "flat timing: no corner $corner" }
+set timing_corners [list $corner]
 
 source flow/common/platform.tcl
 source flow/common/stage.tcl
 source flow/reach_engine/settings.tcl
 source flow/reach_engine/checks.tcl
 
-set mode     $::env(FLAT_MODE)
 set tile_dir [expr {[info exists ::env(FLAT_TILE_DIR)] ? $::env(FLAT_TILE_DIR) : "[file dirname $build_dir]/reach_tile"}]
 set top_spef [expr {[info exists ::env(FLAT_TOP_SPEF)]  ? $::env(FLAT_TOP_SPEF)  : "$build_dir/final.spef"}]
 set tile_spef [expr {[info exists ::env(FLAT_TILE_SPEF)] ? $::env(FLAT_TILE_SPEF) : "$tile_dir/final.spef"}]
@@ -39,13 +43,13 @@ foreach tile $tiles {
 set ::clock_tree_built 1
 read_sdc constraints/reach_engine/$mode.sdc
 set_propagated_clock [all_clocks]
-puts "flat $mode: [llength $tiles] tiles, [llength [get_cells -hierarchical *]] cells"
+puts "flat $mode $corner: [llength $tiles] tiles, [llength [get_cells -hierarchical *]] cells"
 
 # ==========================================================================
 # Slack by corner
 # ==========================================================================
 set failures 0
-set out [open $report_dir/flat_$mode.rpt w]
+set out [open $report_dir/flat_${mode}_$corner.rpt w]
 foreach scene [sta::scenes] {
     set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
     set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
@@ -138,4 +142,4 @@ sta::with_output_to_variable paths {
 puts $out $paths
 close $out
 
-if {$failures} { error "flat timing: negative slack in mode $mode" }
+if {$failures} { error "flat timing: negative slack in mode $mode at $corner" }
