@@ -22,6 +22,7 @@ foreach file [list $tile_dir/final.v $build_dir/final.v $top_spef $tile_spef] {
     if {![file exists $file]} { error "flat timing: $file is missing" }
 }
 
+signoff_timer
 read_verilog $tile_dir/final.v
 read_verilog $build_dir/final.v
 link_design -hier reach_engine
