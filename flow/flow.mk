@@ -18,7 +18,8 @@
 # of one of its inputs has changed, whatever the files' dates.
 
 BUILD_ROOT     ?= build
-FLOW_COMMON    := $(wildcard flow/common/*.tcl) $(TIMING_HOOKS)
+FLOW_COMMON    := $(wildcard flow/common/*.tcl)
+FLOW_TIMING    := $(wildcard flow/timing/*.tcl) $(TIMING_HOOKS)
 KLAYOUT        := klayout
 PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
 
@@ -45,6 +46,7 @@ STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch pl
 
 # The V0 repair streams the layout with the kit's cells to find its cuts.
 STAGE_INPUTS_reach_tile_v0_repair := flow/common/stream.py flow/common/v0_sites.py
+STAGE_INPUTS_reach_tile_final      = $(FLOW_TIMING)
 STAGE_ENV_reach_tile_v0_repair     = KLAYOUT="$(KLAYOUT)" STREAM_LEFS="$(STREAM_LEFS)" \
                                      STREAM_GDS="$(STREAM_GDS)" STREAM_EMPTY="$(STREAM_EMPTY)"
 
@@ -63,6 +65,8 @@ BLACKBOXES_reach_engine := reach_tile
 EXTRA_LIBS_reach_engine  = $(BUILD_ROOT)/reach_engine/tile/reach_tile_ss.lib
 STAGES_reach_engine     := floorplan scan_swap power global_place scan_stitch place \
                            cts global_route detail_route eco fill final
+STAGE_INPUTS_reach_engine_eco      = $(FLOW_TIMING)
+STAGE_INPUTS_reach_engine_final    = $(FLOW_TIMING)
 
 # ==========================================================================
 # Content check
@@ -129,11 +133,12 @@ $(BUILD_ROOT)/$(1)/place.png: $(BUILD_ROOT)/$(1)/place.odb flow/common/picture.t
 	PICTURE_DEF=$(BUILD_ROOT)/$(1)/place.def PICTURE_FILE=$$@ $$(VIEWER_RUN) flow/common/picture.tcl \
 	    > $(BUILD_ROOT)/$(1)/logs/picture.log 2>&1
 
-$(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/final.odb flow/common/stream.py
-	$$(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$(BUILD_ROOT)/$(1)/final.def -rd gds_file=$$@ \
+$(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/final.odb flow/common/stream.py FORCE
+	$$(call on_change,$(BUILD_ROOT)/$(1)/final.def flow/common/stream.py $$(STREAM_LEFS) $$(STREAM_LEFS_$(1)) $$(STREAM_GDS) $$(STREAM_GDS_$(1)),\
+	    $$(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$(BUILD_ROOT)/$(1)/final.def -rd gds_file=$$@ \
 	    -rd top=$(1) -rd lefs="$$(STREAM_LEFS) $$(STREAM_LEFS_$(1))" \
 	    -rd cell_gds="$$(STREAM_GDS) $$(STREAM_GDS_$(1))" -rd empty_cells="$$(STREAM_EMPTY)" \
-	    > $(BUILD_ROOT)/$(1)/logs/stream.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/stream.log; exit 1; }
+	    > $(BUILD_ROOT)/$(1)/logs/stream.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/stream.log; exit 1; })
 
 $(PREFIX_$(1))-final: $(BUILD_ROOT)/$(1)/final.gds
 endef
@@ -149,7 +154,7 @@ FORCE:
 # Each Liberty is written in a session of its own with one corner loaded.
 TILE_DIR := $(BUILD_ROOT)/reach_tile
 
-$(TILE_DIR)/reach_tile_%.lib: $(TILE_DIR)/final.odb flow/reach_tile/views.tcl $(FLOW_COMMON) \
+$(TILE_DIR)/reach_tile_%.lib: $(TILE_DIR)/final.odb flow/reach_tile/views.tcl $(FLOW_COMMON) $(FLOW_TIMING) \
         $(wildcard constraints/reach_tile/*.sdc)
 	VIEW_CORNER=$* LEVEL=reach_tile BUILD_DIR=$(TILE_DIR) $(PNR_RUN) flow/reach_tile/views.tcl \
 	    > $(TILE_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(TILE_DIR)/logs/views_$*.log; exit 1; }
@@ -212,7 +217,7 @@ $(TOP_DIR)/final.gds: $(TOP_TILE_GDS)
 # Hand-off views of the top: an abstract and one Liberty per corner, each
 # Liberty in a session of its own with one corner loaded.
 $(TOP_DIR)/reach_engine_%.lib: $(TOP_DIR)/final.odb flow/reach_engine/views.tcl $(TILE_COPY_DIR)/reach_tile_%.lib \
-        $(FLOW_COMMON) flow/reach_engine/settings.tcl flow/reach_engine/tile_views.tcl $(wildcard constraints/reach_engine/*.sdc)
+        $(FLOW_COMMON) $(FLOW_TIMING) flow/reach_engine/settings.tcl flow/reach_engine/tile_views.tcl $(wildcard constraints/reach_engine/*.sdc)
 	VIEW_CORNER=$* LEVEL=reach_engine BUILD_DIR=$(TOP_DIR) $(PNR_RUN) flow/reach_engine/views.tcl \
 	    > $(TOP_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(TOP_DIR)/logs/views_$*.log; exit 1; }
 

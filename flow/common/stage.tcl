@@ -24,24 +24,6 @@ proc load_stage {name} {
     read_constraints
 }
 
-# Timing as sign-off reads it, in final timing, views and flat timing
-proc signoff_timer {} {
-    if {![info exists ::env(TIMING_HOOKS)]} { error "stage: TIMING_HOOKS is not set" }
-    uplevel #0 [list source $::env(TIMING_HOOKS)]
-}
-
-# Parasitics of a written DEF from the extraction that sign-off runs,
-# read into this session
-proc signoff_parasitics {def spef {lefs {}}} {
-    set ::env(EXTRACT_DEF)  $def
-    set ::env(EXTRACT_SPEF) $spef
-    set ::env(EXTRACT_LEFS) $lefs
-    file delete $spef
-    exec {*}$::env(EXTRACT_RUN) flow/common/extract.tcl >@ stdout 2>@ stderr
-    if {![file exists $spef]} { error "stage: extraction wrote no $spef" }
-    read_spef $spef
-}
-
 proc save_stage {name} {
     write_db $::build_dir/$name.odb
 }

@@ -59,5 +59,8 @@ for cell in result.each_cell():
 if errors:
     sys.exit(1)
 
-result.write(gds_file)
+# Without time stamps the same DEF always gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(gds_file, options)
 print(f"stream: wrote {gds_file}, {result.cells()} cells")

@@ -4,6 +4,7 @@
 
 source flow/common/platform.tcl
 source flow/common/stage.tcl
+source flow/timing/signoff_timing.tcl
 source flow/reach_engine/settings.tcl
 source flow/reach_engine/tile_views.tcl
 source flow/reach_engine/checks.tcl

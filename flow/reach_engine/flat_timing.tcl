@@ -12,6 +12,7 @@ set timing_corners [list $corner]
 
 source flow/common/platform.tcl
 source flow/common/stage.tcl
+source flow/timing/signoff_timing.tcl
 source flow/reach_engine/settings.tcl
 source flow/reach_engine/checks.tcl
 

@@ -8,6 +8,7 @@ set view_corner     $::env(VIEW_CORNER)
 set timing_corners  [list $view_corner]
 source flow/common/platform.tcl
 source flow/common/stage.tcl
+source flow/timing/signoff_timing.tcl
 source flow/reach_engine/settings.tcl
 set tile_libs [dict create $view_corner $tile_copy_dir/reach_tile_$view_corner.lib]
 source flow/reach_engine/tile_views.tcl

@@ -4,6 +4,7 @@
 
 source flow/common/platform.tcl
 source flow/common/stage.tcl
+source flow/timing/signoff_timing.tcl
 source flow/common/clock.tcl
 source flow/reach_tile/settings.tcl
 

@@ -8,6 +8,7 @@ set view_corner     $::env(VIEW_CORNER)
 set timing_corners  [list $view_corner]
 source flow/common/platform.tcl
 source flow/common/stage.tcl
+source flow/timing/signoff_timing.tcl
 source flow/reach_tile/settings.tcl
 source flow/common/clock.tcl
 
