@@ -72,6 +72,10 @@ if {![file exists $database]} {
 }
 read_db $database
 set block [ord::get_db_block]
+
+# The timer reads the layout as sign-off does
+source flow/timing/signoff_timing.tcl
+signoff_timer
 puts "audit: $level $mode on $database"
 
 # ==========================================================================
