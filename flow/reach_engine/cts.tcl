@@ -160,6 +160,50 @@ set update_registers [lmap cell [get_cells -of_objects \
     [get_fanout -from [get_ports {upd_valid* upd_dest* upd_link* upd_count*}] -endpoints_only -flat]] { get_full_name $cell }]
 set update_registers [lmap name $update_registers { $block findInst $name }]
 set strip_mean [mean [clock_arrivals $strip_clocks ss]]
+
+# Update registers that the builder put on a leaf with other registers
+# came 20 to 30 ps behind the mean, where their window is narrowest. They
+# move to a copy of that leaf's buffer, on the same parent, placed among
+# them, so that every update register is on a leaf of its own kind.
+set shared [dict create]
+foreach inst $update_registers {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $update_registers} {
+            dict lappend shared [$net getName] $inst
+            break
+        }
+    }
+}
+set copies 0
+dict for {name registers} $shared {
+    set buffer [driver_of [$block findNet $name]]
+    set copy [odb::dbInst_create $block [$buffer getMaster] update_leaf_$copies]
+    set net  [odb::dbNet_create $block update_leaf_${copies}_clk]
+    $net setSigType CLOCK
+    set x 0
+    set y 0
+    foreach inst $registers {
+        set clock [$inst findITerm CLK]
+        $clock disconnect
+        $clock connect $net
+        lassign [$inst getLocation] rx ry
+        incr x $rx
+        incr y $ry
+    }
+    $copy setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    puts "update clock: [llength $registers] registers from $name to update_leaf_${copies}_clk"
+    incr copies
+}
+if {$copies} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 set leaves {}
 foreach inst $update_registers {
     set net [[$inst findITerm CLK] getNet]

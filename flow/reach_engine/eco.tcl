@@ -177,6 +177,78 @@ proc try_size {buffer setup_floor} {
     return 0
 }
 
+# A buffer leaves the path when its output's loads go over to its input
+# net. bypass returns what restore needs to put it back.
+proc bypass {name} {
+    set inst   [[ord::get_db_block] findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    set input  [[$inst findITerm A] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input
+        lappend loads $iterm
+    }
+    list $inst $output $loads
+}
+
+proc restore {bypassed} {
+    lassign $bypassed inst output loads
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+
+proc remove_bypassed {bypassed} {
+    lassign $bypassed inst output
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# The buffer that drives a register pin
+proc pin_driver {pin} {
+    lassign [split [get_full_name $pin] /] name term
+    set net [[[[ord::get_db_block] findInst $name] findITerm $term] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+    }
+    return ""
+}
+
+# A new buffer stays only where setup keeps its floor behind it
+proc try_hold_buffer {pin} {
+    set hold  [hold_slack $pin]
+    set setup [endpoint_slack $pin max ss]
+    if {$hold >= $::eco_update_hold_floor || $setup < $::eco_update_setup_floor} { return 0 }
+    insert_buffer -buffer_cell $::eco_hold_buffer -load_pins [get_pins $pin] \
+        -buffer_name eco_hold -net_name eco_hold
+    set after [list [hold_slack $pin] [endpoint_slack $pin max ss]]
+    puts [format "eco: hold buffer at %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+        [get_full_name $pin] $hold [lindex $after 0] $setup [lindex $after 1]]
+    if {[lindex $after 1] >= $::eco_update_setup_floor} { return 1 }
+
+    # The buffer adds about 9 ps at FF and 19 ps at SS, more than most of
+    # these endpoints need, so faster flavours ahead of it win setup back
+    # while hold keeps its floor.
+    set inserted [pin_driver $pin]
+    set swapped {}
+    foreach buffer [path_buffers $pin max ss] {
+        if {$buffer eq $inserted} continue
+        set master [get_property [get_cells $buffer] ref_name]
+        while {[endpoint_slack $pin max ss] < $::eco_update_setup_floor
+               && [try_swap $buffer 1 -1e9 $::eco_update_hold_floor]} {}
+        if {[get_property [get_cells $buffer] ref_name] ne $master} { lappend swapped $buffer $master }
+    }
+    puts [format "eco: hold buffer at %s, after swaps hold %.1f ps, setup %.1f ps" \
+        [get_full_name $pin] [hold_slack $pin] [endpoint_slack $pin max ss]]
+    if {[endpoint_slack $pin max ss] >= $::eco_update_setup_floor} { return 1 }
+    foreach {buffer master} $swapped { replace_cell $buffer $master }
+    remove_bypassed [bypass $inserted]
+    return 0
+}
+
 set resized 0
 set inserted 0
 foreach pin $endpoints {
@@ -185,14 +257,38 @@ foreach pin $endpoints {
         while {[hold_slack $pin] < $eco_update_hold_floor
                && [try_size $buffer $eco_update_setup_floor]} { incr resized }
     }
-    if {[hold_slack $pin] < $eco_update_hold_floor
-        && [endpoint_slack $pin max ss] >= $eco_update_setup_floor + $eco_hold_buffer_delay} {
-        insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
-            -buffer_name eco_hold -net_name eco_hold
-        incr inserted
-    }
+
+    incr inserted [try_hold_buffer $pin]
 }
 puts "eco: $resized buffers resized, $inserted hold buffers inserted"
+
+# Where setup is short and hold has room, a hold buffer on the path is
+# taken out if hold keeps its floor at every endpoint behind it.
+proc take_out_hold_buffers {endpoints} {
+    set removed 0
+    foreach pin $endpoints {
+        if {[endpoint_slack $pin max ss] >= $::eco_update_setup_target} continue
+        foreach buffer [path_buffers $pin max ss] {
+            if {![string match hold* $buffer] && ![string match eco_hold* $buffer]} continue
+            if {[endpoint_slack $pin max ss] >= $::eco_update_setup_target} break
+            set slacks {}
+            foreach end [get_fanout -from [get_pins $buffer/Y] -endpoints_only -flat] {
+                lappend slacks $end [endpoint_slack $end max ss] [hold_slack $end]
+            }
+            set bypassed [bypass $buffer]
+            if {[swap_holds $slacks -1e9 $::eco_update_hold_floor]} {
+                remove_bypassed $bypassed
+                puts "eco: $buffer taken out for setup"
+                incr removed
+            } else {
+                restore $bypassed
+            }
+        }
+    }
+    return $removed
+}
+set removed [take_out_hold_buffers $endpoints]
+puts "eco: $removed hold buffers taken out"
 
 # Where setup is still short, the buffer that drives the path's long wire
 # may take a stronger size of its own flavour, which gains more at SS,
@@ -303,6 +399,63 @@ signoff_parasitics $build_dir/eco_after.def $build_dir/eco_after.spef [list $til
 read_constraints
 set_propagated_clock [all_clocks]
 read_spef $build_dir/eco_after.spef
+
+# ==========================================================================
+# Second pass on the routed repair
+# ==========================================================================
+# Routing the changed nets moves some update paths by a few ps, so an
+# endpoint that the first pass left at its hold floor can fall below it.
+# Those get a hold buffer where setup allows, and their nets are routed
+# again.
+array unset before
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set before([$net getName]) [net_signature $net]
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+global_route -start_incremental
+set swaps 0
+foreach pin $endpoints {
+    if {[endpoint_slack $pin max ss] >= $eco_update_setup_target} continue
+    foreach buffer [path_buffers $pin max ss] {
+        while {[endpoint_slack $pin max ss] < $eco_update_setup_target
+               && [try_swap $buffer 1 -1e9 $eco_update_hold_floor]} { incr swaps }
+    }
+}
+set removed [take_out_hold_buffers $endpoints]
+set inserted 0
+foreach pin $endpoints { incr inserted [try_hold_buffer $pin] }
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
+set changed {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[info exists before($name)] && $before($name) eq [net_signature $net]} continue
+    lappend changed $net
+}
+puts "eco: second pass, $swaps threshold swaps, $removed hold buffers taken out, $inserted inserted, [llength $changed] nets to route again"
+if {[llength $changed]} {
+    reroute $changed
+    for {set round 0} {$round < 2} {incr round} {
+        set nets [marker_nets $report_dir/eco_drc.rpt $eco_reroute_margin]
+        if {![llength $nets]} break
+        puts "eco: second pass, round [expr {$round + 2}], [llength $nets] nets near router markers"
+        global_route -start_incremental
+        reroute $nets
+    }
+    write_def $build_dir/eco_after.def
+    signoff_parasitics $build_dir/eco_after.def $build_dir/eco_after.spef [list $tile_lef]
+    read_constraints
+    set_propagated_clock [all_clocks]
+    read_spef $build_dir/eco_after.spef
+} else {
+    global_route -end_incremental
+}
 
 set short 0
 foreach pin $endpoints {

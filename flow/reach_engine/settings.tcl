@@ -71,14 +71,13 @@ set ring_chain         16
 # than sign-off's, so setup repair keeps 10 ps in hand.
 set setup_margin       10
 
-# Targets of the routed ECO on the update inputs, in this level's own
-# reading (see eco.tcl)
-set eco_update_setup_target 8
-set eco_update_setup_floor  3
-set eco_update_hold_target  6
-set eco_update_hold_floor   5
+# Targets of the routed ECO on the update inputs. It reads the layout as
+# sign-off does, to within about 2 ps, so the floors keep that much.
+set eco_update_setup_target 5
+set eco_update_setup_floor  2
+set eco_update_hold_target  4
+set eco_update_hold_floor   2
 set eco_hold_buffer         BUFx2_ASAP7_75t_SL
-set eco_hold_buffer_delay   20
 set eco_reroute_margin      3
 
 # ==========================================================================
@@ -93,7 +92,11 @@ foreach size {4 6f 8 10 12 12f 16f 24} {
     foreach flavour {L SL} { lappend tile_clock_buffers BUFx${size}_ASAP7_75t_$flavour }
 }
 set port_skew_limit    37
-set update_clock_lead  20
+
+# The update capture registers are aimed ahead of the strip flops' mean
+# on the tree's estimates. Routed, they came 27 ps later against that
+# mean than aimed, so the aim is 20 ps of lead plus that drift.
+set update_clock_lead  47
 set sram_lead_least    40
 set hold_margin        5
 
