@@ -53,6 +53,7 @@ T10s  reach_tile    1a8245d  sign-off timing  +9.2   0        +2.0     n/a      
 S11   reach_engine  4ad7f29  GDS, views       +3.9   0        +4.9     0         0    11,424   release-01-make-signoff
 S11s  reach_engine  4ad7f29  sign-off timing  +4.1   0        +1.9     n/a       n/a  11,424   release-01-make-signoff
 R1f   both levels   4ad7f29  flat timing      -22.9  n/a      +3.2     n/a       n/a  321,288  release-01-make-signoff
+F1    both levels   0554bb4  flat timing      -22.9  n/a      +1.4     n/a       n/a  321,288  flat-01-corner-sessions
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
