@@ -16,14 +16,18 @@ proc clock_arrivals {pins corner} {
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-# Every register on a path to or from an update or result port must lie
+# Every register on a path to or from an update, result or scan-out port must lie
 # within the port skew limit of the mean arrival over the strip's flops.
-proc report_port_skew {} {
+proc port_clock_pins {} {
     set update_inputs [get_ports {upd_valid* upd_dest* upd_link* upd_count*}]
     set port_cells [concat \
         [get_cells -of_objects [get_fanout -from $update_inputs -endpoints_only -flat]] \
-        [get_cells -of_objects [get_fanin -to [get_ports {upd_ready res_*}] -startpoints_only -flat]]]
-    set port_clocks  [get_pins -of_objects [get_cells $port_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+        [get_cells -of_objects [get_fanin -to [get_ports {upd_ready res_* scan_out*}] -startpoints_only -flat]]]
+    get_pins -of_objects [get_cells $port_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"
+}
+
+proc report_port_skew {} {
+    set port_clocks  [port_clock_pins]
     set strip_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
     set worst 0.0
     foreach corner [sta::scenes] {

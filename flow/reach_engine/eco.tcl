@@ -330,6 +330,54 @@ foreach pin $endpoints {
 }
 puts "eco: $driven buffers made stronger for setup"
 
+# ==========================================================================
+# Port registers far from the mean
+# ==========================================================================
+# Routed, a leaf can come much later than the tree's estimate: one scan
+# chain end stood 43 ps behind the mean, over the limit, where the tree
+# had put it 1 ps ahead. The driver of a leaf whose port registers stand
+# within eco_port_skew_margin of the limit takes the size and flavour that
+# bring them nearest the mean at both corners.
+proc leaf_spread {pins means} {
+    set worst 0.0
+    foreach corner {ss ff} {
+        foreach time [clock_arrivals $pins $corner] {
+            set worst [expr {max($worst, abs($time - [dict get $means $corner]))}]
+        }
+    }
+    return $worst
+}
+
+set strip_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+set means [dict create]
+foreach corner {ss ff} { dict set means $corner [mean [clock_arrivals $strip_clocks $corner]] }
+set far_leaves [dict create]
+foreach pin [port_clock_pins] {
+    if {[leaf_spread [list [get_full_name $pin]] $means] < $port_skew_limit - $eco_port_skew_margin} continue
+    lassign [split [get_full_name $pin] /] name
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    dict lappend far_leaves [$net getName] [get_full_name $pin]
+}
+dict for {name pins} $far_leaves {
+    set leaf [$block findNet $name]
+    set buffer ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq "" || [$buffer findITerm A] eq "NULL"} continue
+    set master [[$buffer getMaster] getName]
+    set best [list [leaf_spread $pins $means] $master]
+    foreach other $tile_clock_buffers {
+        replace_cell [$buffer getName] $other
+        set spread [leaf_spread $pins $means]
+        if {$spread < [lindex $best 0]} { set best [list $spread $other] }
+    }
+    replace_cell [$buffer getName] [lindex $best 1]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: port leaf %s, %s to %s, farthest port register %.1f ps from the mean" \
+        $name $master [lindex $best 1] [lindex $best 0]]
+}
+
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

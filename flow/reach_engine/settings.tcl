@@ -78,6 +78,7 @@ set eco_update_setup_floor  2
 set eco_update_hold_target  4
 set eco_update_hold_floor   2
 set eco_hold_buffer         BUFx2_ASAP7_75t_SL
+set eco_port_skew_margin    7
 set eco_reroute_margin      3
 
 # ==========================================================================
