@@ -8,6 +8,9 @@ CHECK_LEVELS = reach_tile reach_engine
 # The newest of some files, or the last one named when none exists
 newest_of = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null) $(lastword $(1)))
 
+# The first of the files that exists, in the order given
+first_of = $(firstword $(wildcard $(1)) $(lastword $(1)))
+
 # The last netlist that the flow wrote for a level, or CHECK_NETLIST_LEVEL
 last_netlist = $(or $(CHECK_NETLIST_$(1)),$(call newest_of,$(BUILD_ROOT)/$(1)/final.v $(BUILD_ROOT)/$(1)/place.v))
 
@@ -49,7 +52,7 @@ check-bist:
 # Routed level audit
 # ==========================================================================
 # make check-route LEVEL=reach_tile audits one level, and without LEVEL
-# both. The database is the newest of final.odb, v0_repair.odb, eco.odb and
+# both. The database is the first that exists of final.odb, v0_repair.odb, eco.odb and
 # detail_route.odb, or CHECK_DATABASE_LEVEL. The layout checks run with the
 # first mode.
 ROUTE_MODES      ?= func shift bist
@@ -57,7 +60,7 @@ ROUTE_PENDING    ?= signoff/pending
 ROUTE_TIME_LIMIT ?= 1800
 
 routed_database = $(or $(CHECK_DATABASE_$(1)),\
-    $(call newest_of,$(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/v0_repair.odb $(BUILD_ROOT)/$(1)/eco.odb $(BUILD_ROOT)/$(1)/detail_route.odb))
+    $(call first_of,$(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/v0_repair.odb $(BUILD_ROOT)/$(1)/eco.odb $(BUILD_ROOT)/$(1)/detail_route.odb))
 
 check-route: $(addprefix check-route-,$(or $(LEVEL),$(CHECK_LEVELS)))
 
