@@ -53,7 +53,24 @@ T10s  reach_tile    1a8245d  sign-off timing  +9.2   0        +2.0     n/a      
 S11   reach_engine  4ad7f29  GDS, views       +3.9   0        +4.9     0         0    11,424   release-01-make-signoff
 S11s  reach_engine  4ad7f29  sign-off timing  +4.1   0        +1.9     n/a       n/a  11,424   release-01-make-signoff
 R1f   both levels   4ad7f29  flat timing      -22.9  n/a      +3.2     n/a       n/a  321,288  release-01-make-signoff
-F1    both levels   0554bb4  flat timing      -22.9  n/a      +1.4     n/a       n/a  321,288  flat-01-corner-sessions
+F1    both levels   3e49735  flat timing      -22.9  n/a      +1.4     n/a       n/a  321,288  flat-01-corner-sessions
+T12   reach_tile    18c43fa  V0 repair, GDS   -7.8   -16.7    +5.4     0         0    38,726   tile-09-v0-repair
+T12s  reach_tile    18c43fa  sign-off, whole  +9.2   0        +2.0     n/a       n/a  38,726   tile-09-v0-repair
+T13   reach_tile    51c23ed  final, new read  -3.7   -10.6    +2.1     0         0    38,726   tile-09-v0-repair
+T13s  reach_tile    51c23ed  sign-off, whole  +9.2   0        +2.0     n/a       n/a  38,726   tile-09-v0-repair
+S12   reach_engine  18c43fa  GDS, views       -0.0   -0.0     +3.3     0         0    11,164   top-07-update-window
+S12s  reach_engine  18c43fa  sign-off timing  -4.1   n/a      passed   n/a       n/a  11,164   top-07-update-window
+S13   reach_engine  4bcb7e5  GDS, views       -1.9   -1.9     -2.8     0         0    11,000   top-07-update-window
+S13s  reach_engine  4bcb7e5  sign-off timing  -4.2   n/a      -1.2     n/a       n/a  11,000   top-07-update-window
+S14   reach_engine  51c23ed  GDS, views       +0.1   0        -4.4     0         0    11,157   top-07-update-window
+S15   reach_engine  51c23ed  GDS, views       -3.4   -4.3     -2.9     0         0    11,206   top-07-update-window
+S16   reach_engine  51c23ed  GDS, views       -3.4   -4.5     -1.1     0         0    11,207   top-07-update-window
+S16s  reach_engine  51c23ed  sign-off timing  -0.02  n/a      -0.38    n/a       n/a  11,207   top-07-update-window
+S17   reach_engine  59fca85  GDS, views       -3.4   -3.4     +2.1     0         0    11,213   top-07-update-window
+S17s  reach_engine  59fca85  sign-off timing  +3.3   n/a      +2.9     n/a       n/a  11,213   top-07-update-window
+S18   reach_engine  fbb8da2  GDS, views       -5.6   -5.6     +2.0     0         0    11,216   top-07-update-window
+S18s  reach_engine  fbb8da2  sign-off, whole  +3.7   0        +2.9     n/a       n/a  11,216   top-07-update-window
+F2    both levels   fbb8da2  flat timing      -8.1   n/a      -10.9    n/a       n/a  321,080  top-07-update-window
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
@@ -67,6 +84,10 @@ fix, with the same abstract.
 Runs T8a, T8b, T8d, T8e and P6a were settings variants made beside run T8c in
 working copies, so their commit column names the nearest commit, whose
 settings differ from theirs as the record says.
+Runs S14, S15 and S16 were steps of the working copy between commits 51c23ed
+and 59fca85, which holds their changes together. Runs S12s to S17s were
+partial sign-off runs (slack, electrical and clocks), and T12s, T13s and S18s
+whole runs with the release bars.
 
 2. Verification runs
 ====================
