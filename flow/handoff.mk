@@ -43,7 +43,7 @@ top-views: $(addsuffix .provenance,$(TOP_DIR)/reach_engine.lef \
 # the ss and ff parasitics and the mode's own SDC.
 define handoff_rules
 $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_ROOT)/$(1)/handoff_$(corner).spef) &: \
-        $(BUILD_ROOT)/$(1)/final.odb flow/handoff/spef.tcl
+        $(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/final.spef flow/handoff/spef.tcl
 	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/handoff/spef.tcl \
 	    > $(BUILD_ROOT)/$(1)/logs/handoff_spef.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/handoff_spef.log; exit 1; }
 

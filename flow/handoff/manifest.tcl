@@ -74,7 +74,7 @@ foreach level $levels {
     }
     foreach corner $corners {
         lappend entries [list $level ${level}_$corner.spef SPEF $corner $from/handoff_$corner.spef \
-            $from/handoff_$corner.spef "final.odb, one extraction"]
+            $from/handoff_$corner.spef "final.spef, sign-off extraction"]
     }
     foreach mode $modes {
         lappend entries [list $level ${level}_$mode.sdc SDC $mode $from/handoff_$mode.sdc \

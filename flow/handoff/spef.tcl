@@ -3,15 +3,10 @@
 # ==========================================================================
 
 set build_dir $::env(BUILD_DIR)
-set rules     $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-read_db $build_dir/final.odb
-
-# The kit ships one rule set with a single model, so every corner gets the
-# same extraction, written once under each corner's name.
-set_extraction_rules_file $rules
-extract_parasitics
-
+# The final stage's SPEF is the sign-off extraction of the final DEF, with
+# the platform's cut resistances. The kit has one rule set, so every corner
+# takes the same file.
 foreach corner {ss tt ff} {
-    write_spef $build_dir/handoff_$corner.spef
+    file copy -force $build_dir/final.spef $build_dir/handoff_$corner.spef
 }
