@@ -238,8 +238,8 @@ SRAMs in the top, in the same form.
      - Hold at SS and FF on the read register and the SRAM inputs, in each
        level's sign-off and in the flat timing of both levels. The tile's
        final stage lead check at SS and FF
-     - passed: hold at FF +2.0 ps in the tile (run T10), row-bus read hold
-       64.1 ps at SS and 96.9 ps at FF in flat timing (run R1f)
+     - passed: hold at FF +2.0 ps in the tile (run T13), row-bus read hold
+       62.5 ps at SS and 94.4 ps at FF in flat timing (run F2)
    * - R12
      - The SRAM clock pin lies 0.4 um below the macro's upper edge, the gaps
        and channels hold no cells and stacked macros stand 0.096 um apart, so
@@ -252,8 +252,8 @@ SRAMs in the top, in the same form.
        pin, a few um from the macro's clock pin.
      - The sign-off clock-pin slew at every SRAM, and the final stage's lead
        at SS and FF
-     - lead passed (above). The top's clock-pin slew check gave 32.0 ps at
-       TT over 2,777 pins (run S11), which may leave out the SRAMs' pins
+     - lead passed (above). The top's clock-pin slew check gave 23.0 ps at
+       TT (run S18), which may leave out the SRAMs' pins
    * - R13
      - The farthest SRAM clock pin is about 608 um of route from ``clk``,
        against about 310 um for the farthest tile clock pin. With every SRAM
@@ -266,8 +266,10 @@ SRAMs in the top, in the same form.
        registers, and each SRAM clock pin is wired straight from its tile's
        ``row_clk`` pin.
      - The top's sign-off slack, and the flat timing of both levels
-     - top passed, +4.1 ps setup and +1.9 ps hold (run S11). Flat timing
-       misses the update inputs by 3.7 ps (run R1f), open
+     - top passed, +3.7 ps setup and +2.9 ps hold (run S18). Flat timing
+       misses the update inputs by 8.1 ps at SS and the result ports' hold
+       by 10.9 ps at FF against a mean that takes in the tiles' registers
+       (run F2), open
    * - R14
      - The sign-off command adds the locked 2.5 mW of each SRAM to the power
        of its own view, about 3.8 mW at the workload, so each SRAM counts as
@@ -279,8 +281,8 @@ SRAMs in the top, in the same form.
        6.3 mW for each SRAM, and the run records say how the power of each
        SRAM was counted.
      - The top's sign-off ir check and its IR maps per rail
-     - limits: SRAM power in the top's only. IR: passed, 0.934% VDD and
-       1.039% VSS at 416.1 mW (run S11)
+     - limits: SRAM power in the top's only. IR: passed, 0.850% VDD and
+       0.959% VSS at 416.2 mW (run S18)
    * - R15
      - A match vector of 16 bits for a queue of 24 entries. In R1's case of
        24 updates to one row in flight, entries 16 to 23 are never marked,

@@ -145,14 +145,14 @@ figures are given below, at 1.0 times virus power on the TT corner, whose
 =================================  ======  ============================  ==========
 Figure                             Limit   Measured                      Run
 =================================  ======  ============================  ==========
-Block power, virus workload        none    416.1 mW (estimate)           S11
-Tile power, virus workload         none    13.36 mW                      T10
-Top drop, VDD                      1.7%    0.934%, 6.54 mV (estimate)    S11
-Top drop, VSS                      1.7%    1.039%, 7.27 mV (estimate)    S11
-Tile drop, VDD                     0.7%    0.451%, 3.16 mV               T10
-Tile drop, VSS                     0.7%    0.425%, 2.98 mV               T10
-Sum at 1.25 times, VDD             3%      1.73% (estimate)              R1
-Sum at 1.25 times, VSS             3%      1.83% (estimate)              R1
+Block power, virus workload        none    416.2 mW (estimate)           S18
+Tile power, virus workload         none    13.36 mW                      T13
+Top drop, VDD                      1.7%    0.850%, 5.95 mV (estimate)    S18
+Top drop, VSS                      1.7%    0.959%, 6.71 mV (estimate)    S18
+Tile drop, VDD                     0.7%    0.451%, 3.16 mV               T13
+Tile drop, VSS                     0.7%    0.425%, 2.98 mV               T13
+Sum at 1.25 times, VDD             3%      1.63% (estimate)              R2
+Sum at 1.25 times, VSS             3%      1.73% (estimate)              R2
 =================================  ======  ============================  ==========
 
 The sums are those of ``make check-ir``, which adds the worst drop of each
