@@ -230,8 +230,9 @@ The SRAM has a typical-only timing view, which the block's timing derates by
 10% either way. The Liberty figures for paths through an SRAM, the block's
 power and the top's drop in section 5 are therefore estimates.
 
-The set of release 1.0 was built from the layouts of ``make signoff`` run
-R1, and its manifest names run T10 for the tile and run S11 for the top.
+The set of release 1.1 was built from the layouts of ``make signoff`` run
+R2, and its manifest names run T13 for the tile and run S18 for the top,
+both SIGNOFF PASS.
 
 
 7. Tie and drive

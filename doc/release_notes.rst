@@ -95,9 +95,14 @@ Item                                   Figure and cause                         
 ``make handoff`` collects GDS, DEF, LEF, netlist, Liberty and SPEF per
 corner and SDC per mode of both levels in ``build/handoff``, with a
 manifest that names the commit that built each file and the sign-off run of
-its level. HANDOFF_TEXT The SPEF files are the extraction that sign-off
-runs, and the three of each level are one extraction, since the kit has one
-rule set.
+its level. The set of this release was built at 13:44 UTC on commit
+97a9c37 with a clean tree, from the build that runs T13, S18 and R2
+judged, and holds 26 files. The manifest names the run of each level,
+SIGNOFF PASS, as having judged the DEF of the set. Layouts, netlists and
+views were written by earlier make calls of the same build, whose
+commits and tree states the manifest gives. The SPEF files are the final
+stage's sign-off extraction, and the three of each level are one
+extraction, since the kit has one rule set.
 
 
 5. Changes since release 1.0
