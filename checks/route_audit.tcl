@@ -82,23 +82,26 @@ puts "audit: $level $mode on $database"
 # Parasitics
 # ==========================================================================
 # The final stage writes its own extraction. Any other routed database is
-# extracted here with the kit's rules, and the timer reads the result back.
-# A layout that cannot be extracted is not timed, and its layout checks
-# still run.
+# written as a DEF here and extracted as sign-off extracts, and the timer
+# reads the result back. A layout that cannot be extracted is not timed,
+# and its layout checks still run.
 set spef [file rootname $database].spef
 set timed 1
 if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
+    set def  $report_dir/[file tail [file rootname $database]].def
     set spef $report_dir/[file tail [file rootname $database]].spef
+    set lefs [expr {$level eq "reach_engine" ? [list $tile_lef] : {}}]
     if {[catch {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $spef
+        write_def $def
+        signoff_parasitics $def $spef $lefs
     } message]} {
         verdict slack parasitics/$mode 0 "no timing, extraction failed: $message"
         set timed 0
     }
+} elseif {$timed} {
+    read_spef $spef
 }
 if {$timed} {
-    read_spef $spef
     puts "audit: parasitics from $spef"
 }
 
