@@ -118,8 +118,8 @@ C6    make test, clean clone  3220bb5  11 passed, 1 failed, 30 min    ci-04-rele
 T10   whole sign-off, tile    1a8245d  27 passed, drc fails           tile-08-whole-signoff
 S11   whole sign-off, top     4ad7f29  27 passed, levels fails        release-01-make-signoff
 R1    make signoff            4ad7f29  3 of 6 steps fail, 131 min     release-01-make-signoff
-T13   whole sign-off, tile    51c23ed  28 passed, SIGNOFF PASS         tile-09-v0-repair
-S18   whole sign-off, top     cd3f041  30 passed, SIGNOFF PASS         top-07-update-window
-R2    make signoff            3220bb5  flat step fails, 5 min          release-02-make-signoff
+T13   whole sign-off, tile    51c23ed  28 passed, SIGNOFF PASS        tile-09-v0-repair
+S18   whole sign-off, top     cd3f041  30 passed, SIGNOFF PASS        top-07-update-window
+R2    make signoff            3220bb5  flat step fails, 5 min         release-02-make-signoff
 T11   release run, tile       4ad7f29  27 passed, drc fails           release-01-make-signoff
 ====  ======================  =======  =============================  =====================

@@ -54,7 +54,7 @@ The main figures of the two whole runs are given below.
 ===================================  ===================  ===================
 Figure                               Tile (T13)           Top (S18)
 ===================================  ===================  ===================
-Setup at SS, every mode             +9.2 ps              +3.7 ps
+Setup at SS, every mode              +9.2 ps              +3.7 ps
 Hold at FF                           +2.0 ps              +2.9 ps
 Port registers from the mean         22.2 ps              36.1 ps
 Clock latency                        416 ps               595 ps

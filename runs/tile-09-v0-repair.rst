@@ -80,17 +80,17 @@ GDS, on commit 51c23ed, with the same result in 44 minutes.
 
 The table compares the release runs before and after the repair.
 
-==============================  ================  ================  ================
-Figure                          T11 (release 1.0) T12               T13
-==============================  ================  ================  ================
-Verdict                         FAIL (drc)        PASS              PASS
-Checks passed                   27                28                28
-V0.M1.AUX.3 markers             1                 0                 0
-Setup at SS                     +9.2 ps           +9.2 ps           +9.2 ps
-Hold at FF                      +2.0 ps           +2.0 ps           +2.0 ps
-Power                           13.36 mW          13.36 mW          13.36 mW
-Logic cells                     38,726            38,726            38,726
-==============================  ================  ================  ================
+==============================  ==================  ================  ================
+Figure                          T11, release 1.0    T12               T13
+==============================  ==================  ================  ================
+Verdict                         FAIL (drc)          PASS              PASS
+Checks passed                   27                  28                28
+V0.M1.AUX.3 markers             1                   0                 0
+Setup at SS                     +9.2 ps             +9.2 ps           +9.2 ps
+Hold at FF                      +2.0 ps             +2.0 ps           +2.0 ps
+Power                           13.36 mW            13.36 mW          13.36 mW
+Logic cells                     38,726              38,726            38,726
+==============================  ==================  ================  ================
 
 The deck still samples 36 of the 87 windows, so the runs show that the
 marker is gone where the deck looked. The repair stage's own search

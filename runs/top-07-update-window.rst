@@ -2,9 +2,9 @@
 .. top-07-update-window.rst   top timing read as sign-off reads it
 .. ==========================================================================
 
-=============================================================
+==============================================================
 Top runs 12 to 18: the update window read as sign-off reads it
-=============================================================
+==============================================================
 
 1. Start
 ========
