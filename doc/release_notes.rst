@@ -10,10 +10,12 @@ Release 1.1 of Saluzzo-RE is the reachability engine ``reach_engine`` with
 its eight hardened tiles ``reach_tile`` and 48 SRAMs in the top, in ASAP7 at
 1.35 GHz. It is commit 3220bb5, which ``make signoff`` judged (run R2),
 and its hand-off set was built by ``make handoff`` from the same build
-(section 4). Later commits hold only run records, documents and the
-hand-off manifest. **Both levels are signed off:** each reached SIGNOFF
-PASS with the release bars. The project's own flat timing of both levels
-still misses at the top's ports, and it stays open in ``signoff/pending``
+(section 4). Later commits hold run records and documents, the hand-off
+SPEF taken from the final stage's extraction, and the route audit's
+extraction of a database that has no SPEF of its own. None of them changes
+a layout or an input of the sign-off runs. **Both levels are signed
+off:** each reached SIGNOFF PASS with the release bars. The project's own
+flat timing of both levels still misses at the top's ports, and it stays open in ``signoff/pending``
 with the route audit's two readings of output ports (section 3).
 
 
