@@ -15,8 +15,9 @@ SPEF taken from the final stage's extraction, and the route audit's
 extraction of a database that has no SPEF of its own. None of them changes
 a layout or an input of the sign-off runs. **Both levels are signed
 off:** each reached SIGNOFF PASS with the release bars. The project's own
-flat timing of both levels still misses at the top's ports, and it stays open in ``signoff/pending``
-with the route audit's two readings of output ports (section 3).
+flat timing of both levels still misses at the top's ports, and it stays
+open in ``signoff/pending`` with the route audit's two readings of output
+ports (section 3).
 
 
 1. Verdicts
