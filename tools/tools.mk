@@ -46,6 +46,18 @@ PNR_RUN         = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 export TIMING_HOOKS := tools/timing_hooks.tcl
 export EXTRACT_RUN   = $(EXTRACTOR) -exit -no_splash -threads $(PNR_THREADS)
 
+# The route audit times each mode in the program that reads it as the
+# sign-off command does. openroad reads setup at output ports as sign-off
+# does, where the layout tool's timer takes a -reference_pin's early
+# arrival with reconvergence credit. In shift mode, with scan_en held at
+# 1, openroad passes no clock through an ICG whose SE is 1 and leaves the
+# gated registers untimed, where sign-off and the layout tool time them;
+# shift is therefore read by the layout tool, with the timing hooks.
+TIMER_RUN         = $(EXTRACTOR) -exit -no_splash -threads $(PNR_THREADS)
+ROUTE_TIMER       = $(TIMER_RUN)
+ROUTE_TIMER_shift = $(PNR_RUN)
+ROUTE_HOOKS_shift = $(TIMING_HOOKS)
+
 # ==========================================================================
 # Simulation and equivalence
 # ==========================================================================
