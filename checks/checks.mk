@@ -52,10 +52,14 @@ check-bist:
 # Routed level audit
 # ==========================================================================
 # make check-route LEVEL=reach_tile audits one level, and without LEVEL
-# both. The database is the first that exists of final.odb, v0_repair.odb, eco.odb and
-# detail_route.odb, or CHECK_DATABASE_LEVEL. The layout checks run with the
-# first mode.
+# both. The database is the first that exists of final.odb, v0_repair.odb,
+# eco.odb and detail_route.odb, or CHECK_DATABASE_LEVEL. The layout tool
+# checks its layout and writes its DEF, where the final stage's is not
+# there. Its constraints and timing are read one session for each mode and
+# corner, by the program that reads the mode as sign-off does
+# (ROUTE_TIMER, ROUTE_TIMER_shift, with timer settings ROUTE_HOOKS_shift).
 ROUTE_MODES      ?= func shift bist
+ROUTE_CORNERS    ?= ss ff
 ROUTE_PENDING    ?= signoff/pending
 ROUTE_TIME_LIMIT ?= 1800
 
@@ -67,15 +71,26 @@ check-route: $(addprefix check-route-,$(or $(LEVEL),$(CHECK_LEVELS)))
 check-route-%: PNR_THREADS := 4
 check-route-%:
 	@mkdir -p $(CHECK_DIR)/route/$*
-	@status=0; layout=1; \
+	@status=0; dir=$(CHECK_DIR)/route/$*; database=$(call routed_database,$*); \
+	def=$${database%.odb}.def; own_def=; \
+	if [ "$$(basename $$database)" != final.odb ] || [ ! -e $$def ]; then \
+	    def=$$dir/$$(basename $${database%.odb}).def; own_def="AUDIT_DEF=$$def"; rm -f $$def $${def%.def}.spef; \
+	fi; \
+	env LEVEL=$* BUILD_DIR=$(BUILD_ROOT)/$* AUDIT_DATABASE=$$database $$own_def AUDIT_PENDING=$(ROUTE_PENDING) \
+	    AUDIT_REPORT_DIR=$$dir timeout $(ROUTE_TIME_LIMIT) $(PNR_RUN) checks/route_layout.tcl > $$dir/layout.log 2>&1 || status=1; \
+	grep -E '^(pass|pending|FAIL|audit:|route audit) ' $$dir/layout.log || true; \
+	grep -q '^route audit ' $$dir/layout.log || { echo "route audit $* layout: did not finish, see $$dir/layout.log"; status=1; }; \
 	for mode in $(ROUTE_MODES); do \
-	    log=$(CHECK_DIR)/route/$*/$$mode.log; \
-	    LEVEL=$* BUILD_DIR=$(BUILD_ROOT)/$* AUDIT_DATABASE=$(call routed_database,$*) AUDIT_MODE=$$mode \
-	    AUDIT_LAYOUT=$$layout AUDIT_PENDING=$(ROUTE_PENDING) AUDIT_REPORT_DIR=$(CHECK_DIR)/route/$* \
-	        timeout $(ROUTE_TIME_LIMIT) $(PNR_RUN) checks/route_audit.tcl > $$log 2>&1 || status=1; \
-	    grep -E '^(pass|pending|FAIL|audit:|route audit) ' $$log || true; \
-	    grep -q '^route audit ' $$log || { echo "route audit $* $$mode: did not finish, see $$log"; status=1; }; \
-	    layout=0; \
+	    for corner in $(ROUTE_CORNERS); do \
+	        log=$$dir/$${mode}_$$corner.log; \
+	        case $$mode in shift) timer="$(ROUTE_TIMER_shift)"; hooks="$(ROUTE_HOOKS_shift)";; \
+	                       *) timer="$(ROUTE_TIMER)"; hooks=;; esac; \
+	        LEVEL=$* BUILD_DIR=$(BUILD_ROOT)/$* AUDIT_DEF=$$def AUDIT_MODE=$$mode AUDIT_CORNER=$$corner \
+	        AUDIT_HOOKS=$$hooks AUDIT_PENDING=$(ROUTE_PENDING) AUDIT_REPORT_DIR=$$dir \
+	            timeout $(ROUTE_TIME_LIMIT) $$timer checks/route_timing.tcl > $$log 2>&1 || status=1; \
+	        grep -E '^(pass|pending|FAIL|audit:|route audit) ' $$log || true; \
+	        grep -q '^route audit ' $$log || { echo "route audit $* $$mode $$corner: did not finish, see $$log"; status=1; }; \
+	    done; \
 	done; \
 	exit $$status
 

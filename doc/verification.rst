@@ -207,40 +207,50 @@ stuck run in 7 s.
 6. Routed level audit
 =====================
 
-``check-route`` reads a level's routed database in one session for each
-mode (func, shift and bist) and times it at SS and FF with the parasitics of
-the final stage, or with a fresh extraction of any other routed database. It
-reports each item under the sign-off check of the same subject, so that a
-row of ``signoff/pending`` covers it. The items are listed below.
+``check-route`` audits a level's routed database in two parts. The layout
+tool reads the database, checks its layout and, unless it is the final
+stage's, writes it as a DEF. The constraints and timing of that DEF, or of
+the final stage's own, are then read in one session for each mode (func,
+shift and bist) and corner (SS and FF), as the sign-off command reads them,
+with the parasitics of the final stage or a fresh extraction of any other
+database. The func and bist modes are read by the timer that the sign-off
+command runs, since the layout tool's timer reads setup at an output port
+against a reference pin from that pin's early arrival, with reconvergence
+credit, where sign-off takes its late arrival without credit (27 ps on the
+tile's result ports). The shift mode is read by the layout tool's timer with
+the timing hooks, since the sign-off command's timer passes no clock through
+a clock gate whose test enable is held at 1, and so leaves every gated
+register untimed in shift (4,568 unconstrained endpoints on the tile),
+where the sign-off command and the layout tool time them. The audit reports
+each item under the sign-off check of the same subject, so that a row of
+``signoff/pending`` covers it. The items are listed below.
 
-===============  ==========================  ========================================================
-Check            Item                        Fails on
-===============  ==========================  ========================================================
-``sdc``          ``unmatched/MODE``          a warning, while the mode's SDC is read, that an object is not found or a command does nothing
-``sdc``          ``read/MODE``               an SDC that is missing or cannot be read
-``constrained``  ``unconstrained/MODE``      any unconstrained endpoint
-``slack``        ``setup/MODE/CORNER``       negative setup slack
-``slack``        ``hold/MODE/CORNER``        negative hold slack
-``slack``        ``parasitics/MODE``         wires that cannot be extracted, so nothing is timed
-``placement``    ``legal``                   an illegal placement
-``macros``       ``placed``, ``inside``,     a macro not placed, beyond the core, or overlapping another
+===============  ==============================  ========================================================
+Check            Item                            Fails on
+===============  ==============================  ========================================================
+``sdc``          ``unmatched/MODE``              a warning, while the mode's SDC is read, that an object is not found or a command does nothing
+``sdc``          ``read/MODE``                   an SDC that is missing or cannot be read
+``sdc``          ``read/MODE``                   an SDC that defines no clock
+``constrained``  ``unconstrained/MODE/CORNER``   any unconstrained endpoint
+``slack``        ``setup/MODE/CORNER``           negative setup slack, or no timed path
+``slack``        ``hold/MODE/CORNER``            negative hold slack, or no timed path
+``slack``        ``parasitics/MODE``             wires that cannot be extracted, so nothing is timed
+``placement``    ``legal``                       an illegal placement
+``macros``       ``placed``, ``inside``,         a macro not placed, beyond the core, or overlapping another
                  ``overlap``
-``grid``         ``supply_pins``             a supply pin of any instance off its supply net
-``grid``         ``VDD``, ``VSS``            a supply net in more than one piece
-``routing``      ``unrouted``                a signal net with two or more pins and no wire
-``routing``      ``markers``                 any marker of the router's own design rule check
-===============  ==========================  ========================================================
+``grid``         ``supply_pins``                 a supply pin of any instance off its supply net
+``grid``         ``VDD``, ``VSS``                a supply net in more than one piece
+``routing``      ``unrouted``                    a signal net with two or more pins and no wire
+``routing``      ``markers``                     any marker of the router's own design rule check
+===============  ==============================  ========================================================
 
 A row of ``signoff/pending`` has the key ``NAME:CHECK[:ITEM]`` and a reason,
 with ``*`` allowed in NAME and ITEM (``reach_engine:slack:hold/*/ff``). A
 failure under a row is printed as pending with the row's key, and does not
-fail the run. The layout items are checked once, with the first mode. NAME
-may also be ``flow-LEVEL``, for a miss that only the flow's own extraction
-reads, because the sign-off command takes every row with the level's own
-name as one of its items and fails a row under which it finds nothing. The
-tile's setup at SS is such a row: the flow's extraction reads -7.9 ps where
-the sign-off command reads +9.1 ps on the same layout. Without the row the
-audit fails on it.
+fail the run. The layout items are checked once. NAME may also be
+``flow-LEVEL``, for a miss that only the audit reads, because the sign-off
+command takes every row with the level's own name as one of its items and
+fails a row under which it finds nothing.
 
 The audit does not check antennas, opens inside a routed net, the kit's DRC
 deck, the TT corner or crosstalk, and it takes the tile views that the top's
