@@ -56,11 +56,17 @@ estimate_parasitics -placement
 # the strip's by half their own spread. Flat timing takes the port budgets
 # from the mean of all registers, most of which are the tiles', and so
 # reads the update capture registers early by that much, which costs their
-# setup at SS. The last buffer before each tile pin therefore gets the size
-# and threshold flavour that bring the middle of the tile's insertion
-# nearest the strip flops' mean at SS. At FF the tile's tree scales less
-# than the strip's and stays behind, which only adds hold at the update
-# inputs, so there the choice only keeps the tiles from coming early.
+# setup at SS, and the result registers late at FF, which costs their
+# output hold. The last buffer before each tile pin therefore gets the
+# size and threshold flavour that bring the middle of the tile's insertion
+# nearest the strip flops' mean at both corners.
+#
+# Routed and timed flat, the tiles' registers came later against the
+# strip flops than this estimate: by 6.2 to 14.9 ps at SS and 12.1 to
+# 26.2 ps at FF in top run S18, where the estimate had put them at -1.8 to
+# 0.4 ps and 6.7 to 16.1 ps. The aim therefore leads by the mean of that
+# drift at each corner.
+set tile_clock_drift [dict create ss 11.0 ff 7.0]
 proc view_insertion {file slew} {
     if {![info exists ::view_text($file)]} {
         set handle [open $file]
@@ -121,12 +127,14 @@ foreach inst [$block getInsts] {
         replace_cell $driver $master
         set offsets [lmap corner {ss ff} { tile_offset $tile $corner }]
         lassign $offsets slow fast
-        set cost [expr {$slow * $slow + min($fast, 0.0) * min($fast, 0.0)}]
+        set slow [expr {$slow + [dict get $tile_clock_drift ss]}]
+        set fast [expr {$fast + [dict get $tile_clock_drift ff]}]
+        set cost [expr {$slow * $slow + $fast * $fast}]
         if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $master $offsets] }
     }
     replace_cell $driver [lindex $best 1]
-    puts [format "tile clock %s: %s, registers by the view %.1f and %.1f ps from the strip flops at ss and ff, before %.1f and %.1f" \
-        $tile [lindex $best 1] {*}[lindex $best 2] {*}$before]
+    puts [format "tile clock %s: %s, registers by the view %.1f and %.1f ps from the strip flops at ss and ff (aim %.1f and %.1f), before %.1f and %.1f" \
+        $tile [lindex $best 1] {*}[lindex $best 2] [expr {-[dict get $tile_clock_drift ss]}] [expr {-[dict get $tile_clock_drift ff]}] {*}$before]
 }
 
 # ==========================================================================

@@ -52,10 +52,11 @@ puts "flat $mode $corner: [llength $tiles] tiles, [llength [get_cells -hierarchi
 # ==========================================================================
 set failures 0
 set out [open $report_dir/flat_${mode}_$corner.rpt w]
-foreach scene [sta::scenes] {
+foreach corner $timing_corners {
+    set scene [sta::find_scene $corner]
     set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
     set hold  [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    set line  [format "flat %-5s %-2s setup %7.1f ps  hold %7.1f ps" $mode [$scene name] $setup $hold]
+    set line  [format "flat %-5s %-2s setup %7.1f ps  hold %7.1f ps" $mode $corner $setup $hold]
     puts $line
     puts $out $line
     if {$setup < 0 || $hold < 0} { incr failures }
@@ -68,7 +69,10 @@ foreach scene [sta::scenes] {
 # the port budgets count from here. Every tenth tile flop is sampled,
 # which is plenty for a mean, and the sample stands for all of them.
 if {$mode ne "shift"} {
-    set top_clocks  [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+    # In the linked hierarchy a cell query also matches the tiles' cells, so
+    # the top's own flops are those outside every tile.
+    set top_clocks [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
+    set top_clocks [lmap pin $top_clocks { expr {[regexp {^u_tile_\d+/} [get_full_name $pin]] ? [continue] : $pin} }]
     set update_clocks [get_pins -of_objects [get_cells -of_objects \
         [get_fanout -from [get_ports {upd_valid* upd_dest* upd_link* upd_count*}] -endpoints_only -flat]] -filter "name == CLK"]
     set tile_clocks [dict create]
@@ -78,8 +82,7 @@ if {$mode ne "shift"} {
         incr tile_flops [llength $pins]
         for {set index 0} {$index < [llength $pins]} {incr index 10} { dict lappend tile_clocks $tile [lindex $pins $index] }
     }
-    foreach scene [sta::scenes] {
-        set corner    [$scene name]
+    foreach corner $timing_corners {
         set top_mean  [mean [clock_arrivals $top_clocks $corner]]
         set tile_means [dict create]
         dict for {tile pins} $tile_clocks { dict set tile_means $tile [mean [clock_arrivals $pins $corner]] }
@@ -87,10 +90,14 @@ if {$mode ne "shift"} {
         set all_mean  [expr {([llength $top_clocks] * $top_mean + $tile_flops * $tile_mean) / ([llength $top_clocks] + $tile_flops)}]
         set update_mean [mean [clock_arrivals $update_clocks $corner]]
         set lines [list \
-            [format "flat %-5s %-2s clock arrival: top flops %.1f ps, tile flops %.1f ps, apart %.1f ps" \
-                $mode $corner $top_mean $tile_mean [expr {$tile_mean - $top_mean}]] \
+            [format "flat %-5s %-2s clock arrival: top flops %.1f ps (%d), tile flops %.1f ps, apart %.1f ps" \
+                $mode $corner $top_mean [llength $top_clocks] $tile_mean [expr {$tile_mean - $top_mean}]] \
             [format "flat %-5s %-2s update capture registers: %d, %.1f ps from the mean of all registers" \
                 $mode $corner [llength $update_clocks] [expr {$update_mean - $all_mean}]]]
+        dict for {tile mean_at} $tile_means {
+            lappend lines [format "flat %-5s %-2s tile %s registers %.1f ps from the top flops" \
+                $mode $corner $tile [expr {$mean_at - $top_mean}]]
+        }
 
         # Each SRAM must lead its tile's registers by sram_lead_least at FF
         set leads {}
