@@ -320,6 +320,9 @@ Check              Bad input                                                    
 ``check-bist``     a copy of the script whose stuck run expects ``u_sram_3_5``   fail bits 000000400000, expected 000000800000
 ``check-bist``     time limit of 2 s                                             stopped, failed
 ``check-route``    tile SDC with a false path from a missing pin                 ``sdc unmatched/func``, 2 warnings
+``check-route``    tile SDC with a load and no clock                             ``sdc read/func``, no clock, failed
+``check-route``    tile SDC with a virtual clock only                            13,926 unconstrained endpoints, ``hold/func/ss``
+                                                                                 no timed path, failed
 ``check-route``    tile database with one net's wire removed, one VDD pin        ``unrouted``, ``supply_pins``, ``overlap``,
                    disconnected and one SRAM moved onto its neighbour            ``legal``, 558 router markers, no timing
 ``check-route``    top database timed against newer tile views, with a row       hold items pending, setup at SS failed

@@ -71,6 +71,10 @@ S17s  reach_engine  59fca85  sign-off timing  +3.3   n/a      +2.9     n/a      
 S18   reach_engine  fbb8da2  GDS, views       -5.6   -5.6     +2.0     0         0    11,216   top-07-update-window
 S18s  reach_engine  fbb8da2  sign-off, whole  +3.7   0        +2.9     n/a       n/a  11,216   top-07-update-window
 F2    both levels   fbb8da2  flat timing      -8.1   n/a      -10.9    n/a       n/a  321,080  top-07-update-window
+S19   reach_engine  9303570  GDS, views       -3.3   -3.3     +2.3     0         0    11,281   top-08-tile-aim
+S19s  reach_engine  9303570  sign-off timing  +4.0   0        +3.1     n/a       n/a  11,281   top-08-tile-aim
+F3    both levels   9303570  flat timing      -5.8   n/a      -2.6     n/a       n/a  321,145  top-08-tile-aim
+F3o   both levels   9303570  flat, openroad   +9.2   n/a      -8.5     n/a       n/a  321,145  top-08-tile-aim
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
@@ -85,7 +89,10 @@ Runs T8a, T8b, T8d, T8e and P6a were settings variants made beside run T8c in
 working copies, so their commit column names the nearest commit, whose
 settings differ from theirs as the record says.
 Runs S14, S15 and S16 were steps of the working copy between commits 51c23ed
-and 59fca85, which holds their changes together. Runs S12s to S17s were
+and 59fca85, which holds their changes together. Run F3o read the func mode
+flat in the sign-off timer's program and was not kept, since that program
+drops the inner part of every net across the tile's edge (its record,
+section 4). Runs S12s to S17s were
 partial sign-off runs (slack, electrical and clocks), and T12s, T13s and S18s
 whole runs with the release bars.
 

@@ -2,19 +2,19 @@ name,figure,value
 reach_engine,bench_sweep_cycles,512
 reach_engine,bench_virus_end_ns,2419.1
 reach_engine,bench_virus_start_ns,1282.4
-reach_engine,cell_area_um2,1710.76
+reach_engine,cell_area_um2,1733.3
 reach_engine,core_area_um2,27125.8
 reach_engine,die_area_um2,221299
 reach_engine,excepted_endpoints,2154
 reach_engine,exceptions,19
-reach_engine,hold_slack_ns,0.002898
+reach_engine,hold_slack_ns,0.003059
 reach_engine,max_delays_ns,15.74
 reach_engine,period_ns,0.74
-reach_engine,power_mw,416.179
-reach_engine,setup_slack_ns,0.003697
+reach_engine,power_mw,416.205
+reach_engine,setup_slack_ns,0.003955
 reach_engine,synth_cells,6720
 reach_engine,timed_endpoints,60007
-reach_engine,wire_length_um,398255
+reach_engine,wire_length_um,398090
 reach_tile,bench_sweep_cycles,512
 reach_tile,bench_virus_end_ns,2419.1
 reach_tile,bench_virus_start_ns,1282.4
