@@ -53,9 +53,10 @@ export EXTRACT_RUN   = $(EXTRACTOR) -exit -no_splash -threads $(PNR_THREADS)
 # 1, openroad passes no clock through an ICG whose SE is 1 and leaves the
 # gated registers untimed, where sign-off and the layout tool time them;
 # shift is therefore read by the layout tool, with the timing hooks.
-TIMER_RUN         = $(EXTRACTOR) -exit -no_splash -threads $(PNR_THREADS)
-ROUTE_TIMER       = $(TIMER_RUN)
-ROUTE_TIMER_shift = $(PNR_RUN)
+# The audit's six sessions of a level run side by side, ROUTE_THREADS each.
+ROUTE_THREADS    ?= 2
+ROUTE_TIMER       = $(EXTRACTOR) -exit -no_splash -threads $(ROUTE_THREADS)
+ROUTE_TIMER_shift = $(PNR) -exit -no_splash -threads $(ROUTE_THREADS)
 ROUTE_HOOKS_shift = $(TIMING_HOOKS)
 
 # ==========================================================================
