@@ -26,11 +26,13 @@ all: handoff
 # ==========================================================================
 # Two groups run side by side, the sign-off checks of the RTL and bench in
 # one, and in the other the layout through detailed routing and the routed
-# ECO. Every step runs even when an earlier one fails, and the summary line
-# counts them. The function group's log is printed once it ends.
+# ECO. The checks of the placed and routed levels then run side by side,
+# each with a log of its own. Every step runs even when an earlier one
+# fails, and the summary line counts them. The function group's log is
+# printed once it ends.
 CI_FUNCTION_STEPS := lock function-reach_tile function-reach_engine
-CI_LAYOUT_STEPS   := lanes tile-eco tile-views top-eco early check-floorplan \
-                     check-route check-equiv check-targets
+CI_LAYOUT_STEPS   := lanes tile-eco tile-views top-eco
+CI_ROUTED_STEPS   := early check-floorplan check-route check-equiv check-targets
 CI_LOG_DIR        := $(BUILD_ROOT)/ci
 
 define run_steps
@@ -46,17 +48,36 @@ done; \
 echo "$$passed $$failed$$failures" > $(2)
 endef
 
+define run_parallel_steps
+for step in $(1); do \
+    ( $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; \
+      echo $$? > $(CI_LOG_DIR)/$$step.status ) & \
+done; \
+wait; \
+passed=0; failed=0; failures=""; \
+for step in $(1); do \
+    echo "==== $$step"; cat $(CI_LOG_DIR)/$$step.log; \
+    if [ "$$(cat $(CI_LOG_DIR)/$$step.status 2>/dev/null)" = 0 ]; then \
+        passed=$$((passed + 1)); \
+    else \
+        failed=$$((failed + 1)); failures="$$failures $$step"; \
+    fi; \
+done; \
+echo "$$passed $$failed$$failures" > $(2)
+endef
+
 test:
 	@mkdir -p $(CI_LOG_DIR)
-	@rm -f $(CI_LOG_DIR)/function.count $(CI_LOG_DIR)/layout.count
+	@rm -f $(CI_LOG_DIR)/*.count $(CI_LOG_DIR)/*.status
 	@( $(call run_steps,$(CI_FUNCTION_STEPS),$(CI_LOG_DIR)/function.count) ) \
 	    > $(CI_LOG_DIR)/function.log 2>&1 & \
 	function_job=$$!; \
 	$(call run_steps,$(CI_LAYOUT_STEPS),$(CI_LOG_DIR)/layout.count); \
+	$(call run_parallel_steps,$(CI_ROUTED_STEPS),$(CI_LOG_DIR)/routed.count); \
 	wait $$function_job || true; \
 	cat $(CI_LOG_DIR)/function.log; \
 	passed=0; failed=0; failures=""; \
-	for group in function layout; do \
+	for group in function layout routed; do \
 	    if [ ! -s $(CI_LOG_DIR)/$$group.count ]; then \
 	        echo "$$group group: no result"; failed=$$((failed + 1)); failures="$$failures $$group"; \
 	        continue; \

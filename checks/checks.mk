@@ -58,6 +58,8 @@ check-bist:
 # there. Its constraints and timing are read one session for each mode and
 # corner, by the program that reads the mode as sign-off does
 # (ROUTE_TIMER, ROUTE_TIMER_shift, with timer settings ROUTE_HOOKS_shift).
+# The first session extracts a DEF that has no SPEF beside it, and the
+# others then run side by side.
 ROUTE_MODES      ?= func shift bist
 ROUTE_CORNERS    ?= ss ff
 ROUTE_PENDING    ?= signoff/pending
@@ -66,12 +68,15 @@ ROUTE_TIME_LIMIT ?= 1800
 routed_database = $(or $(CHECK_DATABASE_$(1)),\
     $(call first_of,$(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/v0_repair.odb $(BUILD_ROOT)/$(1)/eco.odb $(BUILD_ROOT)/$(1)/detail_route.odb))
 
-check-route: $(addprefix check-route-,$(or $(LEVEL),$(CHECK_LEVELS)))
+# The levels run side by side, each level's output kept together.
+check-route:
+	@$(MAKE) --no-print-directory -j2 --output-sync=target $(addprefix check-route-,$(or $(LEVEL),$(CHECK_LEVELS)))
 
 check-route-%: PNR_THREADS := 4
+check-route-%: ROUTE_THREADS := 2
 check-route-%:
 	@mkdir -p $(CHECK_DIR)/route/$*
-	@status=0; dir=$(CHECK_DIR)/route/$*; database=$(call routed_database,$*); \
+	@status=0; dir=$(CHECK_DIR)/route/$*; database=$(call routed_database,$*); rm -f $$dir/*.status; \
 	def=$${database%.odb}.def; own_def=; \
 	if [ "$$(basename $$database)" != final.odb ] || [ ! -e $$def ]; then \
 	    def=$$dir/$$(basename $${database%.odb}).def; own_def="AUDIT_DEF=$$def"; rm -f $$def $${def%.def}.spef; \
@@ -80,15 +85,24 @@ check-route-%:
 	    AUDIT_REPORT_DIR=$$dir timeout $(ROUTE_TIME_LIMIT) $(PNR_RUN) checks/route_layout.tcl > $$dir/layout.log 2>&1 || status=1; \
 	grep -E '^(pass|pending|FAIL|audit:|route audit) ' $$dir/layout.log || true; \
 	grep -q '^route audit ' $$dir/layout.log || { echo "route audit $* layout: did not finish, see $$dir/layout.log"; status=1; }; \
+	first=yes; \
+	for mode in $(ROUTE_MODES); do \
+	    for corner in $(ROUTE_CORNERS); do \
+	        case $$mode in shift) timer="$(ROUTE_TIMER_shift)"; hooks="$(ROUTE_HOOKS_shift)";; \
+	                       *) timer="$(ROUTE_TIMER)"; hooks=;; esac; \
+	        ( LEVEL=$* BUILD_DIR=$(BUILD_ROOT)/$* AUDIT_DEF=$$def AUDIT_MODE=$$mode AUDIT_CORNER=$$corner \
+	          AUDIT_HOOKS=$$hooks AUDIT_PENDING=$(ROUTE_PENDING) AUDIT_REPORT_DIR=$$dir \
+	            timeout $(ROUTE_TIME_LIMIT) $$timer checks/route_timing.tcl > $$dir/$${mode}_$$corner.log 2>&1; \
+	          echo $$? > $$dir/$${mode}_$$corner.status ) & \
+	        if [ $$first = yes ]; then wait; first=no; fi; \
+	    done; \
+	done; \
+	wait; \
 	for mode in $(ROUTE_MODES); do \
 	    for corner in $(ROUTE_CORNERS); do \
 	        log=$$dir/$${mode}_$$corner.log; \
-	        case $$mode in shift) timer="$(ROUTE_TIMER_shift)"; hooks="$(ROUTE_HOOKS_shift)";; \
-	                       *) timer="$(ROUTE_TIMER)"; hooks=;; esac; \
-	        LEVEL=$* BUILD_DIR=$(BUILD_ROOT)/$* AUDIT_DEF=$$def AUDIT_MODE=$$mode AUDIT_CORNER=$$corner \
-	        AUDIT_HOOKS=$$hooks AUDIT_PENDING=$(ROUTE_PENDING) AUDIT_REPORT_DIR=$$dir \
-	            timeout $(ROUTE_TIME_LIMIT) $$timer checks/route_timing.tcl > $$log 2>&1 || status=1; \
 	        grep -E '^(pass|pending|FAIL|audit:|route audit) ' $$log || true; \
+	        [ "$$(cat $$dir/$${mode}_$$corner.status 2>/dev/null)" = 0 ] || status=1; \
 	        grep -q '^route audit ' $$log || { echo "route audit $* $$mode $$corner: did not finish, see $$log"; status=1; }; \
 	    done; \
 	done; \

@@ -30,7 +30,7 @@ Target               Checks                                                 Typi
 ``check-xprop``      no control output unknown after reset                  10 s
 ``check-bist``       March C- over the 48 SRAMs, clean and with a stuck     15 s
                      cell
-``check-route``      constraints, slack and layout of the routed database   30 s
+``check-route``      constraints, slack and layout of the routed database   5 min
 ``check-targets``    SLVT share, outline, strip, bumps, channels, tile use  5 s
 ===================  =====================================================  ==============
 
@@ -44,7 +44,8 @@ another file.
 Input                       Default                                             Variable
 ==========================  ==================================================  ==========================
 last netlist of a level     newer of ``final.v`` and ``place.v``                ``CHECK_NETLIST_LEVEL``
-routed database             newer of ``final.odb`` and ``detail_route.odb``     ``CHECK_DATABASE_LEVEL``
+routed database             first of ``final.odb``, ``v0_repair.odb``,          ``CHECK_DATABASE_LEVEL``
+                            ``eco.odb`` and ``detail_route.odb``
 top DEF                     newer of ``final.def`` and ``place.def``            ``CHECK_TOP_DEF``
 bump feed points            ``signoff/reach_engine.bumps.toml``                 ``CHECK_BUMPS``
 top placed database         ``place.odb`` of the top                            ``CHECK_TOP_PLACED``
@@ -207,7 +208,8 @@ stuck run in 7 s.
 6. Routed level audit
 =====================
 
-``check-route`` audits a level's routed database in two parts. The layout
+``check-route`` audits a level's routed database in two parts, the two
+levels side by side. The layout
 tool reads the database, checks its layout and, unless it is the final
 stage's, writes it as a DEF. The constraints and timing of that DEF, or of
 the final stage's own, are then read in one session for each mode (func,
@@ -221,7 +223,9 @@ tile's result ports). The shift mode is read by the layout tool's timer with
 the timing hooks, since the sign-off command's timer passes no clock through
 a clock gate whose test enable is held at 1, and so leaves every gated
 register untimed in shift (4,568 unconstrained endpoints on the tile),
-where the sign-off command and the layout tool time them. The audit reports
+where the sign-off command and the layout tool time them. The first
+timing session of a level extracts a DEF that has no SPEF beside it, and
+the other five then run side by side. The audit reports
 each item under the sign-off check of the same subject, so that a row of
 ``signoff/pending`` covers it. The items are listed below.
 
