@@ -239,7 +239,7 @@ SRAMs in the top, in the same form.
        level's sign-off and in the flat timing of both levels. The tile's
        final stage lead check at SS and FF
      - passed: hold at FF +2.0 ps in the tile (run T13), row-bus read hold
-       62.5 ps at SS and 94.4 ps at FF in flat timing (run F2)
+       62.5 ps at SS and 94.4 ps at FF in flat timing (run F3)
    * - R12
      - The SRAM clock pin lies 0.4 um below the macro's upper edge, the gaps
        and channels hold no cells and stacked macros stand 0.096 um apart, so
@@ -252,8 +252,8 @@ SRAMs in the top, in the same form.
        pin, a few um from the macro's clock pin.
      - The sign-off clock-pin slew at every SRAM, and the final stage's lead
        at SS and FF
-     - lead passed (above). The top's clock-pin slew check gave 23.0 ps at
-       TT (run S18), which may leave out the SRAMs' pins
+     - lead passed (above). The top's clock-pin slew check gave 23.1 ps at
+       TT (run S19), which may leave out the SRAMs' pins
    * - R13
      - The farthest SRAM clock pin is about 608 um of route from ``clk``,
        against about 310 um for the farthest tile clock pin. With every SRAM
@@ -266,10 +266,11 @@ SRAMs in the top, in the same form.
        registers, and each SRAM clock pin is wired straight from its tile's
        ``row_clk`` pin.
      - The top's sign-off slack, and the flat timing of both levels
-     - top passed, +3.7 ps setup and +2.9 ps hold (run S18). Flat timing
-       misses the update inputs by 8.1 ps at SS and the result ports' hold
-       by 10.9 ps at FF against a mean that takes in the tiles' registers
-       (run F2), open
+     - top passed, +4.0 ps setup and +3.1 ps hold (run S19). Flat timing
+       passes the update inputs (+4.4 ps setup at SS) and misses
+       ``upd_ready`` setup at SS by 5.8 ps and the result ports' hold at FF
+       by 2.6 ps, where the tiles' registers stand 10.9 ps behind the top's
+       flops (run F3), open
    * - R14
      - The sign-off command adds the locked 2.5 mW of each SRAM to the power
        of its own view, about 3.8 mW at the workload, so each SRAM counts as
@@ -281,8 +282,8 @@ SRAMs in the top, in the same form.
        6.3 mW for each SRAM, and the run records say how the power of each
        SRAM was counted.
      - The top's sign-off ir check and its IR maps per rail
-     - limits: SRAM power in the top's only. IR: passed, 0.850% VDD and
-       0.959% VSS at 416.2 mW (run S18)
+     - limits: SRAM power in the top's only. IR: passed, 0.885% VDD and
+       0.984% VSS at 416.2 mW (run S19)
    * - R15
      - A match vector of 16 bits for a queue of 24 entries. In R1's case of
        24 updates to one row in flight, entries 16 to 23 are never marked,

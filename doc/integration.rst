@@ -145,14 +145,14 @@ figures are given below, at 1.0 times virus power on the TT corner, whose
 =================================  ======  ============================  ==========
 Figure                             Limit   Measured                      Run
 =================================  ======  ============================  ==========
-Block power, virus workload        none    416.2 mW (estimate)           S18
+Block power, virus workload        none    416.2 mW (estimate)           S19
 Tile power, virus workload         none    13.36 mW                      T13
-Top drop, VDD                      1.7%    0.850%, 5.95 mV (estimate)    S18
-Top drop, VSS                      1.7%    0.959%, 6.71 mV (estimate)    S18
+Top drop, VDD                      1.7%    0.885%, 6.19 mV (estimate)    S19
+Top drop, VSS                      1.7%    0.984%, 6.89 mV (estimate)    S19
 Tile drop, VDD                     0.7%    0.451%, 3.16 mV               T13
 Tile drop, VSS                     0.7%    0.425%, 2.98 mV               T13
-Sum at 1.25 times, VDD             3%      1.63% (estimate)              R2
-Sum at 1.25 times, VSS             3%      1.73% (estimate)              R2
+Sum at 1.25 times, VDD             3%      1.67% (estimate)              R3
+Sum at 1.25 times, VSS             3%      1.76% (estimate)              R3
 =================================  ======  ============================  ==========
 
 The sums are those of ``make check-ir``, which adds the worst drop of each
@@ -230,8 +230,8 @@ The SRAM has a typical-only timing view, which the block's timing derates by
 10% either way. The Liberty figures for paths through an SRAM, the block's
 power and the top's drop in section 5 are therefore estimates.
 
-The set of release 1.1 was built from the layouts of ``make signoff`` run
-R2, and its manifest names run T13 for the tile and run S18 for the top,
+The set of release 1.2 was built from the layouts of ``make signoff`` run
+R3, and its manifest names run T13 for the tile and run S19 for the top,
 both SIGNOFF PASS.
 
 

@@ -129,4 +129,7 @@ T13   whole sign-off, tile    51c23ed  28 passed, SIGNOFF PASS        tile-09-v0
 S18   whole sign-off, top     cd3f041  30 passed, SIGNOFF PASS        top-07-update-window
 R2    make signoff            3220bb5  flat step fails, 5 min         release-02-make-signoff
 T11   release run, tile       4ad7f29  27 passed, drc fails           release-01-make-signoff
+A1    route audit, both       f54b044  every item, T13 and S18        top-08-tile-aim
+S19   whole sign-off, top     8dbc9d4  30 passed, SIGNOFF PASS        release-03-make-signoff
+R3    make signoff            8dbc9d4  flat step fails, 15 min        release-03-make-signoff
 ====  ======================  =======  =============================  =====================
