@@ -100,7 +100,15 @@ ports as sign-off does, and every item passes at both levels.
 ``make handoff`` collects GDS, DEF, LEF, netlist, Liberty and SPEF per
 corner and SDC per mode of both levels in ``build/handoff``, with a
 manifest that names the commit that built each file and the sign-off run of
-its level. @HANDOFF_RUN@ The SPEF files are the final stage's sign-off
+its level. The set of this release was built at 18:34 UTC on commit
+fb1004e with a clean tree, from the build that runs T13, S19 and R3
+judged, and holds 26 files. The manifest names the run of each level,
+SIGNOFF PASS, as having judged the DEF of the set. Layouts, netlists and
+the tile's views were written by earlier make calls of the same build,
+whose commits and tree states the manifest gives. The top's three SPEF
+files keep the time of the final stage's ``final.spef``, of which they are
+copies, so the manifest lists their commit as unknown; that stage ran at
+commit 9303570. The SPEF files are the final stage's sign-off
 extraction, and the three of each level are one extraction, since the kit
 has one rule set.
 
