@@ -26,7 +26,9 @@ and 2.6 ps and stays open in ``signoff/pending`` (section 3).
 Each level had a whole sign-off run with the release bars (``signoff run
 --release``), through ``make signoff-LEVEL SIGNOFF_FLAGS=--release``. The
 release's ``make signoff`` (run R3) found both runs current, since no input
-that they judged had changed, and ran the project's own checks.
+that they judged had changed, and ran the project's own checks. ``make
+test`` on a clean clone of commit 07529de, as CI runs it, passed all twelve
+steps in 30.0 minutes (trial C7).
 
 ============  ====  ===================================================  ==========
 Level         Run   Verdict                                              Time

@@ -132,4 +132,5 @@ T11   release run, tile       4ad7f29  27 passed, drc fails           release-01
 A1    route audit, both       f54b044  every item, T13 and S18        top-08-tile-aim
 S19   whole sign-off, top     8dbc9d4  30 passed, SIGNOFF PASS        release-03-make-signoff
 R3    make signoff            8dbc9d4  flat step fails, 15 min        release-03-make-signoff
+C7    make test, clean clone  07529de  12 passed, 0 failed, 30.0 min  ci-05-release-1-2
 ====  ======================  =======  =============================  =====================
