@@ -46,6 +46,10 @@ PNR_RUN         = $(PNR) -exit -no_splash -threads $(PNR_THREADS)
 export TIMING_HOOKS := tools/timing_hooks.tcl
 export EXTRACT_RUN   = $(EXTRACTOR) -exit -no_splash -threads $(PNR_THREADS)
 
+# The top's routed ECO reads the tiles' register arrival flat, in the
+# same program and with the same hooks as the flat timing.
+export TILE_CLOCK_TIMER = $(PNR_RUN)
+
 # The route audit times each mode in the program that reads it as the
 # sign-off command does. openroad reads setup at output ports as sign-off
 # does, where the layout tool's timer takes a -reference_pin's early
