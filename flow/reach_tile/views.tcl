@@ -34,6 +34,19 @@ write_timing_model -corner $view_corner -library_name reach_tile_$view_corner \
     $build_dir/reach_tile_$view_corner.lib
 
 # ==========================================================================
+# Register insertion
+# ==========================================================================
+# The top aims the clk pin so that the mean of the tile's registers meets
+# the mean of its own flops. The view gives only the earliest and latest
+# register, and the mean lies well off their middle, so it is written
+# beside the view, from an ideal clock at the pin.
+set insertion [flop_clock_arrival $view_corner]
+set handle [open $build_dir/reach_tile_$view_corner.insertion w]
+puts $handle [format %.2f $insertion]
+close $handle
+puts [format "register insertion at %s: mean %.1f ps from the clk pin" $view_corner $insertion]
+
+# ==========================================================================
 # SRAM clock arcs
 # ==========================================================================
 # The top clocks each SRAM through the arc from clk to its row_clk pin, so
