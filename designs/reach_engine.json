@@ -63,6 +63,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=hazards",
+      "+test=queue",
       "+test=links",
       "+test=limits",
       "+test=resets",

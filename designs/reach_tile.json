@@ -52,6 +52,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=hazards",
+      "+test=queue",
       "+test=links",
       "+test=limits",
       "+test=resets",

@@ -820,6 +820,7 @@ module reach_engine_tb;
       "workload":   test_workload();
       "random":     test_random();
       "hazards":    test_hazards();
+      "queue":      test_queue();
       "links":      test_links();
       "limits":     test_limits();
       "resets":     test_resets();
@@ -1277,6 +1278,161 @@ module reach_engine_tb;
     end
     if (low_ready < 4 * TILES)
       fail($sformatf("upd_ready was low in only %0d cycles, so the queues did not fill", low_ready));
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Deep queue: last updates aimed at one entry, and age order
+  // ------------------------------------------------------------------------
+
+  // These cases run in tile 0 on an empty queue, one at a time. Rows 0 to
+  // 23 of tile 0 are fill rows, which hold the queue at a given depth
+  // around the aimed rows. Each case gives every fill row a new link at
+  // count 14, which adds a bit to its mask, so every update still changes
+  // a result and the model knows the queue exactly.
+  int fill_dest [$];
+  int aim_cases;
+
+  initial
+    aim_cases = 0;
+
+  function automatic void plan_update(int slot, int lane, int dest, int link, int count);
+    batch_t batch;
+    void'(free_lanes(slot));
+    batch = plan[slot];
+    if (batch.valid[lane])
+      fail($sformatf("queue test plan puts two updates on lane %0d of slot %0d", lane, slot));
+    batch.valid[lane] = 1'b1;
+    batch.dest[lane] = dest;
+    batch.link[lane] = link;
+    batch.count[lane] = count;
+    plan[slot] = batch;
+  endfunction
+
+  // A sweep pass takes every queued update of its row, which would move
+  // the passes of a case. Each case therefore starts only once the sweep
+  // of tile 0 is more than 16 rows short of every row that it uses.
+  task automatic wait_sweep_clear(int rows [$]);
+    bit     clear = 0;
+    longint waited = 0;
+    while (!clear && waited < 2 * ROWS * period) begin
+      clear = 1;
+      foreach (rows[index])
+        if ((rows[index] - board.sweep_row[0] + ROWS) % ROWS <= 16)
+          clear = 0;
+      if (!clear) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
+    if (!clear)
+      fail("the sweep of tile 0 did not leave the rows of a queue case");
+  endtask
+
+  // Sends depth + 1 updates four a slot from slot lead, the aimed row's
+  // first update at position place and fill rows around it. The aimed
+  // row's later updates follow at the given slots after its first, on the
+  // given lanes. Every count of the aimed row is a single bit, so a lost
+  // last update, or two of its updates merged together, shows.
+  task automatic aim_case(int depth, int place, int lead, int slots [$], int lanes [$]);
+    int counts [$];
+    int rows [$];
+    int dest = take_row(0);
+    int link = random_below(LINKS);
+    int first_slot = lead + place / 4;
+    int fill = 0;
+
+    pick_counts(dest, link, slots.size() + 1, 1, counts);
+    for (int position = 0; position <= depth; position++)
+      if (position == place)
+        plan_update(first_slot, place % 4, dest, link, counts[0]);
+      else
+        plan_update(lead + position / 4, position % 4, fill_dest[fill++], aim_cases % LINKS, 14);
+    foreach (slots[index])
+      plan_update(first_slot + slots[index], lanes[index], dest, link, counts[index + 1]);
+    aim_cases++;
+
+    rows = fill_dest[0:depth - 1];
+    rows.push_back(dest);
+    wait_sweep_clear(rows);
+    send_plan();
+    wait_merged(REFLECT_CYCLES + 64);
+  endtask
+
+  // A row queued behind 23 fill rows takes the top entry and is passed
+  // after them, and one behind 19 takes entry 19. Its last update goes out
+  // on lane 2 in each slot around the claim of that pass, so that it lands
+  // before, at and after the capture edge. In the third group the aimed
+  // row is queued first with 15 fill rows behind it. Its second update
+  // takes the next free entry at its claim, and the third, on lane 2 a
+  // cycle later, must overwrite that entry. The slots hold at 128 lanes,
+  // and each group starts in two slots of opposite parity.
+  task automatic test_queue_aim();
+    for (int fill = 0; fill < 24; fill++)
+      fill_dest.push_back(take_row(0));
+    for (int lead = 0; lead < 2; lead++) begin
+      for (int offset = 48; offset <= 54; offset++)
+        aim_case(23, 23, lead, '{offset}, '{2});
+      for (int offset = 40; offset <= 45; offset++)
+        aim_case(19, 19, lead, '{offset}, '{2});
+      for (int offset = 4; offset <= 6; offset++)
+        aim_case(15, 0, lead, '{offset, offset + 1}, '{0, 2});
+    end
+  endtask
+
+  // A row on four links takes the four lowest entries and is passed first,
+  // while 17 fill rows and then row W take the entries above it. A slot
+  // after that pass puts updates for three of the fill rows and then row X
+  // into the freed entries, so X waits in a low entry behind W in a high
+  // one. The fill updates leave with their rows' passes, and W must then
+  // be passed before X. W is even and X is W + 1, so that a choice that
+  // mixed the bits of both rows would pass X.
+  task automatic age_case(int lead);
+    int rows [$];
+    int row_a = take_row(0);
+    int row_w;
+    int row_x;
+    int link = aim_cases % LINKS;
+    int extra = (aim_cases + 1) % LINKS;
+
+    if (unused_row[0] % 2 == 1)
+      void'(take_row(0));
+    row_w = take_row(0);
+    row_x = take_row(0);
+
+    for (int lane = 0; lane < 4; lane++)
+      plan_update(lead, lane, row_a, 30 * lane + 7, 9);
+    for (int fill = 0; fill < 17; fill++)
+      plan_update(lead + 1 + fill / 4, fill % 4, fill_dest[fill], link, 14);
+    plan_update(lead + 5, 1, row_w, 40, 3);
+    for (int fill = 6; fill < 9; fill++)
+      plan_update(lead + 8, fill - 6, fill_dest[fill], extra, 14);
+    plan_update(lead + 8, 3, row_x, 41, 5);
+    aim_cases += 2;
+
+    rows = fill_dest[0:16];
+    rows.push_back(row_a);
+    rows.push_back(row_w);
+    rows.push_back(row_x);
+    wait_sweep_clear(rows);
+    send_plan();
+    wait_merged(REFLECT_CYCLES + 64);
+  endtask
+
+  task automatic test_queue();
+    logic [31:0] value;
+
+    // Deep claims and age order on the empty table
+    board.order_check = 1;
+    test_queue_aim();
+    for (int lead = 0; lead < 2; lead++)
+      age_case(lead);
+    board.order_check = 0;
+    drain(0);
+
+    read_settled(UPDATE_COUNT, value);
+    if (value != 32'(accepted_since_reset))
+      fail($sformatf("UPDATE_COUNT reads %0d, %0d updates were accepted", value, accepted_since_reset));
+    $display("queue: %0d cases, %0d update passes checked for age order", aim_cases, board.order_checks);
   endtask
 
   // ------------------------------------------------------------------------
