@@ -65,7 +65,10 @@ BLACKBOXES_reach_engine := reach_tile
 EXTRA_LIBS_reach_engine  = $(BUILD_ROOT)/reach_engine/tile/reach_tile_ss.lib
 STAGES_reach_engine     := floorplan scan_swap power global_place scan_stitch place \
                            cts global_route detail_route eco fill final
-STAGE_INPUTS_reach_engine_eco      = $(FLOW_TIMING)
+STAGE_INPUTS_reach_engine_cts      = flow/reach_engine/tile_clock.tcl \
+                                     $(foreach corner,ss ff,$(BUILD_ROOT)/reach_engine/tile/reach_tile_$(corner).insertion)
+STAGE_INPUTS_reach_engine_eco      = $(FLOW_TIMING) $(STAGE_INPUTS_reach_engine_cts) flow/reach_engine/tile_clock_flat.tcl \
+                                     $(foreach file,final.v final.spef,$(BUILD_ROOT)/reach_engine/tile/$(file))
 STAGE_INPUTS_reach_engine_final    = $(FLOW_TIMING)
 
 # ==========================================================================
@@ -159,11 +162,15 @@ $(TILE_DIR)/reach_tile_%.lib: $(TILE_DIR)/final.odb flow/reach_tile/views.tcl $(
 	VIEW_CORNER=$* LEVEL=reach_tile BUILD_DIR=$(TILE_DIR) $(PNR_RUN) flow/reach_tile/views.tcl \
 	    > $(TILE_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(TILE_DIR)/logs/views_$*.log; exit 1; }
 
+# The mean register insertion of each corner is written with its view.
+$(TILE_DIR)/reach_tile_%.insertion: $(TILE_DIR)/reach_tile_%.lib
+	@test -s $@ || { echo "$@ is missing: the view of corner $* writes it"; exit 1; }
+
 $(TILE_DIR)/reach_tile.lef: $(TILE_DIR)/final.odb flow/reach_tile/abstract.tcl
 	LEVEL=reach_tile BUILD_DIR=$(TILE_DIR) $(PNR_RUN) flow/reach_tile/abstract.tcl \
 	    > $(TILE_DIR)/logs/abstract.log 2>&1 || { tail -20 $(TILE_DIR)/logs/abstract.log; exit 1; }
 
-tile-views: $(TILE_DIR)/reach_tile.lef $(foreach corner,ss tt ff,$(TILE_DIR)/reach_tile_$(corner).lib)
+tile-views: $(TILE_DIR)/reach_tile.lef $(foreach corner,ss tt ff,$(TILE_DIR)/reach_tile_$(corner).lib $(TILE_DIR)/reach_tile_$(corner).insertion)
 .PHONY: tile-views
 
 $(TILE_DIR)/final.png: $(TILE_DIR)/final.odb flow/common/picture.tcl
@@ -183,7 +190,7 @@ TOP_DIR        := $(BUILD_ROOT)/reach_engine
 TOP_TILE_DIR   ?= $(BUILD_ROOT)/reach_tile
 TILE_COPY_DIR  := $(TOP_DIR)/tile
 TILE_COPIES    := reach_tile.lef reach_tile_ss.lib reach_tile_tt.lib reach_tile_ff.lib \
-                  final.gds final.v final.spef
+                  reach_tile_ss.insertion reach_tile_ff.insertion final.gds final.v final.spef
 TILE_VIEWS      = $(addprefix $(TILE_COPY_DIR)/,reach_tile.lef reach_tile_ss.lib reach_tile_ff.lib)
 
 $(addprefix $(TILE_COPY_DIR)/,$(TILE_COPIES)): $(TILE_COPY_DIR)/%: FORCE

@@ -8,6 +8,7 @@ source flow/reach_engine/settings.tcl
 source flow/reach_engine/tile_views.tcl
 source flow/reach_engine/checks.tcl
 source flow/common/clock.tcl
+source flow/reach_engine/tile_clock.tcl
 
 load_stage place
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -49,93 +50,171 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ==========================================================================
-# Tile clock pins
+# Tile clock branch
 # ==========================================================================
-# The builder balances each tile pin to the tile's earliest register, the
-# min_clock_tree_path of its view, so the tile's registers arrive behind
-# the strip's by half their own spread. Flat timing takes the port budgets
-# from the mean of all registers, most of which are the tiles', and so
-# reads the update capture registers early by that much, which costs their
-# setup at SS, and the result registers late at FF, which costs their
-# output hold. The last buffer before each tile pin therefore gets the
-# size and threshold flavour that bring the middle of the tile's insertion
-# nearest the strip flops' mean at both corners.
-#
-# Routed and timed flat, the tiles' registers came later against the
-# strip flops than this estimate: by 6.2 to 14.9 ps at SS and 12.1 to
-# 26.2 ps at FF in top run S18, where the estimate had put them at -1.8 to
-# 0.4 ps and 6.7 to 16.1 ps. The aim therefore leads by the mean of that
-# drift at each corner.
-set tile_clock_drift [dict create ss 11.0 ff 7.0]
-proc view_insertion {file slew} {
-    if {![info exists ::view_text($file)]} {
-        set handle [open $file]
-        set ::view_text($file) [read $handle]
-        close $handle
-    }
-    set text $::view_text($file)
-    set middle 0.0
-    foreach kind {min max} {
-        set table "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) .\\s*values\\(\"(\[^\"\]+)\""
-        if {![regexp $table $text -> template values]} { error "cts: no ${kind}_clock_tree_path in $file" }
-        set axis "lu_table_template\\($template\\) .\\s*variable_1 : \\w+;\\s*index_1\\(\"(\[^\"\]+)\""
-        if {![regexp $axis $text -> slews]} { error "cts: no template $template in $file" }
-        set slews  [split $slews ,]
-        set values [split $values ,]
-        set at [lindex $values end]
-        for {set index 1} {$index < [llength $slews]} {incr index} {
-            set low [lindex $slews [expr {$index - 1}]]
-            set high [lindex $slews $index]
-            if {$slew > $high} continue
-            set share [expr {($slew - $low) / ($high - $low)}]
-            set at [expr {[lindex $values [expr {$index - 1}]] * (1 - $share) + [lindex $values $index] * $share}]
-            break
-        }
-        set middle [expr {$middle + $at / 2}]
-    }
-    return $middle
-}
-
-set strip_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
-set tile_targets [dict create]
-foreach corner {ss ff} {
-    set strip_mean [mean [clock_arrivals $strip_clocks $corner]]
-    dict set tile_targets $corner [list $strip_mean [dict get $tile_libs $corner]]
-}
-
-# Distance (ps) of the tile's mean register arrival from the strip flops'
-# mean at one corner, as the tile's view gives it
-proc tile_offset {tile corner} {
-    lassign [dict get $::tile_targets $corner] strip_mean file
-    set pin [get_pins $tile/clk]
-    set slew [get_property $pin slew_max]
-    expr {[clock_arrival $pin $corner] + [view_insertion $file $slew] - $strip_mean}
-}
-
+# The builder hangs each tile pin on whichever tap lies near it, so tiles
+# far from the root came late, and their registers trailed the strip's
+# flops by up to 19 ps at FF. The tile pins therefore leave the built tree
+# for a branch of their own from the root buffer: a binary tree of three
+# levels at the midpoints of the pins they serve, and a last buffer under
+# each pin, so that every pin sees the same wire and load. The builder's
+# buffers that are left without a load are removed.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tile_master} continue
-    set tile [$inst getName]
-    set driver ""
-    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
-    if {$driver eq ""} { error "cts: no clock buffer drives $tile/clk" }
-    set before [lmap corner {ss ff} { tile_offset $tile $corner }]
-    set best ""
-    foreach master $tile_clock_buffers {
-        replace_cell $driver $master
-        set offsets [lmap corner {ss ff} { tile_offset $tile $corner }]
-        lassign $offsets slow fast
-        set slow [expr {$slow + [dict get $tile_clock_drift ss]}]
-        set fast [expr {$fast + [dict get $tile_clock_drift ff]}]
-        set cost [expr {$slow * $slow + $fast * $fast}]
-        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $master $offsets] }
-    }
-    replace_cell $driver [lindex $best 1]
-    puts [format "tile clock %s: %s, registers by the view %.1f and %.1f ps from the strip flops at ss and ff (aim %.1f and %.1f), before %.1f and %.1f" \
-        $tile [lindex $best 1] {*}[lindex $best 2] [expr {-[dict get $tile_clock_drift ss]}] [expr {-[dict get $tile_clock_drift ff]}] {*}$before]
+    return ""
 }
+
+proc remove_unloaded {names} {
+    set block [ord::get_db_block]
+    while {[llength $names]} {
+        set net [$block findNet [lindex $names 0]]
+        set names [lrange $names 1 end]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads]} continue
+        set buffer [driver_of $net]
+        if {$buffer eq "" || ![regexp {^BUF} [[$buffer getMaster] getName]]} continue
+        set upstream [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        if {$upstream ne "NULL"} { lappend names [$upstream getName] }
+    }
+}
+
+set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $tile_master ? [$inst getName] : [continue]}
+}]]
+set builder_nets {}
+set pin_places {}
+foreach tile $tiles {
+    set clock [[$block findInst $tile] findITerm clk]
+    lappend builder_nets [[$clock getNet] getName]
+    $clock disconnect
+    set box [$clock getBBox]
+    lappend pin_places [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+}
+remove_unloaded $builder_nets
+
+set port_net [[$block findBTerm clk] getNet]
+set root [[lindex [$port_net getITerms] 0] getInst]
+set root_net [[$root findITerm Y] getNet]
+puts "tile clock branch: from [$root getName], [llength $tiles] tile pins"
+
+# Tree levels from the pins up. Each buffer stands at the mean of the two
+# it drives, the last ones a few rows below the tile's edge.
+set units      [$block getDbUnitsPerMicron]
+set row_height [expr {round(0.27 * $units)}]
+set tree_places [list [lmap place $pin_places { list [lindex $place 0] [expr {[lindex $place 1] - 8 * $row_height}] }]]
+while {[llength [lindex $tree_places end]] > 1} {
+    set above {}
+    foreach {left right} [lindex $tree_places end] {
+        lappend above [list [expr {([lindex $left 0] + [lindex $right 0]) / 2}] \
+                            [expr {[lindex $left 1] - 12 * $row_height}]]
+    }
+    lappend tree_places $above
+}
+set tree_places [lreverse $tree_places]
+
+# Links longer than tile_branch_span get evenly spaced repeaters. Every
+# link of a tree level has the same length, so each repeater is one more
+# level of the branch with a buffer for each link.
+set branch_master    BUFx12f_ASAP7_75t_L
+set branch_levels {}
+set drivers [list $root_net]
+set parents [list [$root getLocation]]
+foreach places $tree_places tag {a b c d} {
+    set count [llength $places]
+    set span 0
+    foreach place $places index [lsearch -all $places *] {
+        set parent [lindex $parents [expr {$index * [llength $parents] / $count}]]
+        set span [expr {max($span, abs([lindex $place 0] - [lindex $parent 0]) + abs([lindex $place 1] - [lindex $parent 1]))}]
+    }
+    set repeaters [expr {$tag eq "a" ? 0 : max(0, int(ceil(double($span) / ($tile_branch_span * $units))) - 1)}]
+    for {set step 1} {$step <= $repeaters + 1} {incr step} {
+        set share [expr {double($step) / ($repeaters + 1)}]
+        set buffers {}
+        set outputs {}
+        set names {}
+        foreach place $places index [lsearch -all $places *] {
+            set feed [expr {$step == 1 ? $index * [llength $drivers] / $count : $index}]
+            set parent [lindex $parents [expr {$index * [llength $parents] / $count}]]
+            set x [expr {round([lindex $parent 0] + ([lindex $place 0] - [lindex $parent 0]) * $share)}]
+            set y [expr {round([lindex $parent 1] + ([lindex $place 1] - [lindex $parent 1]) * $share)}]
+            set name [expr {$step > $repeaters ? "tile_clock_${tag}_$index" : "tile_clock_${tag}${step}_$index"}]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $branch_master] $name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_clk]
+            $net setSigType CLOCK
+            [$buffer findITerm A] connect [lindex $drivers $feed]
+            [$buffer findITerm Y] connect $net
+            lappend names $name
+            lappend outputs $net
+        }
+        lappend branch_levels $names
+        set drivers $outputs
+    }
+    set parents $places
+}
+foreach tile $tiles net $drivers {
+    [[$block findInst $tile] findITerm clk] connect $net
+}
+puts "tile clock branch: [llength $branch_levels] levels, [llength [concat {*}$branch_levels]] buffers"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ==========================================================================
+# Strip delay
+# ==========================================================================
+# The branch cannot be made faster than its fastest masters, and the
+# builder pads the strip's tree only roughly to the tiles' insertion. Two
+# buffers after the root therefore delay every strip flop alike, and their
+# masters are chosen with the branch's. The branch and the strip share the
+# root buffer, whose delay gives the flat timing's checks between the top's
+# flops and the tiles' registers their reconvergence credit.
+set strip_delays {}
+foreach index {0 1} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $branch_master] strip_clock_delay_$index]
+    set delayed_net [odb::dbNet_create $block strip_clock_delay_${index}_clk]
+    $delayed_net setSigType CLOCK
+    set feed [expr {$index ? [$block findNet strip_clock_delay_0_clk] : $root_net}]
+    foreach iterm [$feed getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match tile_clock_* [$inst getName]]} continue
+        $iterm disconnect
+        $iterm connect $delayed_net
+    }
+    $delay setLocation {*}[$root getLocation]
+    $delay setPlacementStatus PLACED
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $delayed_net
+    lappend strip_delays strip_clock_delay_$index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ==========================================================================
+# Branch buffer sizes and flavours
+# ==========================================================================
+# The tile's registers must meet the strip flops' mean at SS and at FF.
+# Wire delay changes little from SS to FF and gate delay a lot, and the
+# more so for the higher threshold flavours, so the sizes and flavours of
+# the levels set the two corners apart.
+measure_tile_aims
+set branch_masters {}
+foreach size {4 6f 8 12f 16f 24} {
+    foreach flavour {R L SL} { lappend branch_masters BUFx${size}_ASAP7_75t_$flavour }
+}
+proc every_branch_master {master} { return $::branch_masters }
+tune_branch $tiles [concat [lmap name $strip_delays { list $name }] $branch_levels] every_branch_master 2
+report_tile_clocks $tiles $branch_levels
+detailed_placement
+estimate_parasitics -placement
 
 # ==========================================================================
 # Update capture registers
@@ -157,16 +236,10 @@ proc sinks_mean {net corner} {
     mean [clock_arrivals $pins $corner]
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-
 set update_registers [lmap cell [get_cells -of_objects \
     [get_fanout -from [get_ports {upd_valid* upd_dest* upd_link* upd_count*}] -endpoints_only -flat]] { get_full_name $cell }]
 set update_registers [lmap name $update_registers { $block findInst $name }]
+set strip_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
 set strip_mean [mean [clock_arrivals $strip_clocks ss]]
 
 # Update registers that the builder put on a leaf with other registers

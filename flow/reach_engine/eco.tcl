@@ -8,6 +8,8 @@ source flow/timing/signoff_timing.tcl
 source flow/reach_engine/settings.tcl
 source flow/reach_engine/tile_views.tcl
 source flow/reach_engine/checks.tcl
+source flow/common/clock.tcl
+source flow/reach_engine/tile_clock.tcl
 
 load_stage detail_route
 set ::clock_tree_built 1
@@ -25,6 +27,57 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $build_dir/eco_before.spef
 report_stage eco_before
+
+# ==========================================================================
+# Tile clock branch
+# ==========================================================================
+# The tree stage sets the branch and the strip delay on placement
+# estimates, and routing moves the tiles' pins and the strip's flops by
+# different amounts. Each level takes its threshold flavour again on the
+# extracted wires, which needs no new routing, because the flavours of a
+# buffer share its footprint and pins.
+set block [ord::get_db_block]
+set tiles [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq $tile_master ? [$inst getName] : [continue]}
+}]]
+proc branch_flavours {master} {
+    lmap suffix {_R _L _SL} { regsub {_(R|L|SL)$} $master $suffix }
+}
+measure_tile_aims
+set branch [branch_levels]
+report_tile_clocks $tiles $branch
+
+# The view holds the tile's clk net as one pin capacitance, which the last
+# buffer drives more slowly than the resistive net itself: read flat, the
+# pins came 4 to 5 ps earlier. Each tile's registers are therefore read
+# flat once on this layout, and the difference is kept through the search.
+write_verilog $build_dir/eco_before.v
+set ::env(FLAT_TILE_DIR)    $tile_copy_dir
+set ::env(FLAT_TOP_NETLIST) $build_dir/eco_before.v
+set ::env(FLAT_TOP_SPEF)    $build_dir/eco_before.spef
+set tile_flat_bias [dict create]
+foreach corner {ss ff} {
+    set ::env(FLAT_CORNER) $corner
+    set log $build_dir/logs/eco_tile_clock_$corner.log
+    if {[catch { exec {*}$::env(TILE_CLOCK_TIMER) flow/reach_engine/tile_clock_flat.tcl > $log 2>@1 } message]} {
+        error "eco: flat reading of the tile clocks failed at $corner, see $log"
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    foreach tile $tiles {
+        if {![regexp "tile clock flat $tile $corner (\\S+)" $text -> flat]} {
+            error "eco: no flat reading of $tile at $corner in $log"
+        }
+        set bias [expr {$flat - [tile_offset $tile $corner]}]
+        dict set tile_flat_bias $tile $corner $bias
+        puts [format "tile clock %s: flat %.1f ps from the strip flops at %s, %.1f ps from the view's reading" $tile $flat $corner $bias]
+    }
+}
+set ::tile_bias $tile_flat_bias
+set delays [lmap cell [get_cells strip_clock_delay_*] { list [get_full_name $cell] }]
+tune_branch $tiles [concat [lsort $delays] $branch] branch_flavours 2
+report_tile_clocks $tiles $branch
 
 # ==========================================================================
 # Update bus window
@@ -449,6 +502,55 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/eco_after.spef
 
 # ==========================================================================
+# Update capture leaves
+# ==========================================================================
+# The tree stage aims every update leaf at one lead on estimates. Routed,
+# a leaf whose registers keep hold to spare can still miss the setup
+# target, or the reverse, so each leaf's driver takes the threshold
+# flavour that leaves its registers the widest margin over both targets,
+# with its port registers no farther from the mean than before or than
+# the skew limit allows. The flavours share one footprint, so no wire
+# changes.
+proc window_margin {pins} {
+    set margin 1e9
+    foreach pin $pins {
+        set margin [expr {min($margin, [endpoint_slack $pin max ss] - $::eco_update_setup_target,
+                                        [hold_slack $pin] - $::eco_update_hold_target)}]
+    }
+    return $margin
+}
+
+set update_cells [lmap pin $endpoints { get_full_name [get_property $pin instance] }]
+set update_leaves [dict create]
+foreach pin $endpoints {
+    set net [[[$block findInst [get_full_name [get_property $pin instance]]] findITerm CLK] getNet]
+    dict lappend update_leaves [$net getName] [get_full_name $pin]
+}
+dict for {name pins} $update_leaves {
+    set leaf [$block findNet $name]
+    set driver ""
+    set only 1
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+        if {[string map {\\ {}} [[$iterm getInst] getName]] ni $update_cells} { set only 0 }
+    }
+    if {$driver eq "" || !$only || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+    set clocks [lmap pin $pins { regsub {/D$} $pin /CLK }]
+    set master [[$driver getMaster] getName]
+    set best [list [window_margin $pins] $master]
+    set spread [expr {max($port_skew_limit - $eco_port_skew_margin, [leaf_spread $clocks $means])}]
+    foreach other [lmap suffix {_R _L _SL} { regsub {_(R|L|SL)$} $master $suffix }] {
+        if {$other eq $master} continue
+        replace_cell [$driver getName] $other
+        if {[leaf_spread $clocks $means] > $spread} continue
+        set margin [window_margin $pins]
+        if {$margin > [lindex $best 0]} { set best [list $margin $other] }
+    }
+    replace_cell [$driver getName] [lindex $best 1]
+    puts [format "eco: update leaf %s, %s to %s, window margin %.1f ps" $name $master [lindex $best 1] [lindex $best 0]]
+}
+
+# ==========================================================================
 # Second pass on the routed repair
 # ==========================================================================
 # Routing the changed nets moves some update paths by a few ps, so an
@@ -515,6 +617,31 @@ foreach pin $endpoints {
     }
 }
 puts "eco: $short update endpoints short of a target"
+
+# ==========================================================================
+# Scan outputs
+# ==========================================================================
+# Each scan_out port is one buffer behind the last flop of its chain, and
+# its hold counts from the mean clock arrival in every mode. Read flat,
+# where that mean includes the tiles' registers, one port was 1.9 ps short
+# at FF. The ports have about 300 ps of setup to spare, so their buffers
+# take the slowest flavour, which needs no new routing. They stay
+# untouchable for the later stages, as every port buffer does.
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set buffer [$iterm getInst]
+        set master [[$buffer getMaster] getName]
+        regsub {_(L|SL)$} $master _R slow
+        if {[regexp {^BUF} $master] && $slow ne $master} {
+            $buffer setDoNotTouch 0
+            replace_cell [$buffer getName] $slow
+            $buffer setDoNotTouch 1
+            puts "eco: [$bterm getName] buffer [$buffer getName] $master to $slow"
+        }
+    }
+}
 
 # ==========================================================================
 # Checks

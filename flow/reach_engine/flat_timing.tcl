@@ -137,6 +137,14 @@ if {$mode ne "shift"} {
             lappend lines [format "flat %-5s %-2s row bus %-11s %s ps" $mode $corner $kind $slack]
             if {$path eq "" || $slack < 0} { incr failures }
         }
+        # Output ports by group, whose budgets count from the same mean
+        foreach {group ports} {ready upd_ready results {res_*} scan {scan_out*}} {
+            foreach {kind min_max} {setup max hold min} {
+                set path [lindex [find_timing_paths -to [get_ports $ports] -path_delay $min_max -scenes $corner] 0]
+                set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+                lappend lines [format "flat %-5s %-2s %-7s outputs %-5s %s ps" $mode $corner $group $kind $slack]
+            }
+        }
         foreach line $lines {
             puts $line
             puts $out $line

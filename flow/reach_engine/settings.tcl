@@ -72,11 +72,12 @@ set ring_chain         16
 set setup_margin       10
 
 # Targets of the routed ECO on the update inputs. It reads the layout as
-# sign-off does, to within about 2 ps, so the floors keep that much.
-set eco_update_setup_target 5
-set eco_update_setup_floor  2
-set eco_update_hold_target  4
-set eco_update_hold_floor   2
+# sign-off does, to within about 2 ps, but flat timing, whose reference
+# register lies in a tile, read the window up to 7 ps narrower.
+set eco_update_setup_target 9
+set eco_update_setup_floor  5
+set eco_update_hold_target  7
+set eco_update_hold_floor   7
 set eco_hold_buffer         BUFx2_ASAP7_75t_SL
 set eco_port_skew_margin    7
 set eco_reroute_margin      3
@@ -84,8 +85,12 @@ set eco_reroute_margin      3
 # ==========================================================================
 # Clock tree
 # ==========================================================================
+# The strip's tree is padded to the tiles' insertion, and in SLVT its
+# delay shrinks from SS to FF as little as the tiles' own LVT tree with its
+# long wires. In LVT the strip's flops came 11 ps ahead of the tiles'
+# registers at FF when they met at SS.
 set clock_root_buffer  BUFx12_ASAP7_75t_L
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_cluster_size 24
 set clock_max_skew     25
 set tile_clock_buffers {}
@@ -93,6 +98,11 @@ foreach size {4 6f 8 10 12 12f 16f 24} {
     foreach flavour {L SL} { lappend tile_clock_buffers BUFx${size}_ASAP7_75t_$flavour }
 }
 set port_skew_limit    37
+
+# The tile pins' own branch gets a repeater on every link longer than this
+# (um), which keeps wire delay, the same at both corners, small.
+set tile_branch_span   110.0
+set tile_branch_slew_most 45.0
 
 # The update capture registers are aimed ahead of the strip flops' mean
 # on the tree's estimates. Routed, they came 27 ps later against that
