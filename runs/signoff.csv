@@ -7,14 +7,14 @@ reach_engine,core_area_um2,27125.8
 reach_engine,die_area_um2,221299
 reach_engine,excepted_endpoints,2154
 reach_engine,exceptions,19
-reach_engine,hold_slack_ns,0.003059
+reach_engine,hold_slack_ns,0.006581
 reach_engine,max_delays_ns,15.74
 reach_engine,period_ns,0.74
-reach_engine,power_mw,416.205
-reach_engine,setup_slack_ns,0.003955
+reach_engine,power_mw,416.279
+reach_engine,setup_slack_ns,0.001954
 reach_engine,synth_cells,6720
 reach_engine,timed_endpoints,60007
-reach_engine,wire_length_um,398090
+reach_engine,wire_length_um,396795
 reach_tile,bench_sweep_cycles,512
 reach_tile,bench_virus_end_ns,2419.1
 reach_tile,bench_virus_start_ns,1282.4
