@@ -337,7 +337,49 @@ Check              Bad input                                                    
 ``check-targets``  bump file with one VDD column moved 4 um                      column step 46 um
 ``check-targets``  top database with ``u_tile_7`` moved 10 um east               widest channel 13.02 um
 ``check-targets``  tile floorplan database in place of the placed one            utilization 59.4%
+ECO flat reading   tile folder without the tile's SPEF, read alone               stopped with exit 1, which the ECO turns into
+                                                                                 a failed stage
 =================  ============================================================  ==============================================
 
 A missing netlist, database, DEF or bump file fails each check with a
 message that names the file.
+
+
+9. Surviving mutants
+====================
+
+The tile's mutant draw (mutant run 2) leaves two survivors, and both stay in
+the draw. The stage limit's reset value of 15 in place of 14 changes no
+count, since a count has four bits and step 3 of a pass sets every count
+above the limit to 15. The read clock gate held open loads the read and
+scatter registers once more after the merge has taken them, and the next
+capture replaces that load, so only power changes. The testbench observes
+the ports alone, so no assertion on the gate's enable is written. The
+arguments and the top's survivors are given in the testbench document
+(Saluzzo-RE testbench, section 7).
+
+A probe outside the sign-off bench found a design fault in the tile. When
+``test_mbist`` falls during a BIST run, the specification's section 3.7
+(Memory BIST) lets the run stop without ``bist_done`` and sets a fail bit
+only for a wrong word. In the RTL, the row port's compare pipeline
+(``check_issued``, ``check_read``, ``check_ready`` in ``tile_row_port``)
+keeps running after ``bist_mode`` has fallen, while the read register loads
+only when the read clock gate is open, which without ``bist_mode`` happens
+on alternate edges. A read in flight at the stop is then compared with the
+stale word of the previous address and sets the sticky fail bit of every
+SRAM of the tile, on sound memory. In a sweep of stop times in the
+simulator, every stop in elements M1 to M5 of the checkerboard background
+and a two-cycle window at the change from M1 to M2 of the solid background
+read ``STATUS`` 0x09 with fail bits ``03f03f03f03f`` (even tiles) or
+``ffffffffffff``, at 128 and at 64 lanes. The bits stay set until the next
+BIST start or a core reset.
+
+The sign-off bench stops the third BIST early in the solid background, so
+it does not see the fault, and no check fails. The fault is open in this
+release. A fix that clears ``check_ready`` when ``bist_mode`` is low, so
+that the last two reads of a stopped run go unchecked, passed five of the
+failing stop times and the sign-off BIST run in a scratch build of the
+simulator, and was not taken into
+the release because it changes the hardened tile. A directed test that
+stops the BIST once in each background, at both slot parities, would catch
+the fault.
