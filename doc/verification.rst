@@ -379,7 +379,7 @@ it does not see the fault, and no check fails. The fault is open in this
 release. A fix that clears ``check_ready`` when ``bist_mode`` is low, so
 that the last two reads of a stopped run go unchecked, passed five of the
 failing stop times and the sign-off BIST run in a scratch build of the
-simulator, and was not taken into
-the release because it changes the hardened tile. A directed test that
+simulator. It was not taken into the release because it changes the
+hardened tile. A directed test that
 stops the BIST once in each background, at both slot parities, would catch
 the fault.
