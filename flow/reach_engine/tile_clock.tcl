@@ -3,22 +3,27 @@
 # ==========================================================================
 
 # Middle of the view's earliest and latest register insertion (ps) at a
-# clk pin slew
-proc view_insertion {file slew} {
-    if {![info exists ::view_text($file)]} {
-        set handle [open $file]
-        set ::view_text($file) [read $handle]
-        close $handle
-    }
-    set text $::view_text($file)
-    set middle 0.0
+# clk pin slew. Each view's two tables are parsed once, since the branch
+# search asks for them thousands of times.
+proc view_tables {file} {
+    if {[info exists ::view_tables($file)]} { return $::view_tables($file) }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set tables {}
     foreach kind {min max} {
         set table "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) .\\s*values\\(\"(\[^\"\]+)\""
         if {![regexp $table $text -> template values]} { error "tile clock: no ${kind}_clock_tree_path in $file" }
         set axis "lu_table_template\\($template\\) .\\s*variable_1 : \\w+;\\s*index_1\\(\"(\[^\"\]+)\""
         if {![regexp $axis $text -> slews]} { error "tile clock: no template $template in $file" }
-        set slews  [split $slews ,]
-        set values [split $values ,]
+        lappend tables [split $slews ,] [split $values ,]
+    }
+    set ::view_tables($file) $tables
+}
+
+proc view_insertion {file slew} {
+    set middle 0.0
+    foreach {slews values} [view_tables $file] {
         set at [lindex $values end]
         for {set index 1} {$index < [llength $slews]} {incr index} {
             set low  [lindex $slews [expr {$index - 1}]]
