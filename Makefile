@@ -24,15 +24,20 @@ all: handoff
 # ==========================================================================
 # Landing checks
 # ==========================================================================
-# Two groups run side by side, the sign-off checks of the RTL and bench in
-# one, and in the other the layout through detailed routing and the routed
-# ECO. The checks of the placed and routed levels then run side by side,
-# each with a log of its own. Every step runs even when an earlier one
-# fails, and the summary line counts them. The function group's log is
-# printed once it ends.
-CI_FUNCTION_STEPS := lock function-reach_tile function-reach_engine
-CI_LAYOUT_STEPS   := lanes tile-eco tile-views top-eco
-CI_ROUTED_STEPS   := early check-floorplan check-route check-equiv check-targets
+# Two groups run side by side, the sign-off checks of the RTL and bench
+# with the lane count test in one, and in the other the layout through
+# detailed routing and the routed ECO. The checks that read only the placed
+# levels and the tile's final layout start once the top is placed and run
+# side by side with the top's tree, routing and ECO, and the top's route
+# audit follows the ECO. Every step runs even when an earlier one fails,
+# each with a log of its own, and the summary line counts them. A group's
+# log is printed once it ends.
+CI_FUNCTION_STEPS := lock lanes function-reach_tile function-reach_engine
+CI_LAYOUT_STEPS   := tile-eco tile-views top-place
+CI_PLACED_STEPS   := early check-floorplan check-route-reach_tile check-equiv check-targets
+CI_TOP_STEPS      := top-eco
+CI_ROUTED_STEPS   := check-route-reach_engine
+CI_GROUPS         := function layout placed top routed
 CI_LOG_DIR        := $(BUILD_ROOT)/ci
 
 define run_steps
@@ -73,11 +78,17 @@ test:
 	    > $(CI_LOG_DIR)/function.log 2>&1 & \
 	function_job=$$!; \
 	$(call run_steps,$(CI_LAYOUT_STEPS),$(CI_LOG_DIR)/layout.count); \
+	( $(call run_parallel_steps,$(CI_PLACED_STEPS),$(CI_LOG_DIR)/placed.count) ) \
+	    > $(CI_LOG_DIR)/placed.log 2>&1 & \
+	placed_job=$$!; \
+	$(call run_steps,$(CI_TOP_STEPS),$(CI_LOG_DIR)/top.count); \
 	$(call run_parallel_steps,$(CI_ROUTED_STEPS),$(CI_LOG_DIR)/routed.count); \
+	wait $$placed_job || true; \
+	cat $(CI_LOG_DIR)/placed.log; \
 	wait $$function_job || true; \
 	cat $(CI_LOG_DIR)/function.log; \
 	passed=0; failed=0; failures=""; \
-	for group in function layout routed; do \
+	for group in $(CI_GROUPS); do \
 	    if [ ! -s $(CI_LOG_DIR)/$$group.count ]; then \
 	        echo "$$group group: no result"; failed=$$((failed + 1)); failures="$$failures $$group"; \
 	        continue; \
