@@ -75,6 +75,9 @@ S19   reach_engine  9303570  GDS, views       -3.3   -3.3     +2.3     0        
 S19s  reach_engine  9303570  sign-off timing  +4.0   0        +3.1     n/a       n/a  11,281   top-08-tile-aim
 F3    both levels   9303570  flat timing      -5.8   n/a      -2.6     n/a       n/a  321,145  top-08-tile-aim
 F3o   both levels   9303570  flat, openroad   +9.2   n/a      -8.5     n/a       n/a  321,145  top-08-tile-aim
+S20   reach_engine  129e3f0  GDS, views       +4.6   0        +5.1     0         0    11,384   top-09-tile-branch
+S20s  reach_engine  129e3f0  sign-off timing  +2.0   0        +6.6     n/a       n/a  11,384   top-09-tile-branch
+F4    both levels   129e3f0  flat timing      +1.0   n/a      +2.1     n/a       n/a  321,225  top-09-tile-branch
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
