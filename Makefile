@@ -54,11 +54,13 @@ echo "$$passed $$failed$$failures" > $(2)
 endef
 
 define run_parallel_steps
+jobs=""; \
 for step in $(1); do \
     ( $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; \
       echo $$? > $(CI_LOG_DIR)/$$step.status ) & \
+    jobs="$$jobs $$!"; \
 done; \
-wait; \
+wait $$jobs || true; \
 passed=0; failed=0; failures=""; \
 for step in $(1); do \
     echo "==== $$step"; cat $(CI_LOG_DIR)/$$step.log; \
