@@ -136,4 +136,6 @@ A1    route audit, both       f54b044  every item, T13 and S18        top-08-til
 S19   whole sign-off, top     8dbc9d4  30 passed, SIGNOFF PASS        release-03-make-signoff
 R3    make signoff            8dbc9d4  flat step fails, 15 min        release-03-make-signoff
 C7    make test, clean clone  07529de  12 passed, 0 failed, 30.0 min  ci-05-release-1-2
+M2    mutants, tile           4c5d689  28 of 30, 20 of 20             mutants-02-queue-gate
+C8    make test, clean clone  7c83eff  14 passed, 0 failed, 30.1 min  ci-06-release-1-3
 ====  ======================  =======  =============================  =====================

@@ -56,7 +56,7 @@ timing or the IR checks, which CI leaves to ``make signoff``.
 Its log also held two lines ``wait: pid ... is not a child of this shell``,
 as trial C7's did. A group that ran steps side by side waited for every
 child of the shell, the other groups included, and the later wait for
-those groups then found them gone. Commit 3b58c77 waits for the group's own
+those groups then found them gone. Commit fd73f97 waits for the group's own
 steps only. It was tried with stand-in steps (the lock check in every
 group, and a target that does not exist in one of them), which counted
 the missing target as one failed step and printed no such line, but not in
