@@ -12,12 +12,14 @@ its eight hardened tiles ``reach_tile`` and 48 SRAMs in the top, in ASAP7 at
 and its hand-off set was built by ``make handoff`` from the same build
 (section 4). Later commits run the route audit's sessions and CI's last
 checks side by side and hold run records and documents; none of them
-changes a layout or an input of the sign-off runs. **Both levels are
-signed off:** each reached SIGNOFF PASS with the release bars. The tile is
-that of release 1.1 (run T13). The top (run S19) aims the tiles' registers
-at the arrival of its own flops, and every own check passes but the flat
-timing of both levels, which misses two of the top's output ports by 5.8
-and 2.6 ps and stays open in ``signoff/pending`` (section 3).
+changes a layout or an input of the sign-off runs. **The release is not
+signed off.** Each level reached SIGNOFF PASS with the release bars, but
+the specification counts the design signed off only when every own check
+passes as well, and the flat timing of both levels misses two of the top's
+output ports by 5.8 and 2.6 ps (section 3). Release 1.1 was not signed off
+for the same reason (section 7). The tile is that of release 1.1 (run
+T13). The top (run S19) aims the tiles' registers at the arrival of its
+own flops.
 
 
 1. Verdicts
@@ -177,8 +179,8 @@ the tile in run T13, the top in run S18 with +3.7 ps of setup at SS, +2.9
 ps of hold at FF and a port skew of 36.1 ps. Flat timing missed by 8.1 ps
 of setup at the update inputs and 10.9 ps of output hold at FF (run F2),
 and the route audit read two output ports with the layout tool's timer
-(-3.7 ps on the tile, -5.6 ps on the top). Its changes since release 1.0
-were these.
+(-3.7 ps on the tile, -5.6 ps on the top), so it was not signed off. Its
+changes since release 1.0 were these.
 
 * The tile's layout has a V0 repair stage after the routed ECO. It finds
   every V0 cut with routed M1 past all four sides and routes its nets again

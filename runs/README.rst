@@ -78,6 +78,8 @@ F3o   both levels   9303570  flat, openroad   +9.2   n/a      -8.5     n/a      
 S20   reach_engine  129e3f0  GDS, views       +4.6   0        +5.1     0         0    11,384   top-09-tile-branch
 S20s  reach_engine  129e3f0  sign-off timing  +2.0   0        +6.6     n/a       n/a  11,384   top-09-tile-branch
 F4    both levels   129e3f0  flat timing      +1.0   n/a      +2.1     n/a       n/a  321,225  top-09-tile-branch
+S21   reach_engine  1212e4d  sign-off, whole  +2.0   0        +6.6     n/a       1    11,384   release-04-make-signoff
+F5    both levels   1212e4d  flat timing      +1.0   n/a      +2.1     n/a       n/a  321,225  release-04-make-signoff
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
@@ -138,4 +140,7 @@ R3    make signoff            8dbc9d4  flat step fails, 15 min        release-03
 C7    make test, clean clone  07529de  12 passed, 0 failed, 30.0 min  ci-05-release-1-2
 M2    mutants, tile           4c5d689  28 of 30, 20 of 20             mutants-02-queue-gate
 C8    make test, clean clone  7c83eff  14 passed, 0 failed, 30.1 min  ci-06-release-1-3
+T14   whole sign-off, tile    1212e4d  28 passed, SIGNOFF PASS        release-04-make-signoff
+S21   whole sign-off, top     1212e4d  28 passed, drc, record fail    release-04-make-signoff
+R4    make signoff            1212e4d  top step fails, 175 min        release-04-make-signoff
 ====  ======================  =======  =============================  =====================

@@ -2,7 +2,7 @@ name,figure,value
 reach_engine,bench_sweep_cycles,512
 reach_engine,bench_virus_end_ns,2419.1
 reach_engine,bench_virus_start_ns,1282.4
-reach_engine,cell_area_um2,1733.3
+reach_engine,cell_area_um2,1783.13
 reach_engine,core_area_um2,27125.8
 reach_engine,die_area_um2,221299
 reach_engine,excepted_endpoints,2154
