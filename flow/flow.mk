@@ -45,7 +45,7 @@ STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch pl
                            cts global_route detail_route eco v0_repair fill final
 
 # The V0 repair streams the layout with the kit's cells to find its cuts.
-STAGE_INPUTS_reach_tile_v0_repair := flow/common/stream.py flow/common/v0_sites.py
+STAGE_INPUTS_reach_tile_v0_repair := flow/common/v0_repair.tcl flow/common/stream.py flow/common/v0_sites.py
 STAGE_INPUTS_reach_tile_final      = $(FLOW_TIMING)
 STAGE_ENV_reach_tile_v0_repair     = KLAYOUT="$(KLAYOUT)" STREAM_LEFS="$(STREAM_LEFS)" \
                                      STREAM_GDS="$(STREAM_GDS)" STREAM_EMPTY="$(STREAM_EMPTY)"
@@ -64,12 +64,22 @@ RTL_reach_engine         = $(wildcard rtl/*.sv)
 BLACKBOXES_reach_engine := reach_tile
 EXTRA_LIBS_reach_engine  = $(BUILD_ROOT)/reach_engine/tile/reach_tile_ss.lib
 STAGES_reach_engine     := floorplan scan_swap power global_place scan_stitch place \
-                           cts global_route detail_route eco fill final
+                           cts global_route detail_route v0_repair eco fill final
 STAGE_INPUTS_reach_engine_cts      = flow/reach_engine/tile_clock.tcl \
                                      $(foreach corner,ss ff,$(BUILD_ROOT)/reach_engine/tile/reach_tile_$(corner).insertion)
 STAGE_INPUTS_reach_engine_eco      = $(FLOW_TIMING) $(STAGE_INPUTS_reach_engine_cts) flow/reach_engine/tile_clock_flat.tcl \
                                      $(foreach file,final.v final.spef,$(BUILD_ROOT)/reach_engine/tile/$(file))
 STAGE_INPUTS_reach_engine_final    = $(FLOW_TIMING)
+
+# The top's V0 repair streams the strip with the tiles left empty, since
+# the tile's own stage has searched their layout. It runs before the
+# routed ECO, which times the repaired wires, and the ECO searches again
+# after its own routing.
+STAGE_INPUTS_reach_engine_v0_repair = $(STAGE_INPUTS_reach_tile_v0_repair)
+STAGE_ENV_reach_engine_v0_repair    = KLAYOUT="$(KLAYOUT)" STREAM_LEFS="$(STREAM_LEFS) $(abspath $(BUILD_ROOT)/reach_engine/tile/reach_tile.lef)" \
+                                      STREAM_GDS="$(STREAM_GDS)" STREAM_EMPTY="$(STREAM_EMPTY)|reach_tile"
+STAGE_INPUTS_reach_engine_eco      += $(STAGE_INPUTS_reach_engine_v0_repair)
+STAGE_ENV_reach_engine_eco          = $(STAGE_ENV_reach_engine_v0_repair)
 
 # ==========================================================================
 # Content check

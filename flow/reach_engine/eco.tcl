@@ -11,7 +11,8 @@ source flow/reach_engine/checks.tcl
 source flow/common/clock.tcl
 source flow/reach_engine/tile_clock.tcl
 
-load_stage detail_route
+load_stage v0_repair
+source flow/common/v0_repair.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
@@ -642,6 +643,19 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+
+# ==========================================================================
+# V0 cuts
+# ==========================================================================
+# The V0 repair ran before the ECO, so that the ECO times the wires that
+# it leaves. The ECO routes nets again, so the layout is searched once
+# more, and any new cut is repaired as the stage before does it. Its
+# reports go to a folder of their own beside the stage's.
+set stage_report_dir $report_dir
+set report_dir $stage_report_dir/eco_v0
+file mkdir $report_dir
+v0_repair_rounds $route_bottom_layer $route_top_layer {0.6 1.2 2.4}
+set report_dir $stage_report_dir
 
 # ==========================================================================
 # Checks
