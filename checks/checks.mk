@@ -52,8 +52,9 @@ check-bist:
 # Routed level audit
 # ==========================================================================
 # make check-route LEVEL=reach_tile audits one level, and without LEVEL
-# both. The database is the first that exists of final.odb, v0_repair.odb,
-# eco.odb and detail_route.odb, or CHECK_DATABASE_LEVEL. The layout tool
+# both. The database is that of the level's last stage that exists, from
+# final.odb back to detail_route.odb in the order of the level's stages,
+# or CHECK_DATABASE_LEVEL. The layout tool
 # checks its layout and writes its DEF, where the final stage's is not
 # there. Its constraints and timing are read one session for each mode and
 # corner, by the program that reads the mode as sign-off does
@@ -65,8 +66,11 @@ ROUTE_CORNERS    ?= ss ff
 ROUTE_PENDING    ?= signoff/pending
 ROUTE_TIME_LIMIT ?= 1800
 
+stages_from     = $(if $(filter $(1),$(firstword $(2))),$(2),$(if $(2),$(call stages_from,$(1),$(wordlist 2,$(words $(2)),$(2)))))
+reverse         = $(if $(1),$(call reverse,$(wordlist 2,$(words $(1)),$(1))) $(firstword $(1)))
+routed_stages   = $(call reverse,$(call stages_from,detail_route,$(STAGES_$(1))))
 routed_database = $(or $(CHECK_DATABASE_$(1)),\
-    $(call first_of,$(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/v0_repair.odb $(BUILD_ROOT)/$(1)/eco.odb $(BUILD_ROOT)/$(1)/detail_route.odb))
+    $(call first_of,$(foreach stage,$(call routed_stages,$(1)),$(BUILD_ROOT)/$(1)/$(stage).odb)))
 
 # The levels run side by side, each level's output kept together.
 check-route:

@@ -44,8 +44,8 @@ another file.
 Input                       Default                                             Variable
 ==========================  ==================================================  ==========================
 last netlist of a level     newer of ``final.v`` and ``place.v``                ``CHECK_NETLIST_LEVEL``
-routed database             first of ``final.odb``, ``v0_repair.odb``,          ``CHECK_DATABASE_LEVEL``
-                            ``eco.odb`` and ``detail_route.odb``
+routed database             the level's last stage that exists, from            ``CHECK_DATABASE_LEVEL``
+                            ``final.odb`` back to ``detail_route.odb``
 top DEF                     newer of ``final.def`` and ``place.def``            ``CHECK_TOP_DEF``
 bump feed points            ``signoff/reach_engine.bumps.toml``                 ``CHECK_BUMPS``
 top placed database         ``place.odb`` of the top                            ``CHECK_TOP_PLACED``
