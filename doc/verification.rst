@@ -339,6 +339,8 @@ Check              Bad input                                                    
 ``check-targets``  tile floorplan database in place of the placed one            utilization 59.4%
 ECO flat reading   tile folder without the tile's SPEF, read alone               stopped with exit 1, which the ECO turns into
                                                                                  a failed stage
+V0 repair markers  router report with a marker line and no box line              stopped: 1 markers but 0 boxes
+V0 repair          the top's try with the cut's own net only (run R4's layout)   1 router marker left, stage failed
 =================  ============================================================  ==============================================
 
 A missing netlist, database, DEF or bump file fails each check with a

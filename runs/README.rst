@@ -80,6 +80,9 @@ S20s  reach_engine  129e3f0  sign-off timing  +2.0   0        +6.6     n/a      
 F4    both levels   129e3f0  flat timing      +1.0   n/a      +2.1     n/a       n/a  321,225  top-09-tile-branch
 S21   reach_engine  1212e4d  sign-off, whole  +2.0   0        +6.6     n/a       1    11,384   release-04-make-signoff
 F5    both levels   1212e4d  flat timing      +1.0   n/a      +2.1     n/a       n/a  321,225  release-04-make-signoff
+S22   reach_engine  4841542  GDS, V0 repair   +4.6   0        +5.2     0         0    11,369   top-10-v0-repair
+S22s  reach_engine  4841542  sign-off, part   +4.8   0        +6.6     n/a       n/a  11,369   top-10-v0-repair
+F6    both levels   4841542  flat timing      +3.7   n/a      +2.1     n/a       n/a  321,233  top-10-v0-repair
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
@@ -99,7 +102,10 @@ flat in the sign-off timer's program and was not kept, since that program
 drops the inner part of every net across the tile's edge (its record,
 section 4). Runs S12s to S17s were
 partial sign-off runs (slack, electrical and clocks), and T12s, T13s and S18s
-whole runs with the release bars.
+whole runs with the release bars. Tries V1 to V3 of the top's V0 repair ran
+on S21's routed database in the working copy before commit 4841542 and
+are listed in their record only; S22s was a partial run of placement,
+electrical, slack and clocks.
 
 2. Verification runs
 ====================
