@@ -266,10 +266,10 @@ SRAMs in the top, in the same form.
        registers, and each SRAM clock pin is wired straight from its tile's
        ``row_clk`` pin.
      - The top's sign-off slack, and the flat timing of both levels
-     - top's slack passed, +2.0 ps setup and +6.6 ps hold (run S21). Flat
-       timing passes in every mode, +1.0 ps setup at SS and +2.1 ps hold at
+     - top's slack passed, +4.8 ps setup and +6.6 ps hold (run S23). Flat
+       timing passes in every mode, +3.7 ps setup at SS and +2.1 ps hold at
        FF, with the tiles' clock pins on a branch of their own and every
-       tile within 2 ps of the strip at SS and 5 ps at FF (runs F4, F5)
+       tile within 2 ps of the strip at SS and 5 ps at FF (runs F4 to F7)
    * - R14
      - The sign-off command adds the locked 2.5 mW of each SRAM to the power
        of its own view, about 3.8 mW at the workload, so each SRAM counts as

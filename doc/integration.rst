@@ -145,14 +145,14 @@ figures are given below, at 1.0 times virus power on the TT corner, whose
 =================================  ======  ============================  ==========
 Figure                             Limit   Measured                      Run
 =================================  ======  ============================  ==========
-Block power, virus workload        none    416.2 mW (estimate)           S19
-Tile power, virus workload         none    13.36 mW                      T13
-Top drop, VDD                      1.7%    0.885%, 6.19 mV (estimate)    S19
-Top drop, VSS                      1.7%    0.984%, 6.89 mV (estimate)    S19
-Tile drop, VDD                     0.7%    0.451%, 3.16 mV               T13
-Tile drop, VSS                     0.7%    0.425%, 2.98 mV               T13
-Sum at 1.25 times, VDD             3%      1.67% (estimate)              R3
-Sum at 1.25 times, VSS             3%      1.76% (estimate)              R3
+Block power, virus workload        none    416.3 mW (estimate)           S23
+Tile power, virus workload         none    13.36 mW                      T15
+Top drop, VDD                      1.7%    1.00%, 7.01 mV (estimate)     S23
+Top drop, VSS                      1.7%    1.03%, 7.20 mV (estimate)     S23
+Tile drop, VDD                     0.7%    0.451%, 3.16 mV               T15
+Tile drop, VSS                     0.7%    0.425%, 2.98 mV               T15
+Sum at 1.25 times, VDD             3%      1.82% (estimate)              R5
+Sum at 1.25 times, VSS             3%      1.82% (estimate)              R5
 =================================  ======  ============================  ==========
 
 The sums are those of ``make check-ir``, which adds the worst drop of each
@@ -230,9 +230,9 @@ The SRAM has a typical-only timing view, which the block's timing derates by
 10% either way. The Liberty figures for paths through an SRAM, the block's
 power and the top's drop in section 5 are therefore estimates.
 
-The set of release 1.2 was built from the layouts of ``make signoff`` run
-R3, and its manifest names run T13 for the tile and run S19 for the top,
-both SIGNOFF PASS.
+The set of release 1.3 was built from the layouts of ``make signoff`` run
+R5, and its manifest names run T15 for the tile and run S23 for the top,
+both SIGNOFF PASS, as having judged its DEF files.
 
 
 7. Tie and drive

@@ -1,43 +1,53 @@
 .. ==========================================================================
-.. release_notes.rst   Saluzzo-RE releases 1.2, 1.1 and 1.0
+.. release_notes.rst   Saluzzo-RE releases 1.3 to 1.0
 .. ==========================================================================
 
 ==============================
-Saluzzo-RE release 1.2
+Saluzzo-RE release 1.3
 ==============================
 
-Release 1.2 of Saluzzo-RE is the reachability engine ``reach_engine`` with
+Release 1.3 of Saluzzo-RE is the reachability engine ``reach_engine`` with
 its eight hardened tiles ``reach_tile`` and 48 SRAMs in the top, in ASAP7 at
-1.35 GHz. It is commit 8dbc9d4, which ``make signoff`` judged (run R3),
-and its hand-off set was built by ``make handoff`` from the same build
-(section 4). Later commits run the route audit's sessions and CI's last
-checks side by side and hold run records and documents; none of them
-changes a layout or an input of the sign-off runs. **The release is not
-signed off.** Each level reached SIGNOFF PASS with the release bars, but
-the specification counts the design signed off only when every own check
-passes as well, and the flat timing of both levels misses two of the top's
-output ports by 5.8 and 2.6 ps (section 3). Release 1.1 was not signed off
-for the same reason (section 7). The tile is that of release 1.1 (run
-T13). The top (run S19) aims the tiles' registers at the arrival of its
-own flops.
+1.35 GHz. It is commit 70f0507. ``make signoff SIGNOFF_FLAGS=--release``
+on a clean checkout of that commit, started with an empty build folder
+(run R5), built both levels and gave SIGNOFF PASS at each, and the
+project's own checks, flat timing and the IR maps passed. **The release is
+signed off.** The run took two passes on the same checkout: the first
+stopped in the top's sign-off on a full disk, and the second found the
+build and the tile's run current and passed every step (section 1). Later
+commits hold run records and documents only.
+
+Releases 1.1 and 1.2 were not signed off. Each level reached SIGNOFF PASS,
+but the flat timing of both levels, one of the project's own checks, failed
+at the top's output ports (runs F2 and F3), and the specification counts
+the design signed off only when every own check passes as well.
 
 
 1. Verdicts
 ===========
 
-Each level had a whole sign-off run with the release bars (``signoff run
---release``), through ``make signoff-LEVEL SIGNOFF_FLAGS=--release``. The
-release's ``make signoff`` (run R3) found both runs current, since no input
-that they judged had changed, and ran the project's own checks. ``make
-test`` on a clean clone of commit 07529de, as CI runs it, passed all twelve
-steps in 30.0 minutes (trial C7).
+Each step of run R5 is listed below with its verdict and time, from
+``build/signoff/summary.txt`` of each pass. In R5b the build and the tile's
+run were found current (11 s and 2 s).
 
-============  ====  ===================================================  ==========
-Level         Run   Verdict                                              Time
-============  ====  ===================================================  ==========
-reach_tile    T13   SIGNOFF PASS, 28 passed                              44 min
-reach_engine  S19   SIGNOFF PASS, 30 passed                              73 min
-============  ====  ===================================================  ==========
+=========  ============  ===================================================  ==========
+Pass       Step          Verdict                                              Time
+=========  ============  ===================================================  ==========
+R5a        build         passed, both levels                                  36 min
+R5a        reach_tile    SIGNOFF PASS, 28 passed (run T15)                    53 min
+R5a        reach_engine  stopped, no space left on device                     24 min
+R5a        check-all     failed, no top report for the combined drop          7 min
+R5a        top-flat      passed                                               1.7 min
+R5a        ir-maps       failed, no top report                                12 s
+R5b        reach_engine  SIGNOFF PASS, 30 passed (run S23)                    85 min
+R5b        check-all     passed                                               5 min
+R5b        top-flat      passed (run F7)                                      1.4 min
+R5b        ir-maps       passed                                               40 s
+=========  ============  ===================================================  ==========
+
+``make test`` on a clean clone of commit 70f0507, as CI runs it, passed all
+fourteen steps in 36.7 minutes beside the run's build (trial C9,
+``runs/ci-07-v0-repair.rst``).
 
 
 2. Results
@@ -48,22 +58,21 @@ given below. Figures that rest on the SRAM's typical-only view are
 estimates.
 
 =======================================  =================  ==========================
-Target                                   Specification      Release 1.2
+Target                                   Specification      Release 1.3
 =======================================  =================  ==========================
-Setup at SS, every mode, sign-off        no miss            tile +9.2 ps, top +4.0 ps
-Hold at SS and FF, sign-off              no miss            tile +2.0 ps, top +3.1 ps
-Flat timing of both levels               no miss            -5.8 ps setup, -2.6 ps
-                                                            hold at two of the top's
-                                                            output ports, open
-DRC, the kit's deck                      no marker          none
+Setup at SS, every mode, sign-off        no miss            tile +9.2 ps, top +4.8 ps
+Hold at SS and FF, sign-off              no miss            tile +2.0 ps, top +6.6 ps
+Flat timing of both levels               no miss            +3.7 ps setup at SS,
+                                                            +2.1 ps hold at FF (F7)
+DRC, the kit's deck                      no marker          none at both levels
 LVS, equivalence, crossings              pass               pass at both levels
 Static drop at 1.0 times, tile           0.7%               0.451% VDD, 0.425% VSS
-Static drop at 1.0 times, top            1.7%               0.885% VDD, 0.984% VSS
-Combined drop at 1.25 times              3%                 1.67% VDD, 1.76% VSS
-SLVT share                               at most 28%        tile 25.3%, top 19.4%
-Port registers from the mean arrival     at most 37 ps      tile 22.2 ps, top 31.8 ps
+Static drop at 1.0 times, top            1.7%               1.00% VDD, 1.03% VSS
+Combined drop at 1.25 times              3%                 1.82% VDD, 1.82% VSS
+SLVT share                               at most 28%        tile 25.3%, top 21.5%
+Port registers from the mean arrival     at most 37 ps      tile 22.2 ps, top 35.5 ps
 SRAM clock lead at FF                    at least 40 ps     50.6 ps, least
-Placed cells                             about 300,000      321,089
+Placed cells                             about 300,000      321,177
 Die of the top, outline                  at most 222,000    221,299 um2, 2:1
 Tile die, starting utilization           9,500 um2, 62%     8,282 um2, 62.0%
 Memory BIST on both final netlists       March C-, 48       pass, clean and stuck cell
@@ -74,28 +83,13 @@ Scan shift on the final netlists         17 chains          pass
 3. Open items
 =============
 
-The one open item stands in ``signoff/pending`` with its figure and cause.
+``signoff/pending`` holds no row. One design fault is open.
 
-=====================================  ====================================================  ==========================
-Item                                   Figure and cause                                      Attempts
-=====================================  ====================================================  ==========================
-``flat``                               Setup at SS -5.8 ps on ``upd_ready`` and output       Three: one session per
-                                       hold at FF -2.6 ps on the result ports (flat run      corner with the sign-off
-                                       F3), in every mode. ``upd_ready`` counts from a       timer settings and
-                                       reference register in a tile, whose early arrival     extraction (F1, F2), the
-                                       with reconvergence credit the layout tool's timer     update window fixes of
-                                       takes, where the sign-off timer takes its late        runs S13 to S18, and the
-                                       arrival; the top's own sign-off passes the port.      tiles' registers aimed at
-                                       The result ports miss because the tiles' registers    the strip's flops with
-                                       stand 10.9 ps behind the top's flops at FF, which     the measured drift (S19)
-                                       moves the flat mean of all registers later. Inside
-                                       the tiles and at the update inputs flat timing
-                                       passes.
-=====================================  ====================================================  ==========================
-
-The route audit's two rows of release 1.1 are closed: the audit now reads
-the func and bist modes in the sign-off command's timer, which reads output
-ports as sign-off does, and every item passes at both levels.
+* A BIST that is stopped by ``test_mbist`` falling while a checked read is
+  in flight sets the fail bits of every SRAM of a tile on sound memory
+  (``doc/verification.rst``, section 9). The sign-off bench does not make
+  such a stop. A fix in the tile's row port was tried in the simulator and
+  is not in this release, because it changes the hardened tile.
 
 
 4. Hand-off set
@@ -104,36 +98,50 @@ ports as sign-off does, and every item passes at both levels.
 ``make handoff`` collects GDS, DEF, LEF, netlist, Liberty and SPEF per
 corner and SDC per mode of both levels in ``build/handoff``, with a
 manifest that names the commit that built each file and the sign-off run of
-its level. The set of this release was built at 18:34 UTC on commit
-fb1004e with a clean tree, from the build that runs T13, S19 and R3
-judged, and holds 26 files. The manifest names the run of each level,
-SIGNOFF PASS, as having judged the DEF of the set. Layouts, netlists and
-the tile's views were written by earlier make calls of the same build,
-whose commits and tree states the manifest gives. The top's three SPEF
-files keep the time of the final stage's ``final.spef``, of which they are
-copies, so the manifest lists their commit as unknown; that stage ran at
-commit 9303570. The SPEF files are the final stage's sign-off
-extraction, and the three of each level are one extraction, since the kit
-has one rule set.
+its level. The set of this release was built at 09:03 UTC on commit
+70f0507 with a clean tree, from the build that runs T15 and S23 judged, and
+holds 26 files. The manifest names each level's run, SIGNOFF PASS, as
+having judged the DEF of the set, and every file but the SPEF files as
+written at commit 70f0507 with a clean tree. The six SPEF files keep the
+time of their level's ``final.spef``, of which they are copies, so the
+manifest lists their commit as unknown; the final stages that wrote them
+ran in pass R5a at commit 70f0507. The SPEF files are the final stage's
+sign-off extraction, and the three of each level are one extraction,
+since the kit has one rule set.
 
 
-5. Changes since release 1.1
+5. Changes since release 1.2
 ============================
 
-* Flat timing counted every register of the linked hierarchy as the top's,
-  so it put the top's tree 10 ps later flat than through the tile's view.
-  Counted apart, the top's flops agree exactly and the tiles' registers
-  stood 6 to 15 ps behind them at SS and 12 to 26 ps at FF. The top's tree
-  now aims each tile's registers ahead by that measured drift
-  (``runs/top-08-tile-aim.rst``). Setup at SS at the update inputs went
-  from -8.1 to +4.4 ps flat, and output hold at FF from -10.9 to -2.6 ps.
-* The route audit checks the layout in the layout tool and reads each mode
-  and corner of the DEF in a session of its own, func and bist in the
-  sign-off command's timer and shift in the layout tool's, with the timing
-  hooks. A mode with no clock or no timed path now fails
-  (``doc/verification.rst``, section 6).
-* The top's port skew fell from 36.1 to 31.8 ps, its setup at SS rose from
-  +3.7 to +4.0 ps and its hold at FF from +2.9 to +3.1 ps.
+* The tile pins have a clock branch of their own from the top's root
+  buffer, a balanced binary tree built from the floorplan, so every pin
+  sees the same wire and load. The strip's tree is SLVT, which shrinks from
+  SS to FF as little as the tiles' registers do, and two delay buffers
+  after the root, chosen with the branch's masters, meet the tiles at both
+  corners (``runs/top-09-tile-branch.rst``).
+* The tile writes the mean insertion of its registers beside each view,
+  and the top's routed ECO reads every tile's registers flat on its own
+  extracted layout before it trims the branch's flavours. No drift from an
+  earlier run enters the aim.
+* The ready register is held beside its pin during placement. The ECO's
+  update window keeps margins for flat timing, each update leaf takes the
+  flavour that widens its window, and the scan_out buffers are RVT.
+* Flat timing passes in every mode: ``upd_ready`` +47.5 ps of setup at SS
+  and the result ports +10.2 ps of hold at FF, where release 1.2 missed
+  them by 5.8 and 2.6 ps. The spread of the tiles' registers fell from 16
+  to 2 ps.
+* The testbench has a queue run, which catches four mutants of the queue's
+  in-place overwrite and age order. The tile's draw leaves two survivors,
+  each with a written argument (``tb/README.rst``, section 7).
+* The top has the tile's V0 repair, after detailed route and ahead of the
+  routed ECO, which then times the repaired wires and searches again after
+  its own routing. Run R4's one V0.M1.AUX.3 marker in the strip is gone,
+  and the top's setup at SS rose from +2.0 to +4.8 ps and its port skew fell
+  from 36.7 to 35.5 ps (``runs/top-10-v0-repair.rst``).
+* The route audit reads each level's last routed stage in the order of its
+  stages.
+* CI runs the lane count test in the function group and starts the checks
+  of the placed levels beside the top's tree, routing and ECO.
 
 
 6. Known weaknesses
@@ -142,35 +150,43 @@ has one rule set.
 The following weaknesses were found by the runs or by reading their
 reports, and none of them is covered by a check that fails.
 
-* Hold margins are thin: +2.0 ps at FF in the tile, on a scan input, and
-  +3.1 ps at FF at the top. A later ECO can take them.
-* The tiles' registers stand 10.9 ps behind the top's flops at FF in flat
-  timing (tiles 0 and 1 by 19 ps), because the tiles' trees shrink less
-  from SS to FF than the top's. The one buffer before each tile pin sets a
-  single delay for both corners, and tiles 0, 1 and 7 hang from taps too
-  late for the aim even with the strongest buffer.
-* The update window of the top depends on the routed ECO's trading. The
-  flow reads it within about 2 ps of sign-off, so its floors of 2 ps leave
-  little in hand.
-* The aim of the tiles' registers corrects a drift measured on one run
-  (S18). A change of the top's tree can change that drift.
-* The sign-off DRC samples 36 of the tile's 87 windows and about a fifth of
-  the top's. The V0 repair stage searches the whole tile for its one rule.
-  Other rules are judged only where the deck looked.
+* Margins are thin: flat timing keeps +3.7 ps of setup at SS and +2.1 ps of
+  hold at FF at the update inputs, the top's port skew is 35.5 ps against
+  37 ps, its setup at SS is +4.8 ps, and the tile's hold at FF is +2.0
+  ps, on a scan input.
+* The tiles' registers stand 3 to 5 ps ahead of the top's flops at FF in
+  flat timing while they meet at SS. A flavour swap moves both corners the
+  same way, so the routed ECO cannot take this out.
+* The tree stage chooses the branch on placement estimates, which routing
+  moved by -8 ps at SS and -4.5 ps at FF. The routed ECO's trim corrects
+  it on the same layout.
+* The sign-off DRC samples part of each level's windows. Other rules are
+  judged only where the deck looked.
 * The SRAM has only a typical timing and power view. Every path through an
   SRAM, the block's power and the top's drop are estimates, and the SRAM
   is derated by 10% either way.
-* Four mutants of the tile's RTL survive the testbench (26 of 30 caught,
-  18 of 20 on control), among them a stuck ``u_read_gate`` enable, which
-  only costs power.
-* The testbench takes about 41 s in the sign-off command's simulator, over
-  the 40 s that it advises.
-* A flat reading in the sign-off command's own timer program was tried and
-  not kept: its hierarchical link drops the inner part of every net that
-  crosses the tile's edge.
+* The BIST fault of section 3.
+* The top's mutant draw (90% of all and 85% of control mutants, run S23)
+  keeps survivors in the tile's queue and merge logic that the top's bench
+  does not reach; they are listed with their arguments in
+  ``tb/README.rst``, section 7, and have no test of their own.
 
 
-7. Release 1.1
+7. Release 1.2
+==============
+
+Release 1.2 was commit 8dbc9d4, judged by ``make signoff`` (run R3,
+``runs/release-03-make-signoff.rst``). Both levels reached SIGNOFF PASS:
+the tile in run T13 and the top in run S19, with +4.0 ps of setup at SS,
++3.1 ps of hold at FF and a port skew of 31.8 ps. It was not signed off:
+flat timing missed setup at SS on ``upd_ready`` by 5.8 ps and output hold
+at FF on the result ports by 2.6 ps (run F3). Its top aimed the tiles'
+registers at its flops with a drift measured on run S18, and the route
+audit read func and bist in the sign-off command's timer. Its hand-off set
+of 26 files was built on commit fb1004e.
+
+
+8. Release 1.1
 ==============
 
 Release 1.1 was commit 3220bb5, judged by ``make signoff`` (run R2,
@@ -179,8 +195,8 @@ the tile in run T13, the top in run S18 with +3.7 ps of setup at SS, +2.9
 ps of hold at FF and a port skew of 36.1 ps. Flat timing missed by 8.1 ps
 of setup at the update inputs and 10.9 ps of output hold at FF (run F2),
 and the route audit read two output ports with the layout tool's timer
-(-3.7 ps on the tile, -5.6 ps on the top), so it was not signed off. Its
-changes since release 1.0 were these.
+(-3.7 ps on the tile, -5.6 ps on the top). Its changes since release 1.0
+were these.
 
 * The tile's layout has a V0 repair stage after the routed ECO. It finds
   every V0 cut with routed M1 past all four sides and routes its nets again
@@ -198,7 +214,7 @@ changes since release 1.0 were these.
   current while the DEF is unchanged.
 
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 was commit 4ad7f29, judged by ``make signoff`` from a clean

@@ -83,6 +83,8 @@ F5    both levels   1212e4d  flat timing      +1.0   n/a      +2.1     n/a      
 S22   reach_engine  4841542  GDS, V0 repair   +4.6   0        +5.2     0         0    11,369   top-10-v0-repair
 S22s  reach_engine  4841542  sign-off, part   +4.8   0        +6.6     n/a       n/a  11,369   top-10-v0-repair
 F6    both levels   4841542  flat timing      +3.7   n/a      +2.1     n/a       n/a  321,233  top-10-v0-repair
+S23   reach_engine  70f0507  sign-off, whole  +4.8   0        +6.6     n/a       0    11,369   release-05-make-signoff
+F7    both levels   70f0507  flat timing      +3.7   n/a      +2.1     n/a       n/a  321,233  release-05-make-signoff
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
@@ -149,4 +151,9 @@ C8    make test, clean clone  7c83eff  14 passed, 0 failed, 30.1 min  ci-06-rele
 T14   whole sign-off, tile    1212e4d  28 passed, SIGNOFF PASS        release-04-make-signoff
 S21   whole sign-off, top     1212e4d  28 passed, drc, record fail    release-04-make-signoff
 R4    make signoff            1212e4d  top step fails, 175 min        release-04-make-signoff
+C9    make test, clean clone  70f0507  14 passed, 0 failed, 36.7 min  ci-07-v0-repair
+T15   whole sign-off, tile    70f0507  28 passed, SIGNOFF PASS        release-05-make-signoff
+R5a   make signoff            70f0507  top stops, disk full, 122 min  release-05-make-signoff
+S23   whole sign-off, top     70f0507  30 passed, SIGNOFF PASS        release-05-make-signoff
+R5b   make signoff            70f0507  every step passes, 92 min      release-05-make-signoff
 ====  ======================  =======  =============================  =====================
