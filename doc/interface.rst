@@ -403,6 +403,16 @@ fail bit for every SRAM that returned a wrong word, and then sets
 ``test_mbist`` falls, a running BIST stops without setting ``bist_done``, and
 the tiles initialise their tables (section 3.5).
 
+The reads of a stopped run are checked as follows. The last two BIST commands
+of the run are the one that leaves the controller at the edge at which its
+mode register samples ``test_mbist`` low, and the one before it. A read among
+them is not compared, because the tiles leave BIST mode before its word
+reaches the compare. Every earlier read is compared, and a wrong word sets
+the fail bit of its SRAM. On sound memory a stopped run therefore
+leaves every fail bit and ``STATUS.bist_fail`` at 0, and ``STATUS.bist_done``
+at 0. The fail bits and ``STATUS.bist_fail`` hold until the next BIST start or
+a core reset.
+
 While ``test_mbist`` is high the functional pipeline is idle, ``upd_ready`` and
 ``res_valid`` are low, and updates that were queued are discarded.
 ``upd_ready`` falls at the first ``clk`` edge after ``test_mbist`` rises, and

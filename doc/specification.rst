@@ -635,6 +635,17 @@ from the pin and falls at the first edge after it rises, and the result valid
 bits are low from the seventh edge. When ``test_mbist`` falls, a running BIST
 stops without setting ``bist_done``, and the tiles initialise their tables.
 
+A read of a stopped run is compared only while the read register still takes
+every read. The controller issues no command after the edge at which its mode
+register takes the low level, and ``bist_mode`` falls at the tile with the
+command after the last one. A read with ``bist_check`` is compared if the
+tile's ``bist_mode`` input is still high at its edge T2, and so sets its fail
+bit on a wrong word. The reads among the last two commands that reach a tile
+reach their edge T2 after ``bist_mode`` has fallen there, and they are not
+compared. The row port therefore loads its compare flag at T3 only while
+``bist_mode`` is high. The fail bits and ``STATUS.bist_fail`` of a stopped run
+hold until the next BIST start or a core reset.
+
 
 4. Modes and test
 =================
