@@ -8,6 +8,7 @@ SHELL         := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include checks/checks.mk
 include model/model.mk
 
@@ -32,9 +33,9 @@ all: handoff
 # audit follows the ECO. Every step runs even when an earlier one fails,
 # each with a log of its own, and the summary line counts them. A group's
 # log is printed once it ends.
-CI_FUNCTION_STEPS := lock lanes function-reach_tile function-reach_engine
+CI_FUNCTION_STEPS := lock lanes function-reach_tile function-reach_engine function-eco
 CI_LAYOUT_STEPS   := tile-eco tile-views top-place
-CI_PLACED_STEPS   := early check-floorplan check-route-reach_tile check-equiv check-targets
+CI_PLACED_STEPS   := early check-floorplan check-route-reach_tile check-equiv check-targets eco-check-equiv-tile
 CI_TOP_STEPS      := top-eco
 CI_ROUTED_STEPS   := check-route-reach_engine
 CI_GROUPS         := function layout placed top routed
@@ -115,6 +116,11 @@ function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD_ROOT)/signoff/$*.function
 
+# The ECO's patched bench, with its stop test
+function-eco: eco-src
+	$(SIGNOFF) run signoff/reach_tile_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	    --out $(BUILD_ROOT)/signoff/reach_tile_eco.function
+
 design bench mutants coverage:
 	for config in $(CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --only $@ \
@@ -153,8 +159,9 @@ SIGNOFF_SUMMARY := $(BUILD_ROOT)/signoff/summary.txt
 # A level's whole run is kept while its report covers every check, every
 # input that it lists is unchanged, and so are the level's configuration,
 # its pending rows and the flags.
-signoff_config_sum = { echo "$(SIGNOFF_FLAGS)"; cat signoff/$(1).toml signoff/$(1).limits.toml \
-    $(wildcard signoff/$(1).bumps.toml); grep -hE '^($(1)|\*)[:-]' signoff/pending $(wildcard tb/pending) || true; } \
+signoff_base       = $(patsubst %_eco,%,$(1))
+signoff_config_sum = { echo "$(SIGNOFF_FLAGS)"; cat signoff/$(1).toml signoff/$(call signoff_base,$(1)).limits.toml \
+    $(wildcard signoff/$(call signoff_base,$(1)).bumps.toml); grep -hE '^($(1)|\*)[:-]' signoff/pending $(wildcard tb/pending) || true; } \
     | sha256sum | cut -c1-64
 
 signoff-%:
@@ -178,23 +185,42 @@ define signoff_step
 start=$$(date +%s); \
 if $(2) > $(BUILD_ROOT)/signoff/$(1).log 2>&1; then result=passed; else result=failed; failed="$$failed $(1)"; fi; \
 verdict=$$(grep -aE '^SIGNOFF [A-Z]+' $(BUILD_ROOT)/signoff/$(1).log | tail -1 || true); \
-printf "%-14s %-7s %6d s  %s\n" $(1) $$result $$(( $$(date +%s) - start )) "$$verdict" | tee -a $(SIGNOFF_SUMMARY);
+printf "%-16s %-7s %6d s  %s\n" $(1) $$result $$(( $$(date +%s) - start )) "$$verdict" | tee -a $(SIGNOFF_SUMMARY);
 endef
+
+# Release 1.4 is release 1.3 with the tile ECO of eco/. SIGNOFF_RELEASE=1.3
+# signs off the release 1.3 levels alone, from the same build.
+SIGNOFF_RELEASE ?= 1.4
+ifeq ($(SIGNOFF_RELEASE),1.3)
+SIGNOFF_BUILD  := tile-final tile-views top-final
+SIGNOFF_TILE   := reach_tile
+SIGNOFF_TOP    := reach_engine
+SIGNOFF_CHECKS := check-all
+SIGNOFF_FLAT   := top-flat
+SIGNOFF_MAPS   := ir-hot-spots tile-ir-maps top-ir-maps
+else
+SIGNOFF_BUILD  := tile-final tile-views top-final eco-tile-final eco-tile-views eco-top-final
+SIGNOFF_TILE   := reach_tile_eco
+SIGNOFF_TOP    := reach_engine_eco
+SIGNOFF_CHECKS := eco-check-all
+SIGNOFF_FLAT   := eco-top-flat
+SIGNOFF_MAPS   := eco-ir-maps
+endif
 
 signoff:
 	@mkdir -p $(BUILD_ROOT)/signoff
-	@echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' (with changes)'), started $$(date -u '+%Y-%m-%d %H:%M UTC')" \
+	@echo "release $(SIGNOFF_RELEASE), commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' (with changes)'), started $$(date -u '+%Y-%m-%d %H:%M UTC')" \
 	    > $(SIGNOFF_SUMMARY)
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory tile-final tile-views top-final > $(BUILD_ROOT)/signoff/build.log 2>&1 \
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD) > $(BUILD_ROOT)/signoff/build.log 2>&1 \
 	    || { tail -20 $(BUILD_ROOT)/signoff/build.log; echo "build failed" | tee -a $(SIGNOFF_SUMMARY); exit 1; }; \
-	printf "%-14s %-7s %6d s\n" build passed $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_SUMMARY)
+	printf "%-16s %-7s %6d s\n" build passed $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_SUMMARY)
 	@failed=""; \
-	$(call signoff_step,reach_tile,$(MAKE) --no-print-directory signoff-reach_tile) \
-	$(call signoff_step,reach_engine,$(MAKE) --no-print-directory signoff-reach_engine) \
-	$(call signoff_step,check-all,$(MAKE) --no-print-directory -k check-all) \
-	$(call signoff_step,top-flat,$(MAKE) --no-print-directory top-flat) \
-	$(call signoff_step,ir-maps,$(MAKE) --no-print-directory ir-hot-spots tile-ir-maps top-ir-maps) \
+	$(call signoff_step,$(SIGNOFF_TILE),$(MAKE) --no-print-directory signoff-$(SIGNOFF_TILE)) \
+	$(call signoff_step,$(SIGNOFF_TOP),$(MAKE) --no-print-directory signoff-$(SIGNOFF_TOP)) \
+	$(call signoff_step,$(SIGNOFF_CHECKS),$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS)) \
+	$(call signoff_step,$(SIGNOFF_FLAT),$(MAKE) --no-print-directory $(SIGNOFF_FLAT)) \
+	$(call signoff_step,ir-maps,$(MAKE) --no-print-directory $(SIGNOFF_MAPS)) \
 	echo "ended $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(SIGNOFF_SUMMARY); \
 	[ -z "$$failed" ] || { echo "failed steps:$$failed"; exit 1; }
 

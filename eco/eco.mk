@@ -1,0 +1,210 @@
+# ==========================================================================
+# eco.mk   release 1.4 ECO on the release 1.3 tile
+# ==========================================================================
+
+# ==========================================================================
+# Targets
+# ==========================================================================
+# eco-src            patched copy of rtl/, tb/ and checks/ (build/eco/src)
+# eco-tile-synth     patched tile RTL synthesized as the tile's synthesis
+# eco-tile-cone      changed register cones (build/eco/reach_tile/cone.tcl)
+# eco-tile-STAGE     eco, v0_repair, fill or final of the ECO'd tile
+# eco-tile-final     final database, DEF, netlist, SPEF and GDS
+# eco-tile-views     abstract and one Liberty per corner
+# eco-top-final      top database copied, GDS with the ECO'd tile
+# eco-top-flat       flat timing of both levels with the ECO'd tile
+# eco-check-all      every own check on the ECO'd levels
+# The release 1.3 databases under build/reach_tile and build/reach_engine
+# are the start, built by their own targets. Every ECO stage runs again
+# only when the content of one of its inputs has changed.
+
+ECO_DIR       := $(BUILD_ROOT)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_PATCH     := eco/bist_stop.patch
+ECO_TILE_DIR  := $(ECO_DIR)/reach_tile
+ECO_TOP_DIR   := $(ECO_DIR)/reach_engine
+ECO_TILE_COPY := $(ECO_TOP_DIR)/tile
+
+# The patch changes RTL and tests only, so the patched copy holds the
+# same files under the same names.
+ECO_RTL_reach_tile   = $(addprefix $(ECO_SRC)/,$(RTL_reach_tile))
+ECO_RTL_reach_engine = $(addprefix $(ECO_SRC)/,$(RTL_reach_engine))
+ECO_SOURCES          = $(wildcard rtl/*.sv tb/* checks/*) $(ECO_PATCH)
+
+# Liberty of the kit's cells for the cone comparison
+ECO_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach flavour,LVT RVT SLVT, \
+                  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_*.lib*)))
+
+# ==========================================================================
+# Patched copy
+# ==========================================================================
+$(ECO_SRC)/patched: $(ECO_SOURCES) FORCE
+	$(call on_change,$(filter-out FORCE,$^),\
+	    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb checks $(ECO_SRC)/ && \
+	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -i $(CURDIR)/$(ECO_PATCH) > $(ECO_SRC)/patch.log && \
+	    cat $(ECO_SRC)/patch.log && mkdir -p $(ECO_SRC)/logs && cp $(ECO_SRC)/patch.log $@)
+
+eco-src: $(ECO_SRC)/patched
+.PHONY: eco-src
+
+# ==========================================================================
+# Tile
+# ==========================================================================
+$(ECO_TILE_DIR)/synth.v: $(ECO_SRC)/patched $(SYNTH_SCRIPT) $(wildcard constraints/reach_tile/*.sdc) FORCE
+	$(call on_change,$(ECO_SRC)/patched $(ECO_RTL_reach_tile) $(SYNTH_SCRIPT) $(wildcard constraints/reach_tile/*.sdc),\
+	    SYNTH_BLACKBOXES="" SYNTH_EXTRA_LIBS="" $(SYNTH_RUN) reach_tile $(ECO_TILE_DIR) $(ECO_RTL_reach_tile) \
+	    > $(ECO_TILE_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO_TILE_DIR)/logs/synth.log; exit 1; })
+
+# The start is the routed release 1.3 tile, copied only when it differs.
+$(ECO_TILE_DIR)/start.odb $(ECO_TILE_DIR)/start.def $(ECO_TILE_DIR)/start.v: $(ECO_TILE_DIR)/start.%: $(TILE_DIR)/final.% FORCE
+	@mkdir -p $(@D)/logs
+	@cmp -s $< $@ || { cp $< $@; echo "$@: copied from $<"; }
+
+# Six check_ready registers take bist_mode in their next state, and no
+# other register input or output of the tile may change.
+$(ECO_TILE_DIR)/cone.tcl: $(ECO_TILE_DIR)/start.v $(ECO_TILE_DIR)/synth.v eco/cone_patch.py FORCE
+	$(call on_change,$(filter-out FORCE,$^),\
+	    python3 eco/cone_patch.py $(ECO_TILE_DIR)/start.v $(ECO_TILE_DIR)/synth.v $@ \
+	    --inserted 'scan_out*' --expect 6 --liberty $(ECO_LIBERTY) \
+	    > $(ECO_TILE_DIR)/logs/cone.log 2>&1 || { cat $(ECO_TILE_DIR)/logs/cone.log; exit 1; }; \
+	    cat $(ECO_TILE_DIR)/logs/cone.log)
+
+ECO_STAGE_INPUTS = $(wildcard flow/reach_tile/settings.tcl) $(FLOW_COMMON) $(wildcard constraints/reach_tile/*.sdc) \
+                   $(LAYOUT_HOOKS_reach_tile)
+
+# $(1) stage, $(2) its script, $(3) file of the stage before, $(4) more inputs, $(5) environment
+define eco_stage_rules
+$(ECO_TILE_DIR)/$(1).odb: $(3) $(2) $(ECO_STAGE_INPUTS) $(4) FORCE
+	$$(call on_change,$$(filter-out FORCE,$$^),\
+	    LAYOUT_HOOKS=$(LAYOUT_HOOKS_reach_tile) $(5) LEVEL=reach_tile BUILD_DIR=$(ECO_TILE_DIR) \
+	    $$(PNR_RUN) $(2) > $(ECO_TILE_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(ECO_TILE_DIR)/logs/$(1).log; exit 1; })
+
+eco-tile-$(1): $(ECO_TILE_DIR)/$(1).odb
+.PHONY: eco-tile-$(1)
+endef
+
+$(eval $(call eco_stage_rules,eco,eco/tile_cone.tcl,$(ECO_TILE_DIR)/start.odb,$(ECO_TILE_DIR)/cone.tcl))
+$(eval $(call eco_stage_rules,v0_repair,flow/reach_tile/v0_repair.tcl,$(ECO_TILE_DIR)/eco.odb,\
+    $(STAGE_INPUTS_reach_tile_v0_repair),$(STAGE_ENV_reach_tile_v0_repair)))
+$(eval $(call eco_stage_rules,fill,flow/reach_tile/fill.tcl,$(ECO_TILE_DIR)/v0_repair.odb))
+$(eval $(call eco_stage_rules,final,flow/reach_tile/final.tcl,$(ECO_TILE_DIR)/fill.odb,$(STAGE_INPUTS_reach_tile_final)))
+
+eco-tile-cone: $(ECO_TILE_DIR)/cone.tcl
+eco-tile-synth: $(ECO_TILE_DIR)/synth.v
+.PHONY: eco-tile-cone eco-tile-synth
+
+$(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.odb flow/common/stream.py FORCE
+	$(call on_change,$(ECO_TILE_DIR)/final.def flow/common/stream.py $(STREAM_LEFS) $(STREAM_GDS),\
+	    $(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$(ECO_TILE_DIR)/final.def -rd gds_file=$@ \
+	    -rd top=reach_tile -rd lefs="$(STREAM_LEFS)" -rd cell_gds="$(STREAM_GDS)" -rd empty_cells="$(STREAM_EMPTY)" \
+	    > $(ECO_TILE_DIR)/logs/stream.log 2>&1 || { tail -20 $(ECO_TILE_DIR)/logs/stream.log; exit 1; })
+
+eco-tile-final: $(ECO_TILE_DIR)/final.gds
+.PHONY: eco-tile-final
+
+# Views, each Liberty in a session of its own with one corner loaded. The
+# abstract must equal release 1.3's, so that the top's floorplan and
+# routing stand.
+$(ECO_TILE_DIR)/reach_tile_%.lib: $(ECO_TILE_DIR)/final.odb flow/reach_tile/views.tcl $(FLOW_COMMON) $(FLOW_TIMING) \
+        $(wildcard constraints/reach_tile/*.sdc) FORCE
+	$(call on_change,$(filter-out FORCE,$^),\
+	    VIEW_CORNER=$* LEVEL=reach_tile BUILD_DIR=$(ECO_TILE_DIR) $(PNR_RUN) flow/reach_tile/views.tcl \
+	    > $(ECO_TILE_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(ECO_TILE_DIR)/logs/views_$*.log; exit 1; })
+
+$(ECO_TILE_DIR)/reach_tile_%.insertion: $(ECO_TILE_DIR)/reach_tile_%.lib
+	@test -s $@ || { echo "$@ is missing: the view of corner $* writes it"; exit 1; }
+
+$(ECO_TILE_DIR)/reach_tile.lef: $(ECO_TILE_DIR)/final.odb flow/reach_tile/abstract.tcl $(TILE_DIR)/reach_tile.lef FORCE
+	$(call on_change,$(filter-out FORCE,$^),\
+	    LEVEL=reach_tile BUILD_DIR=$(ECO_TILE_DIR) $(PNR_RUN) flow/reach_tile/abstract.tcl \
+	    > $(ECO_TILE_DIR)/logs/abstract.log 2>&1 || { tail -20 $(ECO_TILE_DIR)/logs/abstract.log; exit 1; }; \
+	    cmp $@ $(TILE_DIR)/reach_tile.lef || { echo "$@ differs from the release 1.3 abstract"; rm -f $@; exit 1; }; \
+	    echo "$@: equal to the release 1.3 abstract")
+
+eco-tile-views: $(ECO_TILE_DIR)/reach_tile.lef \
+    $(foreach corner,ss tt ff,$(ECO_TILE_DIR)/reach_tile_$(corner).lib $(ECO_TILE_DIR)/reach_tile_$(corner).insertion)
+.PHONY: eco-tile-views
+
+# ==========================================================================
+# Top
+# ==========================================================================
+# The top's own layout is release 1.3's. Its folder holds copies of the
+# top's final files and, under tile/, the ECO'd tile's views, so that the
+# views, flat timing and checks of the top read the ECO'd tile.
+ECO_TOP_FILES  := final.odb final.def final.v final.spef
+ECO_TILE_FILES := reach_tile.lef reach_tile_ss.lib reach_tile_tt.lib reach_tile_ff.lib \
+                  reach_tile_ss.insertion reach_tile_ff.insertion final.gds final.v final.spef
+
+$(addprefix $(ECO_TOP_DIR)/,$(ECO_TOP_FILES)): $(ECO_TOP_DIR)/%: $(TOP_DIR)/% FORCE
+	@mkdir -p $(@D)/logs
+	@cmp -s $< $@ || { cp $< $@; echo "$@: copied from $<"; }
+
+$(addprefix $(ECO_TILE_COPY)/,$(ECO_TILE_FILES)): $(ECO_TILE_COPY)/%: $(ECO_TILE_DIR)/% FORCE
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || { cp $< $@; echo "$@: copied from $<"; }
+
+$(ECO_TOP_DIR)/final.gds: $(addprefix $(ECO_TOP_DIR)/,$(ECO_TOP_FILES)) $(ECO_TILE_COPY)/final.gds \
+        $(ECO_TILE_COPY)/reach_tile.lef flow/common/stream.py FORCE
+	$(call on_change,$(ECO_TOP_DIR)/final.def $(ECO_TILE_COPY)/final.gds $(ECO_TILE_COPY)/reach_tile.lef \
+	        flow/common/stream.py $(STREAM_LEFS) $(STREAM_GDS),\
+	    $(KLAYOUT) -zz -r flow/common/stream.py -rd def_file=$(ECO_TOP_DIR)/final.def -rd gds_file=$@ \
+	    -rd top=reach_engine -rd lefs="$(STREAM_LEFS) $(abspath $(ECO_TILE_COPY)/reach_tile.lef)" \
+	    -rd cell_gds="$(STREAM_GDS) $(ECO_TILE_COPY)/final.gds" -rd empty_cells="$(STREAM_EMPTY)" \
+	    > $(ECO_TOP_DIR)/logs/stream.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/stream.log; exit 1; })
+
+eco-top-final: $(ECO_TOP_DIR)/final.gds $(addprefix $(ECO_TILE_COPY)/,$(ECO_TILE_FILES))
+.PHONY: eco-top-final
+
+# Flat timing of every mode and corner, each in a session of its own
+eco-top-flat: eco-top-final
+	failed=""; \
+	for mode in $(TOP_MODES); do \
+	    for corner in $(TOP_CORNERS); do \
+	        log=$(ECO_TOP_DIR)/logs/flat_$${mode}_$$corner.log; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TILE_DIR=$(ECO_TILE_COPY) LEVEL=reach_engine BUILD_DIR=$(ECO_TOP_DIR) \
+	            $(PNR_RUN) flow/reach_engine/flat_timing.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
+	        grep "^flat \|rror" $$log; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "flat timing failed in:$$failed"; exit 1; fi
+.PHONY: eco-top-flat
+
+# ==========================================================================
+# Own checks of the ECO'd levels
+# ==========================================================================
+# The checks of check-all run on the ECO's folder as their build root, with
+# the patched RTL, release 1.3's placed databases for the floorplan
+# targets, and the drop of the ECO's whole runs. The BIST simulation runs
+# in the patched copy, with its stop test.
+ECO_SIGNOFF_TILE := $(BUILD_ROOT)/signoff/reach_tile_eco
+ECO_SIGNOFF_TOP  := $(BUILD_ROOT)/signoff/reach_engine_eco
+ECO_CHECKS       := check-equiv check-scan check-xprop check-route check-targets check-ir
+ECO_CHECK_ROOT    = BUILD_ROOT=$(ECO_DIR) RTL_reach_tile="$(ECO_RTL_reach_tile)" RTL_reach_engine="$(ECO_RTL_reach_engine)" \
+                    CHECK_TOP_PLACED=$(TOP_DIR)/place.odb CHECK_TILE_PLACED=$(TILE_DIR)/power.odb \
+                    IR_TILE_REPORT=$(ECO_SIGNOFF_TILE)/report.json IR_TOP_REPORT=$(ECO_SIGNOFF_TOP)/report.json
+
+eco-check-equiv-tile: eco-tile-final eco-src
+	$(MAKE) --no-print-directory check-equiv-reach_tile $(ECO_CHECK_ROOT)
+
+eco-check-bist: eco-top-final eco-src
+	cd $(ECO_SRC) && NETLIST_SIM="$(NETLIST_SIM)" BIST_TIME_LIMIT=$(BIST_TIME_LIMIT) BIST_FAULT_SRAM=$(BIST_FAULT_SRAM) \
+	    bash checks/bist_netlist.sh $(abspath $(ECO_TOP_DIR)/final.v) $(abspath $(ECO_TILE_DIR)/final.v) \
+	    $(abspath $(ECO_DIR)/checks/bist)
+
+eco-check-all: eco-top-final eco-src
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_ROOT) || status=1; \
+	$(MAKE) --no-print-directory eco-check-bist || status=1; \
+	exit $$status
+
+.PHONY: eco-check-equiv-tile eco-check-bist eco-check-all
+
+# ==========================================================================
+# IR drop maps of the ECO'd levels
+# ==========================================================================
+eco-ir-maps: eco-top-final
+	$(MAKE) --no-print-directory ir-hot-spots tile-ir-maps top-ir-maps TILE_DIR=$(ECO_TILE_DIR) TOP_DIR=$(ECO_TOP_DIR) TOP_TILE_DIR=$(ECO_TILE_DIR) \
+	    TILE_IR_DIR=$(ECO_SIGNOFF_TILE) TOP_IR_DIR=$(ECO_SIGNOFF_TOP)
+
+.PHONY: eco-ir-maps
