@@ -51,7 +51,7 @@ eco-src: $(ECO_SRC)/patched
 # Tile
 # ==========================================================================
 $(ECO_TILE_DIR)/synth.v: $(ECO_SRC)/patched $(SYNTH_SCRIPT) $(wildcard constraints/reach_tile/*.sdc) FORCE
-	$(call on_change,$(ECO_SRC)/patched $(ECO_RTL_reach_tile) $(SYNTH_SCRIPT) $(wildcard constraints/reach_tile/*.sdc),\
+	$(call on_change,$(ECO_RTL_reach_tile) $(SYNTH_SCRIPT) $(wildcard constraints/reach_tile/*.sdc),\
 	    SYNTH_BLACKBOXES="" SYNTH_EXTRA_LIBS="" $(SYNTH_RUN) reach_tile $(ECO_TILE_DIR) $(ECO_RTL_reach_tile) \
 	    > $(ECO_TILE_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO_TILE_DIR)/logs/synth.log; exit 1; })
 
@@ -156,6 +156,22 @@ $(ECO_TOP_DIR)/final.gds: $(addprefix $(ECO_TOP_DIR)/,$(ECO_TOP_FILES)) $(ECO_TI
 eco-top-final: $(ECO_TOP_DIR)/final.gds $(addprefix $(ECO_TILE_COPY)/,$(ECO_TILE_FILES))
 .PHONY: eco-top-final
 
+# Hand-off views of the top, each Liberty in a session of its own
+$(ECO_TOP_DIR)/reach_engine_%.lib: $(ECO_TOP_DIR)/final.odb flow/reach_engine/views.tcl $(ECO_TILE_COPY)/reach_tile_%.lib \
+        $(FLOW_COMMON) $(FLOW_TIMING) flow/reach_engine/settings.tcl flow/reach_engine/tile_views.tcl \
+        $(wildcard constraints/reach_engine/*.sdc) FORCE
+	$(call on_change,$(filter-out FORCE,$^),\
+	    VIEW_CORNER=$* LEVEL=reach_engine BUILD_DIR=$(ECO_TOP_DIR) $(PNR_RUN) flow/reach_engine/views.tcl \
+	    > $(ECO_TOP_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/views_$*.log; exit 1; })
+
+$(ECO_TOP_DIR)/reach_engine.lef: $(ECO_TOP_DIR)/final.odb flow/reach_engine/abstract.tcl FORCE
+	$(call on_change,$(filter-out FORCE,$^),\
+	    LEVEL=reach_engine BUILD_DIR=$(ECO_TOP_DIR) $(PNR_RUN) flow/reach_engine/abstract.tcl \
+	    > $(ECO_TOP_DIR)/logs/abstract.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/logs/abstract.log; exit 1; })
+
+eco-top-views: $(ECO_TOP_DIR)/reach_engine.lef $(foreach corner,ss tt ff,$(ECO_TOP_DIR)/reach_engine_$(corner).lib)
+.PHONY: eco-top-views
+
 # Flat timing of every mode and corner, each in a session of its own
 eco-top-flat: eco-top-final
 	failed=""; \
@@ -192,13 +208,21 @@ eco-check-bist: eco-top-final eco-src
 	    bash checks/bist_netlist.sh $(abspath $(ECO_TOP_DIR)/final.v) $(abspath $(ECO_TILE_DIR)/final.v) \
 	    $(abspath $(ECO_DIR)/checks/bist)
 
+# The top's DEF is release 1.3's, which sign-off refuses as the start of
+# its [frozen] table, so the top's GDS is compared cell by cell with
+# release 1.3's, and only the tile may differ.
+eco-top-unchanged: eco-top-final
+	$(KLAYOUT) -zz -r eco/top_unchanged.py -rd before=$(TOP_DIR)/final.gds -rd after=$(ECO_TOP_DIR)/final.gds \
+	    -rd changed=reach_tile
+
 eco-check-all: eco-top-final eco-src
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_ROOT) || status=1; \
 	$(MAKE) --no-print-directory eco-check-bist || status=1; \
+	$(MAKE) --no-print-directory eco-top-unchanged || status=1; \
 	exit $$status
 
-.PHONY: eco-check-equiv-tile eco-check-bist eco-check-all
+.PHONY: eco-check-equiv-tile eco-check-bist eco-top-unchanged eco-check-all
 
 # ==========================================================================
 # IR drop maps of the ECO'd levels

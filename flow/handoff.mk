@@ -41,28 +41,41 @@ top-views: $(addsuffix .provenance,$(TOP_DIR)/reach_engine.lef \
 # One extraction per level, written under each corner's name. Each mode's
 # constraints are written from a session that has read the final database,
 # the ss and ff parasitics and the mode's own SDC.
+# $(1) level, $(2) the build folder that holds it
 define handoff_rules
-$(foreach corner,$(HANDOFF_CORNERS),$(BUILD_ROOT)/$(1)/handoff_$(corner).spef) &: \
-        $(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/final.spef flow/handoff/spef.tcl
-	LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/handoff/spef.tcl \
-	    > $(BUILD_ROOT)/$(1)/logs/handoff_spef.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/handoff_spef.log; exit 1; }
+$(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)/handoff_$(corner).spef) &: \
+        $(2)/$(1)/final.odb $(2)/$(1)/final.spef flow/handoff/spef.tcl
+	LEVEL=$(1) BUILD_DIR=$(2)/$(1) $$(PNR_RUN) flow/handoff/spef.tcl \
+	    > $(2)/$(1)/logs/handoff_spef.log 2>&1 || { tail -20 $(2)/$(1)/logs/handoff_spef.log; exit 1; }
 
-$(BUILD_ROOT)/$(1)/handoff_%.sdc: $(BUILD_ROOT)/$(1)/final.odb $(BUILD_ROOT)/$(1)/handoff_ss.spef \
-        $(BUILD_ROOT)/$(1)/handoff_ff.spef flow/handoff/sdc.tcl flow/common/platform.tcl \
-        $$(wildcard constraints/$(1)/*.sdc) $(HANDOFF_SDC_EXTRA_$(1))
-	HANDOFF_MODE=$$* LEVEL=$(1) BUILD_DIR=$(BUILD_ROOT)/$(1) $$(PNR_RUN) flow/handoff/sdc.tcl \
-	    > $(BUILD_ROOT)/$(1)/logs/handoff_$$*.log 2>&1 || { tail -20 $(BUILD_ROOT)/$(1)/logs/handoff_$$*.log; exit 1; }
+$(2)/$(1)/handoff_%.sdc: $(2)/$(1)/final.odb $(2)/$(1)/handoff_ss.spef \
+        $(2)/$(1)/handoff_ff.spef flow/handoff/sdc.tcl flow/common/platform.tcl \
+        $$(wildcard constraints/$(1)/*.sdc) $(call HANDOFF_SDC_EXTRA_$(1),$(2))
+	HANDOFF_MODE=$$* LEVEL=$(1) BUILD_DIR=$(2)/$(1) $$(PNR_RUN) flow/handoff/sdc.tcl \
+	    > $(2)/$(1)/logs/handoff_$$*.log 2>&1 || { tail -20 $(2)/$(1)/logs/handoff_$$*.log; exit 1; }
 
-HANDOFF_INPUTS += $(addprefix $(BUILD_ROOT)/$(1)/,final.odb final.gds $(1).lef \
+HANDOFF_INPUTS_$(2) += $(addprefix $(2)/$(1)/,final.odb final.gds $(1).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib handoff_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),handoff_$(mode).sdc))
 endef
 
 # The top's session also reads the tile's ss and ff views.
 HANDOFF_SDC_EXTRA_reach_engine = flow/reach_engine/settings.tcl flow/reach_engine/tile_views.tcl \
-                                 $(TILE_COPY_DIR)/reach_tile_ss.lib $(TILE_COPY_DIR)/reach_tile_ff.lib
+                                 $(1)/reach_engine/tile/reach_tile_ss.lib $(1)/reach_engine/tile/reach_tile_ff.lib
 
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+# Release 1.4 hands off the ECO'd levels, whose files stand in the ECO's
+# folder, and release 1.3 its own.
+HANDOFF_ROOTS := $(BUILD_ROOT) $(ECO_DIR)
+$(foreach root,$(HANDOFF_ROOTS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level),$(root)))))
+
+ifeq ($(SIGNOFF_RELEASE),1.3)
+HANDOFF_ROOT   := $(BUILD_ROOT)
+HANDOFF_SUFFIX :=
+else
+HANDOFF_ROOT   := $(ECO_DIR)
+HANDOFF_SUFFIX := _eco
+endif
+HANDOFF_INPUTS := $(HANDOFF_INPUTS_$(HANDOFF_ROOT))
 
 # ==========================================================================
 # Hand-off set
@@ -70,5 +83,6 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 # The tile's files come first, because the top's rules only copy them.
 handoff: $(HANDOFF_INPUTS) $(addsuffix .provenance,$(HANDOFF_INPUTS)) flow/handoff/manifest.tcl
 	rm -rf $(HANDOFF_DIR)
-	HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_TREE=$(HANDOFF_TREE) $(TCLSH) flow/handoff/manifest.tcl $(BUILD_ROOT) $(HANDOFF_DIR) "$(HANDOFF_LEVELS)" \
+	HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_TREE=$(HANDOFF_TREE) HANDOFF_REPORT_ROOT=$(BUILD_ROOT)/signoff \
+	    HANDOFF_REPORT_SUFFIX=$(HANDOFF_SUFFIX) $(TCLSH) flow/handoff/manifest.tcl $(HANDOFF_ROOT) $(HANDOFF_DIR) "$(HANDOFF_LEVELS)" \
 	    "$(HANDOFF_CORNERS)" "$(HANDOFF_MODES)"

@@ -149,10 +149,12 @@ reason = "scan flops are swapped and stitched into 17 chains after placement"
 # ==========================================================================
 # ECO
 # ==========================================================================
-# The ECO is inside the tile, whose pins, outline and abstract stay as
-# they are, so no cell, wire or via of the top may change.
+# The ECO is inside the tile, whose pins, outline and abstract stay as they
+# are, so the top's netlist must not change. The top's DEF is release 1.3's
+# byte for byte, which sign-off refuses as a start layout, so the layout
+# kinds are held by the project's own comparison of the GDS (make
+# eco-top-unchanged).
 [frozen]
-start  = "build/reach_engine/final.def"
-keep   = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+start  = "build/reach_engine/final.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]
 reason = "release 1.4 ECO: only the tiles change"

@@ -109,10 +109,13 @@ if {"reach_engine" in $levels && "reach_tile" in $levels} {
     }
 }
 
-# report.json holds no date, so the run is dated by the report file.
+# report.json holds no date, so the run is dated by the report file. An
+# ECO's runs stand under the level's name with the ECO's suffix.
+set report_root   [expr {[info exists ::env(HANDOFF_REPORT_ROOT)] ? $::env(HANDOFF_REPORT_ROOT) : "$build_root/signoff"}]
+set report_suffix [expr {[info exists ::env(HANDOFF_REPORT_SUFFIX)] ? $::env(HANDOFF_REPORT_SUFFIX) : ""}]
 set runs [dict create]
 foreach level $levels {
-    set report $build_root/signoff/$level/report.json
+    set report $report_root/$level$report_suffix/report.json
     if {![file exists $report]} {
         dict set runs $level [list "no sign-off run" "" ""]
         continue
