@@ -32,8 +32,11 @@ all: handoff
 # side by side with the top's tree, routing and ECO, and the top's route
 # audit follows the ECO. Every step runs even when an earlier one fails,
 # each with a log of its own, and the summary line counts them. A group's
-# log is printed once it ends.
-CI_FUNCTION_STEPS := lock lanes function-reach_tile function-reach_engine function-eco
+# log is printed once it ends. The release 1.4 ECO adds its patched bench
+# and the BIST stop groups to the function checks, and its tile stages,
+# from the tile's final layout, with the proof of the ECO'd netlist against
+# the patched RTL, to the checks beside the top's routing.
+CI_FUNCTION_STEPS := lock lanes function-reach_tile function-reach_engine function-eco eco-check-bist-stop
 CI_LAYOUT_STEPS   := tile-eco tile-views top-place
 CI_PLACED_STEPS   := early check-floorplan check-route-reach_tile check-equiv check-targets eco-check-equiv-tile
 CI_TOP_STEPS      := top-eco
@@ -116,7 +119,8 @@ function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD_ROOT)/signoff/$*.function
 
-# The ECO's patched bench, with its stop test
+# The ECO's patched bench, whose BIST run stops two BISTs at the change
+# from M1 to M2
 function-eco: eco-src
 	$(SIGNOFF) run signoff/reach_tile_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	    --out $(BUILD_ROOT)/signoff/reach_tile_eco.function

@@ -1,5 +1,5 @@
 Release 1.4 ECO: a read in flight when bist_mode falls is not compared,
-with the bench's bist_stop run and its netlist runs.
+with the bench's stop runs and their netlist runs.
 Applied with patch -p1 to a copy of rtl/, tb/ and checks/ by eco/eco.mk.
 
 --- a/checks/bist_netlist.sh
@@ -65,10 +65,13 @@ Applied with patch -p1 to a copy of rtl/, tb/ and checks/ by eco/eco.mk.
        default:      fail($sformatf("unknown test %s", test));
      endcase
      finish_bench();
-@@ -2074,5 +2075,180 @@
+@@ -2073,6 +2074,193 @@
+       fail($sformatf("STATUS reads %08h after BIST was stopped", status));
      wait_ready(256 * period + 200);
      wait_cycles(64);
-   endtask
++    if ($test$plusargs("stop_window"))
++      bist_stop_window();
++  endtask
 +
 +  // ------------------------------------------------------------------------
 +  // Memory BIST stopped by test_mbist
@@ -213,6 +216,16 @@ Applied with patch -p1 to a copy of rtl/, tb/ and checks/ by eco/eco.mk.
 +    groups.push_back(2);
 +  endfunction
 +
++  // The two stops at the change from M1 to M2 of the solid background,
++  // which the BIST run takes with +stop_window
++  task automatic bist_stop_window();
++    bist_stop_case(element_first[2] + 1, '0);
++    bist_stop_case(element_first[2] + 2, '0);
++    $display("bist_stop: 2 stops at the change from M1 to M2, each followed by a whole BIST");
++    wait_ready(256 * period + 200);
++    wait_cycles(64);
++  endtask
++
 +  // +stop_group=N runs group N alone, and no group runs them all. With
 +  // +expect_bist_fail the run begins with a stop in M2 of the solid
 +  // background, long after M1 has read the stuck cell.
@@ -243,6 +256,6 @@ Applied with patch -p1 to a copy of rtl/, tb/ and checks/ by eco/eco.mk.
 +
 +    wait_ready(256 * period + 200);
 +    wait_cycles(64);
-+  endtask
+   endtask
  
  endmodule

@@ -14,6 +14,7 @@
 # eco-top-final      top database copied, GDS with the ECO'd tile
 # eco-top-flat       flat timing of both levels with the ECO'd tile
 # eco-check-all      every own check on the ECO'd levels
+# eco-check-bist-stop  the bench's BIST stop groups on the patched RTL
 # The release 1.3 databases under build/reach_tile and build/reach_engine
 # are the start, built by their own targets. Every ECO stage runs again
 # only when the content of one of its inputs has changed.
@@ -203,6 +204,10 @@ ECO_CHECK_ROOT    = BUILD_ROOT=$(ECO_DIR) RTL_reach_tile="$(ECO_RTL_reach_tile)"
 eco-check-equiv-tile: eco-tile-final eco-src
 	$(MAKE) --no-print-directory check-equiv-reach_tile $(ECO_CHECK_ROOT)
 
+# Every stop group on the patched RTL, at 128 and 64 lanes
+eco-check-bist-stop: eco-src
+	bash eco/bist_stop_rtl.sh $(ECO_SRC) $(ECO_DIR)/checks/bist_stop
+
 eco-check-bist: eco-top-final eco-src
 	cd $(ECO_SRC) && NETLIST_SIM="$(NETLIST_SIM)" BIST_TIME_LIMIT=$(BIST_TIME_LIMIT) BIST_FAULT_SRAM=$(BIST_FAULT_SRAM) \
 	    bash checks/bist_netlist.sh $(abspath $(ECO_TOP_DIR)/final.v) $(abspath $(ECO_TILE_DIR)/final.v) \
@@ -218,11 +223,12 @@ eco-top-unchanged: eco-top-final
 eco-check-all: eco-top-final eco-src
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_ROOT) || status=1; \
+	$(MAKE) --no-print-directory eco-check-bist-stop || status=1; \
 	$(MAKE) --no-print-directory eco-check-bist || status=1; \
 	$(MAKE) --no-print-directory eco-top-unchanged || status=1; \
 	exit $$status
 
-.PHONY: eco-check-equiv-tile eco-check-bist eco-top-unchanged eco-check-all
+.PHONY: eco-check-equiv-tile eco-check-bist-stop eco-check-bist eco-top-unchanged eco-check-all
 
 # ==========================================================================
 # IR drop maps of the ECO'd levels
