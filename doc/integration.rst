@@ -93,6 +93,16 @@ chain 16 is clocked by ``ring_clk`` while chains 0 to 15 are clocked by
 and when ``test_mbist`` falls the block initialises its table again, as after
 a core reset.
 
+Test software may stop a running BIST by lowering ``test_mbist``. From release
+1.4 on, every read of the stopped run is compared but those of its last two
+commands, so the fail bits and ``STATUS.bist_fail`` then name exactly the
+SRAMs that returned a wrong word before the stop, and read 0 on sound memory.
+``STATUS.bist_done`` stays 0. The fail bits hold until the next BIST start or
+a core reset, so they can be read after ``test_mbist`` has fallen or after
+it has risen again. In release 1.3 a stop in most of the March elements set
+every fail bit of some or all tiles on sound memory, and its fail bits after
+a stop must not be used to reject a part.
+
 The tile's constraints have ``clk`` alone as a primary clock, at 0.740 ns in
 func and bist and 10 ns in shift, and ``scan_en`` as their only case setting
 (0 in func and bist, 1 in shift). Each ``row_clk[m]`` output carries the
@@ -251,3 +261,38 @@ The integrator must tie or drive the block's inputs as follows:
   ``ring_in_valid`` must be tied low.
 * The result bus has no ready, so its receiver must take a result on every
   lane in every cycle.
+
+
+8. Release 1.4 ECO
+==================
+
+Release 1.4 changes the tile alone, through a functional ECO on the routed
+tile of release 1.3, and all eight instances take it. The tile's pins,
+outline and abstract are those of release 1.3 (the LEF is equal byte for
+byte), so the top's floorplan, routing and DEF are unchanged and the top's
+GDS differs from release 1.3's only inside the ``reach_tile`` cell. The
+files that change for chip integration are listed below.
+
+==================  ===========================================================
+View                Change
+==================  ===========================================================
+tile GDS            twelve cells added and six removed beside the six
+                    ``check_ready`` registers, and their wires
+tile netlist        the same cells
+tile Liberty        written again from the ECO'd layout. The largest change
+                    of a table point is 20.1 ps of 574.4 ps (``row_wdata[673]``,
+                    cell rise at SS), and the mean register insertion moved
+                    by 0.07 ps at SS (``eco/liberty_delta.py``)
+tile SPEF           re-extracted
+top GDS             the new tile cell
+top Liberty         written again from the new tile views
+tile and top LEF    unchanged
+top DEF and netlist unchanged
+==================  ===========================================================
+
+The change adds cells, so it is an all-layer ECO. A metal-only version would
+have needed spare cells in the tile, placed and tied before routing, with an
+OR2 and a NOR2 (or one AND3) within reach of each ``check_ready`` register,
+and the tile of release 1.3 has none. The same fix would then have rewired
+M1 to M6 only, with base layers unchanged.
+

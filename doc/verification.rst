@@ -341,6 +341,11 @@ ECO flat reading   tile folder without the tile's SPEF, read alone              
                                                                                  a failed stage
 V0 repair markers  router report with a marker line and no box line              stopped: 1 markers but 0 boxes
 V0 repair          the top's try with the cut's own net only (run R4's layout)   1 router marker left, stage failed
+ECO cones          release 1.3's synthesized netlist given as the patched one    ``no register input changed``, exit 1
+ECO top GDS        no cell exempt from the comparison                            ``1 cells differ outside ['none']:
+                                                                                 ['reach_tile']``
+ECO stop groups    release 1.3 RTL with the patched bench, 128 lanes             groups 1, 4, 5 and 6 failed, STATUS 0x09
+ECO netlist BIST   release 1.3 final netlists in the patched copy                stop group 1 exited with 1
 =================  ============================================================  ==============================================
 
 A missing netlist, database, DEF or bump file fails each check with a
@@ -360,28 +365,48 @@ the ports alone, so no assertion on the gate's enable is written. The
 arguments and the top's survivors are given in the testbench document
 (Saluzzo-RE testbench, section 7).
 
-A probe outside the sign-off bench found a design fault in the tile. When
-``test_mbist`` falls during a BIST run, the specification's section 3.7
-(Memory BIST) lets the run stop without ``bist_done`` and sets a fail bit
-only for a wrong word. In the RTL, the row port's compare pipeline
-(``check_issued``, ``check_read``, ``check_ready`` in ``tile_row_port``)
-keeps running after ``bist_mode`` has fallen, while the read register loads
-only when the read clock gate is open, which without ``bist_mode`` happens
-on alternate edges. A read in flight at the stop is then compared with the
-stale word of the previous address and sets the sticky fail bit of every
-SRAM of the tile, on sound memory. In a sweep of stop times in the
-simulator, every stop in elements M1 to M5 of the checkerboard background
-and a two-cycle window at the change from M1 to M2 of the solid background
-read ``STATUS`` 0x09 with fail bits ``03f03f03f03f`` (even tiles) or
-``ffffffffffff``, at 128 and at 64 lanes. The bits stay set until the next
-BIST start or a core reset.
+A probe outside the sign-off bench found a design fault in the tile of
+release 1.3. When ``test_mbist`` falls during a BIST run, the row port's
+compare pipeline (``check_issued``, ``check_read``, ``check_ready`` in
+``tile_row_port``) keeps running after ``bist_mode`` has fallen, while the
+read register loads only when the read clock gate is open, which without
+``bist_mode`` happens on alternate edges. A read in flight at the stop is
+then compared with the stale word of the previous address and sets the
+sticky fail bits of every SRAM of the tile, on sound memory (``STATUS``
+0x09, fail bits ``03f03f03f03f``, ``fc0fc0fc0fc0`` or ``ffffffffffff``, at
+128 and 64 lanes). The release 1.3 sign-off bench stops its third BIST
+early in the solid background and does not see it. Release 1.4 fixes it by
+an ECO on the tile (review row R16, ``runs/eco-01-bist-stop.rst``), and the
+testbench's ``bist_stop`` run, whose six groups run as the checks of
+section 10, fails on release 1.3 in groups 1, 4, 5 and 6.
 
-The sign-off bench stops the third BIST early in the solid background, so
-it does not see the fault, and no check fails. The fault is open in this
-release. A fix that clears ``check_ready`` when ``bist_mode`` is low, so
-that the last two reads of a stopped run go unchecked, passed five of the
-failing stop times and the sign-off BIST run in a scratch build of the
-simulator. It was not taken into the release because it changes the
-hardened tile. A directed test that
-stops the BIST once in each background, at both slot parities, would catch
-the fault.
+
+10. Release 1.4 ECO
+===================
+
+The release 1.4 ECO's own checks run with ``make eco-check-all``. They run
+the checks of section 1 with the ECO's folder (``build/eco``) as their
+build root: the ECO'd tile's final netlist and database, the top's release
+1.3 netlist and database with the ECO'd tile's views, the patched RTL for
+the proofs, and the drop of the ECO's whole runs. The floorplan targets
+read release 1.3's placed databases, which the ECO does not change. The
+checks below are added.
+
+=========================  ==========================================================  ============
+Target                     Checks                                                      Typical time
+=========================  ==========================================================  ============
+``eco-check-bist-stop``    the six stop groups of the patched bench on the patched     6 min
+                           RTL, at 128 and 64 lanes, each with ``BENCH PASS``
+``eco-check-bist``         ``check-bist`` in the patched copy, on the final netlists   2.5 min
+                           of both levels, and then the six stop groups
+``eco-top-unchanged``      every cell of the top's GDS but ``reach_tile`` equal to     1.6 min
+                           release 1.3's, shapes and instances on every layer
+=========================  ==========================================================  ============
+
+The ECO stage guards itself as well. The cone comparison
+(``eco/cone_patch.py``) requires exactly six changed register inputs and no
+changed output, and the abstract written from the ECO'd tile must equal
+release 1.3's. The equivalence of the ECO'd tile with the patched RTL is
+``check-equiv-reach_tile`` on that folder (``make eco-check-equiv-tile``),
+which passed in 29 s on the layout of run E1.
+
