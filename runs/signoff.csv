@@ -15,6 +15,22 @@ reach_engine,setup_slack_ns,0.001954
 reach_engine,synth_cells,6720
 reach_engine,timed_endpoints,60007
 reach_engine,wire_length_um,396795
+reach_engine_eco,bench_sweep_cycles,512
+reach_engine_eco,bench_virus_end_ns,2419.1
+reach_engine_eco,bench_virus_start_ns,1282.4
+reach_engine_eco,cell_area_um2,1782.04
+reach_engine_eco,core_area_um2,27125.8
+reach_engine_eco,die_area_um2,221299
+reach_engine_eco,excepted_endpoints,2154
+reach_engine_eco,exceptions,19
+reach_engine_eco,hold_slack_ns,0.006579
+reach_engine_eco,max_delays_ns,15.74
+reach_engine_eco,period_ns,0.74
+reach_engine_eco,power_mw,416.276
+reach_engine_eco,setup_slack_ns,0.004869
+reach_engine_eco,synth_cells,6720
+reach_engine_eco,timed_endpoints,60007
+reach_engine_eco,wire_length_um,396784
 reach_tile,bench_sweep_cycles,512
 reach_tile,bench_virus_end_ns,2419.1
 reach_tile,bench_virus_start_ns,1282.4
@@ -30,3 +46,18 @@ reach_tile,setup_slack_ns,0.009079
 reach_tile,synth_cells,28404
 reach_tile,timed_endpoints,28809
 reach_tile,wire_length_um,414730
+reach_tile_eco,bench_sweep_cycles,512
+reach_tile_eco,bench_virus_end_ns,2419.1
+reach_tile_eco,bench_virus_start_ns,1282.4
+reach_tile_eco,cell_area_um2,5258.17
+reach_tile_eco,core_area_um2,6951.51
+reach_tile_eco,die_area_um2,8281.67
+reach_tile_eco,excepted_endpoints,0
+reach_tile_eco,exceptions,1
+reach_tile_eco,hold_slack_ns,0.002389
+reach_tile_eco,period_ns,0.74
+reach_tile_eco,power_mw,13.3615
+reach_tile_eco,setup_slack_ns,0.009021
+reach_tile_eco,synth_cells,28495
+reach_tile_eco,timed_endpoints,28809
+reach_tile_eco,wire_length_um,414820
