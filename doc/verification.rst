@@ -350,15 +350,17 @@ message that names the file.
 9. Surviving mutants
 ====================
 
-The tile's mutant draw (mutant run 2) leaves two survivors, and both stay in
+The tile's mutant draw (mutant run M4) leaves one survivor, which stays in
 the draw. The stage limit's reset value of 15 in place of 14 changes no
 count, since a count has four bits and step 3 of a pass sets every count
-above the limit to 15. The read clock gate held open loads the read and
-scatter registers once more after the merge has taken them, and the next
-capture replaces that load, so only power changes. The testbench observes
-the ports alone, so no assertion on the gate's enable is written. The
-arguments and the top's survivors are given in the testbench document
-(Saluzzo-RE testbench, section 7).
+above the limit to 15. The read clock gate held open, which mutant run 2
+left, changes only power. The clock gate bench now catches it with a check
+of the pipeline gate enables that is bound to the gate cells, and that bench
+does not count at a release. The top's draw (mutant run M3) leaves two
+survivors, the overwrite guard of entry 20, which the top's flow control
+keeps out of reach at 128 lanes, and a trailing-zero count that only sweep
+4,096 uses. The arguments are given in the testbench document (Saluzzo-RE
+testbench, section 7).
 
 A probe outside the sign-off bench found a design fault in the tile. When
 ``test_mbist`` falls during a BIST run, the specification's section 3.7

@@ -142,3 +142,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched into 17 chains after placement"
+
+# ==========================================================================
+# Clock gate bench
+# ==========================================================================
+# The sign-off bench sees the ports alone, and no port shows the idle edges
+# of the tiles' pipeline gates. This bench adds a check bound to them.
+[[extra_bench]]
+top      = "reach_engine_tb"
+files    = ["tb/reach_model_pkg.sv", "tb/fakeram_256x128.sv", "tb/reach_engine_tb.sv", "tb/pipeline_gate_check.sv"]
+plusargs = ["+test=sweep", "+test=random +seed=1"]

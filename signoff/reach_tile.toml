@@ -97,3 +97,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched into two chains after placement"
+
+# ==========================================================================
+# Clock gate bench
+# ==========================================================================
+# The sign-off bench sees the ports alone, and no port shows the idle edges
+# of the tile's pipeline gates. This bench adds a check bound to them.
+[[extra_bench]]
+top      = "reach_engine_tb"
+files    = ["rtl/config_crossing.sv", "rtl/engine_result_merge.sv", "rtl/engine_update_distribution.sv",
+            "rtl/memory_bist.sv", "rtl/reach_engine.sv", "rtl/reset_bypass.sv", "rtl/reset_control.sv",
+            "rtl/ring_node.sv", "rtl/ring_registers.sv", "rtl/row_sram.sv", "rtl/status_crossing.sv",
+            "rtl/synchronizer.sv", "tb/reach_model_pkg.sv", "tb/fakeram_256x128.sv", "tb/reach_engine_tb.sv",
+            "tb/pipeline_gate_check.sv"]
+plusargs = ["+test=sweep", "+test=random +seed=1"]

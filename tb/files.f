@@ -4,5 +4,6 @@ tb/fakeram_256x128.sv
 tb/ICGx2_ASAP7_75t_L.sv
 tb/AO22x2_ASAP7_75t_L.sv
 tb/BUFx4_ASAP7_75t_L.sv
+tb/pipeline_gate_check.sv
 -y rtl
 +libext+.sv

@@ -503,6 +503,10 @@ module reach_engine_tb;
   logic [31:0]  ring_control;
   logic [127:0] ring_link_up;
 
+  // Set once a write that sets CONTROL.gate_force is sent, which ends the
+  // clock gate checks for the rest of the run
+  bit           gates_forced = 0;
+
   // Checking of the forwarded words
   bit           ring_strict;
   int           capture_tag;
@@ -716,6 +720,8 @@ module reach_engine_tb;
   endtask
 
   task automatic ring_write(int index, logic [31:0] value, bit may_be_cut = 0);
+    if (index == CONTROL && value[16])
+      gates_forced = 1;
     ring_frame(3, header_word(NODE, 1, 0, index), value[31:16], value[15:0]);
     if (capture.size() != 3 && !may_be_cut)
       fail($sformatf("write of register %02h: %0d words came back", index, capture.size()));
@@ -1310,14 +1316,14 @@ module reach_engine_tb;
 
   // A sweep pass takes every queued update of its row, which would move
   // the passes of a case. Each case therefore starts only once the sweep
-  // of tile 0 is more than 16 rows short of every row that it uses.
-  task automatic wait_sweep_clear(int rows [$]);
+  // of its tile is more than 16 rows short of every row that it uses.
+  task automatic wait_sweep_clear(int rows [$], int tile = 0);
     bit     clear = 0;
     longint waited = 0;
     while (!clear && waited < 2 * ROWS * period) begin
       clear = 1;
       foreach (rows[index])
-        if ((rows[index] - board.sweep_row[0] + ROWS) % ROWS <= 16)
+        if ((rows[index] - board.sweep_row[tile] + ROWS) % ROWS <= 16)
           clear = 0;
       if (!clear) begin
         @(negedge clk);
@@ -1325,7 +1331,7 @@ module reach_engine_tb;
       end
     end
     if (!clear)
-      fail("the sweep of tile 0 did not leave the rows of a queue case");
+      fail($sformatf("the sweep of tile %0d did not leave the rows of a queue case", tile));
   endtask
 
   // Sends depth + 1 updates four a slot from slot lead, the aimed row's
@@ -1418,6 +1424,133 @@ module reach_engine_tb;
     wait_merged(REFLECT_CYCLES + 64);
   endtask
 
+  // ------------------------------------------------------------------------
+  // Queue of every tile: overwrites at every entry, top entry
+  // ------------------------------------------------------------------------
+
+  // A tile's queue reaches its top entries only when it fills from empty in
+  // six cycles, because upd_ready needs eight free entries while updates
+  // stream. A burst fills entries 0 to 23 in order only when the tile's
+  // first pass frees entry 0 after the sixth batch, so each burst starts in
+  // the cycle parity that the tile's results give for it.
+  int tile_fill [TILES][$];
+  int tile_fill_link [TILES];
+  int tile_cases;
+
+  initial begin
+    tile_cases = 0;
+    foreach (tile_fill_link[tile])
+      tile_fill_link[tile] = 0;
+  end
+
+  function automatic void take_tile_fill(int tile, int rows);
+    while (tile_fill[tile].size() < rows)
+      tile_fill[tile].push_back(take_row(tile));
+  endfunction
+
+  // Every fill row gets a new link at count 14 in each case, which adds a
+  // bit to its mask, so the fill updates change results as well.
+  function automatic void plan_fill(int slot, int lane, int tile, int index);
+    plan_update(slot, lane, tile_fill[tile][index], tile_fill_link[tile], 14);
+  endfunction
+
+  // Waits for the cycle parity in which a burst's first pass frees entry 0
+  // after the sixth batch. Update stage k feeds tiles 2k and 2k+1, and the
+  // results of tiles 0 to 3 take one register more than those of 4 to 7.
+  task automatic wait_tile_phase(int tile);
+    while ((cycle - board.last_result[tile] + tile / 2 + (tile < 4 ? 1 : 0)) % 2 != 1)
+      @(negedge clk);
+  endtask
+
+  task automatic send_tile_case(int tile, int rows [$]);
+    wait_sweep_clear(rows, tile);
+    wait_tile_phase(tile);
+    send_plan();
+    wait_merged(REFLECT_CYCLES + 64);
+    tile_cases++;
+  endtask
+
+  // The cases below put a new row into every entry of a tile's queue and
+  // give it a second update to its link at least five slots before the
+  // edge that claims the row, on lane (entry + turn) mod 4. That update
+  // must overwrite the row's entry in place. The two counts of each row are
+  // single bits, so two entries merged together show.
+  function automatic void plan_entry_updates(int tile, int entry, int turn, int first_slot, int first_lane,
+                                             int second_slot, ref int rows [$]);
+    int dest = take_row(tile);
+    int link = random_below(LINKS);
+    int counts [$];
+
+    pick_counts(dest, link, 2, 1, counts);
+    plan_update(first_slot, first_lane, dest, link, counts[0]);
+    plan_update(second_slot, (entry + turn) % 4, dest, link, counts[1]);
+    rows.push_back(dest);
+  endfunction
+
+  // Twelve fill rows and then twelve new rows fill the empty queue, which
+  // passes the rows in order, one a slot with a sweep pass after every
+  // seven. The new rows take entries 12 to 23, and claims gives the slot of
+  // the edge that claims each of them at 128 lanes.
+  task automatic high_entry_case(int tile, int turn);
+    int claims [12] = '{30, 32, 36, 38, 40, 42, 44, 46, 48, 52, 54, 56};
+    int rows [$];
+
+    take_tile_fill(tile, 24);
+    for (int position = 0; position < 12; position++)
+      plan_fill(position / 4, position % 4, tile, position);
+    for (int entry = 12; entry < 24; entry++)
+      plan_entry_updates(tile, entry, turn, entry / 4, entry % 4, claims[entry - 12] - 5, rows);
+    tile_fill_link[tile] = (tile_fill_link[tile] + 1) % LINKS;
+
+    for (int index = 0; index < 12; index++)
+      rows.push_back(tile_fill[tile][index]);
+    send_tile_case(tile, rows);
+  endtask
+
+  // Twenty-four fill rows fill the empty queue. From slot 24, as the first
+  // of them leave, twelve new rows follow on lane 0, one every other slot,
+  // and take entries 0 to 11 behind the other fill rows.
+  task automatic low_entry_case(int tile, int turn);
+    int rows [$];
+
+    take_tile_fill(tile, 24);
+    for (int position = 0; position < 24; position++)
+      plan_fill(position / 4, position % 4, tile, position);
+    for (int entry = 0; entry < 12; entry++)
+      plan_entry_updates(tile, entry, turn, 24 + 2 * entry, 0, 47 + 2 * entry, rows);
+    tile_fill_link[tile] = (tile_fill_link[tile] + 1) % LINKS;
+
+    rows = {rows, tile_fill[tile]};
+    send_tile_case(tile, rows);
+  endtask
+
+  // Twenty-three fill rows and then a new row fill the empty queue, and the
+  // new row takes the top entry on link 59 with count 7, its only update.
+  task automatic top_entry_case(int tile);
+    int rows [$];
+    int dest = take_row(tile);
+
+    take_tile_fill(tile, 24);
+    for (int position = 0; position < 23; position++)
+      plan_fill(position / 4, position % 4, tile, position);
+    plan_update(5, 3, dest, 59, 7);
+    tile_fill_link[tile] = (tile_fill_link[tile] + 1) % LINKS;
+
+    rows = tile_fill[tile][0:22];
+    rows.push_back(dest);
+    send_tile_case(tile, rows);
+  endtask
+
+  task automatic test_queue_tiles();
+    for (int tile = 0; tile < TILES; tile++) begin
+      top_entry_case(tile);
+      for (int turn = 0; turn < 4; turn++) begin
+        high_entry_case(tile, turn);
+        low_entry_case(tile, turn);
+      end
+    end
+  endtask
+
   task automatic test_queue();
     logic [31:0] value;
 
@@ -1426,13 +1559,15 @@ module reach_engine_tb;
     test_queue_aim();
     for (int lead = 0; lead < 2; lead++)
       age_case(lead);
+    test_queue_tiles();
     board.order_check = 0;
     drain(0);
 
     read_settled(UPDATE_COUNT, value);
     if (value != 32'(accepted_since_reset))
       fail($sformatf("UPDATE_COUNT reads %0d, %0d updates were accepted", value, accepted_since_reset));
-    $display("queue: %0d cases, %0d update passes checked for age order", aim_cases, board.order_checks);
+    $display("queue: %0d cases in tile 0, %0d over all tiles, %0d update passes checked for age order",
+             aim_cases, tile_cases, board.order_checks);
   endtask
 
   // ------------------------------------------------------------------------

@@ -36,7 +36,7 @@ for lanes in $lanes_list; do
       --timescale 1ns/1ps --top-module reach_engine_tb -Mdir "$dir/obj" \
       "$root/tb/reach_model_pkg.sv" "$root/tb/reach_engine_tb.sv" \
       "$root/tb/fakeram_256x128.sv" "$root/tb/ICGx2_ASAP7_75t_L.sv" "$root/tb/AO22x2_ASAP7_75t_L.sv" \
-      "$root/tb/BUFx4_ASAP7_75t_L.sv" \
+      "$root/tb/BUFx4_ASAP7_75t_L.sv" "$root/tb/pipeline_gate_check.sv" \
       "$dir"/rtl/*.sv > "$dir/logs/build.log" 2>&1; then
     echo "FAIL lanes=$lanes: build failed, see $dir/logs/build.log"
     failures=$((failures + 1))
