@@ -156,4 +156,8 @@ T15   whole sign-off, tile    70f0507  28 passed, SIGNOFF PASS        release-05
 R5a   make signoff            70f0507  top stops, disk full, 122 min  release-05-make-signoff
 S23   whole sign-off, top     70f0507  30 passed, SIGNOFF PASS        release-05-make-signoff
 R5b   make signoff            70f0507  every step passes, 92 min      release-05-make-signoff
+M3    mutants, top            664e151  30 of 30, 18 of 20             mutants-03-every-tile
+M4    mutants, tile           664e151  29 of 30, 20 of 20             mutants-03-every-tile
+B4    bench, coverage, top    664e151  4 checks pass, queue 5.2 s     mutants-03-every-tile
+B5    bench, coverage, tile   664e151  4 checks pass                  mutants-03-every-tile
 ====  ======================  =======  =============================  =====================
