@@ -57,7 +57,7 @@ Applied with patch -p1 to a copy of rtl/, tb/ and checks/ by eco/eco.mk.
  
 --- a/tb/reach_engine_tb.sv
 +++ b/tb/reach_engine_tb.sv
-@@ -827,6 +827,7 @@
+@@ -833,6 +833,7 @@
        "min_resets": test_min_resets();
        "ring":       test_ring();
        "bist":       test_bist();
@@ -65,7 +65,7 @@ Applied with patch -p1 to a copy of rtl/, tb/ and checks/ by eco/eco.mk.
        default:      fail($sformatf("unknown test %s", test));
      endcase
      finish_bench();
-@@ -2073,6 +2074,193 @@
+@@ -2208,6 +2209,193 @@
        fail($sformatf("STATUS reads %08h after BIST was stopped", status));
      wait_ready(256 * period + 200);
      wait_cycles(64);

@@ -147,6 +147,16 @@ stage  = "layout"
 reason = "scan flops are swapped and stitched into 17 chains after placement"
 
 # ==========================================================================
+# Clock gate bench
+# ==========================================================================
+# The sign-off bench sees the ports alone, and no port shows the idle edges
+# of the tiles' pipeline gates. This bench adds a check bound to them.
+[[extra_bench]]
+top      = "reach_engine_tb"
+files    = ["build/eco/src/tb/reach_model_pkg.sv", "build/eco/src/tb/fakeram_256x128.sv", "build/eco/src/tb/reach_engine_tb.sv", "build/eco/src/tb/pipeline_gate_check.sv"]
+plusargs = ["+test=sweep", "+test=random +seed=1"]
+
+# ==========================================================================
 # ECO
 # ==========================================================================
 # The ECO is inside the tile, whose pins, outline and abstract stay as they

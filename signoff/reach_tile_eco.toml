@@ -99,6 +99,20 @@ stage  = "layout"
 reason = "scan flops are swapped and stitched into two chains after placement"
 
 # ==========================================================================
+# Clock gate bench
+# ==========================================================================
+# The sign-off bench sees the ports alone, and no port shows the idle edges
+# of the tile's pipeline gates. This bench adds a check bound to them.
+[[extra_bench]]
+top      = "reach_engine_tb"
+files    = ["build/eco/src/rtl/config_crossing.sv", "build/eco/src/rtl/engine_result_merge.sv", "build/eco/src/rtl/engine_update_distribution.sv",
+            "build/eco/src/rtl/memory_bist.sv", "build/eco/src/rtl/reach_engine.sv", "build/eco/src/rtl/reset_bypass.sv", "build/eco/src/rtl/reset_control.sv",
+            "build/eco/src/rtl/ring_node.sv", "build/eco/src/rtl/ring_registers.sv", "build/eco/src/rtl/row_sram.sv", "build/eco/src/rtl/status_crossing.sv",
+            "build/eco/src/rtl/synchronizer.sv", "build/eco/src/tb/reach_model_pkg.sv", "build/eco/src/tb/fakeram_256x128.sv", "build/eco/src/tb/reach_engine_tb.sv",
+            "build/eco/src/tb/pipeline_gate_check.sv"]
+plusargs = ["+test=sweep", "+test=random +seed=1"]
+
+# ==========================================================================
 # ECO
 # ==========================================================================
 # The release 1.3 tile is the start. Each check_ready register takes a new
