@@ -85,6 +85,9 @@ S22s  reach_engine  4841542  sign-off, part   +4.8   0        +6.6     n/a      
 F6    both levels   4841542  flat timing      +3.7   n/a      +2.1     n/a       n/a  321,233  top-10-v0-repair
 S23   reach_engine  70f0507  sign-off, whole  +4.8   0        +6.6     n/a       0    11,369   release-05-make-signoff
 F7    both levels   70f0507  flat timing      +3.7   n/a      +2.1     n/a       n/a  321,233  release-05-make-signoff
+E1    reach_tile    64db0d5  ECO, final       -4.2   -11.5    +2.4     n/a       0    38,732   eco-01-bist-stop
+S24a  reach_engine  64db0d5  sign-off, part   +4.9   0        +6.6     n/a       n/a  11,369   eco-01-bist-stop
+F8    both levels   64db0d5  flat timing      +3.5   n/a      +1.9     n/a       n/a  321,281  eco-01-bist-stop
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
@@ -107,7 +110,10 @@ partial sign-off runs (slack, electrical and clocks), and T12s, T13s and S18s
 whole runs with the release bars. Tries V1 to V3 of the top's V0 repair ran
 on S21's routed database in the working copy before commit 4841542 and
 are listed in their record only; S22s was a partial run of placement,
-electrical, slack and clocks.
+electrical, slack and clocks. Run E1 is the release 1.4 ECO on the tile of
+release 1.3 (its stage, V0 repair, fill and final), S24a the top's partial
+run of slack, clocks and electrical on the ECO'd tile's views, and F8 the
+flat timing with the ECO'd tile in all eight instances.
 
 2. Verification runs
 ====================
@@ -160,4 +166,6 @@ M3    mutants, top            664e151  30 of 30, 18 of 20             mutants-03
 M4    mutants, tile           664e151  29 of 30, 20 of 20             mutants-03-every-tile
 B4    bench, coverage, top    664e151  4 checks pass, queue 5.2 s     mutants-03-every-tile
 B5    bench, coverage, tile   664e151  4 checks pass                  mutants-03-every-tile
+T16   whole sign-off, tile    f07e4e4  29 passed, SIGNOFF PASS        eco-01-bist-stop
+S24r  record run, top         2ff2dda  9 checks pass, 16 figures      eco-01-bist-stop
 ====  ======================  =======  =============================  =====================
