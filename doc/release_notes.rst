@@ -1,6 +1,65 @@
 .. ==========================================================================
-.. release_notes.rst   Saluzzo-RE releases 1.3 to 1.0
+.. release_notes.rst   Saluzzo-RE releases 1.4 to 1.0
 .. ==========================================================================
+
+==============================
+Saluzzo-RE release 1.4
+==============================
+
+Release 1.4 of Saluzzo-RE is release 1.3 with one functional ECO on the
+hardened tile ``reach_tile``, which all eight instances take. It is commit
+be9c8e8. The ECO fixes the fault of release 1.3 in which a BIST stopped by
+``test_mbist`` set the fail bits of sound SRAMs. The tile's pins, outline
+and abstract, and the top's netlist, DEF and placement, are those of
+release 1.3.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit be9c8e8 with an empty build folder (run R6), started at
+12:33 UTC. When this was written the run had not ended, and release 1.4
+is not signed off.
+
+
+1. The fault and the fix
+========================
+
+When ``test_mbist`` fell while a checked read was in flight, the row
+port's compare pipeline ran on after ``bist_mode`` had fallen, while the
+read register no longer took every read. The read was compared with the
+word of the previous address, and on sound memory every fail bit of a tile
+was set (``STATUS`` 0x09, fail bits ``03f03f03f03f``, ``fc0fc0fc0fc0`` or
+``ffffffffffff``), at 128 and 64 lanes and on the final netlists.
+
+The specification now says which reads of a stopped run are compared
+(Saluzzo-RE specification, section 3.7, and the interface's Memory BIST
+section): every read whose edge T2 falls while the tile's ``bist_mode`` is
+high, so the last two commands of the run are not compared. The row port
+loads ``check_ready`` only while ``bist_mode`` is high. The fix is review
+row R16 (``doc/design_review.rst``).
+
+The ECO (``eco/``) applies the patch to a copy of the RTL and tests,
+synthesizes the patched tile, finds the changed register cones by
+simulation against the routed netlist of release 1.3 (exactly the six
+``check_ready`` inputs), and copies them into the routed database with
+every other cell locked. The tile's own V0 repair, fill and final stages
+follow. Its figures are these (run E1, whole tile run T16).
+
+=========================  ======  ========================================
+ECO figure                 Value   Goal
+=========================  ======  ========================================
+cells added                12      at most 12
+cells removed              6       at most 6
+cells moved, resized       0, 0    0, 0
+nets rerouted              459     at most 600
+tile abstract              equal   byte for byte with release 1.3's
+=========================  ======  ========================================
+
+The testbench gained the ``bist_stop`` run, six groups of stops by
+``test_mbist`` in every March element of both backgrounds, each followed
+by a whole BIST, which fails on release 1.3 and passes on release 1.4, and
+the ECO's BIST run stops two BISTs at the change from M1 to M2. The queue
+run reaches every tile, and a clock gate bench checks the idle edges of
+the tiles' pipeline gates (``tb/README.rst``, section 7).
+
 
 ==============================
 Saluzzo-RE release 1.3
