@@ -293,3 +293,45 @@ SRAMs in the top, in the same form.
        specification gives 24.
      - ``+test=hazards``: the bursts of R1, 24 updates to a row in flight
      - passed
+
+
+3. Findings after release 1.3
+=============================
+
+The following finding came from a probe of release 1.3 outside the sign-off
+bench. It is fixed by the release 1.4 ECO, in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 22 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+     - Result
+   * - R16
+     - ``test_mbist`` falls while a checked BIST read is in flight. The row
+       port's compare pipeline runs on after ``bist_mode`` has fallen, but
+       without ``bist_mode`` the read register loads only on alternate
+       edges, so the read is compared with the word of the previous
+       address. On sound memory every fail bit of the tile is set
+       (``STATUS`` 0x09, fail bits ``03f03f03f03f``, ``fc0fc0fc0fc0`` or
+       ``ffffffffffff``), and test software that stops a BIST and reads
+       the fail bits rejects good parts.
+     - serious
+     - The specification (Memory BIST) now says which reads of a stopped
+       run are compared: those whose edge T2 falls while the tile's
+       ``bist_mode`` is high, so the last two commands of the run are not.
+       ``check_ready`` loads only while ``bist_mode`` is high. Keeping the
+       read register loading while a check is in flight would also meet the
+       specification, but changes the gate enable and load select of 768
+       registers, where this fix changes the next state of six.
+     - The ``bist_stop`` groups on the patched RTL at 128 and 64 lanes and on
+       the final netlists, and the ECO's BIST run with ``+stop_window``.
+       The fault patch that undoes the fix must fail the bench.
+     - release 1.3: groups 1, 4, 5 and 6 fail at 128 and 64 lanes and on
+       its netlists. Release 1.4: every group passes on the patched RTL at
+       both lane counts and on the ECO'd netlists, and the fault patch fails
+       the bench (run T16)
