@@ -238,3 +238,15 @@ eco-ir-maps: eco-top-final
 	    TILE_IR_DIR=$(ECO_SIGNOFF_TILE) TOP_IR_DIR=$(ECO_SIGNOFF_TOP)
 
 .PHONY: eco-ir-maps
+
+# ==========================================================================
+# Provenance
+# ==========================================================================
+# The make call that writes an ECO view records its commit beside it, as
+# for the release 1.3 views (flow/handoff.mk).
+eco-tile-final: $(ECO_TILE_DIR)/final.odb.provenance $(ECO_TILE_DIR)/final.gds.provenance
+eco-tile-views: $(addsuffix .provenance,$(ECO_TILE_DIR)/reach_tile.lef \
+    $(foreach corner,ss tt ff,$(ECO_TILE_DIR)/reach_tile_$(corner).lib))
+eco-top-final: $(ECO_TOP_DIR)/final.odb.provenance $(ECO_TOP_DIR)/final.gds.provenance
+eco-top-views: $(addsuffix .provenance,$(ECO_TOP_DIR)/reach_engine.lef \
+    $(foreach corner,ss tt ff,$(ECO_TOP_DIR)/reach_engine_$(corner).lib))
