@@ -126,6 +126,16 @@ flat setup at SS                   +3.7 ps (F7)      +3.5 ps (F8)
 flat hold at FF                    +2.1 ps (F7)      +1.9 ps (F8)
 =================================  ================  ================
 
+The worst paths are those of release 1.3 at both levels. In the tile the
+setup path runs from ``u_select.select_valid`` to
+``g_port[2].u_port.row_addr[1]`` (+9.17 to +9.02 ps), beside which the
+ECO placed the gates of port 2, and the hold path is the scan path from
+``link_up[118]`` to ``u_reduce.low0[120]`` (+2.05 to +2.39 ps). At the top
+the setup path runs from ``u_tile_3/res_valid`` to
+``u_result_merge.merge_row[11]`` (+4.84 to +4.87 ps), the hold path from
+``ring_in_data[10]`` (+6.58 ps in both), and the port skew stands at
+``u_update_distribution.stage_link[23]`` (35.45 ps in both).
+
 Every tile's registers moved about 0.1 ps earlier against the top's flops,
 and the port budgets, which count from the mean of all registers, moved
 with them. The worst flat hold at FF is now at the update inputs
