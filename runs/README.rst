@@ -168,4 +168,5 @@ B4    bench, coverage, top    664e151  4 checks pass, queue 5.2 s     mutants-03
 B5    bench, coverage, tile   664e151  4 checks pass                  mutants-03-every-tile
 T16   whole sign-off, tile    f07e4e4  29 passed, SIGNOFF PASS        eco-01-bist-stop
 S24r  record run, top         2ff2dda  9 checks pass, 16 figures      eco-01-bist-stop
+C10   make test, clean clone  be9c8e8  17 passed, 0 failed, 32.0 min  ci-08-release-1-4
 ====  ======================  =======  =============================  =====================
