@@ -287,7 +287,7 @@ tile SPEF           re-extracted
 top GDS             the new tile cell
 top Liberty         written again from the new tile views
 tile and top LEF    unchanged
-top DEF and netlist unchanged
+top DEF, netlist    unchanged
 ==================  ===========================================================
 
 The change adds cells, so it is an all-layer ECO. A metal-only version would

@@ -167,8 +167,9 @@ gate held open). The fault patch, which takes ``bist_mode`` out of the
 ``check_ready`` register again, made the BIST run fail at its stop
 window::
 
-    10915.171 ns  ERROR  stop after solid M2 r1 of address 0: STATUS reads 00000009, expected 00000001 The figures went into ``runs/signoff.csv`` under
-``reach_tile_eco``.
+    10915.171 ns  ERROR  stop after solid M2 r1 of address 0: STATUS reads 00000009, expected 00000001
+
+The figures went into ``runs/signoff.csv`` under ``reach_tile_eco``.
 
 The top's record run S24r (commit 2ff2dda) ran the checks that give the
 main figures on the ECO'd tiles, with ``--record``. Bench, size,
