@@ -101,7 +101,8 @@ $(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.odb flow/common/stream.py FORCE
 	    -rd top=reach_tile -rd lefs="$(STREAM_LEFS)" -rd cell_gds="$(STREAM_GDS)" -rd empty_cells="$(STREAM_EMPTY)" \
 	    > $(ECO_TILE_DIR)/logs/stream.log 2>&1 || { tail -20 $(ECO_TILE_DIR)/logs/stream.log; exit 1; })
 
-eco-tile-final: $(ECO_TILE_DIR)/final.gds
+# The start's DEF is the start of the sign-off command's [frozen] table.
+eco-tile-final: $(ECO_TILE_DIR)/final.gds $(ECO_TILE_DIR)/start.def
 .PHONY: eco-tile-final
 
 # Views, each Liberty in a session of its own with one corner loaded. The
