@@ -160,9 +160,9 @@ lanes:
 SIGNOFF_FLAGS   ?=
 SIGNOFF_SUMMARY := $(BUILD_ROOT)/signoff/summary.txt
 
-# A level's whole run is kept while its report covers every check, every
-# input that it lists is unchanged, and so are the level's configuration,
-# its pending rows and the flags.
+# A level's whole run is kept while it passed, its report covers every
+# check, every input that it lists is unchanged, and so are the level's
+# configuration, its pending rows and the flags. A failed run is made again.
 signoff_base       = $(patsubst %_eco,%,$(1))
 signoff_config_sum = { echo "$(SIGNOFF_FLAGS)"; cat signoff/$(1).toml signoff/$(call signoff_base,$(1)).limits.toml \
     $(wildcard signoff/$(call signoff_base,$(1)).bumps.toml); grep -hE '^($(1)|\*)[:-]' signoff/pending $(wildcard tb/pending) || true; } \
@@ -172,6 +172,7 @@ signoff-%:
 	@mkdir -p $(BUILD_ROOT)/signoff
 	@sum=$$($(call signoff_config_sum,$*)); \
 	if [ "$$sum" = "$$(cat $(BUILD_ROOT)/signoff/$*.config 2>/dev/null)" ] \
+	    && grep -aqE '^SIGNOFF (PASS|OPEN)' $(BUILD_ROOT)/signoff/$*.run.log 2>/dev/null \
 	    && python3 flow/common/report_current.py $(BUILD_ROOT)/signoff/$*/report.json; then \
 	    echo "$*: the whole run of $$(date -u -r $(BUILD_ROOT)/signoff/$*/report.json '+%Y-%m-%d %H:%M UTC') is current"; \
 	    grep -aE '^SIGNOFF [A-Z]+' $(BUILD_ROOT)/signoff/$*.run.log | tail -1; \
