@@ -8,15 +8,19 @@ Saluzzo-RE release 1.4
 
 Release 1.4 of Saluzzo-RE is release 1.3 with one functional ECO on the
 hardened tile ``reach_tile``, which all eight instances take. It is commit
-be9c8e8. The ECO fixes the fault of release 1.3 in which a BIST stopped by
+bca2d74, whose design is that of commit be9c8e8. The ECO fixes the fault of release 1.3 in which a BIST stopped by
 ``test_mbist`` set the fail bits of sound SRAMs. The tile's pins, outline
 and abstract, and the top's netlist, DEF and placement, are those of
 release 1.3.
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
 checkout of commit be9c8e8 with an empty build folder (run R6), started at
-12:33 UTC. When this was written the run had not ended, and release 1.4
-is not signed off.
+12:33 UTC. Its first pass failed the tile's ``frozen`` and ``goals`` checks
+for want of the start DEF of the tile's ``[frozen]`` table, which make did
+not write. With that and the keeping of failed runs fixed (commits 787c4e4
+and bca2d74), a third pass on the same checkout and build started at 14:08
+UTC. When this was written it had not ended, and release 1.4 is not signed
+off.
 
 
 1. The fault and the fix
