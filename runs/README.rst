@@ -169,6 +169,6 @@ B5    bench, coverage, tile   664e151  4 checks pass                  mutants-03
 T16   whole sign-off, tile    f07e4e4  29 passed, SIGNOFF PASS        eco-01-bist-stop
 S24r  record run, top         2ff2dda  9 checks pass, 16 figures      eco-01-bist-stop
 C10   make test, clean clone  be9c8e8  17 passed, 0 failed, 32.0 min  ci-08-release-1-4
-R6a   make signoff            be9c8e8  tile frozen, goals fail, 88 min release-06-make-signoff
+R6a   make signoff            be9c8e8  tile fails frozen, goals       release-06-make-signoff
 R6b   make signoff            787c4e4  failed tile run kept           release-06-make-signoff
 ====  ======================  =======  =============================  =====================
