@@ -171,4 +171,5 @@ S24r  record run, top         2ff2dda  9 checks pass, 16 figures      eco-01-bis
 C10   make test, clean clone  be9c8e8  17 passed, 0 failed, 32.0 min  ci-08-release-1-4
 R6a   make signoff            be9c8e8  tile fails frozen, goals       release-06-make-signoff
 R6b   make signoff            787c4e4  failed tile run kept           release-06-make-signoff
+T17   whole sign-off, tile    bca2d74  30 passed, SIGNOFF PASS        release-06-make-signoff
 ====  ======================  =======  =============================  =====================

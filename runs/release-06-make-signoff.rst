@@ -44,3 +44,17 @@ The summary of R6a::
     release 1.4, commit be9c8e8e30d937b5404c5001d76e29a2f89cc485, started 2026-12-26 12:33 UTC
     build            passed    2074 s
     reach_tile_eco   failed    3166 s  SIGNOFF FAIL reach_tile_eco (not signed off): 28 passed; failed: frozen, goals; not applicable: macros, antenna, rebuilt, levels
+
+In R6c the build was current (14 s) and the tile's whole run (T17) gave
+SIGNOFF PASS with 30 checks in 48 minutes, with the figures of run T16:
++9.0 ps of setup at SS, +2.4 ps of hold at FF, a drop of 0.451% on VDD and
+0.425% on VSS at 13.36 mW, 28 of 30 and 20 of 20 mutants caught, and the
+frozen figures of the ECO (12 cells added, 6 removed, none moved or
+resized, 459 nets rerouted)::
+
+    PASS  frozen       6 of 6 items passed, 208 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 224 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS reach_tile_eco: 30 passed; not applicable: macros, antenna, rebuilt, levels
+
