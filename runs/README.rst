@@ -88,6 +88,7 @@ F7    both levels   70f0507  flat timing      +3.7   n/a      +2.1     n/a      
 E1    reach_tile    64db0d5  ECO, final       -4.2   -11.5    +2.4     n/a       0    38,732   eco-01-bist-stop
 S24a  reach_engine  64db0d5  sign-off, part   +4.9   0        +6.6     n/a       n/a  11,369   eco-01-bist-stop
 F8    both levels   64db0d5  flat timing      +3.5   n/a      +1.9     n/a       n/a  321,281  eco-01-bist-stop
+F9    both levels   bca2d74  flat timing      +3.5   n/a      +1.9     n/a       n/a  321,281  release-06-make-signoff
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
@@ -172,4 +173,6 @@ C10   make test, clean clone  be9c8e8  17 passed, 0 failed, 32.0 min  ci-08-rele
 R6a   make signoff            be9c8e8  tile fails frozen, goals       release-06-make-signoff
 R6b   make signoff            787c4e4  failed tile run kept           release-06-make-signoff
 T17   whole sign-off, tile    bca2d74  30 passed, SIGNOFF PASS        release-06-make-signoff
+S25   whole sign-off, top     bca2d74  31 passed, SIGNOFF PASS        release-06-make-signoff
+R6c   make signoff            bca2d74  every step passes, 142 min     release-06-make-signoff
 ====  ======================  =======  =============================  =====================

@@ -58,3 +58,60 @@ resized, 459 nets rerouted)::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS reach_tile_eco: 30 passed; not applicable: macros, antenna, rebuilt, levels
 
+The top's whole run (S25) gave SIGNOFF PASS with 31 checks in 74 minutes.
+Its ``levels`` check took T17 as the tile's run, ``frozen`` held the top's
+ports, netlist, clock tree and logic to release 1.3's netlist, and DRC found
+no marker where the deck looked::
+
+    PASS  frozen       4 of 4 items passed, 62 s
+    PASS  drc          3 of 3 items passed, 4416 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS reach_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    setup/func/SS       0.004869 ns (at least 0), u_tile_3/res_valid to u_result_merge.merge_row[11]$_DFF_P_/D
+    hold/func/FF        0.006579 ns (at least 0), ring_in_data[10] to u_ring_node.stage_data[10]$_DFF_P_/D
+    drop/VDD            1.0016 % (at most 1.7), 7.01 mV at clkbuf_18_6__f_clk (295.785, 39.69)
+    drop/VSS            1.0286 % (at most 1.7), 7.2 mV at clkbuf_leaf_82_clk (453.816, 41.58)
+
+Port skew is 35.5 ps against 37, clock slew 34.7 ps at TT, power 416.3 mW,
+and the mutant draw caught 30 of 30 and 18 of 20. The own checks of the
+ECO'd levels passed (``make eco-check-all``): equivalence of both final
+netlists with the patched RTL, scan shift through 17 chains, the four-state
+reset runs, the route audit of both levels, the targets (SLVT 25.3% and
+21.5%, channels 11.60 um, tile start 62.0%), the combined drop (1.82% on
+both rails at 1.25 times virus power), the six stop groups on the patched
+RTL at 128 and 64 lanes, March C- and the six stop groups on both final
+netlists, and the top's GDS against release 1.3's. Flat timing (run F9)
+passed in every mode with the figures of run F8, +3.5 ps of setup at SS
+and +1.9 ps of hold at FF, and the SRAM clock lead at FF is 50.5 to
+74.7 ps. The IR maps passed.
+
+The summary of R6c, ``build/signoff/summary.txt``::
+
+    release 1.4, commit bca2d743d77e9120e37252cea5c036379e24bdfa, started 2026-12-26 14:08 UTC
+    build            passed      14 s
+    reach_tile_eco   passed    2869 s  SIGNOFF PASS reach_tile_eco: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    reach_engine_eco passed    4425 s  SIGNOFF PASS reach_engine_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    eco-check-all    passed     992 s
+    eco-top-flat     passed      98 s
+    ir-maps          passed      82 s
+    ended 2026-12-26 16:30 UTC
+
+``make handoff`` was then run in the same checkout, at commit bca2d74 with
+a clean tree. It wrote 26 files, and the manifest names T17 and S25,
+SIGNOFF PASS, as having judged the DEFs of the set. The ECO'd tile's views
+and the top's copied layout were written in pass R6a, before make recorded
+the commit beside ECO files (commit 38aa8fc, later than bca2d74), so the
+manifest lists their commit as unknown. The top's views and the SDC files
+were written at bca2d74.
+
+
+2. Not met
+==========
+
+The release run did not sign off release 1.4 in one pass from an empty
+build folder. The three passes ran on one clean checkout and one build,
+and the two fixes between them changed make files only, so the design
+that T17 and S25 judged is the one that R6a built. A one-pass run from a
+clean checkout at bca2d74 or later has not been made.
+
