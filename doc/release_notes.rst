@@ -18,9 +18,11 @@ checkout of commit be9c8e8 with an empty build folder (run R6), started at
 12:33 UTC. Its first pass failed the tile's ``frozen`` and ``goals`` checks
 for want of the start DEF of the tile's ``[frozen]`` table, which make did
 not write. With that and the keeping of failed runs fixed (commits 787c4e4
-and bca2d74), a third pass on the same checkout and build started at 14:08
-UTC. When this was written it had not ended, and release 1.4 is not signed
-off.
+and bca2d74, make files only), its third pass on the same checkout and
+build gave SIGNOFF PASS at both levels, and the own checks, flat timing and
+IR maps passed (section 2). **Release 1.4 is not yet signed off,** because
+the specification asks for one pass, and no pass from an empty build
+folder has been made at bca2d74.
 
 
 1. The fault and the fix
@@ -63,6 +65,81 @@ by a whole BIST, which fails on release 1.3 and passes on release 1.4, and
 the ECO's BIST run stops two BISTs at the change from M1 to M2. The queue
 run reaches every tile, and a clock gate bench checks the idle edges of
 the tiles' pipeline gates (``tb/README.rst``, section 7).
+
+
+2. Verdicts
+===========
+
+Each step of run R6 is listed below with its verdict and time, from
+``build/signoff/summary.txt`` of each pass.
+
+=====  =================  ======================================================  ==========
+Pass   Step               Verdict                                                 Time
+=====  =================  ======================================================  ==========
+R6a    build              passed, both levels and the ECO                         35 min
+R6a    reach_tile_eco     failed, frozen and goals, 28 passed                     53 min
+R6a    reach_engine_eco   stopped, its levels check could not pass                n/a
+R6b    reach_tile_eco     failed, the failed run kept                             1 s
+R6c    build              current                                                 14 s
+R6c    reach_tile_eco     SIGNOFF PASS, 30 passed (run T17)                       48 min
+R6c    reach_engine_eco   SIGNOFF PASS, 31 passed (run S25)                       74 min
+R6c    eco-check-all      passed                                                  17 min
+R6c    eco-top-flat       passed (run F9)                                         1.6 min
+R6c    ir-maps            passed                                                  1.4 min
+=====  =================  ======================================================  ==========
+
+``make test`` on a clean clone of commit be9c8e8, as CI runs it, passed all
+seventeen steps in 32.0 minutes beside the release run (trial C10,
+``runs/ci-08-release-1-4.rst``).
+
+
+3. Results
+==========
+
+The figures of release 1.4's runs against release 1.3's are given below.
+Figures that rest on the SRAM's typical-only view are estimates.
+
+=====================================  =================  ==========================  ==========================
+Target                                 Specification      Release 1.3                 Release 1.4
+=====================================  =================  ==========================  ==========================
+Setup at SS, sign-off                  no miss            tile +9.2, top +4.8 ps      tile +9.0, top +4.9 ps
+Hold at FF, sign-off                   no miss            tile +2.0, top +6.6 ps      tile +2.4, top +6.6 ps
+Flat timing, setup at SS, hold at FF   no miss            +3.7, +2.1 ps (F7)          +3.5, +1.9 ps (F9)
+Port registers from the mean arrival   at most 37 ps      tile 22.2, top 35.5 ps      tile 22.2, top 35.5 ps
+Static drop at 1.0 times, tile         0.7%               0.451% VDD, 0.425% VSS      0.451% VDD, 0.425% VSS
+Static drop at 1.0 times, top          1.7%               1.00% VDD, 1.03% VSS        1.00% VDD, 1.03% VSS
+Combined drop at 1.25 times            3%                 1.82% on both rails         1.82% on both rails
+DRC, the kit's deck                    no marker          none at both levels         none at both levels
+Mutants, tile and top                  85% and 70%        28/30 20/20, 27/30 17/20    28/30 20/20, 30/30 18/20
+Placed cells                           about 300,000      321,177                     321,225
+Memory BIST on both final netlists     March C-, 48       pass                        pass, and six stop groups
+=====================================  =================  ==========================  ==========================
+
+The tile's mutant figure at a release leaves out the clock gate bench, which
+catches the read gate held open (29 of 30 without the release bars, run M4).
+
+
+4. Open items
+=============
+
+``signoff/pending`` holds no row.
+
+* A one-pass release run from a clean checkout with an empty build folder.
+* The top's ``[frozen]`` table holds its netlist only, since the sign-off
+  command refuses a start layout equal to the final one. The project's GDS
+  comparison holds the top's layout (``make eco-top-unchanged``).
+* The clock gate check counts for mutants outside a release only.
+
+
+5. Hand-off set
+===============
+
+``make handoff`` at commit bca2d74 with a clean tree, in the checkout and
+build of run R6, wrote 26 files of the ECO'd levels, and the manifest names
+T17 and S25, SIGNOFF PASS, as having judged their DEFs. The ECO'd tile's
+files and the top's copied layout were written in pass R6a, before make
+recorded the commit of ECO files, so the manifest lists their commit as
+unknown.
 
 
 ==============================
