@@ -20,8 +20,9 @@ The release 1.4 ECO added three steps. The function group runs the ECO
 tile's configuration with ``--only lock,design,bench`` on the patched copy
 (``function-eco``) and the six BIST stop groups on the patched RTL at 128
 and 64 lanes (``eco-check-bist-stop``). Beside the top's routing, the ECO's
-tile stages run from the tile's final layout, and eqcheck proves the ECO'd
-netlist equal to the patched RTL (``eco-check-equiv-tile``).
+tile stages run from the tile's final layout, and the equivalence checker
+proves the ECO'd netlist equal to the patched RTL
+(``eco-check-equiv-tile``).
 
 
 2. Result
