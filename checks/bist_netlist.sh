@@ -71,4 +71,29 @@ log=$work/stuck.log
 grep -qE "^fakeram_256x128: \S*\b$fault_sram\.u_macro: .* stuck" "$log" || fail "stuck run: $fault_sram has no stuck cell"
 grep -q "^march run 1: 48 of 48 SRAMs, wrong words from $fault_bits, fail bits at the tile pins $fault_bits\$" "$log" \
     || fail "stuck run: fail bits are not exactly $fault_bits ($fault_sram)"
-echo "bist check: pass, March C- in both backgrounds over 48 SRAMs, clean, and $fault_sram alone failing ($fault_bits)"
+
+# ==========================================================================
+# Stop runs
+# ==========================================================================
+# The bench judges STATUS and the fail bits after each stop itself. A stop
+# group holds more whole BISTs than the March monitors count, so these runs
+# take the bench alone as their top. Group 3 stops long after a stuck cell
+# has been read.
+stop_command=${NETLIST_SIM//\{files\}/$work/files.f}
+stop_command=${stop_command//\{top\}/reach_engine_tb}
+for group in 1 2 3 4 5 6; do
+    log=$work/stop_$group.log
+    extra=()
+    [ "$group" -ne 3 ] || extra=(+sram_fault="$fault_sram" +sram_fault_until_ns=2500 +expect_bist_fail="$fault_bits")
+    status=0
+    started=$SECONDS
+    timeout "$limit_s" $stop_command +test=bist_stop +stop_group=$group "${extra[@]}" > "$log" 2>&1 || status=$?
+    grep -E '^(bist_stop:|BENCH)|ERROR' "$log" | tail -3 || true
+    [ "$status" -ne 124 ] || fail "stop group $group stopped after $limit_s s"
+    [ "$status" -eq 0 ] || fail "stop group $group exited with $status, see $log"
+    [ "$(grep -c '^BENCH PASS' "$log")" -eq 1 ] || fail "stop group $group: no BENCH PASS in $log"
+    echo "bist: stop group $group passed in $((SECONDS - started)) s"
+done
+
+echo "bist check: pass, March C- in both backgrounds over 48 SRAMs, clean, and $fault_sram alone failing ($fault_bits),"
+echo "bist check: and six groups of BIST runs stopped by test_mbist"
