@@ -6,7 +6,8 @@ module engine_update_distribution (
   input  logic             clk,
   input  logic             port_reset,
   input  logic             reset,
-  input  logic             test_mbist,
+  input  logic             mbist_level,
+  input  logic             bist_active,
   input  logic             bist_mode,
 
   input  logic [3:0]       upd_valid,
@@ -137,11 +138,13 @@ module engine_update_distribution (
     end
   end
 
+  // The counts are cleared only from the second edge after the request, so
+  // the request itself and bist_active hold ready low until then.
   always_ff @(posedge clk) begin
     if (port_reset) begin
       upd_ready <= 1'b0;
     end else begin
-      upd_ready <= ~test_mbist & (&tile_open);
+      upd_ready <= ~(mbist_level | bist_active) & (&tile_open);
     end
   end
 

@@ -5,11 +5,12 @@
 module memory_bist (
   input  logic        clk,
   input  logic        reset,
-  input  logic        test_mbist,
+  input  logic        mbist_level,
   input  logic        start,
   input  logic [47:0] tile_fail,
 
   output logic        bist_mode,
+  output logic        bist_active,
   output logic        bist_ce,
   output logic        bist_we,
   output logic [7:0]  bist_addr,
@@ -27,6 +28,11 @@ module memory_bist (
   // stages and the fail register here.
   localparam int DRAIN_CYCLES = 16;
 
+  // bist_mode stays high HOLD_CYCLES after the request falls, so that even a
+  // one-cycle request clears the tiles for longer than the deepest update,
+  // credit or BIST read path that is in flight when the clear starts.
+  localparam int HOLD_CYCLES = 8;
+
   logic       mode;
   logic       running;
   logic       draining;
@@ -36,15 +42,28 @@ module memory_bist (
   logic [2:0] element;
   logic       second;
   logic [3:0] drain_count;
+  logic [3:0] hold_count;
 
   // --------------------------------------------------------------------
   // Mode and fail bits
   // --------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    mode <= test_mbist;
+    mode <= mbist_level;
     fail <= tile_fail;
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_count <= '0;
+    end else if (mode) begin
+      hold_count <= 4'(HOLD_CYCLES);
+    end else if (hold_count != '0) begin
+      hold_count <= hold_count - 4'd1;
+    end
+  end
+
+  assign bist_active = mode | bist_mode;
 
   // --------------------------------------------------------------------
   // Current operation
@@ -74,7 +93,7 @@ module memory_bist (
   // wire to the far tiles has the whole cycle and the tiles see mode and
   // commands in the same alignment.
   always_ff @(posedge clk) begin
-    bist_mode    <= mode;
+    bist_mode    <= mode | (hold_count != '0);
     bist_ce      <= running & mode;
     bist_we      <= write;
     bist_addr    <= address;

@@ -56,7 +56,9 @@ module reach_engine (
   // Update distribution
   // ======================================================================
 
+  logic              mbist_level;
   logic              bist_mode;
+  logic              bist_active;
   logic [7:0][3:0]   tile_update_valid;
   logic [7:0][31:0]  tile_update_row;
   logic [7:0][27:0]  tile_update_link;
@@ -69,7 +71,8 @@ module reach_engine (
     .clk          (clk),
     .port_reset   (port_reset),
     .reset        (logic_reset[0]),
-    .test_mbist   (test_mbist),
+    .mbist_level  (mbist_level),
+    .bist_active  (bist_active),
     .bist_mode    (bist_mode),
     .upd_valid    (upd_valid),
     .upd_dest     (upd_dest),
@@ -217,13 +220,22 @@ module reach_engine (
   logic        bist_clear;
   logic [47:0] tile_bist_fail;
 
+  // test_mbist is asynchronous to clk, and every user takes the
+  // synchronized level
+  synchronizer u_mbist_sync (
+    .clk (clk),
+    .d   (test_mbist),
+    .q   (mbist_level)
+  );
+
   memory_bist u_memory_bist (
     .clk          (clk),
     .reset        (logic_reset[1]),
-    .test_mbist   (test_mbist),
+    .mbist_level  (mbist_level),
     .start        (bist_start),
     .tile_fail    (tile_bist_fail),
     .bist_mode    (bist_mode),
+    .bist_active  (bist_active),
     .bist_ce      (bist_ce),
     .bist_we      (bist_we),
     .bist_addr    (bist_addr),
