@@ -94,9 +94,9 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "reach_tile"
-lef  = "build/reach_tile/reach_tile.lef"
-gds  = "build/reach_tile/final.gds"
-lib  = { slow = "build/reach_tile/reach_tile_ss.lib", typical = "build/reach_tile/reach_tile_tt.lib", fast = "build/reach_tile/reach_tile_ff.lib" }
+lef  = "build/eco/reach_tile/reach_tile.lef"
+gds  = "build/eco/reach_tile/final.gds"
+lib  = { slow = "build/eco/reach_tile/reach_tile_ss.lib", typical = "build/eco/reach_tile/reach_tile_tt.lib", fast = "build/eco/reach_tile/reach_tile_ff.lib" }
 
 # ==========================================================================
 # Crossings
@@ -109,8 +109,13 @@ reason = "both resets are asynchronous at the pins and pass a two-flop synchroni
 
 [[crossing]]
 scheme = "static"
-from   = ["test_mode", "test_mbist"]
-reason = "test pins set by the tester before the mode starts and held through it"
+from   = ["test_mode"]
+reason = "test pin set by the tester before the mode starts and held through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["test_mbist"]
+reason = "the BIST request is asynchronous to clk and every user takes it from the two-flop synchronizer u_mbist_sync"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -11,10 +11,9 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 # ==========================================================================
 # Mode
 # ==========================================================================
-# BIST runs at speed with test_mbist held high. The other test pins and the
-# scan inputs stay static, as in functional operation.
+# BIST runs at speed while test_mbist is high. test_mode and the scan
+# inputs stay static, as in functional operation.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 1 [get_ports test_mbist]
 
 # The flow sets scan_enable_free, so that hold repair also covers the shift
 # paths. Sign-off holds scan_en and the scan inputs low.

@@ -11,10 +11,9 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 # ==========================================================================
 # Mode
 # ==========================================================================
-# Test pins are static in functional operation, and the scan inputs are
+# test_mode is static in functional operation, and the scan inputs are
 # static in every mode but shift.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports test_mbist]
 
 # The flow sets scan_enable_free, so that hold repair also covers the shift
 # paths. Sign-off holds scan_en and the scan inputs low.

@@ -107,6 +107,12 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
+# The BIST request test_mbist is asynchronous to clk as well and passes a
+# two-flop synchronizer, so it is bounded in the same way.
+set_input_delay -clock clk 0 [get_ports test_mbist]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports test_mbist]
+set_false_path -hold -from [get_ports test_mbist]
+
 # ==========================================================================
 # Crossings between clk and ring_clk
 # ==========================================================================

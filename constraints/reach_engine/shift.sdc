@@ -13,9 +13,8 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 # Mode
 # ==========================================================================
 # Shift holds test_mode and scan_en high, which bypasses the reset
-# synchronizers and opens every clock gate. BIST stays off.
+# synchronizers and opens every clock gate.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mbist]
 
 source [file join [file dirname [info script]] interfaces.sdc]

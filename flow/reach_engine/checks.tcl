@@ -58,9 +58,9 @@ proc router_violations {report} {
 # Repairs that case analysis would hide
 # ==========================================================================
 # Electrical repair passes over nets that case analysis holds constant, but
-# sign-off limits their slew as well. The test pins reach every tile, so
-# the repair runs with their case lifted and then puts it back.
-set test_pins {test_mode test_mbist}
+# sign-off limits their slew as well. test_mode reaches every tile, so
+# the repair runs with its case lifted and then puts it back.
+set test_pins {test_mode}
 proc lift_test_pins {} {
     unset_case_analysis [get_ports $::test_pins]
 }
