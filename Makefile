@@ -32,12 +32,13 @@ all: handoff
 # side by side with the top's tree, routing and ECO, and the top's route
 # audit follows the ECO. Every step runs even when an earlier one fails,
 # each with a log of its own, and the summary line counts them. A group's
-# log is printed once it ends. The release 1.4 ECO adds its patched bench
-# and the BIST stop groups to the function checks, and its tile stages,
-# from the tile's final layout, with the proof of the ECO'd netlist against
-# the patched RTL, to the checks beside the top's routing.
-CI_FUNCTION_STEPS := lock lanes function-reach_tile function-reach_engine function-eco eco-check-bist-stop
-CI_LAYOUT_STEPS   := tile-eco tile-views top-place
+# log is printed once it ends. The function checks include the BIST stop
+# groups and the short test_mbist pulses at other lane counts. The tile's
+# layout steps run its release 1.3 flow, the ECO and its views, on which
+# the top is placed, and the proof of the ECO'd netlist against rtl/ runs
+# beside the top's routing.
+CI_FUNCTION_STEPS := lock lanes function-reach_tile function-reach_engine eco-check-bist-stop check-mbist-pulse
+CI_LAYOUT_STEPS   := tile-eco eco-tile-views top-place
 CI_PLACED_STEPS   := early check-floorplan check-route-reach_tile check-equiv check-targets eco-check-equiv-tile
 CI_TOP_STEPS      := top-eco
 CI_ROUTED_STEPS   := check-route-reach_engine
@@ -119,12 +120,6 @@ function-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD_ROOT)/signoff/$*.function
 
-# The ECO's patched bench, whose BIST run stops two BISTs at the change
-# from M1 to M2
-function-eco: eco-src
-	$(SIGNOFF) run signoff/reach_tile_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
-	    --out $(BUILD_ROOT)/signoff/reach_tile_eco.function
-
 design bench mutants coverage:
 	for config in $(CONFIGS); do \
 	    $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --only $@ \
@@ -193,24 +188,15 @@ verdict=$$(grep -aE '^SIGNOFF [A-Z]+' $(BUILD_ROOT)/signoff/$(1).log | tail -1 |
 printf "%-16s %-7s %6d s  %s\n" $(1) $$result $$(( $$(date +%s) - start )) "$$verdict" | tee -a $(SIGNOFF_SUMMARY);
 endef
 
-# Release 1.4 is release 1.3 with the tile ECO of eco/. SIGNOFF_RELEASE=1.3
-# signs off the release 1.3 levels alone, from the same build.
-SIGNOFF_RELEASE ?= 1.4
-ifeq ($(SIGNOFF_RELEASE),1.3)
-SIGNOFF_BUILD  := tile-final tile-views top-final
-SIGNOFF_TILE   := reach_tile
-SIGNOFF_TOP    := reach_engine
-SIGNOFF_CHECKS := check-all
-SIGNOFF_FLAT   := top-flat
-SIGNOFF_MAPS   := ir-hot-spots tile-ir-maps top-ir-maps
-else
-SIGNOFF_BUILD  := tile-final tile-views top-final eco-tile-final eco-tile-views eco-top-final
-SIGNOFF_TILE   := reach_tile_eco
-SIGNOFF_TOP    := reach_engine_eco
-SIGNOFF_CHECKS := eco-check-all
-SIGNOFF_FLAT   := eco-top-flat
-SIGNOFF_MAPS   := eco-ir-maps
-endif
+# The release is the release 1.3 tile with the ECO of eco/, and the top
+# laid out on it. Both are signed off from build/eco.
+SIGNOFF_RELEASE := 1.5
+SIGNOFF_BUILD   := eco-tile-final eco-tile-views top-final eco-top-final
+SIGNOFF_TILE    := reach_tile_eco
+SIGNOFF_TOP     := reach_engine_eco
+SIGNOFF_CHECKS  := eco-check-all
+SIGNOFF_FLAT    := eco-top-flat
+SIGNOFF_MAPS    := eco-ir-maps
 
 signoff:
 	@mkdir -p $(BUILD_ROOT)/signoff

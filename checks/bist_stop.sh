@@ -1,10 +1,10 @@
 #!/bin/bash
 # ==========================================================================
-# bist_stop_rtl.sh   BIST stop runs on the patched RTL
+# bist_stop.sh   BIST stop groups on the RTL
 # ==========================================================================
-# eco/bist_stop_rtl.sh SOURCE_DIR WORK_DIR [LANES ...]   (default: 128 64)
-# SOURCE_DIR holds the patched rtl/ and tb/. Group 3 stops after a stuck
-# cell of FAULT_SRAM has been read.
+# checks/bist_stop.sh SOURCE_DIR WORK_DIR [LANES ...]   (default: 128 64)
+# SOURCE_DIR holds rtl/ and tb/. Group 3 stops after a stuck cell of
+# FAULT_SRAM has been read.
 
 set -u
 source_dir=$1

@@ -49,6 +49,15 @@ check-bist:
 .PHONY: check-bist
 
 # ==========================================================================
+# Short test_mbist pulses
+# ==========================================================================
+# Both pulse cases with every length, on rtl/ at 128 and 32 lanes
+check-mbist-pulse:
+	bash checks/mbist_pulse.sh rtl tb $(CHECK_DIR)/mbist_pulse
+
+.PHONY: check-mbist-pulse
+
+# ==========================================================================
 # Routed level audit
 # ==========================================================================
 # make check-route LEVEL=reach_tile audits one level, and without LEVEL

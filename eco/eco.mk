@@ -1,57 +1,66 @@
 # ==========================================================================
-# eco.mk   release 1.4 ECO on the release 1.3 tile
+# eco.mk   BIST stop ECO on the release 1.3 tile
 # ==========================================================================
 
 # ==========================================================================
 # Targets
 # ==========================================================================
-# eco-src            patched copy of rtl/, tb/ and checks/ (build/eco/src)
-# eco-tile-synth     patched tile RTL synthesized as the tile's synthesis
+# eco-base           release 1.3 tile RTL (build/eco/base/rtl)
+# eco-tile-synth     tile RTL of rtl/ synthesized as the tile's synthesis
 # eco-tile-cone      changed register cones (build/eco/reach_tile/cone.tcl)
 # eco-tile-STAGE     eco, v0_repair, fill or final of the ECO'd tile
 # eco-tile-final     final database, DEF, netlist, SPEF and GDS
 # eco-tile-views     abstract and one Liberty per corner
-# eco-top-final      top database copied, GDS with the ECO'd tile
-# eco-top-flat       flat timing of both levels with the ECO'd tile
-# eco-check-all      every own check on the ECO'd levels
-# eco-check-bist-stop  the bench's BIST stop groups on the patched RTL
-# The release 1.3 databases under build/reach_tile and build/reach_engine
-# are the start, built by their own targets. Every ECO stage runs again
-# only when the content of one of its inputs has changed.
+# eco-top-final      top's final files copied, GDS with the ECO'd tile
+# eco-top-flat       flat timing of both levels
+# eco-check-all      every own check on the released levels
+# eco-check-bist-stop  the bench's BIST stop groups on rtl/
+# The release 1.3 tile under build/reach_tile is the start, built by the
+# tile's own targets from the release 1.3 RTL. The top is laid out on the
+# ECO'd tile by its own targets, and build/eco/reach_engine holds copies of
+# its final files, so that build/eco holds both released levels. Every ECO
+# stage runs again only when the content of one of its inputs has changed.
 
 ECO_DIR       := $(BUILD_ROOT)/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_PATCH     := eco/bist_stop.patch
+ECO_BASE      := $(ECO_DIR)/base
+ECO_BASE_PATCH := eco/release_1_3_tile.patch
 ECO_TILE_DIR  := $(ECO_DIR)/reach_tile
 ECO_TOP_DIR   := $(ECO_DIR)/reach_engine
 ECO_TILE_COPY := $(ECO_TOP_DIR)/tile
 
-# The patch changes RTL and tests only, so the patched copy holds the
-# same files under the same names.
-ECO_RTL_reach_tile   = $(addprefix $(ECO_SRC)/,$(RTL_reach_tile))
-ECO_RTL_reach_engine = $(addprefix $(ECO_SRC)/,$(RTL_reach_engine))
-ECO_SOURCES          = $(wildcard rtl/*.sv tb/* checks/*) $(ECO_PATCH)
+ECO_RTL_reach_tile   = $(addprefix rtl/,$(RTL_TILE_FILES))
+ECO_RTL_reach_engine = $(RTL_reach_engine)
 
 # Liberty of the kit's cells for the cone comparison
 ECO_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach flavour,LVT RVT SLVT, \
                   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_*.lib*)))
 
 # ==========================================================================
-# Patched copy
+# Release 1.3 tile RTL
 # ==========================================================================
-$(ECO_SRC)/patched: $(ECO_SOURCES) FORCE
-	$(call on_change,$(filter-out FORCE,$^),\
-	    rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl tb checks $(ECO_SRC)/ && \
-	    patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -i $(CURDIR)/$(ECO_PATCH) > $(ECO_SRC)/patch.log && \
-	    cat $(ECO_SRC)/patch.log && mkdir -p $(ECO_SRC)/logs && cp $(ECO_SRC)/patch.log $@)
+# A file is rewritten only when its content differs, so the tile's stages
+# run again only when the release 1.3 RTL itself has changed.
+$(ECO_BASE)/reverted: $(ECO_RTL_reach_tile) $(ECO_BASE_PATCH) FORCE
+	@rm -rf $(ECO_BASE)/work && mkdir -p $(ECO_BASE)/work/rtl $(TILE_BASE_RTL)
+	@cp $(ECO_RTL_reach_tile) $(ECO_BASE)/work/rtl/
+	@patch -d $(ECO_BASE)/work -p1 --no-backup-if-mismatch -i $(CURDIR)/$(ECO_BASE_PATCH) > $(ECO_BASE)/patch.log \
+	    || { cat $(ECO_BASE)/patch.log; exit 1; }
+	@for file in $(RTL_TILE_FILES); do \
+	    cmp -s $(ECO_BASE)/work/rtl/$$file $(TILE_BASE_RTL)/$$file || { cp $(ECO_BASE)/work/rtl/$$file $(TILE_BASE_RTL)/$$file; \
+	        echo "$(TILE_BASE_RTL)/$$file: release 1.3 copy rewritten"; }; \
+	done
+	@touch $@
 
-eco-src: $(ECO_SRC)/patched
-.PHONY: eco-src
+$(RTL_reach_tile): $(ECO_BASE)/reverted
+	@test -s $@
+
+eco-base: $(ECO_BASE)/reverted
+.PHONY: eco-base
 
 # ==========================================================================
 # Tile
 # ==========================================================================
-$(ECO_TILE_DIR)/synth.v: $(ECO_SRC)/patched $(SYNTH_SCRIPT) $(wildcard constraints/reach_tile/*.sdc) FORCE
+$(ECO_TILE_DIR)/synth.v: $(ECO_RTL_reach_tile) $(SYNTH_SCRIPT) $(wildcard constraints/reach_tile/*.sdc) FORCE
 	$(call on_change,$(ECO_RTL_reach_tile) $(SYNTH_SCRIPT) $(wildcard constraints/reach_tile/*.sdc),\
 	    SYNTH_BLACKBOXES="" SYNTH_EXTRA_LIBS="" $(SYNTH_RUN) reach_tile $(ECO_TILE_DIR) $(ECO_RTL_reach_tile) \
 	    > $(ECO_TILE_DIR)/logs/synth.log 2>&1 || { tail -20 $(ECO_TILE_DIR)/logs/synth.log; exit 1; })
@@ -131,9 +140,9 @@ eco-tile-views: $(ECO_TILE_DIR)/reach_tile.lef \
 # ==========================================================================
 # Top
 # ==========================================================================
-# The top's own layout is release 1.3's. Its folder holds copies of the
-# top's final files and, under tile/, the ECO'd tile's views, so that the
-# views, flat timing and checks of the top read the ECO'd tile.
+# The top is laid out on the ECO'd tile by its own targets. This folder
+# holds copies of its final files and, under tile/, of the ECO'd tile's
+# views, so that the views, flat timing and checks read build/eco alone.
 ECO_TOP_FILES  := final.odb final.def final.v final.spef
 ECO_TILE_FILES := reach_tile.lef reach_tile_ss.lib reach_tile_tt.lib reach_tile_ff.lib \
                   reach_tile_ss.insertion reach_tile_ff.insertion final.gds final.v final.spef
@@ -192,9 +201,9 @@ eco-top-flat: eco-top-final
 # Own checks of the ECO'd levels
 # ==========================================================================
 # The checks of check-all run on the ECO's folder as their build root, with
-# the patched RTL, release 1.3's placed databases for the floorplan
-# targets, and the drop of the ECO's whole runs. The BIST simulation runs
-# in the patched copy, with its stop test.
+# the RTL of rtl/, the placed databases of the top and of the release 1.3
+# tile for the floorplan targets, and the drop of the released levels'
+# whole runs.
 ECO_SIGNOFF_TILE := $(BUILD_ROOT)/signoff/reach_tile_eco
 ECO_SIGNOFF_TOP  := $(BUILD_ROOT)/signoff/reach_engine_eco
 ECO_CHECKS       := check-equiv check-scan check-xprop check-route check-targets check-ir
@@ -202,34 +211,26 @@ ECO_CHECK_ROOT    = BUILD_ROOT=$(ECO_DIR) RTL_reach_tile="$(ECO_RTL_reach_tile)"
                     CHECK_TOP_PLACED=$(TOP_DIR)/place.odb CHECK_TILE_PLACED=$(TILE_DIR)/power.odb \
                     IR_TILE_REPORT=$(ECO_SIGNOFF_TILE)/report.json IR_TOP_REPORT=$(ECO_SIGNOFF_TOP)/report.json
 
-eco-check-equiv-tile: eco-tile-final eco-src
+eco-check-equiv-tile: eco-tile-final
 	$(MAKE) --no-print-directory check-equiv-reach_tile $(ECO_CHECK_ROOT)
 
-# Every stop group on the patched RTL, at 128 and 64 lanes
-eco-check-bist-stop: eco-src
-	bash eco/bist_stop_rtl.sh $(ECO_SRC) $(ECO_DIR)/checks/bist_stop
+# Every stop group on rtl/, at 128 and 64 lanes
+eco-check-bist-stop:
+	bash checks/bist_stop.sh . $(ECO_DIR)/checks/bist_stop
 
-eco-check-bist: eco-top-final eco-src
-	cd $(ECO_SRC) && NETLIST_SIM="$(NETLIST_SIM)" BIST_TIME_LIMIT=$(BIST_TIME_LIMIT) BIST_FAULT_SRAM=$(BIST_FAULT_SRAM) \
-	    bash checks/bist_netlist.sh $(abspath $(ECO_TOP_DIR)/final.v) $(abspath $(ECO_TILE_DIR)/final.v) \
-	    $(abspath $(ECO_DIR)/checks/bist)
+eco-check-bist: eco-top-final
+	NETLIST_SIM="$(NETLIST_SIM)" BIST_TIME_LIMIT=$(BIST_TIME_LIMIT) BIST_FAULT_SRAM=$(BIST_FAULT_SRAM) \
+	    bash checks/bist_netlist.sh $(ECO_TOP_DIR)/final.v $(ECO_TILE_DIR)/final.v $(ECO_DIR)/checks/bist
 
-# The top's DEF is release 1.3's, which sign-off refuses as the start of
-# its [frozen] table, so the top's GDS is compared cell by cell with
-# release 1.3's, and only the tile may differ.
-eco-top-unchanged: eco-top-final
-	$(KLAYOUT) -zz -r eco/top_unchanged.py -rd before=$(TOP_DIR)/final.gds -rd after=$(ECO_TOP_DIR)/final.gds \
-	    -rd changed=reach_tile
-
-eco-check-all: eco-top-final eco-src
+eco-check-all: eco-top-final
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) $(ECO_CHECK_ROOT) || status=1; \
 	$(MAKE) --no-print-directory eco-check-bist-stop || status=1; \
+	$(MAKE) --no-print-directory check-mbist-pulse || status=1; \
 	$(MAKE) --no-print-directory eco-check-bist || status=1; \
-	$(MAKE) --no-print-directory eco-top-unchanged || status=1; \
 	exit $$status
 
-.PHONY: eco-check-equiv-tile eco-check-bist-stop eco-check-bist eco-top-unchanged eco-check-all
+.PHONY: eco-check-equiv-tile eco-check-bist-stop eco-check-bist eco-check-all
 
 # ==========================================================================
 # IR drop maps of the ECO'd levels

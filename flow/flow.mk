@@ -38,7 +38,12 @@ STREAM_EMPTY   := fakeram_256x128
 # ==========================================================================
 LEVELS                  += reach_tile
 PREFIX_reach_tile       := tile
-RTL_reach_tile           = rtl/reach_tile.sv rtl/clock_buffer.sv rtl/clock_gate.sv $(wildcard rtl/tile_*.sv)
+# The tile's layout is release 1.3's with the ECO of eco/ on it, so the
+# tile's own flow synthesizes the release 1.3 RTL, which eco/ rebuilds from
+# rtl/. The ECO synthesizes rtl/ itself.
+RTL_TILE_FILES           = reach_tile.sv clock_buffer.sv clock_gate.sv $(notdir $(wildcard rtl/tile_*.sv))
+TILE_BASE_RTL           := $(BUILD_ROOT)/eco/base/rtl
+RTL_reach_tile           = $(addprefix $(TILE_BASE_RTL)/,$(RTL_TILE_FILES))
 BLACKBOXES_reach_tile   :=
 EXTRA_LIBS_reach_tile   :=
 STAGES_reach_tile       := floorplan scan_swap power global_place scan_stitch place \
@@ -194,10 +199,11 @@ $(TILE_DIR)/final.png: $(TILE_DIR)/final.odb flow/common/picture.tcl
 # is rewritten only when its content differs, and the tile's rules are
 # never asked, so a tile file with a newer date but the same content
 # starts no tile stage and no top stage. The tile is built by its own
-# targets (tile-final, tile-views). TOP_TILE_DIR may point at another
-# copy of the tile's build folder.
+# targets (eco-tile-final, eco-tile-views), since the top is laid out
+# with the ECO'd tile. TOP_TILE_DIR may point at another copy of a tile's
+# build folder.
 TOP_DIR        := $(BUILD_ROOT)/reach_engine
-TOP_TILE_DIR   ?= $(BUILD_ROOT)/reach_tile
+TOP_TILE_DIR   ?= $(BUILD_ROOT)/eco/reach_tile
 TILE_COPY_DIR  := $(TOP_DIR)/tile
 TILE_COPIES    := reach_tile.lef reach_tile_ss.lib reach_tile_tt.lib reach_tile_ff.lib \
                   reach_tile_ss.insertion reach_tile_ff.insertion final.gds final.v final.spef
@@ -205,7 +211,7 @@ TILE_VIEWS      = $(addprefix $(TILE_COPY_DIR)/,reach_tile.lef reach_tile_ss.lib
 
 $(addprefix $(TILE_COPY_DIR)/,$(TILE_COPIES)): $(TILE_COPY_DIR)/%: FORCE
 	@if [ ! -e $(TOP_TILE_DIR)/$* ]; then \
-	    echo "$(TOP_TILE_DIR)/$* is missing: build the tile first (make tile-final tile-views)"; exit 1; \
+	    echo "$(TOP_TILE_DIR)/$* is missing: build the tile first (make eco-tile-final eco-tile-views)"; exit 1; \
 	fi
 	@mkdir -p $(@D)
 	@cmp -s $(TOP_TILE_DIR)/$* $@ || { cp $(TOP_TILE_DIR)/$* $@; echo "$@: copied from $(TOP_TILE_DIR)"; }

@@ -63,18 +63,13 @@ endef
 HANDOFF_SDC_EXTRA_reach_engine = flow/reach_engine/settings.tcl flow/reach_engine/tile_views.tcl \
                                  $(1)/reach_engine/tile/reach_tile_ss.lib $(1)/reach_engine/tile/reach_tile_ff.lib
 
-# Release 1.4 hands off the ECO'd levels, whose files stand in the ECO's
-# folder, and release 1.3 its own.
+# The released levels stand in the ECO's folder. The views of the top's own
+# folder are built by the same rules, for work before the release.
 HANDOFF_ROOTS := $(BUILD_ROOT) $(ECO_DIR)
 $(foreach root,$(HANDOFF_ROOTS),$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level),$(root)))))
 
-ifeq ($(SIGNOFF_RELEASE),1.3)
-HANDOFF_ROOT   := $(BUILD_ROOT)
-HANDOFF_SUFFIX :=
-else
 HANDOFF_ROOT   := $(ECO_DIR)
 HANDOFF_SUFFIX := _eco
-endif
 HANDOFF_INPUTS := $(HANDOFF_INPUTS_$(HANDOFF_ROOT))
 
 # ==========================================================================

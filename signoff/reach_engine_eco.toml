@@ -1,12 +1,12 @@
 # ==========================================================================
-# reach_engine_eco.toml   sign-off of the top with the ECO'd tiles
+# reach_engine_eco.toml   sign-off of the released top
 # ==========================================================================
 include = ["signoff/reach_engine.limits.toml", "signoff/reach_engine.bumps.toml"]
-design  = "designs/reach_engine_eco.json"
+design  = "designs/reach_engine.json"
 patience = 3
 
-# The top's netlist and layout are release 1.3's, and its GDS holds the
-# ECO'd tile.
+# The top is laid out on the ECO'd tile, and build/eco holds copies of its
+# final files, with the tile's GDS in its own.
 [files]
 synth = "build/reach_engine/synth.v"
 def   = "build/eco/reach_engine/final.def"
@@ -112,8 +112,13 @@ reason = "both resets are asynchronous at the pins and pass a two-flop synchroni
 
 [[crossing]]
 scheme = "static"
-from   = ["test_mode", "test_mbist"]
-reason = "test pins set by the tester before the mode starts and held through it"
+from   = ["test_mode"]
+reason = "test pin set by the tester before the mode starts and held through it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["test_mbist"]
+reason = "the BIST request is asynchronous to clk and every user takes it from the two-flop synchronizer u_mbist_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -153,18 +158,5 @@ reason = "scan flops are swapped and stitched into 17 chains after placement"
 # of the tiles' pipeline gates. This bench adds a check bound to them.
 [[extra_bench]]
 top      = "reach_engine_tb"
-files    = ["build/eco/src/tb/reach_model_pkg.sv", "build/eco/src/tb/fakeram_256x128.sv", "build/eco/src/tb/reach_engine_tb.sv", "build/eco/src/tb/pipeline_gate_check.sv"]
+files    = ["tb/reach_model_pkg.sv", "tb/fakeram_256x128.sv", "tb/reach_engine_tb.sv", "tb/pipeline_gate_check.sv"]
 plusargs = ["+test=sweep", "+test=random +seed=1"]
-
-# ==========================================================================
-# ECO
-# ==========================================================================
-# The ECO is inside the tile, whose pins, outline and abstract stay as they
-# are, so the top's netlist must not change. The top's DEF is release 1.3's
-# byte for byte, which sign-off refuses as a start layout, so the layout
-# kinds are held by the project's own comparison of the GDS (make
-# eco-top-unchanged).
-[frozen]
-start  = "build/reach_engine/final.v"
-keep   = ["ports", "netlist", "clock_tree", "logic"]
-reason = "release 1.4 ECO: only the tiles change"
