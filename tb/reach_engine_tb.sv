@@ -196,8 +196,8 @@ module reach_engine_tb;
   // ------------------------------------------------------------------------
 
   // Outputs are judged only once a reset has acted. From the second edge
-  // after rst_n falls (or test_mbist rises) upd_ready and res_valid must stay
-  // low until the tables have been initialised again.
+  // after rst_n falls, or the sixteenth after test_mbist rises, upd_ready and
+  // res_valid must stay low until the tables have been initialised again.
   bit     judged;
   bit     quiet;
   longint quiet_from;
@@ -2226,6 +2226,9 @@ module reach_engine_tb;
   localparam int DONE_EDGES          = BIST_COMMANDS + 16;
   localparam int STOP_GROUPS         = 6;
 
+  // test_mbist passes two synchronizer flops before the mode register
+  localparam int MODE_EDGES          = 3;
+
   int     element_first [6] = '{0, 256, 768, 1280, 1792, 2304};
   longint bist_start_edge;
 
@@ -2274,9 +2277,10 @@ module reach_engine_tb;
     ring_write(BIST_CONTROL, 32'h1);
   endtask
 
-  // test_mbist falls half a cycle before the edge at which mode takes it
+  // test_mbist falls half a cycle before the edge at which the first
+  // synchronizer flop takes it, two edges ahead of the mode register
   task automatic stop_bist(int edges);
-    longint last_high = bist_start_edge + edges - 1;
+    longint last_high = bist_start_edge + edges - MODE_EDGES;
     if (cycle >= last_high)
       fail($sformatf("a stop at edge %0d of BIST was asked for at edge %0d", edges, cycle - bist_start_edge));
     while (cycle < last_high)
