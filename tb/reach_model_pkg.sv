@@ -341,6 +341,13 @@ package reach_model_pkg;
                          candidate_min, candidate_mask, low_used, pending[dest].size(), low_used, high_used,
                          first, last));
         errors--;
+        for (int index = 0; index < low_used && index < 4; index++)
+          if (pending[dest][index].cycle <= cycle - REFLECT_CYCLES) begin
+            report($sformatf("  overdue update (destination %0d, link %0d, count %0d) accepted at cycle %0d",
+                             dest, pending[dest][index].link, pending[dest][index].count,
+                             pending[dest][index].cycle));
+            errors--;
+          end
         // Carry on from the model's own view so that one fault is reported once
         commit(dest, low_used);
         floor_version[tile] = first;
