@@ -33,6 +33,10 @@ module reach_engine_tb;
   // Outputs are held low from this edge after a reset falls
   localparam int RESET_EDGES = 3;
 
+  // upd_ready is held low from this edge after test_mbist rises. A
+  // synchronizer on test_mbist may leave it high at the edges before.
+  localparam int MBIST_EDGES = 3;
+
   // ------------------------------------------------------------------------
   // Design under test
   // ------------------------------------------------------------------------
@@ -195,13 +199,18 @@ module reach_engine_tb;
   // Core reset and quiet windows
   // ------------------------------------------------------------------------
 
-  // Outputs are judged only once a reset has acted. From the second edge
-  // after rst_n falls (or test_mbist rises) upd_ready and res_valid must stay
-  // low until the tables have been initialised again.
+  // Outputs are judged only once a reset has acted. From ready_from and
+  // quiet_from after rst_n falls or test_mbist rises, upd_ready and
+  // res_valid must stay low until the tables have been initialised again.
+  // Updates taken in a quiet window are dropped from the model, except
+  // those taken from keep_from on, which the block must keep.
   bit     judged;
   bit     quiet;
   longint quiet_from;
+  longint ready_from;
+  longint keep_from;
   longint quiet_start;
+  string  quiet_cause;
   longint release_cycle;
   longint ready_deadline;
   bit     ready_expected;
@@ -212,7 +221,10 @@ module reach_engine_tb;
     judged = 0;
     quiet = 1;
     quiet_from = 3;
+    ready_from = 3;
+    keep_from = 1 << 40;
     quiet_start = 0;
+    quiet_cause = "start of power-up";
     release_cycle = 1 << 40;
     ready_deadline = 1 << 40;
     ready_expected = 0;
@@ -223,7 +235,10 @@ module reach_engine_tb;
   always @(negedge rst_n) begin
     quiet = 1;
     quiet_start = cycle;
+    quiet_cause = "fall of rst_n";
     quiet_from = cycle + RESET_EDGES;
+    ready_from = cycle + RESET_EDGES;
+    keep_from = 1 << 40;
     release_cycle = 1 << 40;
     ready_deadline = 1 << 40;
     ready_expected = 0;
@@ -238,10 +253,15 @@ module reach_engine_tb;
     board.add_version(ring_config(), $realtime, $realtime + config_deadline_ns);
   end
 
+  // Updates taken up to edge MBIST_EDGES may be kept or dropped, so the
+  // tests send only count 15 to initialised rows around a pulse.
   always @(posedge test_mbist) begin
     quiet = 1;
     quiet_start = cycle;
+    quiet_cause = "rise of test_mbist";
     quiet_from = cycle + 16;
+    ready_from = cycle + MBIST_EDGES;
+    keep_from = cycle + MBIST_EDGES + 1;
     release_cycle = 1 << 40;
     ready_deadline = 1 << 40;
     ready_expected = 0;
@@ -396,10 +416,11 @@ module reach_engine_tb;
       for (int lane = 0; lane < 4; lane++)
         if (on_bus.valid[lane]) begin
           accepted_total++;
-          if (!quiet) begin
+          if (!quiet || cycle >= keep_from) begin
             accepted_since_reset++;
             board.add_update(on_bus.dest[lane], on_bus.link[lane], on_bus.count[lane], cycle);
-          end
+          end else
+            board.loose_until[on_bus.dest[lane]] = 1 << 40;
         end
       on_bus.valid = 0;
     end
@@ -410,16 +431,18 @@ module reach_engine_tb;
   endfunction
 
   function automatic void check_core_outputs();
+    if (quiet && cycle >= ready_from && cycle < release_cycle && upd_ready !== 1'b0)
+      fail($sformatf("cycle %0d: upd_ready is %b during reset or initialisation, after edge %0d from the %s",
+                     cycle, upd_ready, cycle - quiet_start, quiet_cause));
     if (quiet && cycle >= quiet_from) begin
       judged = 1;
-      if (upd_ready !== 1'b0 && cycle < release_cycle)
-        fail($sformatf("cycle %0d: upd_ready is %b during reset or initialisation, %0d edges after it began",
-                       cycle, upd_ready, cycle - quiet_start));
       if (res_valid !== 4'b0 && cycle < release_cycle)
-        fail($sformatf("cycle %0d: res_valid is %b during reset or initialisation, %0d edges after it began",
-                       cycle, res_valid, cycle - quiet_start));
-      if (cycle >= release_cycle)
+        fail($sformatf("cycle %0d: res_valid is %b during reset or initialisation, after edge %0d from the %s",
+                       cycle, res_valid, cycle - quiet_start, quiet_cause));
+      if (cycle >= release_cycle) begin
         quiet = 0;
+        board.close_loose(cycle);
+      end
     end
     if (!judged || quiet)
       return;

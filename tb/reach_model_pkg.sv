@@ -82,6 +82,12 @@ package reach_model_pkg;
     int        blind_row;
     bit        blind_tile [TILES];
 
+    // Rows that may hold an update which the block was free to keep or
+    // drop, until the given cycle. Such an update has count 15 on an
+    // initialised row and changes no result, but it can still give the row
+    // an update pass.
+    longint    loose_until [DESTS];
+
     // Table state after the last judged pass
     byte       count [DESTS][LINKS];
     byte       age   [DESTS][LINKS];
@@ -131,6 +137,8 @@ package reach_model_pkg;
       blind_row = -1;
       foreach (blind_tile[tile])
         blind_tile[tile] = 0;
+      foreach (loose_until[dest])
+        loose_until[dest] = -1;
       order_check = 0;
       accepted_order = 0;
       order_checks = 0;
@@ -181,8 +189,18 @@ package reach_model_pkg;
     endfunction
 
     function void discard_pending();
-      for (int dest = 0; dest < DESTS; dest++)
+      for (int dest = 0; dest < DESTS; dest++) begin
+        if (pending[dest].size() != 0)
+          loose_until[dest] = 1 << 40;
         pending[dest].delete();
+      end
+    endfunction
+
+    // Open loose rows are closed a whole sweep after the given cycle.
+    function void close_loose(longint cycle);
+      foreach (loose_until[dest])
+        if (loose_until[dest] > cycle + ROWS * period)
+          loose_until[dest] = cycle + ROWS * period;
     endfunction
 
     function void add_update(int dest, int link, int value, longint cycle);
@@ -294,10 +312,10 @@ package reach_model_pkg;
           low_used = index + 1;
       end
       if (!sweep) begin
-        if (high_used == 0)
+        if (high_used == 0 && cycle >= loose_until[dest])
           report($sformatf("cycle %0d: tile %0d sent row %0d, which is not the sweep row %0d and has no queued update",
                            cycle, tile, row, sweep_row[tile]));
-        else if (low_used == 0)
+        else if (high_used != 0 && low_used == 0)
           low_used = 1;
       end
 
