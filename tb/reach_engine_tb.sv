@@ -296,28 +296,37 @@ module reach_engine_tb;
     TRAFFIC_RANDOM,
     TRAFFIC_ONE_TILE,
     TRAFFIC_SWEEP_ROW,
-    TRAFFIC_WORKLOAD
+    TRAFFIC_WORKLOAD,
+    TRAFFIC_ONE_ENTRY
   } traffic_t;
 
   traffic_t traffic;
   batch_t   scripted [$];
   batch_t   on_bus;
   bit       bus_ready;
+  longint   taken_cycle;
+  longint   taken_before;
   int       random_load;
   int       hot_dest  [16];
   int       hot_link  [8];
   int       focus_tile;
   int       focus_rows;
   longint   workload_index;
+  int       entry_dest;
+  int       entry_link;
 
   initial begin
     traffic = TRAFFIC_IDLE;
     on_bus.valid = 0;
     bus_ready = 0;
+    taken_cycle = -1;
+    taken_before = -1;
     random_load = 60;
     focus_tile = 0;
     focus_rows = 256;
     workload_index = 0;
+    entry_dest = 0;
+    entry_link = 0;
     upd_valid = 0;
     upd_dest = 0;
     upd_link = 0;
@@ -389,6 +398,13 @@ module reach_engine_tb;
         end
         workload_index++;
       end
+      TRAFFIC_ONE_ENTRY:
+        for (int lane = 0; lane < 4; lane++) begin
+          batch.valid[lane] = 1;
+          batch.dest[lane] = entry_dest;
+          batch.link[lane] = entry_link;
+          batch.count[lane] = 15;
+        end
       default: ;
     endcase
     return batch;
@@ -423,6 +439,8 @@ module reach_engine_tb;
             board.loose_until[on_bus.dest[lane]] = 1 << 40;
         end
       on_bus.valid = 0;
+      taken_before = taken_cycle;
+      taken_cycle = cycle;
     end
     if (on_bus.valid == 0)
       on_bus = next_batch();
@@ -845,20 +863,23 @@ module reach_engine_tb;
     #0.01;
     power_up(test == "min_resets" ? 25.0 : 40.0);
     case (test)
-      "sweep":      test_sweep();
-      "workload":   test_workload();
-      "random":     test_random();
-      "hazards":    test_hazards();
-      "queue":      test_queue();
-      "links":      test_links();
-      "limits":     test_limits();
-      "resets":     test_resets();
-      "min_resets": test_min_resets();
-      "ring":       test_ring();
-      "bist":       test_bist();
-      "bist_stop":  test_bist_stop();
-      default:      fail($sformatf("unknown test %s", test));
+      "sweep":       test_sweep();
+      "workload":    test_workload();
+      "random":      test_random();
+      "hazards":     test_hazards();
+      "queue":       test_queue();
+      "links":       test_links();
+      "limits":      test_limits();
+      "resets":      test_resets();
+      "min_resets":  test_min_resets();
+      "ring":        test_ring();
+      "bist":        test_bist();
+      "bist_stop":   test_bist_stop();
+      "mbist_pulse": test_mbist_pulse();
+      default:       fail($sformatf("unknown test %s", test));
     endcase
+    if (test != "mbist_pulse" && $test$plusargs("mbist_pulse"))
+      test_mbist_pulse();
     finish_bench();
   end
 
@@ -2419,6 +2440,228 @@ module reach_engine_tb;
 
     wait_ready(256 * period + 200);
     wait_cycles(64);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Short test_mbist pulses
+  // ------------------------------------------------------------------------
+
+  localparam int PULSE_TILE    = 5;
+  localparam int PULSE_ROWS    = 32;
+  localparam int PULSE_PHASES  = 4;
+  localparam int PULSE_BATCHES = 40;
+
+  bit     dest_taken [DESTS];
+  batch_t pulse_follow [$];
+
+  // A row with no update since the table was initialised
+  function automatic int fresh_dest(int tile);
+    int dest;
+    do
+      dest = tile * ROWS + random_below(ROWS);
+    while (dest_taken[dest] || board.blind(dest));
+    dest_taken[dest] = 1;
+    return dest;
+  endfunction
+
+  // One update to a fresh row sets its minimum and mask, so its loss shows.
+  // Count 15 leaves the row as initialised, for updates whose fate is open.
+  function automatic batch_t with_fresh_update(batch_t batch, int lane, int tile, bit unreachable);
+    batch.valid[lane] = 1'b1;
+    batch.dest[lane] = fresh_dest(tile);
+    batch.link[lane] = random_below(LINKS);
+    batch.count[lane] = unreachable ? 15 : random_below(15);
+    return batch;
+  endfunction
+
+  function automatic void forget_rows();
+    foreach (dest_taken[dest])
+      dest_taken[dest] = 0;
+  endfunction
+
+  // Takes every lane off the bus a quarter cycle after the falling edge,
+  // once the driver has booked what the last rising edge took.
+  task automatic withdraw_bus();
+    #(period_ns / 4.0);
+    traffic = TRAFFIC_IDLE;
+    scripted.delete();
+    on_bus = empty_batch();
+    drive_batch(on_bus);
+  endtask
+
+  // test_mbist is high at the next edges rising edges of clk. The batches
+  // in pulse_follow go on the bus for the edge after the first of them.
+  task automatic pulse_mbist(int edges);
+    @(negedge clk);
+    test_mbist = 1;
+    #(period_ns / 4.0);
+    foreach (pulse_follow[index])
+      scripted.push_back(pulse_follow[index]);
+    pulse_follow.delete();
+    repeat (edges) @(negedge clk);
+    test_mbist = 0;
+  endtask
+
+  // Waits until the bus has taken every batch, and counts the cycles with
+  // upd_ready low. The batches left are withdrawn after a limit, because a
+  // wrong free-entry count can close upd_ready for good.
+  task automatic send_batches(string what, output int low_ready);
+    int limit = 2 * 256 * period + REFLECT_CYCLES;
+    int waited = 0;
+    low_ready = 0;
+    while ((scripted.size() != 0 || on_bus.valid != 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+      if (upd_ready !== 1'b1)
+        low_ready++;
+    end
+    if (scripted.size() != 0 || on_bus.valid != 0) begin
+      fail($sformatf("%s: upd_ready left %0d batches waiting for %0d cycles", what, scripted.size() + 1, limit));
+      withdraw_bus();
+    end
+  endtask
+
+  // Waits until every update taken shows in a result, and names those
+  // that do not. An update that changes no result is merged in the model
+  // only by the first result for its row 200 cycles after it was taken,
+  // which can be a whole sweep later.
+  task automatic settle_updates();
+    int waited = 0;
+    while (board.pending_total() != 0 && waited < REFLECT_CYCLES + 256 * period + 64) begin
+      @(negedge clk);
+      waited++;
+    end
+    board.check_drained(cycle);
+  endtask
+
+  task automatic idle_block();
+    traffic = TRAFFIC_IDLE;
+    quiet_bus();
+    if (board.pending_total() != 0)
+      drain(0);
+    wait_cycles(32);
+  endtask
+
+  // Returns a quarter cycle after the falling edge that follows the first
+  // batch of a run that the bus takes.
+  task automatic wait_run_start(int limit);
+    int waited = 0;
+    do begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      waited++;
+    end while (!(taken_cycle == cycle && taken_before != cycle - 1) && waited < limit);
+  endtask
+
+  // Case A: every lane updates one entry of tile 5, so the tile returns up
+  // to four credits a cycle when the pulse comes. The first pulse edge
+  // falls 2 to 5 edges after the first batch of a run that the bus takes,
+  // as phase gives, because the credits in flight follow that run. Once
+  // the tables are initialised, fresh rows of the tile on every lane
+  // overfill its queue unless upd_ready closes in time.
+  task automatic pulse_case_a(int edges, int phase);
+    batch_t batch;
+    int     low_ready = 0;
+
+    forget_rows();
+    entry_dest = fresh_dest(PULSE_TILE);
+    entry_link = random_below(LINKS);
+    traffic = TRAFFIC_ONE_ENTRY;
+    wait_cycles(24);
+    wait_run_start(64);
+    wait_cycles(phase);
+
+    pulse_mbist(edges);
+    withdraw_bus();
+    wait_ready(256 * period + 200);
+
+    // The burst waits for the rest of the tile's 24 credits, so that the
+    // queue is empty and the top's count is at its highest.
+    wait_cycles(16);
+    for (int slot = 0; slot < PULSE_ROWS / 4; slot++) begin
+      batch = empty_batch();
+      for (int lane = 0; lane < 4; lane++)
+        batch = with_fresh_update(batch, lane, PULSE_TILE, 0);
+      scripted.push_back(batch);
+    end
+    send_batches($sformatf("case A, pulse of %0d edges", edges), low_ready);
+    if (low_ready == 0)
+      fail($sformatf("no back-pressure with %0d fresh rows of tile %0d after a pulse of %0d edges",
+                     PULSE_ROWS, PULSE_TILE, edges));
+  endtask
+
+  // Case B: the block is idle, and from the edge after the pulse the lanes
+  // carry one update for each of tiles 0 to 3, then one for each of tiles
+  // 4 to 7, in turn. The first two batches can be taken in the
+  // synchronizer's slack, so they carry count 15.
+  task automatic pulse_case_b(int edges);
+    batch_t batch;
+    int     low_ready;
+
+    idle_block();
+    forget_rows();
+    for (int round = 0; round < PULSE_BATCHES; round++)
+      for (int half = 0; half < 2; half++) begin
+        batch = empty_batch();
+        for (int lane = 0; lane < 4; lane++)
+          batch = with_fresh_update(batch, lane, 4 * half + lane, round == 0);
+        pulse_follow.push_back(batch);
+      end
+    pulse_mbist(edges);
+    send_batches($sformatf("case B, pulse of %0d edges", edges), low_ready);
+  endtask
+
+  // Fresh rows of random tiles, once the case's own updates have shown
+  task automatic pulse_recovery();
+    batch_t batch;
+    int     low_ready;
+
+    settle_updates();
+    for (int slot = 0; slot < 8; slot++) begin
+      batch = empty_batch();
+      for (int lane = 0; lane < 4; lane++)
+        batch = with_fresh_update(batch, lane, random_below(TILES), 0);
+      scripted.push_back(batch);
+    end
+    send_batches("recovery", low_ready);
+    settle_updates();
+  endtask
+
+  // +pulse_case=A or B and +pulse_edges=1 to 3 pick one pulse. Without
+  // them every length of each case runs in turn.
+  task automatic test_mbist_pulse();
+    string cases = "AB";
+    int    edges = 0;
+    int    shortest;
+    int    longest;
+    int    errors_before;
+
+    void'($value$plusargs("pulse_case=%s", cases));
+    void'($value$plusargs("pulse_edges=%d", edges));
+    if (cases != "A" && cases != "B" && cases != "AB") begin
+      fail($sformatf("+pulse_case=%s, expected A or B", cases));
+      return;
+    end
+    if (edges < 0 || edges > 3) begin
+      fail($sformatf("+pulse_edges=%0d, expected 1 to 3", edges));
+      return;
+    end
+    shortest = edges == 0 ? 1 : edges;
+    longest = edges == 0 ? 3 : edges;
+
+    idle_block();
+    for (int index = 0; index < cases.len(); index++)
+      for (int length = shortest; length <= longest; length++)
+        for (int phase = 0; phase < (cases[index] == "A" ? PULSE_PHASES : 1); phase++) begin
+          errors_before = total_errors();
+          if (cases[index] == "A")
+            pulse_case_a(length, phase);
+          else
+            pulse_case_b(length);
+          pulse_recovery();
+          $display("mbist_pulse: case %s, pulse of %0d edges, phase %0d: %0d errors, done at cycle %0d",
+                   cases.substr(index, index), length, phase, total_errors() - errors_before, cycle);
+        end
   endtask
 
 endmodule
