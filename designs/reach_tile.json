@@ -58,7 +58,7 @@
       "+test=resets",
       "+test=min_resets",
       "+test=ring",
-      "+test=bist +sram_fault=u_sram_ +sram_fault_skip=u_sram_5_2 +sram_fault_late=u_sram_6_1 +sram_fault_address=77 +sram_fault_bit=9 +sram_fault_value=1 +sram_fault_until_ns=4900 +sram_fault_late_until_ns=9400 +expect_bist_fail=fffeffffffff +expect_bist_fail_late=002000000000 +stop_window"
+      "+test=bist +sram_fault=u_sram_ +sram_fault_skip=u_sram_5_2 +sram_fault_late=u_sram_6_1 +sram_fault_address=77 +sram_fault_bit=9 +sram_fault_value=1 +sram_fault_until_ns=4900 +sram_fault_late_until_ns=9400 +expect_bist_fail=fffeffffffff +expect_bist_fail_late=002000000000 +stop_window +mbist_pulse"
     ],
     "timescale": "1ns/1ps"
   },
