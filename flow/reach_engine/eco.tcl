@@ -523,6 +523,7 @@ proc window_margin {pins} {
 
 set update_cells [lmap pin $endpoints { get_full_name [get_property $pin instance] }]
 set update_leaves [dict create]
+set short_leaves [dict create]
 foreach pin $endpoints {
     set net [[[$block findInst [get_full_name [get_property $pin instance]]] findITerm CLK] getNet]
     dict lappend update_leaves [$net getName] [get_full_name $pin]
@@ -549,6 +550,7 @@ dict for {name pins} $update_leaves {
     }
     replace_cell [$driver getName] [lindex $best 1]
     puts [format "eco: update leaf %s, %s to %s, window margin %.1f ps" $name $master [lindex $best 1] [lindex $best 0]]
+    if {[lindex $best 0] < 0} { dict set short_leaves $name $pins }
 }
 
 # ==========================================================================
@@ -567,6 +569,63 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 global_route -start_incremental
+
+# A leaf whose registers the flavours leave short of the setup target,
+# with hold to spare at each of them, gets a clock buffer behind its
+# driver. Such registers take their update through logic and a long wire,
+# so the tree's common lead is too much for them. The buffer takes the size
+# and flavour that leave the widest window margin within the port skew
+# limit, and it is taken out again if none widens the margin.
+proc take_out_leaf_buffer {buffer} {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+set leaf_buffers 0
+dict for {name pins} $short_leaves {
+    set spare 1e9
+    set short 1e9
+    foreach pin $pins {
+        set spare [expr {min($spare, [hold_slack $pin] - $eco_update_hold_target)}]
+        set short [expr {min($short, [endpoint_slack $pin max ss] - $eco_update_setup_target)}]
+    }
+    if {$short >= 0 || $spare <= 0} continue
+    set clocks [lmap pin $pins { regsub {/D$} $pin /CLK }]
+    set spread [expr {max($port_skew_limit - $eco_port_skew_margin, [leaf_spread $clocks $means])}]
+    set before_margin [window_margin $pins]
+    insert_buffer -net $name -buffer_cell [lindex $eco_leaf_buffers 0] -buffer_name eco_leaf -net_name eco_leaf
+    set register [$block findInst [get_full_name [get_property [get_pins [lindex $pins 0]] instance]]]
+    set net [[$register findITerm CLK] getNet]
+    $net setSigType CLOCK
+    set buffer ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    set best [list -1e9 ""]
+    foreach master $eco_leaf_buffers {
+        replace_cell [$buffer getName] $master
+        if {[leaf_spread $clocks $means] > $spread} continue
+        set margin [window_margin $pins]
+        if {$margin > [lindex $best 0]} { set best [list $margin $master] }
+    }
+    if {[lindex $best 0] <= $before_margin} {
+        take_out_leaf_buffer $buffer
+        puts [format "eco: update leaf %s, no clock buffer widens its window margin of %.1f ps" $name $before_margin]
+        continue
+    }
+    replace_cell [$buffer getName] [lindex $best 1]
+    incr leaf_buffers
+    puts [format "eco: update leaf %s, clock buffer %s %s, window margin %.1f to %.1f ps" \
+        $name [$buffer getName] [lindex $best 1] $before_margin [lindex $best 0]]
+}
+
 set swaps 0
 foreach pin $endpoints {
     if {[endpoint_slack $pin max ss] >= $eco_update_setup_target} continue
@@ -589,7 +648,7 @@ foreach net [$block getNets] {
     if {[info exists before($name)] && $before($name) eq [net_signature $net]} continue
     lappend changed $net
 }
-puts "eco: second pass, $swaps threshold swaps, $removed hold buffers taken out, $inserted inserted, [llength $changed] nets to route again"
+puts "eco: second pass, $leaf_buffers leaf clock buffers, $swaps threshold swaps, $removed hold buffers taken out, $inserted inserted, [llength $changed] nets to route again"
 if {[llength $changed]} {
     reroute $changed
     for {set round 0} {$round < 2} {incr round} {

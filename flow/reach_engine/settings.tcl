@@ -79,6 +79,7 @@ set eco_update_setup_floor  5
 set eco_update_hold_target  7
 set eco_update_hold_floor   7
 set eco_hold_buffer         BUFx2_ASAP7_75t_SL
+set eco_leaf_buffers        {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
 set eco_port_skew_margin    7
 set eco_reroute_margin      3
 
