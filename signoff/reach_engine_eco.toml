@@ -160,3 +160,12 @@ reason = "scan flops are swapped and stitched into 17 chains after placement"
 top      = "reach_engine_tb"
 files    = ["tb/reach_model_pkg.sv", "tb/fakeram_256x128.sv", "tb/reach_engine_tb.sv", "tb/pipeline_gate_check.sv"]
 plusargs = ["+test=sweep", "+test=random +seed=1"]
+
+# ==========================================================================
+# Faults
+# ==========================================================================
+# The patch that lets bist_mode end with the synchronized test_mbist, and
+# ready with it, must fail the short pulse cases of the BIST run.
+[[fault]]
+patch = "tests/faults/mbist_pulse_undone.patch"
+fails = "bench"
