@@ -298,8 +298,9 @@ SRAMs in the top, in the same form.
 3. Findings after release 1.3
 =============================
 
-The following finding came from a probe of release 1.3 outside the sign-off
-bench. It is fixed by the release 1.4 ECO, in the same form.
+The following findings came from probes of releases 1.3 and 1.4 outside the
+sign-off bench. R16 is fixed by the tile's ECO and R17 by the top's new
+layout run.
 
 .. list-table::
    :header-rows: 1
@@ -321,17 +322,42 @@ bench. It is fixed by the release 1.4 ECO, in the same form.
        ``ffffffffffff``), and test software that stops a BIST and reads
        the fail bits rejects good parts.
      - serious
-     - The specification (Memory BIST) now says which reads of a stopped
-       run are compared: those whose edge T2 falls while the tile's
-       ``bist_mode`` is high, so the last two commands of the run are not.
-       ``check_ready`` loads only while ``bist_mode`` is high. Keeping the
+     - The specification (Memory BIST) says which reads of a stopped run
+       are compared: those whose edge T2 falls while the tile's
+       ``bist_mode`` is high. ``check_ready`` loads only while
+       ``bist_mode`` is high. Keeping the
        read register loading while a check is in flight would also meet the
        specification, but changes the gate enable and load select of 768
        registers, where this fix changes the next state of six.
      - The ``bist_stop`` groups on the patched RTL at 128 and 64 lanes and on
        the final netlists, and the ECO's BIST run with ``+stop_window``.
-       The fault patch that undoes the fix must fail the bench.
+       With R17's hold of ``bist_mode`` no read is in flight when it
+       falls, so the bench no longer sees the fix at the ports.
      - release 1.3: groups 1, 4, 5 and 6 fail at 128 and 64 lanes and on
-       its netlists. Release 1.4: every group passes on the patched RTL at
-       both lane counts and on the ECO'd netlists, and the fault patch fails
-       the bench (run T16)
+       its netlists. With the fix every group passes at both lane counts
+       and on the final netlists
+   * - R17
+     - A ``test_mbist`` pulse of one to three edges. The free-entry counts
+       were held at zero only while ``bist_mode`` was high, for as many
+       cycles as the pin was, and ``upd_ready`` took the raw pin. Credits in
+       flight were added after the clear, so a count stood four above the
+       tile's free entries and the queue overflowed (case A). After a pulse
+       of one or two edges ``upd_ready`` rose during the initialisation and
+       updates were lost (case B). The raw pin also reached two registers
+       with no synchronizer and no timing.
+     - serious
+     - ``test_mbist`` passes a two-flop synchronizer and every user takes
+       its level. ``bist_mode`` stays high for eight cycles after the mode
+       register falls, longer than any update, credit or BIST read in
+       flight, and ``upd_ready`` is low while the synchronized level, the
+       mode register or ``bist_mode`` is high. The constraints bound the pin
+       to one core period with no hold check, and the crossing check takes
+       it as a synchronizer.
+     - ``+test=mbist_pulse``, cases A and B with pulses of one to three
+       edges at 128 and 32 lanes (``make check-mbist-pulse``), and the same
+       cases in the sign-off bench's BIST run. The fault patch that lets
+       ``bist_mode`` and ``upd_ready`` end with the synchronized level must
+       fail the bench.
+     - release 1.4 RTL: case A fails at every length and case B at one and
+       two edges, at both lane counts. Fixed RTL: every case passes, and the
+       fault patch fails four of the six cases

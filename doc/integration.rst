@@ -73,8 +73,11 @@ rises.
 3. Modes and test pins
 ======================
 
-The test pins are static in every mode except scan shift. The three modes are
-set by the case settings below, which the top's SDC file of each mode holds.
+``test_mode`` and ``scan_en`` are static in every mode except scan shift, and
+``test_mbist`` selects memory BIST. The three modes are set as below. The
+top's SDC file of each mode holds the settings of ``test_mode``, ``scan_en``
+and ``scan_in`` by case analysis, and times ``test_mbist`` as an asynchronous
+input in every mode (section 4).
 
 ========  =============  ===========  ==============  ===========
 Mode      ``test_mode``  ``scan_en``  ``test_mbist``  ``scan_in``
@@ -93,15 +96,19 @@ chain 16 is clocked by ``ring_clk`` while chains 0 to 15 are clocked by
 and when ``test_mbist`` falls the block initialises its table again, as after
 a core reset.
 
-Test software may stop a running BIST by lowering ``test_mbist``. From release
-1.4 on, every read of the stopped run is compared but those of its last two
-commands, so the fail bits and ``STATUS.bist_fail`` then name exactly the
-SRAMs that returned a wrong word before the stop, and read 0 on sound memory.
-``STATUS.bist_done`` stays 0. The fail bits hold until the next BIST start or
-a core reset, so they can be read after ``test_mbist`` has fallen or after
-it has risen again. In release 1.3 a stop in most of the March elements set
-every fail bit of some or all tiles on sound memory, and its fail bits after
-a stop must not be used to reject a part.
+``test_mbist`` is asynchronous to both clocks. It may be driven by the tester,
+or by a register on any clock, and may change at any time. A pulse of any
+length that a ``clk`` edge samples high discards the queued updates and
+initialises the tables. ``upd_ready`` is low from the third ``clk`` edge after
+the pin rises, and rises again between 256 P and 256 P + 20 cycles after it
+falls (the Saluzzo-RE interface, section 6.2).
+
+Test software may stop a running BIST by lowering ``test_mbist``. Every read
+of the stopped run is compared, so the fail bits and ``STATUS.bist_fail``
+name exactly the SRAMs that returned a wrong word before the stop, and read 0
+on sound memory. ``STATUS.bist_done`` stays 0. The fail bits hold until the
+next BIST start or a core reset, so they can be read after ``test_mbist`` has
+fallen or after it has risen again.
 
 The tile's constraints have ``clk`` alone as a primary clock, at 0.740 ns in
 func and bist and 10 ns in shift, and ``scan_en`` as their only case setting
@@ -131,8 +138,11 @@ both          in, out    100 ps          ``scan_in``, ``scan_out``, on the clock
 
 The scan budget is small because the flow times the scan pins at the
 functional period. ``rst_n`` and ``ring_rst_n`` must reach the block within
-one period of their own clock, with no hold check. The other test pins are
-static and are not timed. The link receivers sit at the die edge beside the
+one period of their own clock, with no hold check. ``test_mbist`` passes a
+two-flop synchronizer, and the block's constraints bound the path from the
+pin to its first stage to one ``clk`` period, with no hold check, so the chip
+need not time the pin against any clock. ``test_mode`` is static and is not
+timed. The link receivers sit at the die edge beside the
 west side of the block.
 
 
@@ -263,36 +273,28 @@ The integrator must tie or drive the block's inputs as follows:
   lane in every cycle.
 
 
-8. Release 1.4 ECO
-==================
+8. Layout of the levels
+=======================
 
-Release 1.4 changes the tile alone, through a functional ECO on the routed
-tile of release 1.3, and all eight instances take it. The tile's pins,
-outline and abstract are those of release 1.3 (the LEF is equal byte for
-byte), so the top's floorplan, routing and DEF are unchanged and the top's
-GDS differs from release 1.3's only inside the ``reach_tile`` cell. The
-files that change for chip integration are listed below.
+The tile is the routed tile of release 1.3 with a functional ECO (``eco/``):
+twelve cells added and six removed beside the six ``check_ready`` registers,
+with their wires. Its pins, outline and abstract are those of release 1.3,
+and its LEF is equal byte for byte. The top is a new layout run on that
+tile, with the ``test_mbist`` synchronizer, the held ``bist_mode`` and the
+new ready term of the Saluzzo-RE specification, section 3.7. Its floorplan,
+pins, die and macro places are those of the earlier releases, and its
+netlist, DEF, SPEF, GDS and Liberty are new. The files that change for chip
+integration against release 1.4 are listed below.
 
 ==================  ===========================================================
 View                Change
 ==================  ===========================================================
-tile GDS            twelve cells added and six removed beside the six
-                    ``check_ready`` registers, and their wires
-tile netlist        the same cells
-tile Liberty        written again from the ECO'd layout. The largest change
-                    of a table point is 20.1 ps of 574.4 ps (``row_wdata[673]``,
-                    cell rise at SS), and the mean register insertion moved
-                    by 0.07 ps at SS (``eco/liberty_delta.py``)
-tile SPEF           re-extracted
-top GDS             the new tile cell
-top Liberty         written again from the new tile views
-tile and top LEF    unchanged
-top DEF, netlist    unchanged
+top netlist         the synchronizer, the hold counter, the ready term, and
+                    the placement, tree and repair of a new layout run
+top DEF, GDS, SPEF  new layout run, same pins and outline
+top Liberty         written again from the new layout
+top LEF             written again, with the same pins and outline
+top SDC             ``test_mbist`` timed as an asynchronous input in every
+                    mode, in place of case analysis
+tile views          unchanged
 ==================  ===========================================================
-
-The change adds cells, so it is an all-layer ECO. A metal-only version would
-have needed spare cells in the tile, placed and tied before routing, with an
-OR2 and a NOR2 (or one AND3) within reach of each ``check_ready`` register,
-and the tile of release 1.3 has none. The same fix would then have rewired
-M1 to M6 only, with base layers unchanged.
-

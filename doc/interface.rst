@@ -29,7 +29,9 @@ Port           Function    Scan shift     Notes
 ``ring_clk``   5.0 ns      10.0 ns        register ring clock, section 4
 =============  ==========  =============  ==========================================
 
-All registers sample on the rising edge.
+All registers sample on the rising edge. Either clock may stop while no reset
+is applied. The other domain keeps running, and a transfer between them
+completes after the restart.
 
 1.2 Resets
 ----------
@@ -66,10 +68,12 @@ A ring reset alone (``ring_rst_n``) does the following:
 * ``ring_out_valid`` is low from the third ``ring_clk`` edge after
   ``ring_rst_n`` falls until the reset ends, and words arriving on the ring
   during the reset are neither acted on nor forwarded.
-* After the reset the node ignores ``ring_in_valid`` until it has seen it low
-  for one cycle after the reset, so the rest of a frame cut by the reset is
-  dropped. A frame whose header arrives in the first ring cycle after the reset
-  is dropped too.
+* The ring reset ends at the third ``ring_clk`` edge after ``ring_rst_n``
+  rises. A word sampled at that edge or earlier is dropped, and
+  ``ring_in_valid`` low at that edge counts as the cycle that the node must
+  see low. After the reset the node ignores ``ring_in_valid`` until it has
+  seen it low for one cycle, so the rest of a frame cut by the reset is
+  dropped.
 * Every ring register returns to its reset value, and the reset values are sent
   to the core as a new configuration (section 5.1).
 * The core keeps running. Updates and results continue, with the old
@@ -118,17 +122,22 @@ wins. Updates to different entries are independent.
 until every tile has initialised its table. While streaming it stays high as
 long as every tile can still take four more updates, counted with the updates
 already accepted but not yet queued. No accepted update is lost or merged
-twice, whatever the destinations. ``upd_ready`` is low while ``test_mbist`` is
-high.
+twice, whatever the destinations. Once every accepted update has been
+reflected in a result and none has been accepted for 32 cycles,
+``upd_ready`` is high. A pulse on ``test_mbist`` closes ``upd_ready`` as
+section 6.2 gives.
 
 Each tile queues up to 24 updates and merges all queued updates for a row in
 one pass over it. With distinct destinations on every lane, the block takes a
-sustained 4(N-1)/N updates a cycle, where N is ``CONTROL.sweep_share``: 3.5 a
-cycle at the reset value of 8. Updates that share destinations are taken at four
-a cycle.
+sustained 8(N-1)/(N P) updates a cycle, where N is ``CONTROL.sweep_share`` and
+P the tile's period of section 3.2: 3.5 a cycle at 128 lanes and the reset
+value of 8. When every update goes to one tile, each to a row of its own, the
+block takes (N-1)/(N P) updates a cycle. With one destination a cycle spread
+over the tiles, as in the workload run, updates are taken at four a cycle. The
+rate for other traffic that shares destinations is not specified.
 
-At 128 lanes every accepted update is reflected in a result within 200 cycles,
-provided the core is not reset and ``test_mbist`` stays low.
+Every accepted update is reflected in a result within 50 P + 100 cycles (200
+at 128 lanes), provided the core is not reset and ``test_mbist`` stays low.
 
 3. Result bus and table function
 ================================
@@ -184,7 +193,8 @@ links keep their stored counts.
 At each slot the tile takes, in order of preference:
 
 1. the sweep row, when updates are queued and the last N-1 passes were all
-   update passes that did not take the sweep row (N is ``CONTROL.sweep_share``);
+   update passes that did not take the sweep row (N is the
+   ``CONTROL.sweep_share`` that the tile holds when it selects the row);
 2. the row of the oldest queued update whose row is not in flight;
 3. the sweep row;
 4. nothing, and the slot passes with no result.
@@ -203,11 +213,12 @@ of 2 to the power ``age_shift``. ``age_shift`` = 15 turns ageing off.
 3.4 Updates for a row in flight
 -------------------------------
 
-An update joins the pass that reads its row if it is accepted early enough,
-and otherwise stays queued for the next pass over that row. Either way it is
-merged exactly once, and every result for the row reflects a prefix, in
-acceptance order, of the updates to that row. The exact cycle at which the
-window closes is internal and is not part of this interface.
+From the sixth ``clk`` edge after its acceptance an update is queued: it
+counts for rule 2 of section 3.3 and is merged by the next pass selected over
+its row. An update accepted while its row is in flight joins that pass if it
+is accepted early enough, and otherwise stays queued for the next pass over
+the row. Either way it is merged exactly once, and every result for the row
+reflects a prefix, in acceptance order, of the updates to that row.
 
 3.5 Table initialisation
 ------------------------
@@ -215,7 +226,9 @@ window closes is internal and is not part of this interface.
 After a core reset, and when ``test_mbist`` falls, every tile writes every row
 to count 15 and age 3 before it takes updates. This takes 256 P cycles and sends
 no results. The first results after it are those of sweep 1, all with minimum
-15 and an empty mask. ``upd_ready`` rises once every tile has finished.
+15 and an empty mask. ``upd_ready`` rises once every tile has finished,
+between 256 P and 256 P + 20 ``clk`` cycles after ``rst_n`` rises or
+``test_mbist`` falls.
 
 4. Register ring
 ================
@@ -268,8 +281,8 @@ arrives set is kept. For a read it replaces the
 two data words with the register's value (zero for an unmapped index). For a
 write it forwards the data words unchanged and writes the register after the
 third word. A frame that ends before its third word is forwarded as it came
-and has no effect, and words after the third are forwarded unchanged and
-ignored. A frame addressed to another node or already done is forwarded
+and has no effect. A frame longer than three words is forwarded unchanged and
+has no effect. A frame addressed to another node or already done is forwarded
 unchanged.
 
 4.3 Register map
@@ -315,7 +328,9 @@ Bits    Field              Meaning
 1       ``bist_busy``      memory BIST is running
 2       ``bist_done``      memory BIST has finished since it was last started
 3       ``bist_fail``      a fail bit is set
-4       ``table_ready``    every tile has initialised its table
+4       ``table_ready``    every tile has initialised its table; 0 from a
+                           core reset or the rise of ``test_mbist`` until
+                           the initialisation that follows
 ======  =================  ================================================
 
 Fail bit 6t+m belongs to SRAM m of tile t (instance ``u_sram_<t>_<m>``). SRAM
@@ -324,10 +339,13 @@ SRAMs 3 to 5.
 
 Fields 1 to 4 of ``STATUS``, ``BIST_FAIL_*`` and ``UPDATE_COUNT`` are mirrors of
 core state, refreshed by the status transfer of section 5.2 at least once
-every 16 ring cycles. ``config_synced`` is ring state: it falls at a write to a
-configuration register (``CONTROL`` to ``BIST_CONTROL``) and rises when the
-core has acknowledged the transfer that carries that write. A core reset
-clears ``UPDATE_COUNT``.
+every 16 ring cycles, and a read returns core state at most 24 ring cycles
+old while both clocks run and neither domain is in reset. ``config_synced``
+is ring state: it falls at a write to a configuration register (``CONTROL``
+to ``BIST_CONTROL``) and rises when the core has acknowledged the transfer
+that carries that write. It also reads 0 from a core reset until the
+configuration transfer that the core requests after it has been
+acknowledged. A core reset clears ``UPDATE_COUNT``.
 
 5. Clock-domain crossings
 =========================
@@ -348,7 +366,9 @@ synchronized acknowledge low. Until its first transfer after reset the core
 uses the reset values of section 4.3.
 
 A configuration transfer reaches the core within 10 ring cycles of the write
-that started it, when no other transfer is in progress. A BIST start request
+that started it, when no other transfer is in progress. Every result that
+leaves the block 20 ``clk`` cycles or more after the transfer reaches the
+core uses it. A BIST start request
 rides in one snapshot. If a core reset falls between the core taking that
 snapshot and the ring ending the transfer, the core takes the snapshot again
 after the reset and BIST runs a second time, with the same result.
@@ -367,20 +387,21 @@ completed.
 6.1 Ports
 ---------
 
-The test ports are static in every mode but scan shift, where ``scan_in`` and
-``scan_out`` belong to the shift clock.
+``test_mode`` and ``scan_en`` are static in every mode but scan shift, where
+``scan_in`` and ``scan_out`` belong to the shift clock. ``test_mbist`` is
+asynchronous to both clocks and may change at any time (section 6.2).
 
 ===============  ====  =====  ==================================================
 Port             Dir   Width  Description
 ===============  ====  =====  ==================================================
 ``test_mode``    in    1      scan test: reset synchronizers are bypassed
-``test_mbist``   in    1      memory BIST mode
+``test_mbist``   in    1      memory BIST mode, asynchronous
 ``scan_en``      in    1      scan shift enable, also opens every clock gate
 ``scan_in``      in    17     scan chain inputs
 ``scan_out``     out   17     scan chain outputs
 ===============  ====  =====  ==================================================
 
-The three modes are set by the static pins as follows.
+The three modes are set by the test pins as follows.
 
 ========  ==========  ============  =============  ===========  ==============
 Mode      ``clk``     ``ring_clk``  ``test_mode``  ``scan_en``  ``test_mbist``
@@ -399,24 +420,36 @@ backgrounds: solid (all 0) and checkerboard (bit b of address a holds
 ``BIST_CONTROL`` bit 0 starts it once the configuration transfer has arrived
 in the core. It clears the fail bits, runs 2 x 10 x 256 SRAM cycles, sets a
 fail bit for every SRAM that returned a wrong word, and then sets
-``bist_done``. A start while ``test_mbist`` is low is ignored. When
-``test_mbist`` falls, a running BIST stops without setting ``bist_done``, and
-the tiles initialise their tables (section 3.5).
+``bist_done``. A start while ``test_mbist`` is low is ignored, and a start
+while BIST runs restarts it. When ``test_mbist`` falls, a running BIST stops
+without setting ``bist_done``, and the tiles initialise their tables (section
+3.5).
 
-The reads of a stopped run are checked as follows. The last two BIST commands
-of the run are the one that leaves the controller at the edge at which its
-mode register samples ``test_mbist`` low, and the one before it. A read among
-them is not compared, because the tiles leave BIST mode before its word
-reaches the compare. Every earlier read is compared, and a wrong word sets
-the fail bit of its SRAM. On sound memory a stopped run therefore
-leaves every fail bit and ``STATUS.bist_fail`` at 0, and ``STATUS.bist_done``
-at 0. The fail bits and ``STATUS.bist_fail`` hold until the next BIST start or
-a core reset.
+Every read of a stopped run is compared, and a wrong word sets the fail bit
+of its SRAM, because the tiles stay in BIST mode for eight cycles after the
+last BIST command. On sound memory a stopped run therefore leaves every fail
+bit, ``STATUS.bist_fail`` and ``STATUS.bist_done`` at 0. The fail bits and
+``STATUS.bist_fail`` hold until the next BIST start or a core reset.
 
-While ``test_mbist`` is high the functional pipeline is idle, ``upd_ready`` and
-``res_valid`` are low, and updates that were queued are discarded.
-``upd_ready`` falls at the first ``clk`` edge after ``test_mbist`` rises, and
-``res_valid`` within 16 cycles.
+``test_mbist`` passes a two-flop synchronizer in the ``clk`` domain. While it
+is high the functional pipeline is idle, ``upd_ready`` and ``res_valid`` are
+low, and updates that were queued are discarded. A pulse of any length that
+at least one ``clk`` edge samples high has the effects below, so even a pulse
+of one cycle discards the queues and initialises the tables. A pulse that no
+edge samples high has no effect. Edges are counted from the pin's change, and
+a change inside the synchronizer's sampling window can take effect one edge
+later.
+
+=================================  ==============================================
+Time                               Effect
+=================================  ==============================================
+third ``clk`` edge after the rise  last edge that takes updates; ``upd_ready`` is
+                                   low after it, and the updates taken up to it
+                                   may be discarded with the queues
+16 cycles after the rise           ``res_valid`` low at the latest
+256 P to 256 P + 20 cycles after   ``upd_ready`` rises, with every table
+the fall                           initialised
+=================================  ==============================================
 
 
 7. Tile row bus

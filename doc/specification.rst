@@ -429,10 +429,10 @@ and through two from tiles 4 to 7.
 
 The top keeps a count of free entries for each tile. The count rises with the
 tile's ``upd_credit``, falls by every update for the tile as the update leaves
-the pin register, and is held at zero through BIST, while the tiles empty
-their queues. It starts at zero after reset, and the tiles return their 24
-credits once their tables are initialised. ``upd_ready`` therefore rises only
-after every tile has finished.
+the pin register, and is held at zero while ``bist_mode`` is high (section
+3.7), while the tiles empty their queues. It starts at zero after reset and
+after BIST, and the tiles return their 24 credits once their tables are
+initialised. ``upd_ready`` therefore rises only after every tile has finished.
 
 3.3 Registered ready
 --------------------
@@ -628,23 +628,52 @@ through the register at T5. The controller sets ``bist_done`` 16 edges after
 its last read leaves the command registers, one edge before T0, so the fail
 bits have settled 9 edges before it.
 
-The controller drives the SRAMs only while ``test_mbist`` is high. The tiles
-take ``bist_mode`` from ``test_mbist`` through two registers in the controller
-and their own input register. ``upd_ready`` takes ``test_mbist`` straight
-from the pin and falls at the first edge after it rises, and the result valid
-bits are low from the seventh edge. When ``test_mbist`` falls, a running BIST
-stops without setting ``bist_done``, and the tiles initialise their tables.
+``test_mbist`` is asynchronous to ``clk``. It passes the two-flop synchronizer
+``u_mbist_sync``, and every user takes the synchronized level. The
+controller's mode register follows that level, and the controller drives the
+SRAMs only while the mode register is high. ``bist_mode`` leaves the
+controller from a register that follows the mode register and stays high for
+eight cycles after the mode register falls. The tiles take ``bist_mode`` into
+their own input register and hold their queues, pipelines and credit
+counters clear while it is high, and the top holds its free-entry counts at
+zero (section 3.2). ``upd_ready`` is low while the synchronized level, the
+mode register or ``bist_mode`` is high, and afterwards until the counts show
+free entries again. When the mode register falls, a running BIST stops
+without setting ``bist_done``, and once ``bist_mode`` has fallen the tiles
+initialise their tables.
 
-A read of a stopped run is compared only while the read register still takes
-every read. The controller issues no command after the edge at which its mode
-register takes the low level, and ``bist_mode`` falls at the tile with the
-command after the last one. A read with ``bist_check`` is compared if the
-tile's ``bist_mode`` input is still high at its edge T2, and so sets its fail
-bit on a wrong word. The reads among the last two commands that reach a tile
-reach their edge T2 after ``bist_mode`` has fallen there, and they are not
-compared. The row port therefore loads its compare flag at T3 only while
-``bist_mode`` is high. The fail bits and ``STATUS.bist_fail`` of a stopped run
-hold until the next BIST start or a core reset.
+The edges of one pulse are given below, counted from edge s, the first
+``clk`` edge at which the synchronizer samples ``test_mbist`` high, and edge
+f, the first at which it samples the pin low again. A pulse that no edge
+samples high has no effect.
+
+=======  =====================================================================
+Edge     Work at the edge
+=======  =====================================================================
+s + 2    ``upd_ready`` loads low, so this is the last edge that takes updates
+s + 3    ``bist_mode`` rises, and the free-entry counts are zero from s + 4
+s + 4    the tiles' ``bist_mode`` register rises, and their queues, pipelines and credit counters are clear from s + 5
+f + 2    the mode register falls, and the controller issues no command after this edge
+f + 11   ``bist_mode`` falls, so it is high for eight cycles more than the pulse was sampled high
+f + 12   the tiles' ``bist_mode`` register falls, and the tiles start to initialise their tables
+=======  =====================================================================
+
+The hold covers every path that a clear must empty, whatever the pulse
+length. An update taken at edge s + 2 reaches the farthest tile's queue at
+s + 7, inside the tiles' clear. A credit that a tile loaded before its clear
+reaches the count through ``credit_near`` and ``credit_far`` by s + 8, while
+the counts are still held at zero. ``upd_ready`` rises once every tile has
+initialised its table and returned its credits, within 256 P + 20 cycles of
+edge f (the Saluzzo-RE interface, section 3.5).
+
+A read with ``bist_check`` is compared if the tile's ``bist_mode`` input is
+still high at its edge T2, and so sets its fail bit on a wrong word. The row
+port therefore loads its compare flag at T3 only while ``bist_mode`` is high.
+The last command of a stopped run leaves the controller at edge f + 2 and
+reaches its edge T2 at f + 5, well before the tiles' ``bist_mode`` falls, so
+every read of a stopped run is compared. The fail bits and
+``STATUS.bist_fail`` of a stopped run hold until the next BIST start or a core
+reset.
 
 
 4. Modes and test
@@ -653,8 +682,11 @@ hold until the next BIST start or a core reset.
 4.1 Modes
 ---------
 
-The three modes are set by the static test pins, which the constraints fix by
-case analysis in each mode.
+The three modes are set by the test pins. The constraints fix ``test_mode``,
+``scan_en`` and the scan inputs by case analysis in each mode. ``test_mbist``
+is asynchronous and passes a synchronizer (section 3.7), so in every mode the
+constraints bound its path from the pin to one core period, with no hold
+check, as for the resets.
 
 ========  ==========  ============  =============  ===========  ==============
 Mode      ``clk``     ``ring_clk``  ``test_mode``  ``scan_en``  ``test_mbist``

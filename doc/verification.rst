@@ -342,10 +342,11 @@ ECO flat reading   tile folder without the tile's SPEF, read alone              
 V0 repair markers  router report with a marker line and no box line              stopped: 1 markers but 0 boxes
 V0 repair          the top's try with the cut's own net only (run R4's layout)   1 router marker left, stage failed
 ECO cones          release 1.3's synthesized netlist given as the patched one    ``no register input changed``, exit 1
-ECO top GDS        no cell exempt from the comparison                            ``1 cells differ outside ['none']:
-                                                                                 ['reach_tile']``
 ECO stop groups    release 1.3 RTL with the patched bench, 128 lanes             groups 1, 4, 5 and 6 failed, STATUS 0x09
 ECO netlist BIST   release 1.3 final netlists in the patched copy                stop group 1 exited with 1
+Short pulses       release 1.4 RTL, 128 and 32 lanes                             case A at every length and case B at one and
+                                                                                 two edges failed, 10 failures
+Short pulses       ``tests/faults/mbist_pulse_undone.patch`` on rtl/, 128 lanes  cases A1, A2, B1 and B2 failed
 =================  ============================================================  ==============================================
 
 A missing netlist, database, DEF or bump file fails each check with a
@@ -383,32 +384,58 @@ testbench's ``bist_stop`` run, whose six groups run as the checks of
 section 10, fails on release 1.3 in groups 1, 4, 5 and 6.
 
 
-10. Release 1.4 ECO
+10. Released levels
 ===================
 
-The release 1.4 ECO's own checks run with ``make eco-check-all``. They run
-the checks of section 1 with the ECO's folder (``build/eco``) as their
-build root: the ECO'd tile's final netlist and database, the top's release
-1.3 netlist and database with the ECO'd tile's views, the patched RTL for
-the proofs, and the drop of the ECO's whole runs. The floorplan targets
-read release 1.3's placed databases, which the ECO does not change. The
-checks below are added.
+The released levels are the ECO'd tile and the top laid out on it, and
+their own checks run with ``make eco-check-all``. They run the checks of
+section 1 with the ECO's folder (``build/eco``) as their build root: the
+ECO'd tile's final netlist and database, copies of the top's final files,
+the RTL of ``rtl/`` for the proofs, and the drop of the levels' whole runs.
+The floorplan targets read the top's placed database and the release 1.3
+tile's, which the ECO does not change. The checks below are added.
 
 =========================  ==========================================================  ============
 Target                     Checks                                                      Typical time
 =========================  ==========================================================  ============
-``eco-check-bist-stop``    the six stop groups of the patched bench on the patched     6 min
-                           RTL, at 128 and 64 lanes, each with ``BENCH PASS``
-``eco-check-bist``         ``check-bist`` in the patched copy, on the final netlists   2.5 min
-                           of both levels, and then the six stop groups
-``eco-top-unchanged``      every cell of the top's GDS but ``reach_tile`` equal to     1.6 min
-                           release 1.3's, shapes and instances on every layer
+``eco-check-bist-stop``    the six BIST stop groups of the bench on ``rtl/``, at 128   6 min
+                           and 64 lanes, each with ``BENCH PASS``
+``check-mbist-pulse``      both short ``test_mbist`` pulse cases with pulses of one    4 min
+                           to three edges, on ``rtl/`` at 128 and 32 lanes
+``eco-check-bist``         ``check-bist`` on the final netlists of both levels, and    2.5 min
+                           then the six stop groups
 =========================  ==========================================================  ============
 
 The ECO stage guards itself as well. The cone comparison
 (``eco/cone_patch.py``) requires exactly six changed register inputs and no
 changed output, and the abstract written from the ECO'd tile must equal
-release 1.3's. The equivalence of the ECO'd tile with the patched RTL is
-``check-equiv-reach_tile`` on that folder (``make eco-check-equiv-tile``),
-which passed in 29 s on the layout of run E1.
+release 1.3's. The equivalence of the ECO'd tile with the RTL is
+``check-equiv-reach_tile`` on that folder (``make eco-check-equiv-tile``).
 
+
+11. Interface figures
+=====================
+
+The figures of the Saluzzo-RE interface were checked as follows.
+
+=========================================  ============================================================
+Figure                                     Check
+=========================================  ============================================================
+no update taken after the third edge       the bench's quiet window after every rise of
+after ``test_mbist`` rises                 ``test_mbist``, in every run that raises it
+``upd_ready`` within 256 P + 20 cycles     the bench checks 256 P + 64 cycles only. A probe of the
+after ``rst_n`` rises or ``test_mbist``    bench, not kept, read 8 to 11 cycles over 256 P after
+falls                                      ``rst_n`` and 16 to 18 after ``test_mbist``, at 128, 64 and
+                                           32 lanes
+update reflected within 50 P + 100         the model's bound of 200 cycles, in every run at 128
+cycles                                     lanes and in the runs of the 32- and 64-lane test
+8(N-1)/(N P) and (N-1)/(N P) updates a     read from the RTL: one pass per tile every P cycles, one in
+cycle                                      N a sweep, one distinct row a pass
+queued from the sixth edge after           read from the RTL for tiles 6 and 7: three pipeline stages,
+acceptance                                 the tile's input register and the queue's entry register
+results 20 cycles after a configuration    read from the RTL and the pipeline tables of the
+transfer use it                            specification, sections 2.3 and 2.4
+ring reset ends at the third edge          read from the RTL: two synchronizer stages, then the
+                                           node's ``armed`` register
+mirrors at most 24 ring cycles old         read from the RTL of the status transfer
+=========================================  ============================================================
