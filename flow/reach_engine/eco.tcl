@@ -116,14 +116,14 @@ proc flavour {master step} {
 
 # Buffers on the worst path to a pin, the one nearest the pin first,
 # leaving out those that the flow keeps untouched
-proc path_buffers {pin min_max scene} {
+proc path_buffers {pin min_max scene {ports 0}} {
     set path [lindex [find_timing_paths -to $pin -path_delay $min_max -scenes $scene] 0]
     set buffers {}
     foreach point [get_property $path points] {
         set cell [[get_property $point pin] instance]
         set name [get_full_name $cell]
         set inst [[ord::get_db_block] findInst $name]
-        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        if {$inst eq "NULL" || ([$inst isDoNotTouch] && !($ports && [string match input* $name]))} continue
         if {[string match {BUF*} [get_property $cell ref_name]] && $name ni $buffers} {
             set buffers [linsert $buffers 0 $name]
         }
@@ -141,6 +141,16 @@ proc swap_holds {before setup_floor hold_floor} {
     return 1
 }
 
+# The port buffers are kept from repair, but a flavour swap keeps their
+# footprint and wires, so they take part in the swaps.
+proc restore_master {buffer master} {
+    set inst [[ord::get_db_block] findInst $buffer]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    replace_cell $buffer $master
+    $inst setDoNotTouch $kept
+}
+
 proc try_swap {buffer step setup_floor hold_floor} {
     set master [get_property [get_cells $buffer] ref_name]
     set other  [flavour $master $step]
@@ -149,9 +159,13 @@ proc try_swap {buffer step setup_floor hold_floor} {
     foreach pin [get_fanout -from [get_pins $buffer/Y] -endpoints_only -flat] {
         lappend before $pin [endpoint_slack $pin max ss] [hold_slack $pin]
     }
+    set inst [[ord::get_db_block] findInst $buffer]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     replace_cell $buffer $other
-    if {[swap_holds $before $setup_floor $hold_floor]} { return 1 }
+    if {[swap_holds $before $setup_floor $hold_floor]} { $inst setDoNotTouch $kept; return 1 }
     replace_cell $buffer $master
+    $inst setDoNotTouch $kept
     return 0
 }
 
@@ -163,7 +177,7 @@ set swaps 0
 # Hold first, with slower flavours on the fast corner's path
 foreach pin $endpoints {
     if {[hold_slack $pin] >= $eco_update_hold_target} continue
-    foreach buffer [path_buffers $pin min ff] {
+    foreach buffer [path_buffers $pin min ff 1] {
         while {[hold_slack $pin] < $eco_update_hold_target
                && [try_swap $buffer -1 $eco_update_setup_floor -1e9]} { incr swaps }
     }
@@ -172,7 +186,7 @@ foreach pin $endpoints {
 # Then setup, with faster flavours on the slow corner's path
 foreach pin $endpoints {
     if {[endpoint_slack $pin max ss] >= $eco_update_setup_target} continue
-    foreach buffer [path_buffers $pin max ss] {
+    foreach buffer [path_buffers $pin max ss 1] {
         while {[endpoint_slack $pin max ss] < $eco_update_setup_target
                && [try_swap $buffer 1 -1e9 $eco_update_hold_target]} { incr swaps }
     }
@@ -288,7 +302,7 @@ proc try_hold_buffer {pin} {
     # while hold keeps its floor.
     set inserted [pin_driver $pin]
     set swapped {}
-    foreach buffer [path_buffers $pin max ss] {
+    foreach buffer [path_buffers $pin max ss 1] {
         if {$buffer eq $inserted} continue
         set master [get_property [get_cells $buffer] ref_name]
         while {[endpoint_slack $pin max ss] < $::eco_update_setup_floor
@@ -298,7 +312,7 @@ proc try_hold_buffer {pin} {
     puts [format "eco: hold buffer at %s, after swaps hold %.1f ps, setup %.1f ps" \
         [get_full_name $pin] [hold_slack $pin] [endpoint_slack $pin max ss]]
     if {[endpoint_slack $pin max ss] >= $::eco_update_setup_floor} { return 1 }
-    foreach {buffer master} $swapped { replace_cell $buffer $master }
+    foreach {buffer master} $swapped { restore_master $buffer $master }
     remove_bypassed [bypass $inserted]
     return 0
 }
@@ -503,6 +517,23 @@ set_propagated_clock [all_clocks]
 read_spef $build_dir/eco_after.spef
 
 # ==========================================================================
+# Output ports
+# ==========================================================================
+# The ready and result outputs count from the same mean as the update
+# inputs, and flat timing reads their window narrower as well. The buffers
+# on an output's slow-corner path take faster flavours until it reaches the
+# update inputs' setup target, while hold behind each keeps their floor.
+set output_swaps 0
+foreach port [get_ports {upd_ready res_*}] {
+    if {[endpoint_slack $port max ss] >= $eco_update_setup_target} continue
+    foreach buffer [path_buffers $port max ss 1] {
+        while {[endpoint_slack $port max ss] < $eco_update_setup_target
+               && [try_swap $buffer 1 -1e9 $eco_update_hold_floor]} { incr output_swaps }
+    }
+}
+puts "eco: $output_swaps threshold swaps on output paths"
+
+# ==========================================================================
 # Update capture leaves
 # ==========================================================================
 # The tree stage aims every update leaf at one lead on estimates. Routed,
@@ -629,7 +660,7 @@ dict for {name pins} $short_leaves {
 set swaps 0
 foreach pin $endpoints {
     if {[endpoint_slack $pin max ss] >= $eco_update_setup_target} continue
-    foreach buffer [path_buffers $pin max ss] {
+    foreach buffer [path_buffers $pin max ss 1] {
         while {[endpoint_slack $pin max ss] < $eco_update_setup_target
                && [try_swap $buffer 1 -1e9 $eco_update_hold_floor]} { incr swaps }
     }

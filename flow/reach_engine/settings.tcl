@@ -73,11 +73,13 @@ set setup_margin       10
 
 # Targets of the routed ECO on the update inputs. It reads the layout as
 # sign-off does, to within about 2 ps, but flat timing, whose reference
-# register lies in a tile, read the window up to 7 ps narrower.
+# register lies in a tile, read the window up to 7 ps narrower: 5.6 ps at
+# SS setup and 4.6 ps at FF hold in the layout with the test_mbist
+# synchronizer. The floors stand just above those readings.
 set eco_update_setup_target 9
-set eco_update_setup_floor  5
+set eco_update_setup_floor  6
 set eco_update_hold_target  7
-set eco_update_hold_floor   7
+set eco_update_hold_floor   5
 set eco_hold_buffer         BUFx2_ASAP7_75t_SL
 set eco_leaf_buffers        {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL}
 set eco_port_skew_margin    7
