@@ -966,7 +966,7 @@ cells per tile                 28,403              at 128 lanes, 3,941 um2 witho
 registers per tile             4,310               row registers 1,536, queue and credits 817, reduce and result 668, scatter 640, ``link_up`` and its copy 256, input registers, row choice, row ports and pass settings 393
 cells of the top's logic       11,969              placed, against an estimate of 32,000 and a ceiling of 64,000
 sweep                          512 cycles          256 rows of P = 2 cycles at 128 lanes
-sustained update rate          4(N-1)/N a cycle    four passes a cycle, one in N a sweep, for distinct destinations
+sustained update rate          8(N-1)/(N P)        eight tiles with one pass each every P cycles, one in N a sweep, for distinct destinations
 update to result               about 115 cycles    at most 24 queued rows, 48 passes at N = 2, one slot in flight, pipeline and strip
 =============================  ==================  ====================================================
 
@@ -993,9 +993,9 @@ The register ring, its registers and the two crossings are small, fixed
 pieces. The top now also holds the 48 SRAMs, which are macros and add no
 cells.
 
-The bound on update-to-result latency is within the 200 cycles of the
-Saluzzo-RE interface, section 2.3, which hold at 128 lanes. At 32 lanes the
-same count gives about 260 cycles.
+The bound on update-to-result latency is within the 50 P + 100 cycles of the
+Saluzzo-RE interface, section 2.3, at every ``LANES``: about 115 against 200
+cycles at 128 lanes, and about 260 against 350 cycles at 32 lanes.
 
 
 7. Verification
