@@ -39,17 +39,20 @@ ECO_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach flavour,LVT RVT 
 # Release 1.3 tile RTL
 # ==========================================================================
 # A file is rewritten only when its content differs, so the tile's stages
-# run again only when the release 1.3 RTL itself has changed.
+# run again only when the release 1.3 RTL itself has changed. Each make
+# call patches in a folder of its own and moves the files in whole, since
+# the landing checks run several make calls at once.
 $(ECO_BASE)/reverted: $(ECO_RTL_reach_tile) $(ECO_BASE_PATCH) FORCE
-	@rm -rf $(ECO_BASE)/work && mkdir -p $(ECO_BASE)/work/rtl $(TILE_BASE_RTL)
-	@cp $(ECO_RTL_reach_tile) $(ECO_BASE)/work/rtl/
-	@patch -d $(ECO_BASE)/work -p1 --no-backup-if-mismatch -i $(CURDIR)/$(ECO_BASE_PATCH) > $(ECO_BASE)/patch.log \
-	    || { cat $(ECO_BASE)/patch.log; exit 1; }
-	@for file in $(RTL_TILE_FILES); do \
-	    cmp -s $(ECO_BASE)/work/rtl/$$file $(TILE_BASE_RTL)/$$file || { cp $(ECO_BASE)/work/rtl/$$file $(TILE_BASE_RTL)/$$file; \
+	@mkdir -p $(ECO_BASE) $(TILE_BASE_RTL)
+	@work=$$(mktemp -d $(ECO_BASE)/work.XXXXXX); \
+	mkdir -p $$work/rtl && cp $(ECO_RTL_reach_tile) $$work/rtl/ \
+	    && patch -d $$work -p1 --no-backup-if-mismatch -i $(CURDIR)/$(ECO_BASE_PATCH) > $$work/patch.log \
+	    || { cat $$work/patch.log; rm -rf $$work; exit 1; }; \
+	for file in $(RTL_TILE_FILES); do \
+	    cmp -s $$work/rtl/$$file $(TILE_BASE_RTL)/$$file || { mv -f $$work/rtl/$$file $(TILE_BASE_RTL)/$$file; \
 	        echo "$(TILE_BASE_RTL)/$$file: release 1.3 copy rewritten"; }; \
-	done
-	@touch $@
+	done; \
+	rm -rf $$work; touch $@
 
 $(RTL_reach_tile): $(ECO_BASE)/reverted
 	@test -s $@
