@@ -89,6 +89,20 @@ E1    reach_tile    64db0d5  ECO, final       -4.2   -11.5    +2.4     n/a      
 S24a  reach_engine  64db0d5  sign-off, part   +4.9   0        +6.6     n/a       n/a  11,369   eco-01-bist-stop
 F8    both levels   64db0d5  flat timing      +3.5   n/a      +1.9     n/a       n/a  321,281  eco-01-bist-stop
 F9    both levels   bca2d74  flat timing      +3.5   n/a      +1.9     n/a       n/a  321,281  release-06-make-signoff
+S26   reach_engine  126d3e2  GDS              -16.2  -26.7    +0.5     0         0    11,905   top-11-mbist-sync
+S26s  reach_engine  126d3e2  sign-off timing  -18.3  n/a      +1.2     n/a       n/a  11,905   top-11-mbist-sync
+S26r  reach_engine  5dd0cda  sign-off timing  -31.7  n/a      +7.8     n/a       n/a  11,663   top-11-mbist-sync
+S27   reach_engine  a77b68d  GDS              +2.9   0        +0.5     0         0    n/a      top-11-mbist-sync
+S27s  reach_engine  a77b68d  sign-off timing  +3.0   0        +1.7     n/a       n/a  n/a      top-11-mbist-sync
+F10   both levels   a77b68d  flat timing      -3.9   n/a      -4.2     n/a       n/a  n/a      top-11-mbist-sync
+F11   both levels   3b01574  flat timing      -0.6   n/a      -4.2     n/a       n/a  n/a      top-11-mbist-sync
+F12   both levels   3b01574  flat timing      -0.7   n/a      +1.7     n/a       n/a  n/a      top-11-mbist-sync
+F13   both levels   3b01574  flat timing      -1.6   n/a      -5.3     n/a       n/a  n/a      top-11-mbist-sync
+S31   reach_engine  1b27ae4  GDS              +6.3   0        +4.6     0         0    11,877   top-11-mbist-sync
+S31s  reach_engine  1b27ae4  sign-off timing  +4.2   0        +5.3     n/a       n/a  11,877   top-11-mbist-sync
+F14   both levels   1b27ae4  flat timing      +1.1   n/a      +0.3     n/a       n/a  n/a      top-11-mbist-sync
+S32   reach_engine  1b27ae4  sign-off, whole  +4.2   0        +5.3     n/a       0    11,877   release-07-make-signoff
+F15   both levels   1b27ae4  flat timing      +1.1   n/a      +0.3     n/a       n/a  n/a      release-07-make-signoff
 ====  ============  =======  ===============  =====  =======  =======  ========  ===  =======  =======================
 
 The top's cells are its own logic. Its die is 665.28 x 332.64 um (221,299
@@ -115,6 +129,13 @@ electrical, slack and clocks. Run E1 is the release 1.4 ECO on the tile of
 release 1.3 (its stage, V0 repair, fill and final), S24a the top's partial
 run of slack, clocks and electrical on the ECO'd tile's views, and F8 the
 flat timing with the ECO'd tile in all eight instances.
+Run S26 is the top with the ``test_mbist`` synchronizer through the unchanged
+flow on the ECO'd tile, built in a working copy of commit 5dd0cda with the
+RTL and constraints of commit 126d3e2, and S26r the top of release 1.4's RTL
+laid out again on the ECO'd tile's views. Runs F11 to F13 read the flat
+timing of runs S28 to S30, working-copy steps of the routed ECO between
+commits 3b01574 and 1b27ae4 that the record describes. Their flat figures
+are the worst of the update inputs and the outputs.
 
 2. Verification runs
 ====================
@@ -175,4 +196,11 @@ R6b   make signoff            787c4e4  failed tile run kept           release-06
 T17   whole sign-off, tile    bca2d74  30 passed, SIGNOFF PASS        release-06-make-signoff
 S25   whole sign-off, top     bca2d74  31 passed, SIGNOFF PASS        release-06-make-signoff
 R6c   make signoff            bca2d74  every step passes, 142 min     release-06-make-signoff
+T18   whole sign-off, tile    3b01574  28 passed, SIGNOFF PASS        release-07-make-signoff
+S31f  function checks, top    1b27ae4  14 checks pass, fault caught   release-07-make-signoff
+C11   make test, clean clone  1b27ae4  16 passed, 1 failed, 31.0 min  ci-09-release-1-5
+C12   make test, clean clone  e72d906  17 passed, 0 failed, 33.2 min  ci-09-release-1-5
+T19   whole sign-off, tile    1b27ae4  28 passed, SIGNOFF PASS        release-07-make-signoff
+S32   whole sign-off, top     1b27ae4  30 passed, SIGNOFF PASS        release-07-make-signoff
+R7    make signoff            1b27ae4  every step passes, 119 min     release-07-make-signoff
 ====  ======================  =======  =============================  =====================

@@ -18,19 +18,19 @@ reach_engine,wire_length_um,396795
 reach_engine_eco,bench_sweep_cycles,512
 reach_engine_eco,bench_virus_end_ns,2419.1
 reach_engine_eco,bench_virus_start_ns,1282.4
-reach_engine_eco,cell_area_um2,1782.04
+reach_engine_eco,cell_area_um2,1858.05
 reach_engine_eco,core_area_um2,27125.8
 reach_engine_eco,die_area_um2,221299
-reach_engine_eco,excepted_endpoints,2154
-reach_engine_eco,exceptions,19
-reach_engine_eco,hold_slack_ns,0.006579
+reach_engine_eco,excepted_endpoints,2168
+reach_engine_eco,exceptions,18
+reach_engine_eco,hold_slack_ns,0.00533
 reach_engine_eco,max_delays_ns,15.74
 reach_engine_eco,period_ns,0.74
-reach_engine_eco,power_mw,416.276
-reach_engine_eco,setup_slack_ns,0.004869
-reach_engine_eco,synth_cells,6720
-reach_engine_eco,timed_endpoints,60007
-reach_engine_eco,wire_length_um,396784
+reach_engine_eco,power_mw,416.729
+reach_engine_eco,setup_slack_ns,0.004218
+reach_engine_eco,synth_cells,6728
+reach_engine_eco,timed_endpoints,60047
+reach_engine_eco,wire_length_um,393029
 reach_tile,bench_sweep_cycles,512
 reach_tile,bench_virus_end_ns,2419.1
 reach_tile,bench_virus_start_ns,1282.4
