@@ -1,6 +1,153 @@
 .. ==========================================================================
-.. release_notes.rst   Saluzzo-RE releases 1.4 to 1.0
+.. release_notes.rst   Saluzzo-RE releases 1.5 to 1.0
 .. ==========================================================================
+
+==============================
+Saluzzo-RE release 1.5
+==============================
+
+Release 1.5 of Saluzzo-RE fixes the top's handling of ``test_mbist``. A
+pulse of one to three ``clk`` edges left a free-entry count four above the
+tile's free entries, or let ``upd_ready`` rise while the tables were still
+initialising, and updates were lost. The pin also reached two registers with
+no synchronizer and no timing. The tile is release 1.4's, the release 1.3
+tile with the BIST stop ECO, and the top is a new layout run on it. It is
+commit 1b27ae4.
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+1b27ae4 with an empty build folder (run R7) built both levels with the
+tile's ECO, gave SIGNOFF PASS at each, and passed every own check, flat
+timing and the IR maps, in one pass of 119 minutes. **The release is signed
+off.** The run renewed the record of figures, because the top's layout is
+new, so it ran without the release bars.
+
+
+1. The faults and the fix
+=========================
+
+The top held its free-entry counts at zero only while ``bist_mode`` was
+high, for as many cycles as the pin was sampled high, and took
+``upd_ready`` from the raw pin. Credits and updates in flight reached the
+counts and the far tiles' queues after the clear, so a count stood four
+above its tile's free entries and the queue overflowed (case A, a pulse of
+three edges while tile 5 returned credits), or ``upd_ready`` rose during the
+initialisation and updates taken then were lost (case B, a pulse of one or
+two edges).
+
+``test_mbist`` now passes a two-flop synchronizer, and every user takes its
+level. ``bist_mode`` stays high for eight cycles after the BIST mode register
+falls, longer than any update, credit or BIST read in flight, and
+``upd_ready`` is low while the synchronized level, the mode register or
+``bist_mode`` is high. The constraints time the pin as an asynchronous input
+bounded to one ``clk`` period, in place of case analysis, and the sign-off
+command's crossing check takes it as a synchronizer (review row R17, the
+Saluzzo-RE specification, section 3.7, and the interface, section 6.2).
+``upd_ready`` now falls at the third ``clk`` edge after ``test_mbist`` rises,
+where it fell at the first. Every read of a stopped BIST is now compared.
+
+The testbench gained ``+test=mbist_pulse``, cases A and B with pulses of one
+to three edges, which fails on release 1.4's RTL (case A at every length and
+case B at one and two edges, at 128 and 32 lanes) and passes now. The
+sign-off bench's BIST run takes both cases (``+mbist_pulse``), and a fault
+patch that lets ``bist_mode`` and ``upd_ready`` end with the synchronized
+level fails it. The BIST stop groups lower ``test_mbist`` three edges ahead
+of the stop edge, for the synchronizer.
+
+The interface now also gives the update rate and latency bound at every
+lane count, when an update counts as queued, when ``upd_ready`` rises after
+a reset or BIST, when a configuration shows in results, the end of a ring
+reset, the age of the status mirrors and the reading of ``config_synced``
+and ``table_ready`` after resets (the Saluzzo-RE own checks, section 11,
+says how each figure was checked).
+
+
+2. Layout
+=========
+
+The tile is rebuilt from the release 1.3 tile RTL and the ECO of ``eco/``,
+and its final DEF is equal to release 1.4's build. The top is a new run of
+the top's flow. Its first layout missed setup at the update valid inputs by
+18.3 ps, and the routed ECO now gives a clock buffer to an update leaf whose
+registers are short of setup with hold to spare, swaps the output paths to
+faster flavours, lets the port input buffers take part in the swaps, and
+keeps floors just above flat timing's reading of the update window
+(``runs/top-11-mbist-sync.rst``). The top's pins, die and macro places are
+unchanged.
+
+
+3. Verdicts
+===========
+
+Each step of run R7 is listed below with its verdict and time, from
+``build/signoff/summary.txt``.
+
+=================  ======================================================  ==========
+Step               Verdict                                                 Time
+=================  ======================================================  ==========
+build              passed, the release 1.3 tile, its ECO and the top       19 min
+reach_tile_eco     SIGNOFF PASS, 28 passed (run T19)                       29 min
+reach_engine_eco   SIGNOFF PASS, 30 passed (run S32)                       54 min
+eco-check-all      passed                                                  15 min
+eco-top-flat       passed (run F15)                                        1.0 min
+ir-maps            passed                                                  0.8 min
+=================  ======================================================  ==========
+
+``make test`` on a clean clone of commit e72d906, as CI runs it, passed all
+seventeen steps in 33.2 minutes beside the release run (trial C12,
+``runs/ci-09-release-1-5.rst``). Commit e72d906 changes only the make rule
+that rebuilds the release 1.3 tile RTL, which trial C11 had found unsafe
+when several make calls run at once.
+
+
+4. Results
+==========
+
+The figures of release 1.5's runs against release 1.4's are given below.
+Figures that rest on the SRAM's typical-only view are estimates.
+
+=====================================  =================  ==========================  ==========================
+Target                                 Specification      Release 1.4                 Release 1.5
+=====================================  =================  ==========================  ==========================
+Setup at SS, sign-off                  no miss            tile +9.0, top +4.9 ps      tile +9.0, top +4.2 ps
+Hold at FF, sign-off                   no miss            tile +2.4, top +6.6 ps      tile +2.4, top +5.3 ps
+Flat timing, setup at SS, hold at FF   no miss            +3.5, +1.9 ps (F9)          +1.1, +0.3 ps (F15)
+Port registers from the mean arrival   at most 37 ps      tile 22.2, top 35.5 ps      tile 22.2, top 30.9 ps
+Static drop at 1.0 times, tile         0.7%               0.451% VDD, 0.425% VSS      0.451% VDD, 0.425% VSS
+Static drop at 1.0 times, top          1.7%               1.00% VDD, 1.03% VSS        0.956% VDD, 1.194% VSS
+Combined drop at 1.25 times            3%                 1.82% on both rails         1.76% VDD, 2.02% VSS
+DRC, the kit's deck                    no marker          none at both levels         none at both levels
+Mutants, tile and top                  85% and 70%        28/30 20/20, 30/30 18/20    28/30 20/20, 30/30 18/20
+Placed cells                           about 300,000      321,225                     321,733
+Memory BIST on both final netlists     March C-, 48       pass, and six stop groups   pass, and six stop groups
+Short test_mbist pulses, RTL           no lost update     not tested                  pass at 128 and 32 lanes
+=====================================  =================  ==========================  ==========================
+
+
+5. Open items
+=============
+
+``signoff/pending`` holds no row.
+
+* No run with the release bars has compared the figures with the record
+  that R7 renewed.
+* Flat timing passes by 1.1 ps of setup and 0.3 ps of hold, thinner than in
+  release 1.4.
+* The top's hold of ``bist_mode`` hides the tile's BIST stop fix from the
+  bench, so the tile's fault patch is no longer run.
+* The clock gate check counts for mutants outside a release only, and the
+  tile's other survivor, the reset value of ``stage_limit``, changes no
+  result.
+
+
+6. Hand-off set
+===============
+
+``make handoff`` at commit 1b27ae4 with a clean tree, in the checkout and
+build of run R7, wrote the 26 files of both levels, and the manifest names
+T19 and S32, SIGNOFF PASS, as having judged their DEFs. The SPEF files were
+written by the run's own checks before the hand-off call, so the manifest
+shows their commit as unknown.
+
 
 ==============================
 Saluzzo-RE release 1.4
