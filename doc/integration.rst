@@ -250,8 +250,8 @@ The SRAM has a typical-only timing view, which the block's timing derates by
 10% either way. The Liberty figures for paths through an SRAM, the block's
 power and the top's drop in section 5 are therefore estimates.
 
-The set of release 1.3 was built from the layouts of ``make signoff`` run
-R5, and its manifest names run T15 for the tile and run S23 for the top,
+The set of release 1.5 was built from the layouts of ``make signoff`` run
+R7, and its manifest names run T19 for the tile and run S32 for the top,
 both SIGNOFF PASS, as having judged its DEF files.
 
 

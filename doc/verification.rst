@@ -381,7 +381,9 @@ sticky fail bits of every SRAM of the tile, on sound memory (``STATUS``
 early in the solid background and does not see it. Release 1.4 fixes it by
 an ECO on the tile (review row R16, ``runs/eco-01-bist-stop.rst``), and the
 testbench's ``bist_stop`` run, whose six groups run as the checks of
-section 10, fails on release 1.3 in groups 1, 4, 5 and 6.
+section 10, failed on release 1.3 in groups 1, 4, 5 and 6. Since the top
+holds ``bist_mode`` after a stop (review row R17), those groups pass on the
+release 1.3 tile as well.
 
 
 10. Released levels
