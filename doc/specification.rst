@@ -664,7 +664,9 @@ s + 7, inside the tiles' clear. A credit that a tile loaded before its clear
 reaches the count through ``credit_near`` and ``credit_far`` by s + 8, while
 the counts are still held at zero. ``upd_ready`` rises once every tile has
 initialised its table and returned its credits, within 256 P + 20 cycles of
-edge f (the Saluzzo-RE interface, section 3.5).
+edge f (the Saluzzo-RE interface, section 3.5). Result merging holds no state
+that a clear must empty: results already on their way through the top leave
+as usual, and the result valid bits are low within 16 cycles of the rise.
 
 A read with ``bist_check`` is compared if the tile's ``bist_mode`` input is
 still high at its edge T2, and so sets its fail bit on a wrong word. The row
