@@ -19,7 +19,10 @@ commit 1b27ae4.
 tile's ECO, gave SIGNOFF PASS at each, and passed every own check, flat
 timing and the IR maps, in one pass of 119 minutes. **The release is signed
 off.** The run renewed the record of figures, because the top's layout is
-new, so it ran without the release bars.
+new, so it ran without the release bars. ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit f199c50, which holds
+the renewed record, then gave SIGNOFF PASS at both levels with the figures
+compared (run R8, tile T20 with 29 checks, top S33 with 31), and every own check, flat timing and the IR maps passed.
 
 
 1. The faults and the fix
@@ -128,8 +131,6 @@ Short test_mbist pulses, RTL           no lost update     not tested            
 
 ``signoff/pending`` holds no row.
 
-* No run with the release bars has compared the figures with the record
-  that R7 renewed.
 * Flat timing passes by 1.1 ps of setup and 0.3 ps of hold, thinner than in
   release 1.4.
 * The top's hold of ``bist_mode`` hides the tile's BIST stop fix from the

@@ -203,4 +203,7 @@ C12   make test, clean clone  e72d906  17 passed, 0 failed, 33.2 min  ci-09-rele
 T19   whole sign-off, tile    1b27ae4  28 passed, SIGNOFF PASS        release-07-make-signoff
 S32   whole sign-off, top     1b27ae4  30 passed, SIGNOFF PASS        release-07-make-signoff
 R7    make signoff            1b27ae4  every step passes, 119 min     release-07-make-signoff
+T20   release run, tile       f199c50  29 passed, SIGNOFF PASS        release-07-make-signoff
+S33   release run, top        f199c50  31 passed, SIGNOFF PASS        release-07-make-signoff
+R8    make signoff, release   f199c50  every step passes, 126 min     release-07-make-signoff
 ====  ======================  =======  =============================  =====================

@@ -88,11 +88,30 @@ before the hand-off call, which records no commit for them, so the manifest
 shows their commit as unknown.
 
 
-4. Not done
+4. Run with the release bars
+============================
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran on a clean clone of
+commit f199c50, which holds the renewed record, with an empty build folder
+(run R8), from 05:35 UTC. The build took 21 minutes, both levels gave
+SIGNOFF PASS with their figures compared with the record, and every own
+check, flat timing and the IR maps passed again, in 126 minutes::
+
+    release 1.5, commit f199c50b2deff2260c391e2da69baac7562fbe7d, started 2026-12-27 05:35 UTC
+    build            passed    1279 s
+    reach_tile_eco   passed    1930 s  SIGNOFF PASS reach_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    reach_engine_eco passed    3372 s  SIGNOFF PASS reach_engine_eco: 31 passed; not applicable: frozen, antenna, rebuilt
+    eco-check-all    passed     881 s
+    eco-top-flat     passed      62 s
+    ir-maps          passed      47 s
+    ended 2026-12-27 07:41 UTC
+
+The figures of both whole runs (T20 and S33) are those of T19 and S32.
+
+
+5. Not done
 ===========
 
-* No run with the release bars compared the figures with the renewed
-  record.
 * Flat timing passes by 1.1 ps of setup and 0.3 ps of hold, thinner than
   release 1.4's +3.5 and +1.9 ps.
 * The tile's survivor at ``rtl/reach_tile.sv`` line 133 sets the reset
